@@ -1,0 +1,1016 @@
+=========================
+Link jammer specification
+=========================
+
+The link jammer sits in line with four ports of a SAS, SATA and Fibre Channel
+protocol analyzer. Each port has a lane that takes one aligned 40-bit word of
+four 10-bit symbols per cycle from the PHY quad, decodes it, follows its
+primitives and frames, and matches frame headers against masked rules. On a
+match the lane can corrupt a dword, drop the frame to fill words, or replace
+the frame body or a primitive with content from a shared substitution store.
+It then recomputes the CRC, rescrambles, re-encodes and returns one word per
+cycle to the PHY. A 36-bit capture tap carries the decoded dwords to the trace
+engine.
+
+The design has two levels. The lane (module ``lane``) is hardened once and
+placed four times as ``u_lane0`` to ``u_lane3``. The top (module ``jammer``)
+holds the lanes as macros, the store of eight 512x64 single-port SRAM banks
+(32 KiB), a 4x8 read crossbar, a 32-entry descriptor table, 32 event counters
+and an APB3 slave. The process is IHP SG13G2 and the chip carries one jammer.
+
+Ports, registers, field layouts and the values that the lane recognizes are
+given in *Link jammer interface*. This document gives the behaviour and the
+derivations behind the main sizes.
+
+
+Lane
+====
+
+Pipeline
+--------
+
+The lane runs on ``core_clk`` alone. All stages advance in each cycle, and
+a valid bit travels with each word, so the delay through the lane is a fixed
+number of cycles whatever the valid pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - input register
+     - 40-bit word and valid from the PHY
+   * - 2 to 3
+     - decoder
+     - four 8b/10b decodes in parallel, running disparity chained through the
+       four symbols, code-violation and disparity-error flags per symbol
+   * - 4
+     - classifier, descrambler
+     - finds primitives, keeps the SATA CONT state, marks filler and
+       descrambles
+   * - 5 to 6
+     - tracker
+     - SOF, EOF and in-frame state, dword index, frame number, deletable bit,
+       received CRC check, capture tap registers
+   * - 7
+     - matcher
+     - ``MATCH_RULES`` masked rules over header dwords 0 to 5
+   * - 8 to 27
+     - delay line
+     - 20 cycles, shifts in every cycle and carries the valid bit
+   * - 28
+     - fill-word FIFO, write side
+     - 32 entries of 37 bits (data, K flags, filler bit), drops deletable
+       fill words
+   * - 29
+     - action unit (planner)
+     - chooses the dword for each output slot and sends store reads
+   * - 30 onward
+     - plan delay and output path
+     - 7-cycle plan delay, merge of store data, CRC recompute, rescramble,
+       8b/10b encode, output register
+
+The planner works 7 cycles ahead of the merge, so each store read that it
+sends has 7 cycles to return before its data is used.
+
+The output carries exactly one slot per valid input word, in the same valid
+pattern, delayed by the lane's fixed latency. ``phy_tx_data`` is not defined in
+cycles where ``phy_tx_valid`` is low. The testbench takes the latency from the
+first valid word after reset and holds every later slot to it.
+
+Decoding and encoding
+---------------------
+
+Running disparity starts negative after reset and is updated only on valid
+words. A symbol that is not a valid code for the current running disparity
+raises a code violation, and a valid code of the wrong disparity raises a
+disparity error. After a disparity error the running disparity takes the
+symbol's own ending disparity. A byte received with a code violation is
+carried down the lane as K0.0 (K flag set, value 8'h00), which is no valid
+control code.
+
+The encoder computes each symbol for both starting disparities in parallel, so
+the cycle holds only a chain of four 2:1 selects on the disparity bit. Valid
+control codes are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7. Any other byte
+with a K flag, K0.0 included, is sent as a code violation with one of two
+balanced codes that are invalid for both running disparities and leave the
+running disparity unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Running disparity
+     - abcdei fghj
+     - Symbol bits [9:0] (bit 0 is a)
+   * - negative
+     - 001111 0001
+     - 10'h23C
+   * - positive
+     - 110000 1110
+     - 10'h1C3
+
+Received disparity errors are therefore corrected on the way out, and code
+violations stay visible on the link.
+
+For Fibre Channel the encoder also chooses the second symbol of every EOF from
+the running disparity at the start of that word, D21.4 when it is negative and
+D21.5 when it is positive, so that the EOF always ends negative. This holds for
+frames that the lane changed and for frames that it passes. IDLE and SOF are
+defined only from negative disparity, and a changed body or CRC would
+otherwise leave the link at the wrong disparity.
+
+Protocols and what the lane recognizes
+--------------------------------------
+
+The protocol of each lane is set by ``CTRL.protocol`` (FC, SAS or SATA, and
+the fourth code behaves as FC). The values of the primitives and ordered sets
+below are listed in *Link jammer interface*, section "Recognized dwords".
+
+A decoded dword is a *primitive* when its K flags are 4'b0001 and byte 0 is
+K28.5 or K28.3. The lane then recognizes, per protocol:
+
+* FC. SOF and EOF ordered sets by their second byte and their equal third and
+  fourth bytes, and IDLE. Other K28.5 dwords are ordinary ordered sets.
+* SAS. SOF, EOF and the four ALIGN values. Other primitives pass
+  unchanged and are not deletable.
+* SATA. SOF, EOF, ALIGN and CONT, and the other named primitives by value.
+
+A dword with a K flag that is not a primitive (a code violation, for example)
+is an *errored* dword. Inside a frame it counts as a frame dword, so one bad
+symbol does not shift the header. Outside a frame it passes unchanged and is
+not deletable.
+
+A frame opens at a SOF and closes at the next EOF. *Frame dword* i is the i-th
+dword after the SOF that is neither a primitive nor filler, counting from 0.
+The CRC dword, which is the last frame dword before the EOF, counts like any
+other. An EOF outside a frame passes as an ordinary primitive. A frame that is
+not closed by an EOF is counted as a frame error, and the action applied to it
+lies outside the specification's limits.
+
+In SATA, every dword after a CONT that is not a primitive is *CONT filler*,
+until the next primitive. Filler can occur inside and outside frames. It is
+never descrambled, rescrambled or compared, and a filler bit travels with it
+down the lane so that the rescrambler skips it too. ALIGN is transparent in
+SATA and does not end the filler.
+
+In SAS, a data dword outside a frame is an *idle dword*. It is scrambled, and
+descrambled it is zero.
+
+Scrambling
+~~~~~~~~~~
+
+SAS and SATA are scrambled and FC is not. The scrambler is the LFSR
+G(x) = x^16 + x^15 + x^13 + x^4 + 1, set to 16'hFFFF at every SOF. It yields one
+32-bit value per step, the first two after the SOF being 32'hC2D2768D and
+32'h1F26B368. It steps on each frame dword, CRC and errored dwords included,
+and in SAS also on each idle dword. It does not step on a primitive or on
+filler. The descrambled value is the received data XOR the scrambler value.
+The rescrambler on the output side keeps its own state by the same rule over
+the emitted stream, so a frame that passes unchanged leaves with the bits it
+arrived with.
+
+CRC
+~~~
+
+The CRC is CRC-32 with polynomial 32'h04C11DB7, computed on descrambled data
+over the frame dwords from dword 0 up to but not including the CRC dword. Each
+dword is fed from bit 31 down to bit 0, without reflection. The register
+starts at 32'hFFFFFFFF for FC and SAS and at 32'h52325032 for SATA. The CRC
+dword is the final register XOR 32'hFFFFFFFF for FC and SAS, and the final
+register unchanged for SATA. The tracker checks the received CRC of each
+frame and raises a frame error when it does not match. A frame without a CRC
+dword (SOF followed by EOF) also counts as a frame error.
+
+Matching
+--------
+
+Each lane has ``MATCH_RULES`` rules (4 by default). A rule has an enable bit,
+a kind (frame or primitive), a descriptor index and six value and mask words.
+A mask bit of 1 compares that bit.
+
+A *frame rule* matches a frame when, for each i from 0 to 5 with MASK_i not
+zero, the frame has a frame dword i and ``(dword_i ^ VALUE_i) & MASK_i`` is
+zero. Only the data bits of descrambled dwords are compared. Dwords whose mask
+is zero need not exist, so a rule on dword 0 alone also matches a SATA FIS of
+one dword. A rule takes part in a frame only if it is enabled when the frame's
+SOF passes the matcher. The lowest numbered matching rule wins and names the
+descriptor. Every frame has exactly one match result, and partial matches are
+cleared at each SOF.
+
+The *deciding dword* of a frame is its frame dword 5, or its EOF when the frame
+ends before dword 5, or the SOF itself when no frame rule is enabled at the
+SOF. The match result leaves the matcher with the deciding dword.
+
+A *primitive rule* is compared at the action unit against each primitive,
+inside or outside a frame. SOF, EOF and ALIGN are not matched. It matches
+when ``(dword ^ VALUE0) & MASK0`` is zero. The lowest numbered enabled rule
+whose primitive register is loaded wins. VALUE1 to VALUE5 and their masks are
+not used by primitive rules.
+
+Decisions
+~~~~~~~~~
+
+When a match result with a hit arrives and ``CTRL.enable`` is 1, the lane
+fetches the named descriptor over its descriptor port (3 cycles) and takes one
+cycle to decide. It writes the decision into an 8-entry table indexed by the
+frame number, which counts SOFs modulo 8 from 0 after reset. A result without
+a hit, or any result while ``CTRL.enable`` is 0, writes PASS at once. The
+tracker clears the entry of each frame as its SOF passes.
+
+When a SOF reaches the action unit and its entry is not yet written, the frame
+passes unchanged and the late-decision event pulses. This also happens when the
+result would have been no hit. With the FIFO empty, a decision is in time when
+the deciding dword enters the input register at most 16 cycles after the SOF
+did, and each word that the FIFO holds when the SOF is written adds one cycle.
+The derivation is given under "Delay line" below. A frame with HOLD or CONT
+inside its header has no such bound and can be late.
+
+The lane latches the descriptor when it decides, so a later APB write to that
+descriptor does not change the frame.
+
+Actions
+-------
+
+The action unit applies the decision when it takes the frame's SOF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Action
+     - Output
+   * - PASS
+     - The frame leaves unchanged.
+   * - XOR
+     - Frame dword ``index`` leaves as ``data ^ mask``, K flags unchanged. The
+       received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
+       case the CRC dword is recomputed over the emitted data, even when
+       ``index`` points at the CRC dword. A frame without dword ``index`` is
+       unchanged.
+   * - DROP
+     - Every dword from the SOF to the EOF leaves as the protocol's fill word,
+       except ALIGN, which passes.
+   * - BODY
+     - The SOF and frame dwords 0 to 5 pass. Then ``length`` dwords are read
+       from the store, starting at word ``address`` with its low half first
+       and wrapping from word 4095 to word 0. The new CRC and the EOF follow.
+       The frame needs a frame dword 6, which may be its CRC, and a frame
+       without one passes unchanged.
+   * - PRIM, and codes 5 to 7
+     - The frame leaves unchanged.
+
+Substituted bodies
+~~~~~~~~~~~~~~~~~~
+
+While the new body is emitted, each body dword takes and discards one
+received dword of the old body or its CRC, as long as any are left. Until the
+new EOF has gone out, a primitive other than the received EOF, or filler, that
+reaches the head of the FIFO passes in its slot, and the planned dword waits
+for the next slot. SATA flow control and ALIGN pairs thereby survive. The CRC
+of a substituted frame is always recomputed.
+
+A *shorter* body is followed at once by its CRC and EOF, and these two slots
+also take and discard received dwords. The received words left over after the
+new EOF, up to and including the received EOF, leave as fill words, except
+ALIGN, which passes.
+
+A *longer* body continues after the old body is used up without taking words
+from the FIFO, which holds the words that arrive meanwhile. Its CRC is also
+emitted without taking a word, and its EOF takes the received EOF. The body is
+cut at the FIFO limit given under "Fill-word FIFO and slots", and the cut
+raises an event.
+
+The EOF of a substituted frame is the received frame's own EOF when the new
+body is at least as long as the received one. A shorter FC body ends with EOFn,
+because the received EOF need not have arrived when the new one is due. SAS and
+SATA have one EOF value each.
+
+Primitive actions
+~~~~~~~~~~~~~~~~~
+
+A primitive matched by a primitive rule is changed by the action in the rule's
+primitive register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Action
+     - Output
+   * - PRIM
+     - The primitive is replaced by the register's operand, with K flags
+       4'b0001. An operand whose byte 0 is not a valid control code leaves as
+       a code violation in symbol 0.
+   * - XOR
+     - The primitive leaves as ``data ^ operand``, K flags unchanged.
+   * - DROP
+     - The primitive is replaced by the protocol's fill word.
+   * - PASS, BODY and codes 5 to 7
+     - The primitive is unchanged.
+
+Primitive rules apply outside frames, inside frames that pass or carry XOR,
+and to the primitives that pass inside a substituted body. They do not apply inside a
+dropped frame. With ``CTRL.enable`` at 0 no primitive is changed.
+
+Fill-word FIFO and slots
+------------------------
+
+Output slots are numbered like the valid input words. At slot k the write side
+offers word k, the k-th valid word to leave the delay line. Let L(k-1) be the
+FIFO level after slot k-1, the words written and not yet taken. In slot k:
+
+1. Word k is dropped if it is deletable and L(k-1) > 0, and written otherwise.
+2. The action unit then either takes the oldest word, which is word k itself
+   when L(k-1) is 0, or takes none.
+3. L(k) = L(k-1) + written - taken.
+
+The action unit takes no word while it emits the added part of a longer body
+with its CRC, and while it inserts a SATA ALIGN pair. In all other slots it
+takes one word. The FIFO therefore fills only during lengthening and insertion,
+and drains only by dropping deletable words.
+
+.. list-table:: Deletable words
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Protocol
+     - Deletable
+     - Fill word emitted
+   * - FC
+     - An IDLE that is not among the first 6 ordered sets after an EOF. The
+       count restarts at each EOF, and before the first EOF after reset every
+       IDLE is deletable. Nothing inside a frame is deletable.
+     - IDLE
+   * - SAS
+     - Any idle dword outside a frame.
+     - idle dword (data 0, scrambled on output)
+   * - SATA
+     - Outside a frame, CONT filler and the third and later dwords of a run
+       of one primitive (same 32-bit value as the two before, ALIGN not
+       counted). ALIGN, CONT and the first two dwords of a run are never
+       deletable, and nothing inside a frame is.
+     - SYNC
+
+These rules keep the FC minimum gap of 6 ordered sets and all primitives
+that gives a SATA CONT its meaning.
+
+A body dword that would be emitted without taking a word is emitted only when
+L(k-1) is 27 or less. In the first such slot with L(k-1) of 28 or more the body
+is cut, and its CRC and EOF follow at once. Each lengthening is thereby limited
+by the entries free at the time. Successive lengthened frames share the same
+32 entries, so a second frame that arrives before the FIFO has drained can add
+only what the first left free.
+
+SATA ALIGN insertion
+--------------------
+
+A SATA output must carry an ALIGN pair with at most 254 other dwords between
+pairs. Received ALIGNs are not deleted, but a lengthened body delays them.
+The action unit therefore counts the non-ALIGN dwords emitted since the last
+ALIGN. When the count reaches 254 and the dword it would emit next is not an
+ALIGN, it emits an ALIGN pair in that slot and the next, without taking
+words. Insertion can fall anywhere, inside frames and substituted bodies included,
+since ALIGN is transparent in SATA. The count starts at 0 after reset. FC and
+SAS get no insertion.
+
+A source that keeps to the rate needs no insertion while the FIFO level is
+steady, because received pairs then leave with the same spacing. Each
+insertion follows a rise of the level, and the received pair that was held
+back follows within the FIFO's depth.
+
+Store reads from the lane
+-------------------------
+
+The planner sends one store read per two body dwords, when it plans body
+dword 2j. The read carries a 3-bit tag, the count of reads modulo 8. Responses
+can arrive out of order and wait in an 8-entry response buffer indexed by tag.
+Each word is used exactly 7 cycles after its request. A word that has not
+arrived by then is an underrun. Its dword leaves with K flags 4'b0001 and data
+32'h00000000, so that symbol 0 is a code violation on the link, and the
+underrun event pulses. The new CRC covers the zero data.
+
+The lane does not send two reads whose addresses agree in ``addr[1:0]`` within
+4 cycles. Body reads keep this by construction (see "Read pipeline" below),
+and the primitive loader waits for it. A bench-side checker asserts the rule
+at the lane's request port.
+
+Primitive registers
+-------------------
+
+Each rule has a primitive register holding a 32-bit operand, a 3-bit action
+and a loaded bit. The loader refreshes the enabled primitive rules one at a
+time in rule order. For each it fetches descriptor ``RULE_CTRL.desc`` at the
+lowest priority of the descriptor port. For PRIM it then reads store word
+``address`` and takes the half that ``half`` names. For XOR the operand is the
+descriptor's mask, and for any other action it is 0.
+
+A refresh pass starts when a rule's enable rises and every 64 cycles after
+that. A pass that is still running when the next is due is followed by the
+next at once. The loader sends a store read only while no body substitution
+is in progress and no BODY decision is pending in the decision table or at the
+descriptor port, so its reads do not meet body reads. Clearing a rule's enable
+clears its loaded bit at once, and the register reads as zero while it is not
+loaded.
+
+Top
+===
+
+Store and crossbar
+------------------
+
+Store addresses are 64-bit word addresses ``addr[11:0]``. The bank is
+``addr[2:0]`` and the row is ``addr[11:3]``, so consecutive words lie in
+consecutive banks. Bank b is ``u_bank<b>``.
+
+A free-running 2-bit slot counter, 0 after reset, sets the owner of each bank
+in each cycle. Bank b serves lane ``(slot + b) mod 4``.
+
+.. list-table:: Slot schedule (lane served)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - slot
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+     - bank 4
+     - bank 5
+     - bank 6
+     - bank 7
+   * - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+   * - 1
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+   * - 2
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+   * - 3
+     - 3
+     - 0
+     - 1
+     - 2
+     - 3
+     - 0
+     - 1
+     - 2
+
+Each bank has one holding register per lane. In its owner's cycle the bank
+takes that lane's pending request, and when the owner has nothing pending it
+takes a waiting APB access instead. A lane is served by banks b and b+4 in the
+same cycles only, and by no other pair, which is why the lane keeps the
+residue rule above.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - lane request register (valid, address, tag)
+     - lane, north edge
+   * - 1
+     - holding register of that bank and lane
+     - crossbar strip, at the bank's address pins
+   * - 2+w
+     - SRAM address latch
+     - bank
+   * - 3+w
+     - bank output register (64 data bits, lane, tag)
+     - crossbar strip, at the bank's data pins
+   * - 4+w
+     - lane response input register
+     - lane, north edge
+
+The wait w is the distance to the lane's next slot at that bank,
+``w = (l - b - s) mod 4`` for lane l, bank b and the slot value s in the cycle
+after edge 1. It is 0 to 3 whatever the other lanes do. The return bus to lane
+l is the OR of the eight bank output registers whose lane field is l, and the
+residue rule leaves at most one of them valid in any cycle.
+
+An APB store access is one SRAM access on one bank. A write writes one 32-bit
+half under the SRAM's bit mask. The access waits in the crossbar until the
+bank's owner has nothing pending.
+
+Descriptor table
+----------------
+
+The table holds 32 descriptors of 64 bits in flip-flops, which are not reset.
+It has four read ports, one per lane, each with a fixed latency: request
+register in the lane at edge 0, index register in the top at edge 1, 32:1 mux
+into the top's data register at edge 2, lane input register at edge 3. A
+write to a descriptor's low word goes to one staging register shared by the
+whole table. A write to its high word writes the high word and the staged low
+word into the descriptor in one cycle. Reads over APB return the committed
+descriptor, not the staging register.
+
+Counters and interrupts
+-----------------------
+
+The top holds 32 counters of 32 bits, eight per lane, one for each event bit.
+Each lane's ``evt`` outputs are registered in the top, and each pulse then
+adds one. A counter wraps to zero, and the wrap sets that lane's overflow
+status bit. An APB write sets a counter to the written value.
+
+Overflow, underrun, late-decision and error events set bits in
+``IRQ_STATUS``, which software clears by writing ones. The OR of the status
+bits that ``IRQ_ENABLE`` enables is registered on ``core_clk``, passed through
+``sync_2ff`` to ``apb_clk`` and registered again to drive ``irq``. The pin
+follows a change of status or enable within one ``core_clk`` cycle and four
+``apb_clk`` cycles.
+
+APB slave and clock crossing
+----------------------------
+
+The slave is APB3 with PREADY and PSLVERR. It captures the address, direction
+and write data in the setup phase and toggles a request, which crosses to
+``core_clk`` through ``sync_2ff``. The core half acts on a toggle one cycle
+after it is seen, performs the access over a registered register bus, and
+returns the read data and an error bit with an acknowledge toggle that crosses
+back the same way. Address and data are held stable across the crossing and
+are its qualified data. PREADY stays low until the acknowledge arrives.
+
+All registers and the store sit on the core side. While the APB half does not
+see the core side as ready, an access completes in its first access cycle with
+PSLVERR and is not performed. Accesses outside the mapped ranges also end
+with PSLVERR.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 106.25 MHz (9.411 ns)
+     - 25 MHz (40 ns)
+     - 0.30 ns
+     - 0.05 ns
+   * - ``apb_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 0.60 ns
+     - 0.05 ns
+
+``core_clk`` is the Fibre Channel word rate, 4.25 Gbaud over 40-bit words. SAS
+and SATA at 3 Gb/s run on the same clock with ``phy_rx_valid`` high in 12 of
+every 17 cycles and low in the others. ``apb_clk`` is asynchronous to
+``core_clk``. Only the APB slave, its half of the crossing and the ``irq``
+register run on ``apb_clk``. The lanes, the store, the crossbar, the
+descriptor table, the counters and the registers run on ``core_clk``.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage ``reset_sync`` in its own
+domain. Each domain also samples the other's reset through ``sync_2ff``, with
+assertion and release both synchronized, and clears its half of the APB
+handshake synchronously. Because the core half acts on a received toggle one
+cycle after it sees it, the clear always wins over a toggle that changed with
+the reset. No signal of a running domain changes asynchronously when the other
+domain is reset.
+
+The core side sets a ready flag one cycle after its own reset ends. The APB
+half starts core-side accesses only while it sees that flag through
+``sync_2ff`` and sees no core reset.
+
+Each lane's ``rst_n`` comes from a retiming flip-flop in the top, cleared
+asynchronously by the top's synchronized core reset and released on
+``core_clk``. The lanes, ``phy_tx*_valid`` and ``cap*_valid`` therefore go low
+in the same instant as the top's core logic. Control registers, valid bits,
+pointers and counters are reset asynchronously. Wide data registers, the
+store, the descriptor table and the rule value and mask words are not reset.
+
+Reset of one domain
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - ``core_rst_n`` alone
+     - ``apb_rst_n`` alone
+   * - ``phy_rx*``
+     - Ignored. Words are lost.
+     - Taken as usual.
+   * - ``phy_tx*``, ``cap*``
+     - Valids low from the assertion until the first word taken after release
+       leaves the lane. Data not defined.
+     - Unaffected.
+   * - APB access starting during the reset
+     - Completes with PSLVERR, not performed. Once the APB half sees the
+       reset, this happens in the first access cycle.
+     - Not accepted, PREADY stays low. After release it completes with
+       PSLVERR, not performed.
+   * - APB access in progress at the assertion
+     - Completes with PSLVERR once the APB half sees the reset. A write may
+       already have been performed in the store, a descriptor or a rule word.
+     - Dropped. A write may or may not have been performed.
+   * - ``irq``
+     - Falls within four ``apb_clk`` cycles, since status and enables clear.
+     - Low.
+   * - Registers, counters, rules
+     - Reset values.
+     - Kept. Lanes and counters keep running.
+   * - Scan ports
+     - Unaffected.
+     - Unaffected.
+
+After either reset, APB accesses end with PSLVERR until the APB half sees
+the core side ready. Software polls ``STATUS`` until a read completes without
+error.
+
+First transfer after a reset
+----------------------------
+
+When ``core_rst_n`` rises more than a setup time before a ``core_clk`` edge
+E1, the top's core logic leaves reset after E2, the lanes after E3, and the
+first ``phy_rx`` word taken is the one sampled at E4. The ready flag is set at
+E3. When ``apb_rst_n`` rises before an ``apb_clk`` edge A1, the APB half leaves
+reset after A2 and sees the ready flag after A4, so the first access that can
+succeed has its setup phase sampled at A5 or later. A release inside a setup
+window can add one edge in either case.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 5 cycles of ``core_clk`` and 5
+cycles of ``apb_clk`` (100 ns in functional mode), with both clocks running.
+The figure covers the slower of the two requirements below with about twice
+the margin. Allowing one extra edge at each synchronizer for metastability:
+
+* ``core_rst_n`` must be seen by the APB half, which takes up to 2 ``apb_clk``
+  periods (40 ns). The APB half has then cleared its toggle within
+  4 ``apb_clk`` periods of the assertion (80 ns), and the core half first
+  samples that toggle at least 3 ``core_clk`` periods after release. The reset
+  must therefore last 80 - 28.2 = 51.8 ns or more.
+* ``apb_rst_n`` must be seen by the core half, which takes up to 2 ``core_clk``
+  periods (18.8 ns). The core half has then cleared its toggle within 4
+  ``core_clk`` periods (37.6 ns), well before the APB half leaves reset and
+  samples it.
+* Pipeline registers that must be cleared are reset asynchronously, so no
+  pipeline needs clock edges during the reset.
+
+Both resets together, from any start state, follow the same rule. In scan mode
+``scan_mode`` holds every ``reset_sync`` output and each lane's ``rst_n``
+inactive, so resets have no effect there.
+
+Modes and scan
+==============
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_en`` opens all
+clock gates through its test enable and selects the scan path. ``scan_mode``
+forces the reset synchronizer outputs inactive so that shifting does not reset
+the chains. In ``func`` both are 0.
+
+All flip-flops are scan flip-flops. Chains do not mix clock domains, so they
+need no lock-up latches. Each lane has 2 chains and the top has 2 on
+``core_clk`` and 1 on ``apb_clk``. Lane c uses top-level chains 2c and 2c+1,
+the top's ``core_clk`` chains are 8 and 9, and the ``apb_clk`` chain is 10.
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after the first global placement. Until then the RTL ties the scan outputs
+to 0.
+
+Clock gates, synchronizers and SRAMs sit behind wrapper modules:
+``clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``), ``sync_2ff``,
+``reset_sync`` and ``sram_512x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist, BIST
+inputs tied off, A_DLY tied high). Register banks with a write enable (rules,
+primitive registers, descriptors, counters, FIFO entries, the response buffer)
+are clocked through clock gates. The delay line shifts in every cycle and is
+not gated, because gating it on valid would count dwords and break the fixed
+7-cycle read timing.
+
+Floorplan and clocking
+======================
+
+The top is a rectangle of 3:2 whose width is set by the four lanes in a row.
+From south to north it holds:
+
+1. the port strip, standard-cell rows about 25 um high that hold the buffer of
+   every switching south port and the antenna cells beside the lanes' south
+   inputs,
+2. the lanes, lane 0 at the west, all in orientation R0, 20 um apart, with
+   nothing placed in the channels between them,
+3. the lane-side strip (descriptor table and read ports, counters, lane
+   register fan-out, lane reset retiming),
+4. the lower bank row, banks 0 to 3, mirrored so that their pins face north,
+5. the crossbar strip (holding registers, arbiters, write muxes, bank output
+   registers and the four 64-bit return buses),
+6. the upper bank row, banks 4 to 7, with their pins facing south,
+7. the north strip (APB slave, crossing, register decode, interrupt, clock and
+   scan entry).
+
+Bank b stands in column b mod 4, centred above lane b mod 4. Each bank is a
+strip of 784.48 um by 191.34 um that blocks Metal1 to Metal4 and has all its
+pins on one long edge, which faces the crossbar strip. Everything between the
+lanes and the crossbar strip passes the lower bank row in the five channels
+beside the banks, three between the columns and one at each outer edge. That
+is about 420 signals, the lanes' store request and response buses and the
+register bus. The longest wires, from lane 0 to banks 3
+and 7, are about 4 mm long and have a full cycle, between the lane's request
+register and the holding register.
+
+The SRAM's clock-to-data time at the slow corner is about 6.5 ns of the
+9.411 ns period. The bank output registers must therefore sit within a few
+tens of microns of the data pins, and the SRAM clock must not arrive later
+than theirs.
+
+The ``core_clk`` tree enters at the north edge and runs a trunk down the
+middle channel to the crossbar strip, then to the SRAM clock pins, the top's
+registers and the four lane clock pins. The lane clock pins are driven early
+by the lane's own insertion delay, so that the lane's registers see the clock
+when the top's do. ``apb_clk`` stays within the north strip.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - lane
+     - Metal1 to Metal4
+     - Metal1 rails, Metal4 and Metal5 straps, supply pins on Metal5
+   * - jammer
+     - Metal1 to Metal5
+     - Metal5 straps over the banks onto their Metal4 pins, TopMetal1 onto
+       the lanes' Metal5, TopMetal2 straps as the block's supply pins, fed
+       at both ends
+
+Sizes and margins
+=================
+
+Delay line
+----------
+
+The delay line must hold a frame's SOF until its decision is written. Number
+the edges from the one at which the SOF enters the input register (edge 0),
+and let the deciding dword enter it at edge d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Edge
+   * - deciding dword and match result leave the matcher (stage 7)
+     - d + 6
+   * - descriptor request register
+     - d + 7
+   * - descriptor in the lane's input register
+     - d + 10
+   * - decision written into the table
+     - d + 11
+   * - SOF written into the FIFO after the 20 delay stages, and read with
+       its entry by the action unit in the following cycle
+     - 27
+
+The decision is in time when d + 11 is at most 27, that is d of 16 or less.
+The slowest ordinary case is SATA at 12 valid cycles in 17 with an ALIGN pair
+inside the header. The SOF is then followed by 8 valid words (the pair and
+dwords 0 to 5), and with the invalid cycles spread through the 17-cycle
+pattern dword 5 enters at cycle 12. Even if all five invalid cycles of one
+pattern fall inside the header it enters at cycle 13. A 20-cycle line leaves
+4 cycles of margin in the ordinary case, and 3 in the bunched one. Each word
+that the FIFO holds delays the SOF by one more slot, which only adds margin.
+
+Decision table
+--------------
+
+A decision entry is needed from the SOF's passage through the tracker until
+the SOF reaches the action unit, which is 23 cycles plus the time to take the
+words ahead of it in the FIFO, at most 54 input words in all. The entry of
+frame n is cleared by the SOF of frame n+8. The specification's limit is
+therefore at most 8 SOFs in any 56 consecutive input words. With their
+six-dword headers, an FC frame and its minimum gap take at least 15 words and
+a SAS frame at least 9. A SATA frame takes at least 7 words (SOF, one FIS
+dword, CRC, EOF, WTRM, SYNC, X_RDY). All three protocols therefore keep to the
+limit.
+
+FIFO depth and greatest lengthening
+-----------------------------------
+
+The level rises only in slots that take no word, which are the added body
+dwords, the CRC of a lengthened body and an inserted ALIGN pair. Added body
+dwords stop at a level of 28. The CRC then brings it to 29, and an ALIGN pair
+that falls due at that point brings it to 31. Another lengthening cannot start
+above 27, and an insertion needs 254 emitted dwords, after which the pair that
+was held back has passed. The level therefore never exceeds 31 of the 32
+entries, and the margin of 4 covers the CRC, one ALIGN pair and one spare
+entry.
+
+From a FIFO at level L0, with no deletable words arriving, a body can be
+lengthened by up to 29 - L0 dwords (28 - L0 added body dwords and the CRC).
+From an empty FIFO this is 29 dwords. Each deletable word that arrives while
+the body lasts is dropped and allows one more. A body can be shortened by its
+whole length, down to the header with a new CRC and EOF.
+
+Read pipeline and latency
+-------------------------
+
+With the edges of the read pipeline, a read returns at edge 4+w with w from 0
+to 3, so a read takes 4 to 7 cycles at the farthest bank and under full
+contention alike. The lane uses each word 7 cycles after its request, which
+is the largest latency, so no pipeline station can be added to the path. At
+most 4 reads are outstanding, one per two body dwords, and the 8-entry
+response buffer holds them with room to spare.
+
+Body reads keep the residue rule because words w and w+4 are 8 body dwords
+apart, at least 8 cycles. Two bodies are separated by at least 9 dwords (CRC,
+EOF, SOF and six header dwords), and passed primitives or inserted ALIGN pairs
+only spread reads further. Within one lane the primitive loader does not read
+while a body is in progress or pending.
+
+APB wait bound
+--------------
+
+A lane holds its slot at a bank only while it has a request pending there.
+Body reads reach one bank at most once in 16 cycles, so body traffic alone
+takes at most one of a lane's four slots at that bank in 16 cycles. The
+primitive loader reads once per rule and pass, one rule at a time, at least 4
+cycles apart, so one lane can hold its slot at one bank for at most
+``MATCH_RULES`` consecutive rounds of 4 cycles. With the four lanes loading
+together in the worst alignment, every slot of 4 rounds is taken, and the APB
+access is served in the next. It therefore waits at most 16 cycles at the bank
+for up to 4 rules, and 4 x ``MATCH_RULES`` cycles above that.
+
+Primitive-register refresh
+--------------------------
+
+One rule's refresh takes at most 16 cycles: up to 5 for a descriptor fetch
+behind the lane's frame fetches, 3 for the fetch itself, 7 for the store read
+and 1 to load. A pass of R enabled primitive rules therefore takes at most
+16R cycles. A write that completes just after a rule's fetch is seen in the
+next pass, which starts within max(64, 16R) cycles. An APB change to a
+primitive's descriptor or store word therefore takes effect within
+max(64, 16R) + 16R cycles after the write completes (128 cycles for 4
+rules), plus the length of every body substitution that is in progress or
+decided meanwhile.
+
+Lane outline
+------------
+
+The lane is a rectangle whose width lets one bank column and one routing
+channel stand above each lane at the lane pitch:
+
+    W >= 784.48 + 65 - 20 = 829.48 um, rounded to W = 830 um.
+
+The lane pitch is W + 20 = 850 um, and the channel beside each bank is
+850 - 784.48 = 65.52 um, used as 65 um. The height follows from the placed
+standard-cell area A at 58% utilization at RTL freeze, rounded up to whole
+rows of 3.78 um:
+
+    H = A / (0.58 x 830 um).
+
+The plan's own registers, about 4,500 scan flip-flops per lane, put the first
+estimate near 900 um. The figure is pending the first placement, which
+replaces this estimate.
+
+Top outline
+-----------
+
+    width = 4 x 830 + 3 x 20 + 2 x 40 = 3,460 um,
+    height = 2/3 x 3,460 = 2,307 um.
+
+The 40 um margins lie at the west and east edges. From south to north the
+height holds the 25 um port strip, the lanes (H) and the two bank rows
+(2 x 191.34 um). The rest, about 1,000 um for H near 900 um, is shared by the
+lane-side, crossbar and north strips.
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Channel
+     - Width
+     - Use
+   * - between lanes
+     - 20 um
+     - empty, no cells or signal routes
+   * - between bank columns
+     - 65.52 um
+     - vertical signals past the lower bank row, about 85 per channel
+   * - west and east of the outer bank columns
+     - 62.76 um
+     - the same, made of the 40 um margin and half of 830 - 784.48 um
+
+A 65 um channel offers about 135 vertical tracks on each of Metal2 and Metal4
+at their 0.48 um pitch, so about 85 signals use a third of them and leave room
+for the clock trunk and supply straps. Signals cross over the banks only on
+Metal5.
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply per rail in total. Drops in the lane and in the
+top add up, so the limit is shared out. The lane gets 1% (10.8 mV at 1.08 V)
+from its Metal5 supply pins to its cells, and the top gets 2% (21.6 mV)
+from the TopMetal2 supply pins to the lane pins, the banks and the top's own
+cells. The top takes the larger share because its grid carries the current of
+four lanes and eight banks across 3.46 mm, while TopMetal1 lands on the lane's
+Metal5 pins over its whole area.
+
+Lane port budgets
+-----------------
+
+The lane's port budgets are derived from the top's and from the wires between
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Lane ports
+     - Delay
+     - Derivation
+   * - ``phy_rx_*`` inputs, ``phy_tx_*`` outputs
+     - 4.0 ns
+     - the top's 3.3 ns plus 0.7 ns for the port buffer and the wire across
+       the port strip
+   * - ``cap_*`` outputs
+     - 5.4 ns
+     - the top's 4.7 ns plus 0.7 ns
+   * - ``st_rsp_*``, ``desc_rsp_*``, ``cfg_valid``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata`` inputs, and ``rst_n`` for recovery
+     - 7.0 ns
+     - the top's launching register and its long wire
+   * - ``st_req_*``, ``desc_req_*``, ``cfg_rvalid``, ``cfg_rdata``, ``evt``
+       outputs
+     - 7.0 ns
+     - the top's long wire to its capturing register
+   * - ``scan_in`` inputs, ``scan_out`` outputs, in ``shift``
+     - 20 ns
+     - half the 40 ns shift period
+
+Every lane input but ``rst_n`` goes to a register before any logic, and every
+output comes from a register. The 9.411 - 0.3 - 7.0 = 2.11 ns left inside the
+lane for a north port covers one register and a buffer, and the top keeps
+7.0 ns for wires of up to 4 mm. The budgets assume that the lane's clock pin
+sees the same clock arrival as the top's port reference, which the early
+drive of the lane clock pins provides.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - lane with 4 rules
+     - 17,000 each, 68,000 for four
+   * - descriptor table with four read ports
+     - 5,000 to 5,500
+   * - crossbar, arbiters, bank registers
+     - 3,500
+   * - counters (32 of 32 bits)
+     - 3,000
+   * - APB, crossing, registers
+     - 1,000
+   * - top's own logic
+     - 11,000 planned, 12,500 to 14,000 by this table
+
+These are estimates. The first synthesis counts both levels, and the default of
+``MATCH_RULES`` is then set once, to the value from 2 to 5 that comes nearest
+17,000 cells per lane. It is not overridden at the instance. Throughput does
+not depend on it.
