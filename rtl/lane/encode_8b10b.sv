@@ -102,9 +102,9 @@ module encode_8b10b (
                   | (low == 5'd28)
                   | (high == 3'd7 && (low == 5'd23 || low == 5'd27 || low == 5'd29 || low == 5'd30));
 
-            // Send anything else as a balanced invalid code that keeps the disparity
+            // Send anything else as a balanced invalid code that holds no comma and keeps the disparity
             if (!legal)
-                encode_symbol = {rd_in, 10'b1000001111};
+                encode_symbol = {rd_in, rd_in ? 10'h1C3 : 10'h23C};
             else if ({2'd0, four[0]} + {2'd0, four[1]} + {2'd0, four[2]} + {2'd0, four[3]} == 3'd2)
                 encode_symbol = {rd_mid, four[0], four[1], four[2], four[3],
                                  six[0], six[1], six[2], six[3], six[4], six[5]};

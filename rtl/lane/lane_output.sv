@@ -30,6 +30,15 @@ module lane_output (
     wire sas = protocol == 2'd1;
     wire sata = protocol == 2'd2;
 
+    // Take only K28.5 or K28.3 alone in byte 0 as a primitive
+    function is_primitive;
+        input [7:0] byte0;
+        input [3:0] k;
+        begin
+            is_primitive = k == 4'b0001 && (byte0 == 8'hBC || byte0 == 8'h7C);
+        end
+    endfunction
+
     reg [DEPTH-1:0] delay_valid;
     reg [45:0]      delay_entry [0:DEPTH-1];
 
@@ -98,13 +107,15 @@ module lane_output (
 
     reg next_eof;
 
-    // Look behind for the next data dword or EOF of the frame, passing over
+    // Look behind for the next frame dword or EOF of the frame, passing over
     // primitives and filler, to find the received CRC. The plan register
     // itself is the last place looked at.
     always @(*) begin
         next_eof = plan_valid && plan_eof;
         for (stage = 0; stage < DEPTH; stage = stage + 1) begin
-            if (delay_valid[stage] && (delay_entry[stage][38] || (delay_entry[stage][35:32] == 4'b0000 && !delay_entry[stage][36])))
+            if (delay_valid[stage]
+                && (delay_entry[stage][38]
+                    || (!delay_entry[stage][36] && !is_primitive(delay_entry[stage][7:0], delay_entry[stage][35:32]))))
                 next_eof = delay_entry[stage][38];
         end
     end
@@ -112,7 +123,7 @@ module lane_output (
     reg        in_frame;
     reg [31:0] crc;
 
-    wire        frame_data = in_frame && merge_k == 4'b0000 && !merge_filler;
+    wire        frame_data = in_frame && !merge_filler && !is_primitive(merge_data[7:0], merge_k);
     wire        replace = frame_data && (merge_insert || (merge_recompute && next_eof));
     wire [31:0] crc_next;
     wire [31:0] crc_final = sata ? crc : ~crc;
@@ -140,32 +151,43 @@ module lane_output (
         end
     end
 
+    // Step the rescrambler on frame dwords, errored ones included, and on SAS idle dwords
+    wire sas_idle = sas && !in_frame && merge_k == 4'b0000;
+    wire scramble = (sas || sata) && (frame_data || sas_idle);
+
     reg        checked_valid;
+    reg        checked_restart;
+    reg        checked_scramble;
     reg [31:0] checked_data;
     reg [3:0]  checked_k;
-    reg        checked_sof;
+    reg [3:0]  checked_bytes;
     reg        checked_eof;
-    reg        checked_scramble;
 
     // Insert the recomputed CRC
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             checked_valid <= 1'b0;
-        else
+            checked_restart <= 1'b0;
+            checked_scramble <= 1'b0;
+        end else begin
             checked_valid <= merge_valid;
+            checked_restart <= merge_valid && merge_sof;
+            checked_scramble <= merge_valid && scramble;
+        end
     end
 
+    // Scramble only bytes without a K flag, so that a code violation stays one
     always @(posedge clk) begin
         checked_data <= replace ? crc_final : merge_data;
         checked_k <= merge_k;
-        checked_sof <= merge_sof;
+        checked_bytes <= scramble ? ~merge_k : 4'b0000;
         checked_eof <= merge_eof;
-        checked_scramble <= (sas || sata) && merge_k == 4'b0000 && !merge_filler && (in_frame || sas);
     end
 
     reg  [15:0] scrambler;
     wire [31:0] scramble_value;
     wire [15:0] scramble_next;
+    wire [31:0] scramble_mask = {{8{checked_bytes[3]}}, {8{checked_bytes[2]}}, {8{checked_bytes[1]}}, {8{checked_bytes[0]}}};
 
     scrambler_step u_scrambler (
         .state (scrambler),
@@ -177,9 +199,9 @@ module lane_output (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             scrambler <= 16'hFFFF;
-        else if (checked_valid && checked_sof)
+        else if (checked_restart)
             scrambler <= 16'hFFFF;
-        else if (checked_valid && checked_scramble)
+        else if (checked_scramble)
             scrambler <= scramble_next;
     end
 
@@ -191,7 +213,7 @@ module lane_output (
     end
 
     always @(posedge clk) begin
-        out_data <= checked_scramble ? checked_data ^ scramble_value : checked_data;
+        out_data <= checked_data ^ (scramble_value & scramble_mask);
         out_k <= checked_k;
         out_fc_eof <= checked_eof && !sas && !sata;
     end

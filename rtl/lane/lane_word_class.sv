@@ -22,7 +22,9 @@ module lane_word_class #(
     wire sas = protocol == 2'd1;
     wire sata = protocol == 2'd2;
     wire fc = ~sas & ~sata;
-    wire is_primitive = k == 4'b0001 && !filler;
+
+    // Take only K28.5 or K28.3 alone in byte 0 as a primitive, and any other K flag as an errored dword
+    wire is_primitive = k == 4'b0001 && (data[7:0] == 8'hBC || data[7:0] == 8'h7C) && !filler;
 
     wire [7:0] byte1 = data[15:8];
     wire [7:0] byte2 = data[23:16];
@@ -47,7 +49,9 @@ module lane_word_class #(
                      && (data == 32'h070707BC || data == 32'h616161BC || data == 32'h7B7B7BBC);
 
     assign is_align = (sata && align0) || (sas && (align0 || align_other));
-    assign is_data = k == 4'b0000 && !filler;
+
+    // Count errored dwords as frame dwords, as the receive side does
+    assign is_data = !is_primitive && !filler;
 
     integer rule;
 
