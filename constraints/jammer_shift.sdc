@@ -1,0 +1,6 @@
+# Jammer, scan shift
+
+set core_period 40.0
+set apb_period 40.0
+set scan_case 1
+source [file join [file dirname [info script]] jammer.sdc]
