@@ -1,0 +1,151 @@
+# Link jammer build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+BUILD := build
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+JAMMER_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Netlists and constraints for the layout
+LANE_NETLIST := $(BUILD)/lane/synth.v
+JAMMER_NETLIST := $(BUILD)/jammer/synth.v
+LANE_FLOW_SDC := constraints/lane_flow.sdc
+JAMMER_FLOW_SDC := constraints/jammer_flow.sdc
+LANE_SLOW_LIB := $(BUILD)/lane/views/lane_slow_1p08V_125C.lib
+
+# Stamp of a stage's inputs
+#
+# The stamp holds the stage's command and the sha256 of its input files, and
+# is rewritten only when that content changes. A stage that depends on it is
+# then redone for new content, never for a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+-include flow/layout.mk
+
+# Placed lane, as the layout flow writes it
+LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
+LANE_PLACED_NETLIST ?= $(BUILD)/lane/placed.v
+
+# Stand in for the layout targets until the layout flow is there
+ifeq ($(wildcard flow/layout.mk),)
+lane-place lane-final jammer-place jammer-final floorplan-check:
+	@echo "layout: flow/layout.mk is missing, so $@ cannot run"
+	@exit 1
+endif
+
+# Synthesis
+#
+# The lane stays a black box at the top. Where the layout flow is present, the
+# top waits for the lane's slow view, so that the box is timed by it and every
+# build of the top sees the same inputs.
+ifneq ($(wildcard flow/layout.mk),)
+JAMMER_BOX_VIEWS := $(LANE_SLOW_LIB)
+endif
+LANE_SYNTH_INPUTS := $(LANE_RTL) constraints/lane.sdc $(LANE_FLOW_SDC) tools/synth.tcl
+JAMMER_SYNTH_INPUTS := $(JAMMER_RTL) constraints/jammer.sdc $(JAMMER_FLOW_SDC) tools/synth.tcl $(JAMMER_BOX_VIEWS)
+
+synth: lane-synth jammer-synth
+lane-synth: $(LANE_NETLIST)
+jammer-synth: $(JAMMER_NETLIST)
+
+$(BUILD)/lane/synth.inputs: FORCE
+	$(call stamp,$(SYNTH) lane,$(LANE_SYNTH_INPUTS))
+
+$(BUILD)/jammer/synth.inputs: $(JAMMER_BOX_VIEWS) FORCE
+	$(call stamp,$(SYNTH) jammer,$(JAMMER_SYNTH_INPUTS))
+
+$(LANE_NETLIST): $(BUILD)/lane/synth.inputs
+	@echo "synthesis: lane"
+	@rm -rf $(BUILD)/lane/synth
+	@SYNTH_TOP=lane SYNTH_OUT=$(BUILD)/lane/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(LANE_FLOW_SDC) \
+	    SYNTH_SOURCES="$(LANE_RTL)" SYNTH_RESETS=rst_n SYNTH_BLACKBOX= SYNTH_BOX_LIBS= \
+	    $(SYNTH) > $(BUILD)/lane/synth.log 2>&1 || { tail -20 $(BUILD)/lane/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/lane/synth.log
+
+$(JAMMER_NETLIST): $(BUILD)/jammer/synth.inputs
+	@echo "synthesis: jammer"
+	@rm -rf $(BUILD)/jammer/synth
+	@SYNTH_TOP=jammer SYNTH_OUT=$(BUILD)/jammer/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(JAMMER_FLOW_SDC) \
+	    SYNTH_SOURCES="$(JAMMER_RTL)" SYNTH_RESETS="core_rst_n apb_rst_n" SYNTH_BLACKBOX=lane \
+	    SYNTH_BOX_LIBS="$(JAMMER_BOX_VIEWS)" \
+	    $(SYNTH) > $(BUILD)/jammer/synth.log 2>&1 || { tail -20 $(BUILD)/jammer/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/jammer/synth.log
+
+# Equivalence with the RTL
+EQUIV_LANE = CLOCKS=core_clk CONSTANTS="scan_en=0" REMOVE=scan_out $(EQUIV)
+
+lane-synth-equiv: $(LANE_NETLIST)
+	$(EQUIV_LANE) lane $(LANE_NETLIST) $(BUILD)/lane/synth/stages $(BUILD)/lane/equiv-synth $(LANE_RTL)
+
+lane-equiv: lane-place
+	$(EQUIV_LANE) lane $(LANE_PLACED_NETLIST) $(BUILD)/lane/synth/stages $(BUILD)/lane/equiv $(LANE_RTL)
+
+# Placed design against its constraints
+lane-place-check: lane-place
+	LEVEL=lane DEF=$(LANE_PLACED_DEF) SDC=$(LANE_FLOW_SDC) $(ROUTER) scripts/check_place.tcl
+
+# Sign-off
+SIGNOFF := signoff run -j $(THREADS)
+
+lock:
+	signoff lock
+
+lane-function:
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(BUILD)/ci/lane-function
+
+jammer-function:
+	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench --out $(BUILD)/ci/jammer-function
+
+lane-early: lane-place
+	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
+
+jammer-early: $(JAMMER_NETLIST)
+	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
+
+signoff: lane-final jammer-final
+	$(SIGNOFF) signoff/lane.toml
+	$(SIGNOFF) signoff/jammer.toml
+
+# Continuous integration
+TESTS := lock lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TESTS); do \
+	    echo "test: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+	    fi; \
+	    echo "test: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "test: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Design descriptions from the source folders
+designs:
+	tclsh scripts/design_lists.tcl
+
+clean:
+	rm -rf $(BUILD)/lane $(BUILD)/jammer $(BUILD)/ci
+
+FORCE:
+
+.PHONY: synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+    jammer-function lane-early jammer-early signoff test designs clean FORCE
