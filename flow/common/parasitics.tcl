@@ -1,0 +1,3 @@
+# Wire parasitics
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

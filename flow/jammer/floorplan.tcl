@@ -1,0 +1,210 @@
+# Jammer floorplan
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/settings.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/pin_order.tcl
+
+# Read the netlist
+read_verilog $::env(NETLIST)
+link_design jammer
+read_sdc $::env(SDC)
+source $flow_dir/common/parasitics.tcl
+
+# Find the lanes and banks by their masters, in index order
+proc macros_of {master_name key} {
+    set keyed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            regexp "${key}\\D*(\\d+)" [$inst getName] -> index
+            lappend keyed [list $index $inst]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+set lanes [macros_of lane lane]
+set banks [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist bank]
+if {[llength $lanes] != 4 || [llength $banks] != 8} {
+    error "expected 4 lanes and 8 banks, found [llength $lanes] and [llength $banks]"
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# Size the outline
+#
+# Four lanes stand in a row with three channels of at most 20 um and two
+# margins of 40 um. Lane origins stay on whole 0.48 um sites, so the lane
+# pitch is rounded down (850.08 um for 830.40 um lanes, a 19.68 um channel)
+# and the margin up (40.32 um). For 830.40 um lanes the width is 3461.28 um
+# and the height, two thirds of it in whole 3.78 um rows, 2305.80 um.
+set site_width 0.48
+set row_height 3.78
+set lane_pitch [expr {floor(($lane_width + 20.0) / $site_width) * $site_width}]
+set margin [expr {ceil(40.0 / $site_width) * $site_width}]
+set die_width [expr {2 * $margin + 3 * $lane_pitch + $lane_width}]
+set die_height [expr {round($die_width * 2.0 / 3.0 / $row_height) * $row_height}]
+puts [format "jammer outline: 2 x %.2f + 3 x %.2f + %.2f = %.2f um wide, %.2f um high" \
+    $margin $lane_pitch $lane_width $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $flow_dir/common/tracks.tcl
+suppress_message PPL 70
+
+# Route signals up to Metal5
+set_routing_layers -signal Metal2-Metal5
+
+# Stack the strips from south to north
+#
+# The port strip holds seven rows of cells (26.46 um) below the lanes' halo of
+# two rows (7.56 um). The north strip is ten rows (37.8 um). The height that
+# the lanes and both bank rows leave is shared evenly, in whole rows, between
+# the lane-side strip and the crossbar strip. Rows stop 10 um short of the
+# sides of every lane and bank, and two rows short of their other edges.
+set halo_x 10.0
+set halo_y [expr {2 * $row_height}]
+set port_strip [expr {7 * $row_height}]
+set north_strip [expr {10 * $row_height}]
+set lane_y [expr {$port_strip + $halo_y}]
+set lane_top [expr {$lane_y + $lane_height}]
+set free_height [expr {$die_height - $north_strip - $lane_top - 2 * $bank_height}]
+set lane_side_strip [expr {floor($free_height / 2.0 / $row_height) * $row_height}]
+set crossbar_strip [expr {$free_height - $lane_side_strip}]
+set lower_bank_y [expr {$lane_top + $lane_side_strip}]
+set upper_bank_y [expr {$lower_bank_y + $bank_height + $crossbar_strip}]
+puts [format "jammer strips: port %.2f, lanes %.2f-%.2f, lane side %.2f, lower banks at %.2f, crossbar %.2f, upper banks at %.2f, north %.2f um" \
+    $port_strip $lane_y $lane_top $lane_side_strip $lower_bank_y $crossbar_strip $upper_bank_y $north_strip]
+
+# Place the lanes in a row, lane 0 at the west
+set index 0
+foreach lane $lanes {
+    set x [expr {$margin + $index * $lane_pitch}]
+    place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0 -exact
+    $lane setPlacementStatus FIRM
+    incr index
+}
+
+# Place bank b in column b mod 4, with its pins toward the crossbar strip
+#
+# The banks' pins lie on their south edge. The lower row is mirrored about
+# the x axis so that its pins face north, and the upper row is left unturned.
+foreach bank $banks {
+    regexp {bank\D*(\d+)} [$bank getName] -> number
+    set column [expr {$number % 4}]
+    set x [expr {$margin + $column * $lane_pitch}]
+    if {$number < 4} {
+        place_macro -macro_name [$bank getName] -location [list $x $lower_bank_y] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$bank getName] -location [list $x $upper_bank_y] -orientation R0 -exact
+    }
+    $bank setPlacementStatus FIRM
+}
+
+# Cut rows under the macros and their halos
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Keep the channels between lanes empty
+for {set channel 0} {$channel < 3} {incr channel} {
+    set west [expr {$margin + $channel * $lane_pitch + $lane_width}]
+    set east [expr {$margin + ($channel + 1) * $lane_pitch}]
+    create_blockage -region [list $west [expr {$lane_y - $halo_y}] $east [expr {$lane_top + $halo_y}]]
+}
+
+# Leave the channels beside the banks to buffers
+#
+# The placer would otherwise fill them with logic and choke the routes from
+# the crossbar strip to the lanes, so only repair may use them.
+foreach row_y [list $lower_bank_y $upper_bank_y] {
+    set edges [list 0.0]
+    for {set column 0} {$column < 4} {incr column} {
+        set west [expr {$margin + $column * $lane_pitch}]
+        lappend edges $west [expr {$west + $bank_width}]
+    }
+    lappend edges $die_width
+    foreach {west east} $edges {
+        create_blockage -soft -region [list $west $row_y $east [expr {$row_y + $bank_height}]]
+    }
+}
+
+# Fence each bank's own registers against its pins
+#
+# The bank's clock-to-data time leaves little of the cycle, so its output
+# register and the request holding registers must sit beside its pins. Each
+# bank gets a fence of sixteen rows (60.48 um) across its width on the
+# crossbar side, holding the cells of its slice of the store port.
+set fence_depth [expr {16 * $row_height}]
+foreach bank $banks {
+    regexp {bank\D*(\d+)} [$bank getName] -> number
+    set box [$bank getBBox]
+    set west [expr {[$box xMin] / double($dbu)}]
+    set east [expr {[$box xMax] / double($dbu)}]
+    if {$number < 4} {
+        set south [expr {[$box yMax] / double($dbu)}]
+    } else {
+        set south [expr {[$box yMin] / double($dbu) - $fence_depth}]
+    }
+    set region [odb::dbRegion_create [ord::get_db_block] "bank${number}_fence"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round($east * $dbu)}] [expr {round(($south + $fence_depth) * $dbu)}]
+    set group [odb::dbGroup_create $region "bank${number}_slice"]
+    set prefix "u_store_port.g_bank\[$number\]."
+    set members 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "no cells match $prefix"
+    }
+    puts [format "jammer fences: bank %d slice of %d cells in %.2f-%.2f x %.2f-%.2f um" \
+        $number $members $west $east $south [expr {$south + $fence_depth}]]
+}
+
+# Place the south pins under the lanes' own pins
+#
+# Each port of lane c sits at the same x as the matching pin of that lane, so
+# the die follows the PHY quad order with lane 0 at the west.
+set lane_pins [phy_quad_order]
+set index 0
+foreach lane $lanes {
+    set port_names [phy_quad_order $index]
+    foreach pin $lane_pins port $port_names {
+        set box [[$lane findITerm $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name $port -layer Metal2 -location [list $x 0] -force_to_die_boundary
+    }
+    incr index
+}
+puts "jammer pins: [expr {4 * [llength $lane_pins]}] south pins under the lanes"
+
+# Place the north pins around the middle of the edge
+set north_pins [jammer_north_order]
+set north_pitch [expr {4 * $site_width}]
+set north_start [expr {round(($die_width - $north_pitch * ([llength $north_pins] - 1)) / 2.0 / $site_width) * $site_width}]
+set index 0
+foreach pin $north_pins {
+    place_pin -pin_name $pin -layer Metal2 -location [list [expr {$north_start + $index * $north_pitch}] $die_height] -force_to_die_boundary
+    incr index
+}
+puts [format "jammer pins: %d north pins at a pitch of %.2f um from x = %.2f um" [llength $north_pins] $north_pitch $north_start]
+
+# Stop on a port that neither edge list holds
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] is in no pin list"
+    }
+}
+
+report_design_area
+write_db $::env(OUTPUT)

@@ -1,0 +1,111 @@
+# Layout flow through placement
+
+# Tool threads, held at 4 for every layout run
+override THREADS := 4
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+LANE_LAYOUT := $(BUILD)/lane/layout
+LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
+LANE_PLACED_NETLIST ?= $(BUILD)/lane/placed.v
+LANE_VIEWS := $(BUILD)/lane/views
+LANE_LEF := $(LANE_VIEWS)/lane.lef
+LANE_CORNER_LIBS := $(LANE_VIEWS)/lane_slow_1p08V_125C.lib $(LANE_VIEWS)/lane_typ_1p20V_25C.lib $(LANE_VIEWS)/lane_fast_1p32V_m40C.lib
+JAMMER_LAYOUT := $(BUILD)/jammer/layout
+JAMMER_PLACED_DEF := $(BUILD)/jammer/placed.def
+JAMMER_PLACED_NETLIST := $(BUILD)/jammer/placed.v
+
+# Macro views at the top
+JAMMER_MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef $(LANE_LEF)
+JAMMER_MACRO_LIBS := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_SLOW_LIB)
+
+# One layout stage
+#
+# $(1) level, $(2) stage, $(3) checkpoint it starts from, $(4) other inputs,
+# $(5) environment of the run. The stage reruns when the content of its
+# script, the shared scripts, its start or its other inputs changes.
+define layout_stage
+$$(BUILD)/$(1)/layout/$(2).inputs: $(3) $(4) FORCE
+	$$(call stamp,$$(ROUTER) flow/$(1)/$(2).tcl $(5),flow/$(1)/$(2).tcl $$(LAYOUT_COMMON) $(3) $(4))
+
+$$(BUILD)/$(1)/layout/$(2).odb: $$(BUILD)/$(1)/layout/$(2).inputs
+	@echo "layout: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	INPUT=$(3) OUTPUT=$$@ THREADS=$$(THREADS) $(5) \
+	    $$(ROUTER) flow/$(1)/$(2).tcl > $$(BUILD)/$(1)/layout/$(2).log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/layout/$(2).log; rm -f $$@; exit 1; }; \
+	grep -E "^(lane|jammer|scan|[a-z]+ placed)[ :]" $$(BUILD)/$(1)/layout/$(2).log || true; \
+	echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Lane stages
+LANE_ENV := NETLIST=$(LANE_NETLIST) SDC=$(LANE_FLOW_SDC)
+$(eval $(call layout_stage,lane,floorplan,,$(LANE_NETLIST) $(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ENV)))
+$(eval $(call layout_stage,lane,scan_swap,$(LANE_LAYOUT)/floorplan.odb,,$(LANE_ENV)))
+$(eval $(call layout_stage,lane,pdn,$(LANE_LAYOUT)/scan_swap.odb,,$(LANE_ENV)))
+$(eval $(call layout_stage,lane,place,$(LANE_LAYOUT)/pdn.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ENV)))
+$(eval $(call layout_stage,lane,scan_stitch,$(LANE_LAYOUT)/place.odb,,$(LANE_ENV)))
+$(eval $(call layout_stage,lane,repair,$(LANE_LAYOUT)/scan_stitch.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ENV)))
+
+# Placed lane for the checks that follow
+$(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) &: $(LANE_LAYOUT)/repair.odb
+	cp $(LANE_LAYOUT)/repair.def $(LANE_PLACED_DEF)
+	cp $(LANE_LAYOUT)/repair.v $(LANE_PLACED_NETLIST)
+
+lane-place: $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST)
+	@cat $(LANE_LAYOUT)/repair_timing.rpt
+
+# Lane abstract, one timing view per corner, each in a run of its own
+$(LANE_VIEWS)/views.inputs: $(LANE_LAYOUT)/repair.odb FORCE
+	$(call stamp,$(ROUTER) flow/lane/abstract.tcl,flow/lane/abstract.tcl $(LAYOUT_COMMON) $(LANE_LAYOUT)/repair.odb $(LANE_FLOW_SDC) constraints/lane.sdc)
+
+$(LANE_VIEWS)/lane_%.lib: $(LANE_VIEWS)/views.inputs
+	@mkdir -p $(LANE_VIEWS)
+	@echo "layout: lane view $*"
+	@corner=$(firstword $(subst _, ,$*)); \
+	INPUT=$(LANE_LAYOUT)/repair.odb OUTPUT_DIR=$(LANE_VIEWS) CORNER=$$corner THREADS=$(THREADS) SDC=$(LANE_FLOW_SDC) \
+	    $(ROUTER) flow/lane/abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_VIEWS)/abstract_$$corner.log; exit 1; }
+
+$(LANE_LEF): $(LANE_VIEWS)/lane_slow_1p08V_125C.lib
+
+lane-views: $(LANE_LEF) $(LANE_CORNER_LIBS)
+
+# Jammer stages, with the lane as a macro
+JAMMER_ENV := NETLIST=$(JAMMER_NETLIST) SDC=$(JAMMER_FLOW_SDC) MACRO_LEFS="$(JAMMER_MACRO_LEFS)" MACRO_LIBS="$(JAMMER_MACRO_LIBS)"
+JAMMER_VIEWS := $(LANE_LEF) $(LANE_SLOW_LIB)
+$(eval $(call layout_stage,jammer,floorplan,,$(JAMMER_NETLIST) $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ENV)))
+$(eval $(call layout_stage,jammer,scan_swap,$(JAMMER_LAYOUT)/floorplan.odb,$(JAMMER_VIEWS),$(JAMMER_ENV)))
+$(eval $(call layout_stage,jammer,pdn,$(JAMMER_LAYOUT)/scan_swap.odb,$(JAMMER_VIEWS),$(JAMMER_ENV)))
+$(eval $(call layout_stage,jammer,place,$(JAMMER_LAYOUT)/pdn.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ENV)))
+$(eval $(call layout_stage,jammer,scan_stitch,$(JAMMER_LAYOUT)/place.odb,$(JAMMER_VIEWS),$(JAMMER_ENV)))
+$(eval $(call layout_stage,jammer,repair,$(JAMMER_LAYOUT)/scan_stitch.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ENV)))
+
+$(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST) &: $(JAMMER_LAYOUT)/repair.odb
+	cp $(JAMMER_LAYOUT)/repair.def $(JAMMER_PLACED_DEF)
+	cp $(JAMMER_LAYOUT)/repair.v $(JAMMER_PLACED_NETLIST)
+
+jammer-place: $(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST)
+	@cat $(JAMMER_LAYOUT)/repair_timing.rpt
+
+# Routing is not part of this flow yet
+lane-final jammer-final:
+	@echo "layout: the flow ends at placement, so $@ cannot run"
+	@exit 1
+
+# Floorplan and scan targets of both placed levels
+floorplan-check: lane-place jammer-place
+	LEVEL=lane DEF=$(LANE_PLACED_DEF) $(ROUTER) scripts/check_floorplan.tcl
+	LEVEL=jammer DEF=$(JAMMER_PLACED_DEF) MACRO_LEFS="$(JAMMER_MACRO_LEFS)" $(ROUTER) scripts/check_floorplan.tcl
+
+# Pictures of the placed levels
+lane-picture: $(LANE_PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/lane/placed.png openroad -exit scripts/layout_picture.tcl
+
+jammer-picture: $(JAMMER_PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/jammer/placed.png MACRO_LEFS="$(JAMMER_MACRO_LEFS)" \
+	    openroad -exit scripts/layout_picture.tcl
+
+.PHONY: lane-place lane-views jammer-place lane-final jammer-final floorplan-check lane-picture jammer-picture
