@@ -49,6 +49,12 @@ set options [list -top $top]
 foreach box $::env(SYNTH_BLACKBOX) {
     lappend options -blackbox $box
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        puts "synth: parameter $parameter"
+        lappend options -parameter $parameter
+    }
+}
 read_rtl {*}$options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
