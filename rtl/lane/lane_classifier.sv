@@ -41,7 +41,6 @@ module lane_classifier (
 
     // Treat only K28.5 or K28.3 in byte 0 as a primitive, and any other K flag as an errored dword
     wire primitive_word = (in_k == 4'b0001) & ((byte0 == 8'hBC) | (byte0 == 8'h7C));
-    wire data_word = in_k == 4'b0000;
 
     // Find Fibre Channel ordered sets
     wire fc_pair = (byte0 == 8'hBC) & (byte2 == byte3);
@@ -74,9 +73,9 @@ module lane_classifier (
     wire filler = sata & cont_active & ~primitive_word;
     wire within_frame = in_frame & ~sof & ~eof;
 
-    // Step the scrambler on frame dwords, errored ones included, and on SAS idle dwords
+    // Step the scrambler on frame dwords and SAS idle dwords, errored ones included
     wire frame_dword = within_frame & ~primitive_word & ~filler;
-    wire sas_idle = sas & ~in_frame & data_word;
+    wire sas_idle = sas & ~in_frame & ~primitive_word;
     wire scrambled = (sas | sata) & (frame_dword | sas_idle);
 
     // Leave bytes with a K flag as received, so that a code violation stays K0.0

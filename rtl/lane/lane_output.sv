@@ -151,8 +151,8 @@ module lane_output (
         end
     end
 
-    // Step the rescrambler on frame dwords, errored ones included, and on SAS idle dwords
-    wire sas_idle = sas && !in_frame && merge_k == 4'b0000;
+    // Step the rescrambler on frame dwords and SAS idle dwords, errored ones included
+    wire sas_idle = sas && !in_frame && !is_primitive(merge_data[7:0], merge_k);
     wire scramble = (sas || sata) && (frame_data || sas_idle);
 
     reg        checked_valid;
