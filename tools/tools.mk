@@ -5,9 +5,10 @@ SYNTH_VERSION_CMD = gatesyn --version
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_SUMMARY = grep -E "^(cells|registers|area|worst slack|total negative slack|cpu) "
 
-# Layout, with OpenROAD's commands
+# Layout, with OpenROAD's commands and the router's own options from its hook file
 ROUTER_VERSION_CMD = laypnr -version
-ROUTER = laypnr -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+ROUTER = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 
 # Simulation
 SIM_VERSION_CMD = poppy --version
@@ -25,3 +26,8 @@ tool-versions:
 	@$(EQUIV_VERSION_CMD) | head -1
 
 .PHONY: tool-versions
+
+# Options of the simulator for the project's own checks
+SIM_TOP = --top
+SIM_GATES = -nospecify
+SIM_THREADS = --threads $(THREADS)
