@@ -301,21 +301,25 @@ lane c = p div 119 at offset p mod 119:
 
    * - Offset in group
      - Pin
-   * - 0 to 39
-     - ``phy_rx{c}_data[0]`` to ``phy_rx{c}_data[39]``
-   * - 40
+   * - 0
      - ``phy_rx{c}_valid``
-   * - 41 to 80
-     - ``phy_tx{c}_data[0]`` to ``phy_tx{c}_data[39]``
+   * - 1 + 20s to 10 + 20s (s = 0 to 3)
+     - ``phy_rx{c}_data[10s]`` to ``phy_rx{c}_data[10s+9]``
+   * - 11 + 20s to 20 + 20s (s = 0 to 3)
+     - ``phy_tx{c}_data[10s]`` to ``phy_tx{c}_data[10s+9]``
    * - 81
      - ``phy_tx{c}_valid``
-   * - 82 to 117
-     - ``cap{c}_data[0]`` to ``cap{c}_data[35]``
-   * - 118
+   * - 82
      - ``cap{c}_valid``
+   * - 83 to 118
+     - ``cap{c}_data[0]`` to ``cap{c}_data[35]``
 
-The 476 south pins therefore run from ``phy_rx0_data[0]`` at the west to
-``cap3_valid`` at the east. Each group lies within its own lane's span, and
+Each received symbol stands beside the same symbol of the returned word, as
+the PHY quad presents them. The list is written once, in the layout flow's
+pin-order script, and the floorplan check compares the placed pins with it.
+
+The 476 south pins therefore run from ``phy_rx0_valid`` at the west to
+``cap3_data[35]`` at the east. Each group lies within its own lane's span, and
 the lane's south pins are in the same order directly above the die pins.
 
 APB
@@ -533,9 +537,9 @@ Events
        primitive matched by a loaded rule while ``CTRL.enable`` is 1
    * - 2
      - action
-     - SOF taken by the action unit with action XOR, DROP or BODY, whether or
-       not the frame is long enough for it, and primitive changed by XOR, DROP
-       or PRIM
+     - SOF taken by the action unit with action XOR or DROP, whether or not
+       the frame holds the indexed dword, start of a substituted body, and
+       primitive changed by XOR, DROP or PRIM
    * - 3
      - code error
      - valid word with a code violation or disparity error in any symbol

@@ -166,11 +166,13 @@ SAS and SATA are scrambled and FC is not. The scrambler is the LFSR
 G(x) = x^16 + x^15 + x^13 + x^4 + 1, set to 16'hFFFF at every SOF. It yields one
 32-bit value per step, the first two after the SOF being 32'hC2D2768D and
 32'h1F26B368. It steps on each frame dword, CRC and errored dwords included,
-and in SAS also on each idle dword. It does not step on a primitive or on
-filler. The descrambled value is the received data XOR the scrambler value.
-The rescrambler on the output side keeps its own state by the same rule over
-the emitted stream, so a frame that passes unchanged leaves with the bits it
-arrived with.
+and in SAS also on each idle dword. In SAS it steps as well on an errored
+dword outside a frame, which takes the place of an idle dword. Only the bytes
+of an errored dword without a K flag are descrambled, inside and outside
+frames. It does not step on a primitive or on filler. The descrambled value is
+the received data XOR the scrambler value. The rescrambler on the output side
+keeps its own state by the same rule over the emitted stream, so a frame that
+passes unchanged leaves with the bits it arrived with.
 
 CRC
 ~~~
@@ -266,11 +268,12 @@ Substituted bodies
 ~~~~~~~~~~~~~~~~~~
 
 While the new body is emitted, each body dword takes and discards one
-received dword of the old body or its CRC, as long as any are left. Until the
-new EOF has gone out, a primitive other than the received EOF, or filler, that
-reaches the head of the FIFO passes in its slot, and the planned dword waits
-for the next slot. SATA flow control and ALIGN pairs thereby survive. The CRC
-of a substituted frame is always recomputed.
+received word of the old body, as long as any are left before the received
+EOF. Received primitives inside the old body are discarded with it, because
+the received frame's flow control no longer describes the frame that leaves.
+An ALIGN that reaches the head of the FIFO is the exception: it passes in its
+slot, and the planned dword waits for the next slot. The CRC of a substituted
+frame is always recomputed.
 
 A *shorter* body is followed at once by its CRC and EOF, and these two slots
 also take and discard received dwords. The received words left over after the
@@ -283,10 +286,11 @@ emitted without taking a word, and its EOF takes the received EOF. The body is
 cut at the FIFO limit given under "Fill-word FIFO and slots", and the cut
 raises an event.
 
-The EOF of a substituted frame is the received frame's own EOF when the new
-body is at least as long as the received one. A shorter FC body ends with EOFn,
-because the received EOF need not have arrived when the new one is due. SAS and
-SATA have one EOF value each.
+The EOF of a substituted frame is the received frame's own EOF whenever that
+EOF is at the head of the FIFO in the new EOF's slot, which is always the case
+for a body at least as long as the received one, cut or not. Otherwise (a
+shorter FC body) the frame ends with EOFn, because the received EOF's type is
+not known yet. SAS and SATA have one EOF value each.
 
 Primitive actions
 ~~~~~~~~~~~~~~~~~
@@ -357,9 +361,9 @@ and drains only by dropping deletable words.
 These rules keep the FC minimum gap of 6 ordered sets and all primitives
 that gives a SATA CONT its meaning.
 
-A body dword that would be emitted without taking a word is emitted only when
-L(k-1) is 27 or less. In the first such slot with L(k-1) of 28 or more the body
-is cut, and its CRC and EOF follow at once. Each lengthening is thereby limited
+A body dword is emitted only when L(k-1) is 27 or less, whether or not it
+takes a word. In the first body slot with L(k-1) of 28 or more the body is
+cut, and its CRC and EOF follow at once. Each lengthening is thereby limited
 by the entries free at the time. Successive lengthened frames share the same
 32 entries, so a second frame that arrives before the FIFO has drained can add
 only what the first left free.
@@ -372,9 +376,12 @@ pairs. Received ALIGNs are not deleted, but a lengthened body delays them.
 The action unit therefore counts the non-ALIGN dwords emitted since the last
 ALIGN. When the count reaches 254 and the dword it would emit next is not an
 ALIGN, it emits an ALIGN pair in that slot and the next, without taking
-words. Insertion can fall anywhere, inside frames and substituted bodies included,
-since ALIGN is transparent in SATA. The count starts at 0 after reset. FC and
-SAS get no insertion.
+words. Insertion can fall anywhere, inside frames and substituted bodies
+included, since ALIGN is transparent in SATA. It needs L(k-1) of 28 or less
+in a body dword or CRC slot, and 29 or less elsewhere (the slot in which a
+body starts included), so that the FIFO never
+holds more than 32 words; above that the pair waits for the level to fall.
+The count starts at 0 after reset. FC and SAS get no insertion.
 
 A source that keeps to the rate needs no insertion while the FIFO level is
 steady, because received pairs then leave with the same spacing. Each
@@ -390,7 +397,9 @@ can arrive out of order and wait in an 8-entry response buffer indexed by tag.
 Each word is used exactly 7 cycles after its request. A word that has not
 arrived by then is an underrun. Its dword leaves with K flags 4'b0001 and data
 32'h00000000, so that symbol 0 is a code violation on the link, and the
-underrun event pulses. The new CRC covers the zero data.
+underrun event pulses. It counts as an errored frame dword, so the new CRC
+covers it and the rescrambler steps on it, which keeps the far end's
+descrambler in step.
 
 The lane does not send two reads whose addresses agree in ``addr[1:0]`` within
 4 cycles. Body reads keep this by construction (see "Read pipeline" below),
