@@ -18,9 +18,13 @@ if {$scan_case ne ""} {
 }
 
 # Drivers
-# The top's clock tree drives the clock pin, and its repeaters or port buffers drive every other input
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports core_clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The top's clock tree drives the clock pin, and its repeaters or port buffers drive every other input.
+# The timing views leave them out, since a view would count the driver into every arc and the top times
+# its own drivers.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports core_clk]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+}
 
 # Loads
 # South outputs see only the port buffer in the strip right below the lane

@@ -1,11 +1,14 @@
-# Layout flow through placement
+# Layout flow
 
 # Tool threads, held at 4 for every layout run
 override THREADS := 4
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
+LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS)
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+GDS_MERGE := klayout -b -r scripts/gds_merge.py
 
 LANE_LAYOUT := $(BUILD)/lane/layout
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
@@ -57,15 +60,41 @@ $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) &: $(LANE_LAYOUT)/repair.odb
 lane-place: $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST)
 	@cat $(LANE_LAYOUT)/repair_timing.rpt
 
+# Lane from the clock tree to the final database, timed at the slow and fast corners
+LANE_ROUTE_ENV := $(LANE_ENV) CORNERS="slow fast"
+$(eval $(call layout_stage,lane,cts,$(LANE_LAYOUT)/repair.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
+$(eval $(call layout_stage,lane,groute,$(LANE_LAYOUT)/cts.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
+$(eval $(call layout_stage,lane,droute,$(LANE_LAYOUT)/groute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
+$(eval $(call layout_stage,lane,final,$(LANE_LAYOUT)/droute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
+
+# Routed lane for sign-off and the top
+LANE_FINAL := $(BUILD)/lane/final
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef &: $(LANE_LAYOUT)/final.odb
+	cp $(LANE_LAYOUT)/final.def $(LANE_FINAL).def
+	cp $(LANE_LAYOUT)/final.v $(LANE_FINAL).v
+	cp $(LANE_LAYOUT)/final.spef $(LANE_FINAL).spef
+
+$(LANE_FINAL).gds: $(LANE_FINAL).def scripts/gds_merge.py
+	@echo "layout: lane GDS"
+	@start=$$(date +%s); \
+	DESIGN=lane DEF=$< LEFS="$(KIT_LEFS)" GDS_FILES="$(KIT_GDS)" OUTPUT=$@ \
+	    $(GDS_MERGE) > $(BUILD)/lane/gds.log 2>&1 || { tail -20 $(BUILD)/lane/gds.log; rm -f $@; exit 1; }; \
+	tail -1 $(BUILD)/lane/gds.log; \
+	echo "layout: lane GDS took $$(( $$(date +%s) - start )) s"
+
+lane-final: $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_LEF) $(LANE_CORNER_LIBS)
+	@cat $(LANE_LAYOUT)/final_timing.rpt
+
 # Lane abstract, one timing view per corner, each in a run of its own
-$(LANE_VIEWS)/views.inputs: $(LANE_LAYOUT)/repair.odb FORCE
-	$(call stamp,$(ROUTER) flow/lane/abstract.tcl,flow/lane/abstract.tcl $(LAYOUT_COMMON) $(LANE_LAYOUT)/repair.odb $(LANE_FLOW_SDC) constraints/lane.sdc)
+$(LANE_VIEWS)/views.inputs: $(LANE_LAYOUT)/final.odb FORCE
+	$(call stamp,$(ROUTER) flow/lane/abstract.tcl,flow/lane/abstract.tcl $(LAYOUT_COMMON) $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.spef constraints/lane_views.sdc constraints/lane.sdc)
 
 $(LANE_VIEWS)/lane_%.lib: $(LANE_VIEWS)/views.inputs
 	@mkdir -p $(LANE_VIEWS)
 	@echo "layout: lane view $*"
 	@corner=$(firstword $(subst _, ,$*)); \
-	INPUT=$(LANE_LAYOUT)/repair.odb OUTPUT_DIR=$(LANE_VIEWS) CORNER=$$corner THREADS=$(THREADS) SDC=$(LANE_FLOW_SDC) \
+	INPUT=$(LANE_LAYOUT)/final.odb SPEF=$(LANE_LAYOUT)/final.spef OUTPUT_DIR=$(LANE_VIEWS) CORNER=$$corner \
+	    THREADS=$(THREADS) SDC=constraints/lane_views.sdc \
 	    $(ROUTER) flow/lane/abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_VIEWS)/abstract_$$corner.log; exit 1; }
 
@@ -75,7 +104,7 @@ lane-views: $(LANE_LEF) $(LANE_CORNER_LIBS)
 
 # Jammer stages, with the lane as a macro
 JAMMER_ENV := NETLIST=$(JAMMER_NETLIST) SDC=$(JAMMER_FLOW_SDC) MACRO_LEFS="$(JAMMER_MACRO_LEFS)" MACRO_LIBS="$(JAMMER_MACRO_LIBS)"
-JAMMER_VIEWS := $(LANE_LEF) $(LANE_SLOW_LIB)
+JAMMER_VIEWS := $(LANE_LEF) $(LANE_CORNER_LIBS)
 $(eval $(call layout_stage,jammer,floorplan,,$(JAMMER_NETLIST) $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ENV)))
 $(eval $(call layout_stage,jammer,scan_swap,$(JAMMER_LAYOUT)/floorplan.odb,$(JAMMER_VIEWS),$(JAMMER_ENV)))
 $(eval $(call layout_stage,jammer,pdn,$(JAMMER_LAYOUT)/scan_swap.odb,$(JAMMER_VIEWS),$(JAMMER_ENV)))
@@ -90,22 +119,43 @@ $(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST) &: $(JAMMER_LAYOUT)/repair.odb
 jammer-place: $(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST)
 	@cat $(JAMMER_LAYOUT)/repair_timing.rpt
 
-# Routing is not part of this flow yet
-lane-final jammer-final:
-	@echo "layout: the flow ends at placement, so $@ cannot run"
-	@exit 1
+# Jammer from the clock tree to the final database, timed at the slow and fast corners
+JAMMER_ROUTE_ENV := $(JAMMER_ENV) CORNERS="slow fast"
+$(eval $(call layout_stage,jammer,cts,$(JAMMER_LAYOUT)/repair.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call layout_stage,jammer,groute,$(JAMMER_LAYOUT)/cts.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call layout_stage,jammer,droute,$(JAMMER_LAYOUT)/groute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call layout_stage,jammer,final,$(JAMMER_LAYOUT)/droute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+
+# Routed top, with the lane's own GDS in each lane
+JAMMER_FINAL := $(BUILD)/jammer/final
+$(JAMMER_FINAL).def $(JAMMER_FINAL).v $(JAMMER_FINAL).spef &: $(JAMMER_LAYOUT)/final.odb
+	cp $(JAMMER_LAYOUT)/final.def $(JAMMER_FINAL).def
+	cp $(JAMMER_LAYOUT)/final.v $(JAMMER_FINAL).v
+	cp $(JAMMER_LAYOUT)/final.spef $(JAMMER_FINAL).spef
+
+$(JAMMER_FINAL).gds: $(JAMMER_FINAL).def $(LANE_FINAL).gds scripts/gds_merge.py
+	@echo "layout: jammer GDS"
+	@start=$$(date +%s); \
+	DESIGN=jammer DEF=$< LEFS="$(KIT_LEFS) $(JAMMER_MACRO_LEFS)" GDS_FILES="$(KIT_GDS) $(PLATFORM_DIR)/gds/$(SRAM).gds" \
+	    BLOCK_GDS=$(LANE_FINAL).gds OUTPUT=$@ \
+	    $(GDS_MERGE) > $(BUILD)/jammer/gds.log 2>&1 || { tail -20 $(BUILD)/jammer/gds.log; rm -f $@; exit 1; }; \
+	tail -1 $(BUILD)/jammer/gds.log; \
+	echo "layout: jammer GDS took $$(( $$(date +%s) - start )) s"
+
+jammer-final: $(JAMMER_FINAL).gds $(JAMMER_FINAL).v $(JAMMER_FINAL).spef
+	@cat $(JAMMER_LAYOUT)/final_timing.rpt
 
 # Floorplan and scan targets of both placed levels
 floorplan-check: lane-place jammer-place
 	LEVEL=lane DEF=$(LANE_PLACED_DEF) $(ROUTER) scripts/check_floorplan.tcl
 	LEVEL=jammer DEF=$(JAMMER_PLACED_DEF) MACRO_LEFS="$(JAMMER_MACRO_LEFS)" $(ROUTER) scripts/check_floorplan.tcl
 
-# Pictures of the placed levels
-lane-picture: $(LANE_PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/lane/placed.png openroad -exit scripts/layout_picture.tcl
+# Pictures of the routed levels
+lane-picture: $(LANE_FINAL).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/lane/final.png openroad -exit scripts/layout_picture.tcl
 
-jammer-picture: $(JAMMER_PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/jammer/placed.png MACRO_LEFS="$(JAMMER_MACRO_LEFS)" \
+jammer-picture: $(JAMMER_FINAL).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/jammer/final.png MACRO_LEFS="$(JAMMER_MACRO_LEFS)" \
 	    openroad -exit scripts/layout_picture.tcl
 
 .PHONY: lane-place lane-views jammer-place lane-final jammer-final floorplan-check lane-picture jammer-picture

@@ -8,3 +8,13 @@ rules-2,2026-12-23,5a8e41b,lane,synthesis,0.5733,0.0000,,,,360435,14589
 rules-3,2026-12-23,5a8e41b,lane,synthesis,-0.2761,-1.8890,,,,393106,16082
 rules-4,2026-12-23,5a8e41b,lane,synthesis,0.8492,0.0000,,,,424331,17508
 rules-5,2026-12-23,5a8e41b,lane,synthesis,0.0371,0.0000,,,,456704,18952
+pnr-lane-1,2026-12-23,5a8e41b,lane,final,0.918,0.000,0.063,2,0,565340,22748
+cts-jammer-1,2026-12-23,5a8e41b,jammer,clock tree,1.481,0.000,0.100,,,,
+cts-jammer-2,2026-12-23,5a8e41b,jammer,clock tree,1.564,0.000,0.100,,,,
+pnr-jammer-1,2026-12-23,5a8e41b,jammer,detailed route,-0.576,-0.576,0.100,4239,1471,,
+pnr-jammer-2,2026-12-23,5a8e41b,jammer,final,1.488,0.000,0.034,106,0,5339736,32266
+signoff-lane-1,2026-12-23,5a8e41b,lane,sign-off (5 checks),0.979,0.000,0.054,,0,565340,22748
+signoff-lane-2,2026-12-23,5a8e41b,lane,sign-off (decks and clocks),0.979,0.000,0.054,,0,565340,22748
+signoff-lane-3,2026-12-23,5a8e41b,lane,sign-off (constraints and equivalence),0.979,0.000,0.054,,0,565340,22748
+pnr-lane-2,2026-12-23,732fc4c,lane,final,0.929,0.000,0.076,1,0,562983,22639
+pnr-jammer-3,2026-12-23,732fc4c,jammer,final,1.579,0.000,0.049,180,0,5337181,31978

@@ -1,0 +1,46 @@
+# Jammer global route
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/common/timing_libs.tcl
+source $flow_dir/common/settings.tcl
+source $flow_dir/common/report.tcl
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $flow_dir/common/parasitics.tcl
+
+# Route signals on Metal2 to Metal5, over the lanes on Metal5 alone
+set_routing_layers -signal Metal2-Metal5
+
+# Keep nearly every track of the upright layers
+#
+# Only Metal2 and Metal4 run north through the channels beside the banks, and
+# the middle channel of the lower row carries both lane 1's store port and the
+# register bus of the lane-side strip. The strips hold few cells, so little
+# room is held back for pin access.
+set_global_routing_layer_adjustment Metal2 0.05
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -verbose -congestion_report_file [file rootname $::env(OUTPUT)]_congestion.rpt
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas on the global routes
+#
+# The diodes beside the lanes' pins were placed with the cells, since the
+# lane's abstract carries no antenna areas that this repair could see.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file [file rootname $::env(OUTPUT)]_antenna.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_stage "global route"
+write_db $::env(OUTPUT)
