@@ -34,6 +34,7 @@ define stamp
 endef
 
 -include flow/layout.mk
+include checks/checks.mk
 
 # Placed lane, as the layout flow writes it
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
@@ -118,6 +119,7 @@ jammer-early: $(JAMMER_NETLIST)
 signoff: lane-final jammer-final
 	$(SIGNOFF) signoff/lane.toml
 	$(SIGNOFF) signoff/jammer.toml
+	$(MAKE) --no-print-directory checks
 
 # Continuous integration
 TESTS := lock lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check

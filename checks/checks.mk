@@ -1,0 +1,193 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_JAMMER_LEFS = $(JAMMER_MACRO_LEFS)
+CHECK_JAMMER_LIBS = $(JAMMER_MACRO_LIBS)
+
+# Check the routed levels once both exist, else the placed ones
+ifeq ($(words $(wildcard $(BUILD)/lane/final.def $(BUILD)/jammer/final.def)),2)
+CHECK_STAGE ?= routed
+endif
+CHECK_STAGE ?= placed
+ifeq ($(CHECK_STAGE),routed)
+CHECK_LANE_DEF ?= $(BUILD)/lane/final.def
+CHECK_LANE_NETLIST ?= $(BUILD)/lane/final.v
+CHECK_JAMMER_DEF ?= $(BUILD)/jammer/final.def
+CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/final.v
+CHECK_LANE_SPEF ?= $(BUILD)/lane/final.spef
+CHECK_JAMMER_SPEF ?= $(BUILD)/jammer/final.spef
+CHECK_WIRES := extracted
+CHECK_CLOCKS := propagated
+else
+CHECK_LANE_DEF ?= $(BUILD)/lane/placed.def
+CHECK_LANE_NETLIST ?= $(BUILD)/lane/placed.v
+CHECK_JAMMER_DEF ?= $(BUILD)/jammer/placed.def
+CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/placed.v
+CHECK_LANE_SPEF ?= $(CHECKS)/flat/lane_estimated.spef
+CHECK_JAMMER_SPEF ?= $(CHECKS)/flat/jammer_estimated.spef
+CHECK_WIRES := estimated
+CHECK_CLOCKS := ideal
+endif
+CHECK_LANE_REPORT ?= $(BUILD)/signoff/lane/report.json
+CHECK_JAMMER_REPORT ?= $(BUILD)/signoff/jammer/report.json
+
+# Run one check, show its own lines as they come, keep its log and time it
+#
+# $(1) the check's command, $(2) the prefix of its lines. A run that ends
+# without its PASS line fails, whatever the tool's exit code.
+define run_check
+	@mkdir -p $(CHECKS)
+	@echo "check: $@ ($(CHECK_STAGE))"
+	@start=$$(date +%s); \
+	set +e; \
+	$(1) 2>&1 | tee $(CHECKS)/$(notdir $@).log | grep --line-buffered -E "^($(2)): "; \
+	status=$${PIPESTATUS[0]}; \
+	set -e; \
+	if [ $$status -eq 0 ] && ! grep -qE "^($(2)): .*PASS" $(CHECKS)/$(notdir $@).log; then status=1; fi; \
+	if [ $$status -ne 0 ] && ! grep -qE "^($(2)): .*FAIL" $(CHECKS)/$(notdir $@).log; then tail -5 $(CHECKS)/$(notdir $@).log; fi; \
+	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	echo "check: $@ $$result in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+# Count the scan flops of a netlist
+scan_flops = $$(grep -cE '^ *sg13g2_sdfrbp' $(1))
+
+# Scan shift through every chain
+check-scan-lane:
+	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(CHECK_LANE_NETLIST) checks/scan_flush.sv checks/scan_lane_tb.sv \
+	    $(SIM_TOP) scan_lane_tb +scan_flops=$(call scan_flops,$(CHECK_LANE_NETLIST)),scan)
+
+check-scan-jammer:
+	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST) \
+	    checks/scan_flush.sv checks/scan_jammer_tb.sv $(SIM_TOP) scan_jammer_tb \
+	    +scan_flops=$$(( $(call scan_flops,$(CHECK_JAMMER_NETLIST)) + 4 * $(call scan_flops,$(CHECK_LANE_NETLIST)) )),scan)
+
+# Control outputs after reset, on the RTL and on the netlists
+check-unknown-rtl:
+	$(call run_check,$(SIM) $(SIM_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(JAMMER_RTL) checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
+
+check-unknown-netlist:
+	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST) \
+	    checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
+
+# Lane utilization, channels and pin order from the layout
+check-utilization:
+	$(call run_check,DEF=$(CHECK_LANE_DEF) $(ROUTER) checks/utilization.tcl,utilization)
+
+check-channels:
+	$(call run_check,DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/channels.tcl,channels)
+
+check-crossings:
+	$(call run_check,DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/pin_crossings.tcl,crossings)
+
+# Static IR drop of both levels, from sign-off's reports
+check-ir:
+	$(call run_check,python3 checks/ir_drop.py $(CHECK_LANE_REPORT) $(CHECK_JAMMER_REPORT),ir)
+
+# Clock arrival at port registers, each level at both corners
+check-skew-lane-%:
+	$(call run_check,LEVEL=lane CORNER=$* DEF=$(CHECK_LANE_DEF) SDC=constraints/lane_func.sdc STAGE=$(CHECK_STAGE) \
+	    $(ROUTER) checks/port_skew.tcl,skew)
+
+check-skew-jammer-%:
+	$(call run_check,LEVEL=jammer CORNER=$* DEF=$(CHECK_JAMMER_DEF) SDC=constraints/jammer_func.sdc STAGE=$(CHECK_STAGE) \
+	    MACRO_LEFS="$(CHECK_JAMMER_LEFS)" MACRO_LIBS="$(CHECK_JAMMER_LIBS)" $(ROUTER) checks/port_skew.tcl,skew)
+
+check-skew: check-skew-lane-slow check-skew-lane-fast check-skew-jammer-slow check-skew-jammer-fast
+
+# Flat timing of the top with its four lanes, beside each level alone
+$(CHECKS)/flat/lane_estimated.spef: $(CHECK_LANE_DEF)
+	@mkdir -p $(dir $@)
+	$(call run_check,DEF=$(CHECK_LANE_DEF) SPEF=$@ $(ROUTER) checks/wire_estimate.tcl,wires)
+
+$(CHECKS)/flat/jammer_estimated.spef: $(CHECK_JAMMER_DEF)
+	@mkdir -p $(dir $@)
+	$(call run_check,DEF=$(CHECK_JAMMER_DEF) SPEF=$@ MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/wire_estimate.tcl,wires)
+
+FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(BUILD)/lane/views \
+    TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF) \
+    LANE_SPEF_SLOW=$(CHECK_LANE_SPEF) LANE_SPEF_FAST=$(CHECK_LANE_SPEF) \
+    WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat
+
+ifeq ($(CHECK_STAGE),placed)
+FLAT_WIRES := $(CHECKS)/flat/lane_estimated.spef $(CHECKS)/flat/jammer_estimated.spef
+endif
+
+check-flat-%: $(FLAT_WIRES)
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/*_$*.txt
+	$(call run_check,for view in lane jammer flat; do \
+	    VIEW=$$view MODE=$* TOP_SDC=constraints/jammer_$*.sdc LANE_SDC=constraints/lane_$*.sdc $(FLAT_ENV) \
+	    $(ROUTER) checks/flat_timing.tcl || exit $$?; done,flat)
+
+check-flat: check-flat-func check-flat-shift
+
+# Every check, each run whatever the others gave
+CHECK_TARGETS := check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization \
+    check-channels check-ir check-crossings check-skew-lane-slow check-skew-lane-fast check-skew-jammer-slow \
+    check-skew-jammer-fast check-flat-func check-flat-shift
+
+checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$check"; \
+	    fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "checks: failed:$$failures"; fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each check on a bad input, which it must fail
+#
+# The skew case needs a lane with a clock tree, so it is built from the
+# routed lane.
+CASES := $(CHECKS)/cases
+CASE_TREE_DEF ?= $(BUILD)/lane/final.def
+BAD_INPUTS := python3 tests/cases/bad_inputs.py
+
+check-cases:
+	@mkdir -p $(CASES)
+	@echo "cases: building bad inputs in $(CASES)"
+	@$(BAD_INPUTS) broken-chain $(CHECK_LANE_NETLIST) $(CASES)/lane_broken_chain.v
+	@$(BAD_INPUTS) no-reset $(CHECK_LANE_NETLIST) $(CASES)/lane_no_reset.v
+	@$(BAD_INPUTS) fewer-rows $(CHECK_LANE_DEF) $(CASES)/lane_fewer_rows.def
+	@$(BAD_INPUTS) crowded-channel $(CHECK_JAMMER_DEF) $(CASES)/jammer_crowded.def
+	@$(BAD_INPUTS) swapped-pins $(CHECK_JAMMER_DEF) $(CASES)/jammer_swapped.def
+	@$(BAD_INPUTS) ir-reports $(CASES)
+	@unexpected=0; \
+	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
+	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
+	    unexpected=1; rm -f $(CASES)/lane_early_clock.def; \
+	fi; \
+	case=0; \
+	while read -r check overrides; do \
+	    case=$$((case + 1)); \
+	    echo "cases: $$check with $$overrides"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $$overrides > $(CASES)/case$$case.log 2>&1; then \
+	        echo "cases: FAIL $$check passed on a bad input"; unexpected=$$((unexpected + 1)); \
+	    else \
+	        grep -m 3 -E "^[a-z]+: .*FAIL" $(CASES)/case$$case.log | sed 's/^/    /' || true; \
+	    fi; \
+	done < <(printf '%s\n' \
+	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_broken_chain.v" \
+	    "check-unknown-netlist CHECK_LANE_NETLIST=$(CASES)/lane_no_reset.v" \
+	    "check-utilization CHECK_LANE_DEF=$(CASES)/lane_fewer_rows.def" \
+	    "check-channels CHECK_JAMMER_DEF=$(CASES)/jammer_crowded.def" \
+	    "check-crossings CHECK_JAMMER_DEF=$(CASES)/jammer_swapped.def" \
+	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_over.json" \
+	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_vss.json" \
+	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_ir.json" \
+	    "check-skew-lane-slow CHECK_LANE_DEF=$(CASES)/lane_early_clock.def" \
+	    "check-flat-func CHECK_LANE_SPEF=$(CASES)/missing.spef"); \
+	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected cases"; exit 1; fi; \
+	echo "cases: PASS, every check failed on its bad input"
+
+.PHONY: check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+    check-crossings check-ir check-skew check-flat checks

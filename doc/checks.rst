@@ -1,0 +1,223 @@
+=============
+Design checks
+=============
+
+Sign-off judges each level on its own. A few targets of the jammer lie
+between the levels or outside what sign-off measures: the scan chains as a
+whole, unknown values at the control outputs after reset, the lane's
+utilization, the channels between the lanes, the IR drop of lane and top
+together, the PHY pin order, the clock arrival at port registers while the
+layout is in progress, and timing across both levels. The checks described
+here cover them. Each is a short script run from make, prints its progress as
+it runs, and ends with a line that contains ``PASS`` or ``FAIL``. A check that
+cannot read an input, or whose input lacks the section it needs, fails.
+
+Running the checks
+==================
+
+``make checks`` runs every check, goes on past a failure, and closes with a
+count of passed and failed checks. You can run each check alone by its
+target. Every run prints the time that it took and keeps its full log in
+``build/checks/TARGET.log``.
+
+The checks read the routed levels (``build/lane/final.def``,
+``build/jammer/final.def`` and their netlists) once both exist, and the
+placed levels (``placed.def``, ``placed.v``) before that. The first line of
+each check names the stage. You can choose the stage with
+``CHECK_STAGE=placed`` or ``CHECK_STAGE=routed``, and point a check at other
+files with the variables below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Variable
+     - Meaning
+   * - ``CHECK_LANE_DEF``, ``CHECK_JAMMER_DEF``
+     - layout of each level
+   * - ``CHECK_LANE_NETLIST``, ``CHECK_JAMMER_NETLIST``
+     - netlist of each level, with the scan chains stitched
+   * - ``CHECK_LANE_SPEF``, ``CHECK_JAMMER_SPEF``
+     - parasitics for the flat timing run
+   * - ``CHECK_LANE_REPORT``, ``CHECK_JAMMER_REPORT``
+     - sign-off reports (``build/signoff/NAME/report.json``)
+
+Checks and limits
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``check-scan-lane``, ``check-scan-jammer``
+     - length of each scan chain and whether a pattern arrives intact
+     - every chain intact, and the chains hold every scan flop of the
+       netlists
+   * - ``check-unknown-rtl``, ``check-unknown-netlist``
+     - X or Z on a control output after reset, in four-state simulation
+     - none
+   * - ``check-utilization``
+     - placed cell area over core area of the lane
+     - 55% to 61%
+   * - ``check-channels``
+     - width of each channel between lanes, and cells in it
+     - at most 20 um, no cell
+   * - ``check-ir``
+     - static IR drop of lane plus top, for each rail
+     - at most 3% of the supply
+   * - ``check-crossings``
+     - crossings between the PHY quad's pin order and the south edge
+     - 0
+   * - ``check-skew``
+     - clock arrival at the registers on port paths, for each port group,
+       at the slow and fast corners
+     - within the larger of 300 ps and 2% of the period from the mean in
+       the lane, and of 500 ps and 3% at the top
+   * - ``check-flat-func``, ``check-flat-shift``
+     - setup and hold slack across both levels, beside each level alone
+     - no negative slack
+
+Scan shift
+----------
+
+The scan benches load the stitched netlists with the kit's cell and SRAM
+models and hold ``scan_en`` and ``scan_mode`` at 1. At the top, each lane
+instance runs the lane's own netlist. Both clocks run at 25 MHz from one
+source, as in the ``shift`` mode. The bench first shifts zeros for 8,192
+cycles, so that a chain that still shows X is broken or longer than that.
+It then sends a 64-bit pattern, led by a 1, into every chain at once. Each
+chain gets its own pattern, so a chain that is joined to another is found. The
+chain's length is the number of cycles until that first 1 appears at its
+output, and the rest of the pattern must follow bit by bit. The sum of the
+lengths must equal the number of scan flops in the netlists, which make
+counts from the netlist text.
+
+The chains are numbered as the top's scan ports: lane c on chains 2c and
+2c+1, the top's ``core_clk`` flops on 8 and 9, and its ``apb_clk`` flops on
+10.
+
+Unknown outputs after reset
+---------------------------
+
+The bench drives both resets low together, holds them for eight ``apb_clk``
+cycles, and then sends 200 cycles of FC IDLE words on every lane. After the
+core side is ready, it reads the ID register and an unmapped address over
+APB. From the second ``core_clk`` cycle in reset to the end, it samples on
+every falling edge of ``core_clk``:
+
+* ``phy_tx0_valid`` to ``phy_tx3_valid`` and ``cap0_valid`` to ``cap3_valid``,
+* ``apb_pready``, ``apb_pslverr`` and ``irq``,
+* ``st_req_valid``, ``desc_req_valid``, ``cfg_rvalid`` and ``evt[7:0]`` at
+  the ports of each lane instance.
+
+``check-unknown-rtl`` runs it on the RTL, and ``check-unknown-netlist`` on
+the netlists of both levels.
+
+Lane utilization
+----------------
+
+The script adds the area of every placed cell of the lane, fill and decap
+cells aside, and divides it by the area of the rows. The lane's outline is
+set at RTL freeze for 58%. The band of 3 points either side allows for repair
+buffers and small changes. Above 61%, routing and later repair run short of
+room. Below 55%, the lane and with it the top's floorplan are larger than the
+design needs, and the outline must be derived again.
+
+Channels between lanes
+----------------------
+
+The script finds the four ``lane`` instances in the top's layout, west to
+east, and measures the gap between each pair. A cell whose outline reaches
+into the gap, over the height of the lanes, counts as placed in the channel.
+
+IR drop
+-------
+
+Sign-off's ``ir`` check gives the worst static drop of each supply net at
+each level. The script reads the ``drop/NET`` items of both reports and adds
+them per rail, since the lane's drop adds to the top's at every lane cell.
+It fails when either report, its ``ir`` section, or a rail at one level is
+missing. The shares of 1% in the lane and 2% at the top are judged by
+sign-off in each level's own run.
+
+PHY pin order
+-------------
+
+The script takes the PHY quad's pin order from
+``flow/common/pin_order.tcl``, repeats it for lanes 0 to 3, and reads the
+signal pins on the die's south edge from west to east. Every pin of the order
+must be on the edge, and every pin on the edge must be in the order. The
+crossings are counted as in Tzeng, Chen and Chen, *Pin Assignment Approach
+to PGA Package and PCB Codesign*, section 3.1. The die's pins are numbered
+by their place in the quad order, and each pair of pins that stands in the
+opposite order on the two sides is one crossing.
+
+Clock arrival at port registers
+-------------------------------
+
+The script runs a timing session on a level's layout in the router, with
+the ``func`` constraints, clocks propagated through the tree as laid out, and
+wires estimated from the placement. For each group of ports it finds the
+registers on their paths and reports the number of registers, their least
+and greatest clock arrival, the spread, and the register farthest from the
+mean arrival of its clock over all port registers of the level. Macros are
+left out at the top, since the lane's port registers are judged in the lane's
+own run. Before the clock tree is built the arrivals are those of bare clock
+nets, and the check fails.
+
+Flat timing
+-----------
+
+The flat run reads the top's netlist and the lane's netlist, links the four
+lanes ``u_lane0`` to ``u_lane3`` as instances of the lane, and reads the
+top's parasitics and, for each lane instance, the lane's parasitics with
+``read_spef -path``. It times the top's constraints of each mode at the slow
+and fast corners. The same script also times the lane alone with its own
+constraints, and the top with the lane's timing views, in sessions of their
+own. The last lines set the three results side by side.
+
+Once the levels are routed, the run reads the parasitics that the layout flow
+extracts (one file for both corners), and clocks are propagated. Before that,
+it estimates each level's wires from the placement, keeps the clocks ideal,
+and says so in its output. Paths of the worst endpoints go to ``build/checks/flat/``.
+
+Bad inputs
+==========
+
+``make check-cases`` builds a bad input for each check in
+``build/checks/cases/`` with ``tests/cases/bad_inputs.py``, runs the check on
+it, and passes only when every check fails. The case of the port registers
+needs a lane with a clock tree, which is taken from ``build/lane/final.def``
+(``CASE_TREE_DEF``). Without it, that case cannot run and ``check-cases``
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Bad input
+   * - scan shift
+     - the lane netlist with the scan input of one flop in the middle tied
+       to 0
+   * - unknown outputs
+     - the lane netlist with every flop's reset held inactive
+   * - utilization
+     - the lane's layout with every third row removed
+   * - channels
+     - the top's layout with ``u_lane1`` moved 10 um west and one cell moved
+       into the channel west of ``u_lane3``
+   * - IR drop
+     - reports whose VDD drops add to 3.3%, a top report without VSS, and a
+       top report without an ``ir`` section
+   * - crossings
+     - the top's layout with ``phy_rx0_data[3]`` and ``phy_tx0_data[5]``
+       swapped (23 crossings)
+   * - port registers
+     - the routed lane with the clock pin of ``evt[1]`` moved onto the clock
+       port, ahead of the tree
+   * - flat timing
+     - a lane parasitics file that does not exist

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Bad inputs for the project's own checks."""
+
+import json
+import re
+import sys
+
+
+def read(path):
+    with open(path) as stream:
+        return stream.read()
+
+
+def write(path, text):
+    with open(path, "w") as stream:
+        stream.write(text)
+    print(f"cases: wrote {path}")
+
+
+def broken_chain(netlist, output):
+    """Tie the scan input of one flop in the middle of the netlist to 0, which cuts its chain."""
+    text = read(netlist)
+    links = [match for match in re.finditer(r"\.SCD\(([^()]*)\)", text)]
+    if not links:
+        sys.exit("cases: no scan flops in " + netlist)
+    link = links[len(links) // 2]
+    print(f"cases: cutting scan link {link.group(1).strip()} of {len(links)}")
+    write(output, text[:link.start()] + ".SCD(1'b0)" + text[link.end():])
+
+
+def no_reset(netlist, output):
+    """Hold every flop's reset inactive, so that no register is cleared."""
+    text, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", read(netlist))
+    print(f"cases: {count} resets held inactive")
+    write(output, text)
+
+
+def fewer_rows(def_file, output):
+    """Drop every third row, which shrinks the core by a third."""
+    kept, dropped = [], 0
+    for line in read(def_file).splitlines(keepends=True):
+        if line.startswith("ROW ") and int(line.split()[1].split("_")[-1]) % 3 == 2:
+            dropped += 1
+            continue
+        kept.append(line)
+    print(f"cases: {dropped} rows dropped")
+    write(output, "".join(kept))
+
+
+def crowded_channel(def_file, output):
+    """Move u_lane1 10 um west, and one cell into the channel west of u_lane3."""
+    text = read(def_file)
+    lane = re.search(r"- u_lane1 lane \+ FIXED \( (\d+) (\d+)", text)
+    east = re.search(r"- u_lane3 lane \+ FIXED \( (\d+) (\d+)", text)
+    if not (lane and east):
+        sys.exit("cases: no lanes in " + def_file)
+    text = text[:lane.start(1)] + str(int(lane.group(1)) - 10000) + text[lane.end(1):]
+
+    # Put the cell 8 um west of the lane's edge and 100 um above its foot, on the site grid
+    cell = re.search(r"- \S+ sg13g2_\w+ \+ PLACED \( (\d+) (\d+)", text)
+    channel_x = int(east.group(1)) - 8160
+    channel_y = int(east.group(2)) + 26 * 3780
+    text = text[:cell.start(1)] + f"{channel_x} {channel_y}" + text[cell.end(2):]
+    print(f"cases: u_lane1 moved west, {cell.group(0).split()[1]} moved to x {channel_x / 1000} um")
+    write(output, text)
+
+
+def swapped_pins(def_file, output):
+    """Swap the places of two south pins of lane 0."""
+    text = read(def_file)
+    places = {}
+    for name in ("phy_rx0_data[3]", "phy_tx0_data[5]"):
+        pattern = r"- " + re.escape(name) + r" \+ NET .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)"
+        match = re.search(pattern, text, re.S)
+        if not match:
+            sys.exit(f"cases: no pin {name} in {def_file}")
+        places[name] = match
+    first, second = places.values()
+    edits = sorted([(first.start(1), first.end(1), second.group(1)), (second.start(1), second.end(1), first.group(1))],
+                   reverse=True)
+    for start, end, value in edits:
+        text = text[:start] + value + text[end:]
+    print("cases: phy_rx0_data[3] and phy_tx0_data[5] swapped")
+    write(output, text)
+
+
+def ir_reports(folder):
+    """Sign-off reports whose drops add to more than 3% on VDD, a top that lacks VSS and one without IR figures."""
+    def report(name, drops):
+        items = [{"name": f"drop/{rail}", "status": "pass", "text": f"{pct:.5g} % (at most 2), {pct * 12:.3g} mV at x (1, 1)"}
+                 for rail, pct in drops.items()]
+        return {"name": name, "verdict": "FAIL", "checks": {"ir": {"status": "pass", "items": items, "figures": {}, "notes": []}}}
+    cases = {
+        "lane.json": report("lane", {"VDD": 0.9, "VSS": 0.6}),
+        "jammer_over.json": report("jammer", {"VDD": 2.4, "VSS": 1.1}),
+        "jammer_no_vss.json": report("jammer", {"VDD": 1.2}),
+        "jammer_no_ir.json": {"name": "jammer", "verdict": "FAIL", "checks": {}},
+    }
+    for name, content in cases.items():
+        write(f"{folder}/{name}", json.dumps(content, indent=1))
+
+
+def early_clock(def_file, register, output):
+    """Hang one register's clock pin straight on the clock port, ahead of the tree."""
+    text = read(def_file)
+    pin = f"( {register} CLK )"
+    if pin not in text:
+        sys.exit(f"cases: no clock pin of {register} in {def_file}")
+    start = text.index("\nNETS ")
+    head, nets = text[:start], text[start:]
+    nets = nets.replace(" " + pin, "", 1)
+    nets, count = re.subn(r"\n    - core_clk \( PIN core_clk \)", lambda found: found.group(0) + " " + pin, nets, count=1)
+    if count != 1:
+        sys.exit(f"cases: no net on the core_clk port in {def_file}")
+    print(f"cases: {register} clocked from the port")
+    write(output, head + nets)
+
+
+COMMANDS = {
+    "broken-chain": broken_chain,
+    "no-reset": no_reset,
+    "fewer-rows": fewer_rows,
+    "crowded-channel": crowded_channel,
+    "swapped-pins": swapped_pins,
+    "ir-reports": ir_reports,
+    "early-clock": early_clock,
+}
+
+if __name__ == "__main__":
+    if len(sys.argv) < 2 or sys.argv[1] not in COMMANDS:
+        sys.exit("usage: bad_inputs.py " + "|".join(COMMANDS) + " ARGUMENTS")
+    COMMANDS[sys.argv[1]](*sys.argv[2:])
