@@ -105,15 +105,15 @@ lock:
 	signoff lock
 
 lane-function:
-	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out $(BUILD)/ci/lane-function
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/lane-function
 
 jammer-function:
-	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench --out $(BUILD)/ci/jammer-function
+	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jammer-function
 
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
-jammer-early: $(JAMMER_NETLIST)
+jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
 signoff: lane-final jammer-final

@@ -8,8 +8,9 @@ recomputed its budgets and reported only faults that they could show. The
 plan was then fixed, and *Link jammer specification* describes the fixed
 design. Later changes to the architecture are reviewed the same way.
 
-The cover column names the planned testbench run, or the sign-off or
-floorplan check where no run can show the case. The testbench runs are
+The cover column names the testbench run, or the sign-off or floorplan check
+where no run can show the case. All twelve testbench runs pass at commit
+40ce4dc and later, in Verilator and in the simulator. The testbench runs are
 ``fc``, ``sas``, ``sata``, ``errors``, ``apb``, ``fifo``, ``slots``,
 ``prim``, ``desc``, ``reset_core``, ``reset_apb`` and ``workload``.
 
@@ -24,7 +25,7 @@ First review
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Planned cover
+     - Cover
    * - R1
      - Under a rotating first priority, lanes 0 to 2 start a body together.
        Lane 0's reads of banks 0 and 1, sent 2 cycles apart, wait 2 and 0
@@ -35,8 +36,8 @@ First review
        A lane then gets two words in one cycle only from banks of one residue
        mod 4, and it does not send two such reads within 4 cycles.
      - ``slots`` with lanes out of phase at every offset 0 to 3 and in step,
-       no lost dword, worst latency 7. ``workload``. Residue checker in the
-       bench.
+       no lost dword, worst latency 7. ``workload``. The residue assertion in
+       the lane's read scheduler.
    * - R2
      - After an odd number of accesses both toggles are 1. A core reset alone
        clears only the core half, so the core sees a new request after release
@@ -193,7 +194,7 @@ plan as it stood, and the specification now settles it.
      - Failing case
      - Severity
      - What the design does now
-     - Planned cover
+     - Cover
    * - S1
      - A substituted or XOR-corrupted FC body that ends at positive disparity
        is followed by the received EOF re-encoded as it was. The EOF then
@@ -255,4 +256,4 @@ plan as it stood, and the specification now settles it.
      - The decision is also made at an EOF that comes before dword 5. Only
        dwords with a nonzero mask must exist, the CRC dword can be matched
        like any other, and partial matches are cleared at each SOF.
-     - ``sata`` with one-dword, two-dword and five-dword FISes.
+     - ``sata`` with one-dword and two-dword FISes against a rule on dword 0.

@@ -63,9 +63,11 @@ module lane_regs #(
     assign read_strobe = access_valid & ~access_write;
 
     // Hold the lane control
+    // Keep the gate open during reset, so that the asynchronous clear also
+    // acts at a clock edge when reset is already low at power-up
     clock_gate u_ctrl_gate (
         .clk     (core_clk),
-        .enable  (write_strobe & (access_addr == 8'h00)),
+        .enable  ((write_strobe & (access_addr == 8'h00)) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (ctrl_clk)
     );
@@ -95,9 +97,11 @@ module lane_regs #(
             reg         kind_bit;
             reg  [4:0]  desc_field;
 
+            // Keep the gate open during reset, so that the asynchronous clear also
+            // acts at a clock edge when reset is already low at power-up
             clock_gate u_rule_ctrl_gate (
                 .clk     (core_clk),
-                .enable  (page_write & (access_addr[3:0] == 4'd0)),
+                .enable  ((page_write & (access_addr[3:0] == 4'd0)) | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (rule_ctrl_clk)
             );

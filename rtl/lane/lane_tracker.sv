@@ -96,9 +96,11 @@ module lane_tracker (
     end
 
     // Remember the last dword and whether it repeated the one before, passing over ALIGN
+    // Keep the gate open during reset, so that the asynchronous clear also
+    // acts at a clock edge when reset is already low at power-up
     clock_gate u_previous_gate (
         .clk     (core_clk),
-        .enable  (in_valid & ~in_align),
+        .enable  ((in_valid & ~in_align) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (previous_clk)
     );

@@ -125,9 +125,11 @@ module apb_slave (
     // Capture the read data with the acknowledge
     wire rdata_clk;
 
+    // Keep the gate open during reset, so that the asynchronous clear also
+    // acts at a clock edge when reset is already low at power-up
     clock_gate u_rdata_gate (
         .clk     (apb_clk),
-        .enable  (answer),
+        .enable  (answer | ~apb_reset_n),
         .scan_en (scan_en),
         .gclk    (rdata_clk)
     );

@@ -61,9 +61,11 @@ module event_counters (
             wire        written = write & (write_index == counter);
             wire [32:0] next    = {1'b0, value} + 33'd1;
 
+            // Keep the gate open during reset, so that the asynchronous clear also
+            // acts at a clock edge when reset is already low at power-up
             clock_gate u_counter_gate (
                 .clk     (core_clk),
-                .enable  (events[counter] | written),
+                .enable  (events[counter] | written | ~core_reset_n),
                 .scan_en (scan_en),
                 .gclk    (counter_clk)
             );

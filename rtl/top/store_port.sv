@@ -47,9 +47,11 @@ module store_port (
     wire [7:0] apb_issue;
     wire       access_clk;
 
+    // Keep the gate open during reset, so that the asynchronous clear also
+    // acts at a clock edge when reset is already low at power-up
     clock_gate u_access_gate (
         .clk     (core_clk),
-        .enable  (store_select),
+        .enable  (store_select | ~core_reset_n),
         .scan_en (scan_en),
         .gclk    (access_clk)
     );
