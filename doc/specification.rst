@@ -909,8 +909,12 @@ rows of 3.78 um:
     H = A / (0.58 x 830 um).
 
 The plan's own registers, about 4,500 scan flip-flops per lane, put the first
-estimate near 900 um. The figure is pending the first placement, which
-replaces this estimate.
+estimate near 900 um. The synthesized lane holds 6,301 flops (the decision
+table, response buffer, FIFO entries and output pipeline come on top of the
+plan's count), and its cell area with scan flops counted is 514,453 um2. That
+gives H = 514,453 / (0.58 x 830.40) = 1,068.2 um, rounded up to 283 rows at
+the floorplan. With the core's row margins the lane outline is
+830.40 um x 1,073.52 um (891,451 um2).
 
 Top outline
 -----------
@@ -920,8 +924,9 @@ Top outline
 
 The 40 um margins lie at the west and east edges. From south to north the
 height holds the 25 um port strip, the lanes (H) and the two bank rows
-(2 x 191.34 um). The rest, about 1,000 um for H near 900 um, is shared by the
-lane-side, crossbar and north strips.
+(2 x 191.34 um). The rest, about 800 um for H = 1,073.52 um, is shared by the
+lane-side, crossbar and north strips. The laid-out top is
+3,461.28 um x 2,305.80 um, the outline above on the kit's placement grid.
 
 Channels
 --------
