@@ -75,8 +75,12 @@ check-unknown-netlist:
 	    checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
 
 # Lane utilization, channels and pin order from the layout
+# The 58% is defined on the placed lane, before the clock tree and hold
+# buffers, so the check reads the placed database at every stage.
+CHECK_UTIL_DEF ?= $(BUILD)/lane/placed.def
+
 check-utilization:
-	$(call run_check,DEF=$(CHECK_LANE_DEF) $(ROUTER) checks/utilization.tcl,utilization)
+	$(call run_check,DEF=$(CHECK_UTIL_DEF) $(ROUTER) checks/utilization.tcl,utilization)
 
 check-channels:
 	$(call run_check,DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/channels.tcl,channels)
@@ -178,7 +182,7 @@ check-cases:
 	done < <(printf '%s\n' \
 	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_broken_chain.v" \
 	    "check-unknown-netlist CHECK_LANE_NETLIST=$(CASES)/lane_no_reset.v" \
-	    "check-utilization CHECK_LANE_DEF=$(CASES)/lane_fewer_rows.def" \
+	    "check-utilization CHECK_UTIL_DEF=$(CASES)/lane_fewer_rows.def" \
 	    "check-channels CHECK_JAMMER_DEF=$(CASES)/jammer_crowded.def" \
 	    "check-crossings CHECK_JAMMER_DEF=$(CASES)/jammer_swapped.def" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_over.json" \

@@ -120,7 +120,9 @@ Lane utilization
 ----------------
 
 The script adds the area of every placed cell of the lane, fill and decap
-cells aside, and divides it by the area of the rows. The lane's outline is
+cells aside, and divides it by the area of the rows. It reads the placed lane
+at every stage, because the target is defined before the clock tree and hold
+repair add their buffers (the routed lane stands at about 63%). The lane's outline is
 set at RTL freeze for 58%. The band of 3 points either side allows for repair
 buffers and small changes. Above 61%, routing and later repair run short of
 room. Below 55%, the lane and with it the top's floorplan are larger than the
