@@ -250,8 +250,11 @@ The action unit applies the decision when it takes the frame's SOF.
      - Frame dword ``index`` leaves as ``data ^ mask``, K flags unchanged. The
        received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
        case the CRC dword is recomputed over the emitted data, even when
-       ``index`` points at the CRC dword. A frame without dword ``index`` is
-       unchanged.
+       ``index`` points at the CRC dword. The output path finds the CRC dword
+       by looking ahead for the EOF over its 7-cycle plan delay, passing over
+       primitives and filler, so a CRC whose EOF comes more than 7 cycles
+       later (a long SATA HOLD or CONT run after the CRC) is sent as received.
+       A frame without dword ``index`` is unchanged.
    * - DROP
      - Every dword from the SOF to the EOF leaves as the protocol's fill word,
        except ALIGN, which passes.
@@ -1006,25 +1009,41 @@ drive of the lane clock pins provides.
 Cell counts
 -----------
 
+The plan's estimates stand beside the counts of the first synthesis with
+registers kept as written (slow corner, scan flops not yet swapped in).
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Estimated cells
+     - Synthesized cells
    * - lane with 4 rules
      - 17,000 each, 68,000 for four
+     - 17,497 each (6,301 flops)
    * - descriptor table with four read ports
      - 5,000 to 5,500
+     - about 8,600
    * - crossbar, arbiters, bank registers
      - 3,500
+     - about 4,200
    * - counters (32 of 32 bits)
      - 3,000
+     - about 6,800
    * - APB, crossing, registers
      - 1,000
+     - about 900
    * - top's own logic
      - 11,000 planned, 12,500 to 14,000 by this table
+     - 20,422 (4,979 flops)
 
-These are estimates. The first synthesis counts both levels, and the default of
-``MATCH_RULES`` is then set once, to the value from 2 to 5 that comes nearest
-17,000 cells per lane. It is not overridden at the instance. Throughput does
-not depend on it.
+The default of ``MATCH_RULES`` was set once, after the first synthesis, to
+the value from 2 to 5 that comes nearest 17,000 cells per lane: 2 rules give
+14,589 cells, 3 give 16,082, 4 give 17,508 and 5 give 18,952, so the default
+is 4. It is not overridden at the instance. Throughput does not depend on it.
+
+The corrected planned size of the top's own logic is 20,500 cells. The read
+muxes of the descriptor table map to two-input gates, about 21 cells per bit
+of each 32:1 mux, and each counter carries its own 32-bit incrementer and
+write path, which the plan's table counted at about half. The locked size
+limit of 22,000 cells (with synthesis allowed 1.5 times that) still holds.
