@@ -53,7 +53,7 @@ LVS                           open (lane)     11 of 11
 The first run's LVS was open only because the lane had not yet passed a whole
 run of its own.
 
-With the improved bench (commit d31d3aa), ``--only mutants`` on the top caught
+With the improved bench (commit 8630316, the commit that adds this table), ``--only mutants`` on the top caught
 27 of 30 drawn mutants and 17 of 20 control mutants (bars 26 and 14), in
 629 s. The survivors are:
 
