@@ -119,12 +119,14 @@ $(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST) &: $(JAMMER_LAYOUT)/repair.odb
 jammer-place: $(JAMMER_PLACED_DEF) $(JAMMER_PLACED_NETLIST)
 	@cat $(JAMMER_LAYOUT)/repair_timing.rpt
 
-# Jammer from the clock tree to the final database, timed at the slow and fast corners
+# Jammer from the clock tree to the final database, timed at the slow and fast corners,
+# with an ECO on the routed database for the pins that break a limit at sign-off's slow corner
 JAMMER_ROUTE_ENV := $(JAMMER_ENV) CORNERS="slow fast"
 $(eval $(call layout_stage,jammer,cts,$(JAMMER_LAYOUT)/repair.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 $(eval $(call layout_stage,jammer,groute,$(JAMMER_LAYOUT)/cts.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 $(eval $(call layout_stage,jammer,droute,$(JAMMER_LAYOUT)/groute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
-$(eval $(call layout_stage,jammer,final,$(JAMMER_LAYOUT)/droute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call layout_stage,jammer,eco,$(JAMMER_LAYOUT)/droute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call layout_stage,jammer,final,$(JAMMER_LAYOUT)/eco.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 
 # Routed top, with the lane's own GDS in each lane
 JAMMER_FINAL := $(BUILD)/jammer/final
