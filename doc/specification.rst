@@ -919,6 +919,15 @@ gives H = 514,453 / (0.58 x 830.40) = 1,068.2 um, rounded up to 283 rows at
 the floorplan. With the core's row margins the lane outline is
 830.40 um x 1,073.52 um (891,451 um2).
 
+RTL freeze
+----------
+
+The RTL of commit cda89d4 is proposed for freeze. On it, 58% utilization of
+the placed lane gives the outline 830.40 um x 1,073.52 um (891,451 um2), and
+the top's 3:2 outline from that width is 3,461.28 um x 2,305.80 um
+(7.981 mm2). After freeze, an RTL change needs a reason from a report, a
+review or a failing test.
+
 Top outline
 -----------
 

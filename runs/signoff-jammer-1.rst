@@ -7,7 +7,9 @@ run (RTL of commit 732fc4c, started before the bench passed) and the second
 (commit cda89d4, after the gated-reset fix, with ``--record``) agreed on
 everything but the gate-level runs.
 
-In the second run every check passed except two:
+The second run was stopped during the DRC deck, once the ECO stage that its
+electrical miss called for was ready. Every check that had finished passed
+except two:
 
 ::
 
