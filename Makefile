@@ -121,8 +121,22 @@ signoff: lane-final jammer-final
 	$(SIGNOFF) signoff/jammer.toml
 	$(MAKE) --no-print-directory checks
 
+# Testbench runs in the simulator, four states, kit cell and SRAM models
+BENCH_TESTS := fc sas sata errors apb fifo slots prim desc reset_core reset_apb workload
+
+bench-sim:
+	@mkdir -p $(BUILD)/bench-sim
+	@failed=0; for test in $(BENCH_TESTS); do \
+	    $(SIM) $(SIM_THREADS) $(SIM_GATES) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(JAMMER_RTL) \
+	        tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/jammer_tb.sv $(SIM_TOP) jammer_tb \
+	        +test=$$test +period_ns=9.411 > $(BUILD)/bench-sim/$$test.log 2>&1 || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench-sim/$$test.log | tail -1); \
+	    echo "bench-sim: $$test $${verdict:-no verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
 # Continuous integration
-TESTS := lock lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
+TESTS := lock bench-sim lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -149,5 +163,5 @@ clean:
 
 FORCE:
 
-.PHONY: synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE
