@@ -22,4 +22,4 @@ signoff-lane-4,2026-12-23,cda89d4,lane,sign-off (whole run: PASS),1.200,0.000,0.
 eco-jammer-1,2026-12-23,66ab732,jammer,final (ECO),1.631,0.000,0.076,51,0,5339467,32452
 signoff-jammer-1,2026-12-23,732fc4c,jammer,sign-off (whole run; bench not yet passing at the time),,,,,,,
 signoff-jammer-2,2026-12-23,cda89d4,jammer,sign-off (whole run stopped during DRC; electrical 1 pin over; mutants 21 of 30),3.201,0.000,0.381,,,5337181,31978
-signoff-jammer-3,2026-12-23,b9c1c4c,jammer,sign-off (whole run; all checks passed but DRC still running when recorded),3.212,0.000,0.098,,0,5339467,32452
+signoff-jammer-3,2026-12-23,b9c1c4c,jammer,sign-off (whole run: PASS),1.254,0.000,0.060,,0,572840,32440

@@ -1,4 +1,22 @@
 name,figure,value
+jammer,bench_cycles,2317
+jammer,bench_lane_dwords_per_cycle,1
+jammer,bench_lost_dwords,0
+jammer,bench_read_latency_cycles,7
+jammer,bench_store_dwords_per_cycle,4
+jammer,cell_area_um2,572844
+jammer,core_area_um2,7.98102e+06
+jammer,die_area_um2,7.98102e+06
+jammer,excepted_endpoints,350
+jammer,exceptions,7
+jammer,hold_slack_ns,0.060227
+jammer,max_delays_ns,9
+jammer,period_ns,9.411
+jammer,power_mw,75.4626
+jammer,setup_slack_ns,1.25424
+jammer,synth_cells,20410
+jammer,timed_endpoints,26221
+jammer,wire_length_um,4.30785e+06
 lane,bench_cycles,2317
 lane,bench_lane_dwords_per_cycle,1
 lane,bench_lost_dwords,0

@@ -20,18 +20,15 @@ listed in `tools/README.rst`.
 
 ## Status
 
-Both levels are laid out to GDS from this checkout. The lane passed its
-whole sign-off run (SIGNOFF PASS, run `signoff-lane-4`, commit cda89d4).
-The top's whole run on the layout with its ECO stage (run
-`signoff-jammer-3`, RTL of commit cda89d4, flow of commit b9c1c4c) passed
-every check that had finished when this README was written, and its DRC deck
-was still running: the top is not signed off until that run ends with
-SIGNOFF PASS. The project's own checks pass on the routed levels
-(`make checks`, flat timing included), except the IR sum of both levels,
-which reads the top's sign-off report and therefore waits for that run. The RTL of commit cda89d4 is proposed
-for freeze, with the lane outline 830.40 um x 1,073.52 um (891,451 um2, 60.2%
-placed utilization) and the top outline 3,461.28 um x 2,305.80 um
-(7.98 mm2). What is still open is listed at the end.
+Both levels are signed off: SIGNOFF PASS on the lane (run `signoff-lane-4`,
+commit cda89d4) and on the top (run `signoff-jammer-3`, RTL of commit
+cda89d4 with the ECO stage of commit b9c1c4c), each a whole run in both
+modes at all three corners. The project's own checks pass on the routed
+levels (`make checks`, 14 of 14, flat timing and the IR sum of both levels
+included). The RTL of commit cda89d4 is proposed for freeze, with the lane
+outline 830.40 um x 1,073.52 um (891,451 um2, 60.2% placed utilization) and
+the top outline 3,461.28 um x 2,305.80 um (7.98 mm2). A limit of the
+CRC recompute and a few weaker points are still listed at the end.
 
 ## Targets and results
 
@@ -43,8 +40,8 @@ bench of commit 8630316.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner (1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty) | 9.411 ns | lane +1.20 ns setup; top +3.21 ns on its own paths | signoff-lane-4, signoff-jammer-3 |
-| hold at the fast corner (0.05 ns uncertainty) | met | lane +0.037 ns; top +0.38 ns (func), +0.10 ns (shift) | same |
+| core_clk at the slow corner (1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty) | 9.411 ns | lane +1.20 ns; top +1.25 ns | signoff-lane-4, signoff-jammer-3 |
+| hold at the fast corner (0.05 ns uncertainty) | met | lane +0.037 ns; top +0.060 ns | same |
 | apb_clk | 20 ns | met at all corners | signoff-jammer-3 |
 | PHY, capture tap and APB port budgets | 3.3, 4.7 and 9.0 ns | met (slack check at both modes and corners) | signoff-jammer-3 |
 | Flat timing across both levels, extracted parasitics | met | setup and hold met in func and shift, slow and fast | `make checks` (check-flat-func, check-flat-shift) |
@@ -53,13 +50,14 @@ bench of commit 8630316.
 | Lane throughput | 1 dword per cycle | 1.000 | bench workload |
 | Lost dwords | 0 | 0 | bench workload |
 | Lane size | about 17,000 cells (limit 34,000) | 17,497 cells, 6,301 flops | synthesis at cda89d4 |
-| Top's own size | about 11,000 cells (limit 22,000) | 20,422 cells, 4,979 flops | synthesis at cda89d4 |
+| Top's own size | about 11,000 cells (limit 22,000) | 20,410 cells, 4,979 flops; 84,242 cells over both levels | signoff-jammer-3 |
 | Lane utilization at RTL freeze | 58% | 60.2% placed, 63.3% routed | check-utilization, signoff-lane-4 |
 | Channels between lanes | at most 20 um, empty | 19.68 um, no cells | check-channels |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.05%, top 0.05% (VDD) and 0.03% (VSS), fed at the block's supply pins | signoff-lane-4, signoff-jammer-3 |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.05%, top 0.05%, fed at each level's supply pins | signoff-lane-4, signoff-jammer-3 |
+| Power of the workload (typical corner) | reported | lane 16.5 mW; top 75.5 mW with its four lanes | signoff-lane-4, signoff-jammer-3 |
 | South pin order against the PHY quad | 0 crossings | 0 | check-crossings |
-| DRC, LVS | clean | lane clean; top LVS clean, top DRC: every deck part that had ended was clean, two were still running at the time of writing | signoff-lane-4, signoff-jammer-3 |
-| Coverage | 90% of lines and branches | lane 99.5% and 96.9%; top passed | signoff-lane-4, signoff-jammer-3 |
+| DRC, LVS | clean | both levels clean, with the kit's extra rules | signoff-lane-4, signoff-jammer-3 |
+| Coverage | 90% of lines and branches | lane 99.5% and 96.9%; top 99.7% and 98.1% | signoff-lane-4, signoff-jammer-3 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26 and 15; top 27 and 17 | signoff-lane-4, signoff-jammer-3 |
 
 ## Building
@@ -84,8 +82,6 @@ inputs changes. Runs are recorded in `runs/`.
 The pending list (`signoff/pending`) holds what is not met. At the time of
 writing:
 
-* The top's DRC deck in `signoff-jammer-3` had not ended when this README
-  was written, so the top has no SIGNOFF PASS yet.
 * A SATA frame corrupted by XOR with a recomputed CRC keeps the received CRC
   when more than 7 cycles of HOLD, CONT and filler lie between its CRC and
   EOF. The specification states this look-ahead limit, but the reference
