@@ -20,8 +20,8 @@ line / branch coverage (%)      passed                 99.7 / 98.1
 IR drop (%)                     0.05                   0.05
 ==============================  =====================  ==================
 
-The top's DRC deck with the kit's extra rules took about 40 minutes, of the
-run's 42. Cells over both levels are 84,242 by sign-off's count, and the
+The top's DRC deck with the kit's extra rules took about 35 of the run's 41
+minutes. Cells over both levels are 84,242 by sign-off's count, and the
 workload's power is 75.5 mW at the typical corner. The IR figure feeds each
 rail at all of the block's TopMetal2 pin shapes, since the chip's supply
 comes in there, so it shows only the block's own grid.
