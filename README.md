@@ -79,8 +79,9 @@ inputs changes. Runs are recorded in `runs/`.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds what is not met. At the time of
-writing:
+The pending list (`signoff/pending`) holds one item, a limit of the design
+that the reference model does not model yet. The other points below are
+weaknesses that are known and met by no check.
 
 * A SATA frame corrupted by XOR with a recomputed CRC keeps the received CRC
   when more than 7 cycles of HOLD, CONT and filler lie between its CRC and
