@@ -81,7 +81,7 @@ inputs changes. Runs are recorded in `runs/`.
 
 The pending list (`signoff/pending`) holds one item, a limit of the design
 that the reference model does not model yet. The other points below are
-weaknesses that are known and met by no check.
+known weaknesses, listed so that they are not lost.
 
 * A SATA frame corrupted by XOR with a recomputed CRC keeps the received CRC
   when more than 7 cycles of HOLD, CONT and filler lie between its CRC and
