@@ -19,6 +19,7 @@ module lane_output (
     input  wire        lookup_present,
     input  wire [63:0] lookup_data,
     output reg         underrun_event,
+    output reg         crc_kept_event,
     output reg         out_valid,
     output reg  [31:0] out_data,
     output reg  [3:0]  out_k,
@@ -134,6 +135,9 @@ module lane_output (
         .next (crc_next)
     );
 
+    reg frame_held_data;
+    reg frame_replaced;
+
     // Accumulate the CRC over the frame's data dwords
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,6 +151,29 @@ module lane_output (
                 in_frame <= 1'b0;
             end else if (frame_data && !replace) begin
                 crc <= crc_next;
+            end
+        end
+    end
+
+    // Report a frame whose CRC was to be recomputed but left as received,
+    // because its EOF came after the look-ahead had passed the CRC dword
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_held_data <= 1'b0;
+            frame_replaced <= 1'b0;
+            crc_kept_event <= 1'b0;
+        end else begin
+            crc_kept_event <= merge_valid && merge_eof && in_frame && merge_recompute
+                              && frame_held_data && !frame_replaced;
+            if (merge_valid) begin
+                if (merge_sof) begin
+                    frame_held_data <= 1'b0;
+                    frame_replaced <= 1'b0;
+                end else if (frame_data) begin
+                    frame_held_data <= 1'b1;
+                    if (replace)
+                        frame_replaced <= 1'b1;
+                end
             end
         end
     end

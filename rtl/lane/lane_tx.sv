@@ -297,6 +297,7 @@ module lane_tx #(
     );
 
     wire        underrun_event;
+    wire        crc_kept_event;
     wire        out_valid;
     wire [31:0] out_data;
     wire [3:0]  out_k;
@@ -321,6 +322,7 @@ module lane_tx #(
         .lookup_present     (lookup_present),
         .lookup_data        (lookup_data),
         .underrun_event     (underrun_event),
+        .crc_kept_event     (crc_kept_event),
         .out_valid          (out_valid),
         .out_data           (out_data),
         .out_k              (out_k),
@@ -350,7 +352,21 @@ module lane_tx #(
             hit_owed <= hit_total[1:0] - 2'd1;
     end
 
+    reg kept_owed;
+
+    // A body cut and a kept CRC share event bit 7. They come from different
+    // frames but can meet in one cycle, so the second pulse is sent in the
+    // following cycle to keep the count exact.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            kept_owed <= 1'b0;
+        else
+            kept_owed <= cut_event && crc_kept_event;
+    end
+
+    wire short_event = cut_event || crc_kept_event || kept_owed;
+
     // Collect the transmit events, leaving bits 0, 3 and 4 to the receive half
-    assign evt = {cut_event, underrun_event, late_event, 2'b00, action_event, hit_total != 3'd0, 1'b0};
+    assign evt = {short_event, underrun_event, late_event, 2'b00, action_event, hit_total != 3'd0, 1'b0};
 
 endmodule
