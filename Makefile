@@ -105,10 +105,10 @@ lock:
 	signoff lock
 
 lane-function:
-	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/lane-function
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-function
 
 jammer-function:
-	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench,mutants --out $(BUILD)/ci/jammer-function
+	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-function
 
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
