@@ -554,12 +554,15 @@ Events
      - underrun
      - body dword whose store word was not back in time
    * - 7
-     - body cut
-     - lengthened body cut at the FIFO limit
+     - action cut short
+     - lengthened body cut at the FIFO limit, and XOR frame with the ``crc``
+       bit whose CRC dword left as received because its EOF came more than
+       8 cycles after it. When both meet in one cycle, the second pulse
+       follows in the next cycle.
 
 Events of lane l set IRQ_STATUS bits as follows. Underrun (bit 6) sets
 4l+1, late decision (bit 5) sets 4l+2, and code error, frame error and body
-cut (bits 3, 4 and 7) set the error bit 4l+3. A wrap of any of the lane's
+cut short (bits 3, 4 and 7) set the error bit 4l+3. A wrap of any of the lane's
 counters sets 4l+0.
 
 Recognized dwords

@@ -251,10 +251,12 @@ The action unit applies the decision when it takes the frame's SOF.
        received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
        case the CRC dword is recomputed over the emitted data, even when
        ``index`` points at the CRC dword. The output path finds the CRC dword
-       by looking ahead for the EOF over its 7-cycle plan delay, passing over
-       primitives and filler, so a CRC whose EOF comes more than 7 cycles
-       later (a long SATA HOLD or CONT run after the CRC) is sent as received.
-       A frame without dword ``index`` is unchanged.
+       by looking ahead for the EOF over its plan delay, passing over
+       primitives and filler. A CRC dword whose EOF leaves more than 8 cycles
+       after it (a long SATA HOLD or CONT run after the CRC) has already been
+       sent as received when the EOF arrives, and the lane then pulses the
+       action-cut-short event at that EOF. A frame without dword ``index`` is
+       unchanged.
    * - DROP
      - Every dword from the SOF to the EOF leaves as the protocol's fill word,
        except ALIGN, which passes.
@@ -287,7 +289,7 @@ A *longer* body continues after the old body is used up without taking words
 from the FIFO, which holds the words that arrive meanwhile. Its CRC is also
 emitted without taking a word, and its EOF takes the received EOF. The body is
 cut at the FIFO limit given under "Fill-word FIFO and slots", and the cut
-raises an event.
+raises the action-cut-short event.
 
 The EOF of a substituted frame is the received frame's own EOF whenever that
 EOF is at the head of the FIFO in the new EOF's slot, which is always the case
