@@ -999,16 +999,20 @@ them.
      - 5.4 ns
      - the top's 4.7 ns plus 0.7 ns
    * - ``st_rsp_*``, ``desc_rsp_*``, ``cfg_valid``, ``cfg_write``,
-       ``cfg_addr``, ``cfg_wdata`` inputs, and ``rst_n`` for recovery
+       ``cfg_addr``, ``cfg_wdata``, ``scan_in`` inputs
      - 7.0 ns
      - the top's launching register and its long wire
-   * - ``st_req_*``, ``desc_req_*``, ``cfg_rvalid``, ``cfg_rdata``, ``evt``
-       outputs
+   * - ``st_req_*``, ``desc_req_*``, ``cfg_rvalid``, ``cfg_rdata``, ``evt``,
+       ``scan_out`` outputs
      - 7.0 ns
      - the top's long wire to its capturing register
-   * - ``scan_in`` inputs, ``scan_out`` outputs, in ``shift``
-     - 20 ns
-     - half the 40 ns shift period
+   * - ``rst_n`` for recovery, ``scan_en``
+     - 4.0 ns
+     - the reset's retiming register and the scan enable's buffer tree, both
+       in the lane-side strip just above the lane
+
+The scan ports keep the functional 7.0 ns in both modes, well inside the
+40 ns shift period.
 
 Every lane input but ``rst_n`` goes to a register before any logic, and every
 output comes from a register. The 9.411 - 0.3 - 7.0 = 2.11 ns left inside the
