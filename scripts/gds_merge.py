@@ -65,5 +65,9 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(os.environ["OUTPUT"])
+
+# Write no time stamps, so that a rebuild from the same DEF gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(os.environ["OUTPUT"], save_options)
 print(f"gds merge: wrote {os.environ['OUTPUT']}, {result.cells()} cells", flush=True)
