@@ -17,8 +17,7 @@ CHECK_LANE_DEF ?= $(BUILD)/lane/final.def
 CHECK_LANE_NETLIST ?= $(BUILD)/lane/final.v
 CHECK_JAMMER_DEF ?= $(BUILD)/jammer/final.def
 CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/final.v
-CHECK_LANE_SPEF ?= $(BUILD)/lane/final.spef
-CHECK_JAMMER_SPEF ?= $(BUILD)/jammer/final.spef
+CHECK_SPEF_DIR := $(BUILD)
 CHECK_WIRES := extracted
 CHECK_CLOCKS := propagated
 else
@@ -26,11 +25,14 @@ CHECK_LANE_DEF ?= $(BUILD)/lane/placed.def
 CHECK_LANE_NETLIST ?= $(BUILD)/lane/placed.v
 CHECK_JAMMER_DEF ?= $(BUILD)/jammer/placed.def
 CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/placed.v
-CHECK_LANE_SPEF ?= $(CHECKS)/flat/lane_estimated.spef
-CHECK_JAMMER_SPEF ?= $(CHECKS)/flat/jammer_estimated.spef
+CHECK_SPEF_DIR := $(CHECKS)/flat
 CHECK_WIRES := estimated
 CHECK_CLOCKS := ideal
 endif
+CHECK_LANE_SPEF_SLOW ?= $(CHECK_SPEF_DIR)/lane/final_slow_1p08V_125C.spef
+CHECK_LANE_SPEF_FAST ?= $(CHECK_SPEF_DIR)/lane/final_fast_1p32V_m40C.spef
+CHECK_JAMMER_SPEF_SLOW ?= $(CHECK_SPEF_DIR)/jammer/final_slow_1p08V_125C.spef
+CHECK_JAMMER_SPEF_FAST ?= $(CHECK_SPEF_DIR)/jammer/final_fast_1p32V_m40C.spef
 CHECK_LANE_REPORT ?= $(BUILD)/signoff/lane/report.json
 CHECK_JAMMER_REPORT ?= $(BUILD)/signoff/jammer/report.json
 
@@ -104,21 +106,26 @@ check-skew-jammer-%:
 check-skew: check-skew-lane-slow check-skew-lane-fast check-skew-jammer-slow check-skew-jammer-fast
 
 # Flat timing of the top with its four lanes, beside each level alone
-$(CHECKS)/flat/lane_estimated.spef: $(CHECK_LANE_DEF)
+#
+# Each corner reads its own parasitics, extracted or estimated with that
+# corner's capacitance.
+$(CHECKS)/flat/lane/final_%.spef: $(CHECK_LANE_DEF)
 	@mkdir -p $(dir $@)
-	$(call run_check,DEF=$(CHECK_LANE_DEF) SPEF=$@ $(ROUTER) checks/wire_estimate.tcl,wires)
+	$(call run_check,CORNER=$(firstword $(subst _, ,$*)) DEF=$(CHECK_LANE_DEF) SPEF=$@ $(ROUTER) checks/wire_estimate.tcl,wires)
 
-$(CHECKS)/flat/jammer_estimated.spef: $(CHECK_JAMMER_DEF)
+$(CHECKS)/flat/jammer/final_%.spef: $(CHECK_JAMMER_DEF)
 	@mkdir -p $(dir $@)
-	$(call run_check,DEF=$(CHECK_JAMMER_DEF) SPEF=$@ MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/wire_estimate.tcl,wires)
+	$(call run_check,CORNER=$(firstword $(subst _, ,$*)) DEF=$(CHECK_JAMMER_DEF) SPEF=$@ MACRO_LEFS="$(CHECK_JAMMER_LEFS)" \
+	    $(ROUTER) checks/wire_estimate.tcl,wires)
 
+FLAT_SPEFS = $(CHECK_LANE_SPEF_SLOW) $(CHECK_LANE_SPEF_FAST) $(CHECK_JAMMER_SPEF_SLOW) $(CHECK_JAMMER_SPEF_FAST)
 FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(BUILD)/lane/views \
-    TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF) \
-    LANE_SPEF_SLOW=$(CHECK_LANE_SPEF) LANE_SPEF_FAST=$(CHECK_LANE_SPEF) \
+    TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF_SLOW) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF_FAST) \
+    LANE_SPEF_SLOW=$(CHECK_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(CHECK_LANE_SPEF_FAST) \
     WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat
 
 ifeq ($(CHECK_STAGE),placed)
-FLAT_WIRES := $(CHECKS)/flat/lane_estimated.spef $(CHECKS)/flat/jammer_estimated.spef
+FLAT_WIRES = $(filter $(CHECKS)/flat/%,$(FLAT_SPEFS))
 endif
 
 check-flat-%: $(FLAT_WIRES)
@@ -189,7 +196,7 @@ check-cases:
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_vss.json" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_ir.json" \
 	    "check-skew-lane-slow CHECK_LANE_DEF=$(CASES)/lane_early_clock.def" \
-	    "check-flat-func CHECK_LANE_SPEF=$(CASES)/missing.spef"); \
+	    "check-flat-func CHECK_LANE_SPEF_FAST=$(CASES)/missing.spef"); \
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected cases"; exit 1; fi; \
 	echo "cases: PASS, every check failed on its bad input"
 

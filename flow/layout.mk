@@ -15,7 +15,8 @@ LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
 LANE_PLACED_NETLIST ?= $(BUILD)/lane/placed.v
 LANE_VIEWS := $(BUILD)/lane/views
 LANE_LEF := $(LANE_VIEWS)/lane.lef
-LANE_CORNER_LIBS := $(LANE_VIEWS)/lane_slow_1p08V_125C.lib $(LANE_VIEWS)/lane_typ_1p20V_25C.lib $(LANE_VIEWS)/lane_fast_1p32V_m40C.lib
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_CORNER_LIBS := $(foreach corner,$(CORNER_NAMES),$(LANE_VIEWS)/lane_$(corner).lib)
 JAMMER_LAYOUT := $(BUILD)/jammer/layout
 JAMMER_PLACED_DEF := $(BUILD)/jammer/placed.def
 JAMMER_PLACED_NETLIST := $(BUILD)/jammer/placed.v
@@ -67,12 +68,13 @@ $(eval $(call layout_stage,lane,groute,$(LANE_LAYOUT)/cts.odb,$(LANE_FLOW_SDC) c
 $(eval $(call layout_stage,lane,droute,$(LANE_LAYOUT)/groute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
 $(eval $(call layout_stage,lane,final,$(LANE_LAYOUT)/droute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
 
-# Routed lane for sign-off and the top
+# Routed lane for sign-off and the top, with one SPEF for each corner
 LANE_FINAL := $(BUILD)/lane/final
-$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef &: $(LANE_LAYOUT)/final.odb
+LANE_SPEFS := $(foreach corner,$(CORNER_NAMES),$(LANE_FINAL)_$(corner).spef)
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_SPEFS) &: $(LANE_LAYOUT)/final.odb
 	cp $(LANE_LAYOUT)/final.def $(LANE_FINAL).def
 	cp $(LANE_LAYOUT)/final.v $(LANE_FINAL).v
-	cp $(LANE_LAYOUT)/final.spef $(LANE_FINAL).spef
+	cp $(foreach corner,$(CORNER_NAMES),$(LANE_LAYOUT)/final_$(corner).spef) $(dir $(LANE_FINAL))
 
 $(LANE_FINAL).gds: $(LANE_FINAL).def scripts/gds_merge.py
 	@echo "layout: lane GDS"
@@ -82,18 +84,18 @@ $(LANE_FINAL).gds: $(LANE_FINAL).def scripts/gds_merge.py
 	tail -1 $(BUILD)/lane/gds.log; \
 	echo "layout: lane GDS took $$(( $$(date +%s) - start )) s"
 
-lane-final: $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_LEF) $(LANE_CORNER_LIBS)
+lane-final: $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_SPEFS) $(LANE_LEF) $(LANE_CORNER_LIBS)
 	@cat $(LANE_LAYOUT)/final_timing.rpt
 
-# Lane abstract, one timing view per corner, each in a run of its own
-$(LANE_VIEWS)/views.inputs: $(LANE_LAYOUT)/final.odb FORCE
-	$(call stamp,$(ROUTER) flow/lane/abstract.tcl,flow/lane/abstract.tcl $(LAYOUT_COMMON) $(LANE_LAYOUT)/final.odb $(LANE_LAYOUT)/final.spef constraints/lane_views.sdc constraints/lane.sdc)
+# Lane abstract, one timing view per corner, each in a run of its own with that corner's SPEF
+$(LANE_VIEWS)/views.inputs: $(LANE_LAYOUT)/final.odb $(LANE_SPEFS) FORCE
+	$(call stamp,$(ROUTER) flow/lane/abstract.tcl,flow/lane/abstract.tcl $(LAYOUT_COMMON) $(LANE_LAYOUT)/final.odb $(LANE_SPEFS) constraints/lane_views.sdc constraints/lane.sdc)
 
 $(LANE_VIEWS)/lane_%.lib: $(LANE_VIEWS)/views.inputs
 	@mkdir -p $(LANE_VIEWS)
 	@echo "layout: lane view $*"
 	@corner=$(firstword $(subst _, ,$*)); \
-	INPUT=$(LANE_LAYOUT)/final.odb SPEF=$(LANE_LAYOUT)/final.spef OUTPUT_DIR=$(LANE_VIEWS) CORNER=$$corner \
+	INPUT=$(LANE_LAYOUT)/final.odb SPEF=$(LANE_FINAL)_$*.spef OUTPUT_DIR=$(LANE_VIEWS) CORNER=$$corner \
 	    THREADS=$(THREADS) SDC=constraints/lane_views.sdc \
 	    $(ROUTER) flow/lane/abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_VIEWS)/abstract_$$corner.log; exit 1; }
@@ -128,12 +130,13 @@ $(eval $(call layout_stage,jammer,droute,$(JAMMER_LAYOUT)/groute.odb,$(JAMMER_FL
 $(eval $(call layout_stage,jammer,eco,$(JAMMER_LAYOUT)/droute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 $(eval $(call layout_stage,jammer,final,$(JAMMER_LAYOUT)/eco.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 
-# Routed top, with the lane's own GDS in each lane
+# Routed top, with the lane's own GDS in each lane and one SPEF for each corner
 JAMMER_FINAL := $(BUILD)/jammer/final
-$(JAMMER_FINAL).def $(JAMMER_FINAL).v $(JAMMER_FINAL).spef &: $(JAMMER_LAYOUT)/final.odb
+JAMMER_SPEFS := $(foreach corner,$(CORNER_NAMES),$(JAMMER_FINAL)_$(corner).spef)
+$(JAMMER_FINAL).def $(JAMMER_FINAL).v $(JAMMER_SPEFS) &: $(JAMMER_LAYOUT)/final.odb
 	cp $(JAMMER_LAYOUT)/final.def $(JAMMER_FINAL).def
 	cp $(JAMMER_LAYOUT)/final.v $(JAMMER_FINAL).v
-	cp $(JAMMER_LAYOUT)/final.spef $(JAMMER_FINAL).spef
+	cp $(foreach corner,$(CORNER_NAMES),$(JAMMER_LAYOUT)/final_$(corner).spef) $(dir $(JAMMER_FINAL))
 
 $(JAMMER_FINAL).gds: $(JAMMER_FINAL).def $(LANE_FINAL).gds scripts/gds_merge.py
 	@echo "layout: jammer GDS"
@@ -144,7 +147,7 @@ $(JAMMER_FINAL).gds: $(JAMMER_FINAL).def $(LANE_FINAL).gds scripts/gds_merge.py
 	tail -1 $(BUILD)/jammer/gds.log; \
 	echo "layout: jammer GDS took $$(( $$(date +%s) - start )) s"
 
-jammer-final: $(JAMMER_FINAL).gds $(JAMMER_FINAL).v $(JAMMER_FINAL).spef
+jammer-final: $(JAMMER_FINAL).gds $(JAMMER_FINAL).v $(JAMMER_SPEFS)
 	@cat $(JAMMER_LAYOUT)/final_timing.rpt
 
 # Floorplan and scan targets of both placed levels

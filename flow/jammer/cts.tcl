@@ -34,9 +34,9 @@ foreach iterm [$net getITerms] {
 }
 
 # Time the ports against the tree
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 set reports [file rootname $::env(OUTPUT)]
 report_clock_latency > ${reports}_skew.rpt
 report_clock_latency -include_internal_latency >> ${reports}_skew.rpt

@@ -6,40 +6,15 @@ source $flow_dir/common/settings.tcl
 source $flow_dir/common/report.tcl
 
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $flow_dir/common/parasitics.tcl
 
 set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
 
-# Read extracted wires at each corner
-#
-# The extraction is nominal. Sign-off times the slow corner with 1.12 times
-# that capacitance and the fast corner with 0.88 times, so each corner reads a
-# copy of the SPEF with its capacitance unit scaled to match.
-set spef_scale {slow 1.12 fast 0.88}
-
-proc read_corner_spefs {spef} {
-    foreach {corner scale} $::spef_scale {
-        set input [open $spef]
-        set text [read $input]
-        close $input
-        if {![regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT $scale PF" text]} {
-            error "no capacitance unit of 1 PF in $spef"
-        }
-        set copy [file rootname $spef]_$corner.spef
-        set output [open $copy w]
-        puts -nonewline $output $text
-        close $output
-        read_spef -corner $corner $copy
-    }
-}
-
-proc extract_wires {spef} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_corner_spefs $spef
+# Extract the routed top and time each corner with its own SPEF
+proc extract_wires {prefix} {
+    write_corner_spefs $prefix
+    read_corner_spefs $prefix
 }
 
 # List driver pins over their limits at the slow corner
@@ -103,8 +78,10 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Time the routed top
-extract_wires ${reports}_before.spef
+# Time the routed top, with the constraints read after the wires
+extract_wires ${reports}_before
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set over [report_eco before]
 
 if {$over > 0} {
@@ -219,7 +196,7 @@ write_db $::env(OUTPUT)
 
 # Time the result
 if {$over > 0} {
-    extract_wires ${reports}_after.spef
+    extract_wires ${reports}_after
     report_eco after
 }
 report_stage "eco"

@@ -6,8 +6,6 @@ source $flow_dir/common/settings.tcl
 source $flow_dir/common/report.tcl
 
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
 # Fill the rows with plain fill cells
 #
@@ -22,8 +20,13 @@ write_db $::env(OUTPUT)
 write_def ${reports}.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} ${reports}.v
 
-# Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef ${reports}.spef
-read_spef ${reports}.spef
+# Time the extracted layout, each corner with its own SPEF
+#
+# The constraints are read after the wires, because the port delays take
+# their reference register from the clock arrivals at that moment.
+source $flow_dir/common/parasitics.tcl
+write_corner_spefs $reports
+read_corner_spefs $reports
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 report_stage "final"

@@ -6,9 +6,10 @@ source $flow_dir/common/settings.tcl
 source $flow_dir/common/report.tcl
 
 read_db $::env(INPUT)
+source $flow_dir/common/parasitics.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $flow_dir/common/parasitics.tcl
 
 # Route signals on Metal2 to Metal5, over the lanes on Metal5 alone
 set_routing_layers -signal Metal2-Metal5

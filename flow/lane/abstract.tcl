@@ -6,20 +6,20 @@ source $flow_dir/common/settings.tcl
 
 read_db $::env(INPUT)
 
-# Read the constraints with only this corner's cells loaded
+# Read this corner's wires, then the constraints, with only this corner's cells loaded
 #
 # A session with several corners would give every view the slow corner's
 # clock to output, which hides hold misses at the top. The constraints name
 # no driving cell, because the view would count it into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $flow_dir/common/parasitics.tcl
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Write the timing view of this corner
 write_timing_model -library_name lane_$corner_name -cell_name lane $::env(OUTPUT_DIR)/lane_$corner_name.lib

@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 # Time the ports against the tree
 #
 # The port delays count from the mean clock arrival at the registers, which
-# exists only once the tree is built.
+# exists only once the tree is built and is measured on the estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 report_clock_skew > [file rootname $::env(OUTPUT)]_skew.rpt
 report_clock_latency >> [file rootname $::env(OUTPUT)]_skew.rpt
 
