@@ -77,12 +77,18 @@ check-unknown-netlist:
 	    checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
 
 # Lane utilization, channels and pin order from the layout
-# The 58% is defined on the placed lane, before the clock tree and hold
-# buffers, so the check reads the placed database at every stage.
-CHECK_UTIL_DEF ?= $(BUILD)/lane/placed.def
+#
+# Utilization is that of the frozen netlist, the lane's synthesized one, over
+# the placed lane's core. The placed and routed lanes are only reported.
+CHECK_UTIL_NETLIST ?= $(LANE_NETLIST)
+CHECK_UTIL_DEF ?= $(LANE_PLACED_DEF)
+ifeq ($(CHECK_STAGE),routed)
+CHECK_UTIL_ROUTED := ROUTED_DEF=$(CHECK_LANE_DEF)
+endif
 
-check-utilization:
-	$(call run_check,DEF=$(CHECK_UTIL_DEF) $(ROUTER) checks/utilization.tcl,utilization)
+check-utilization: $(CHECK_UTIL_DEF)
+	$(call run_check,NETLIST=$(CHECK_UTIL_NETLIST) PLACED_DEF=$(CHECK_UTIL_DEF) $(CHECK_UTIL_ROUTED) \
+	    $(ROUTER) checks/utilization.tcl,utilization)
 
 check-channels:
 	$(call run_check,DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/channels.tcl,channels)
@@ -169,6 +175,7 @@ check-cases:
 	@$(BAD_INPUTS) broken-chain $(CHECK_LANE_NETLIST) $(CASES)/lane_broken_chain.v
 	@$(BAD_INPUTS) no-reset $(CHECK_LANE_NETLIST) $(CASES)/lane_no_reset.v
 	@$(BAD_INPUTS) fewer-rows $(CHECK_LANE_DEF) $(CASES)/lane_fewer_rows.def
+	@$(BAD_INPUTS) larger-netlist $(LANE_NETLIST) $(CASES)/lane_larger.v
 	@$(BAD_INPUTS) crowded-channel $(CHECK_JAMMER_DEF) $(CASES)/jammer_crowded.def
 	@$(BAD_INPUTS) swapped-pins $(CHECK_JAMMER_DEF) $(CASES)/jammer_swapped.def
 	@$(BAD_INPUTS) ir-reports $(CASES)
@@ -176,6 +183,15 @@ check-cases:
 	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
 	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
 	    unexpected=1; rm -f $(CASES)/lane_early_clock.def; \
+	fi; \
+	echo "cases: lane floorplan with $(CASES)/lane_larger.v"; \
+	if INPUT= OUTPUT=$(CASES)/lane_floorplan.odb NETLIST=$(CASES)/lane_larger.v SDC=$(LANE_FLOW_SDC) THREADS=$(THREADS) \
+	    $(ROUTER) flow/lane/floorplan.tcl > $(CASES)/lane_floorplan.log 2>&1; then \
+	    echo "cases: FAIL the lane floorplan took a netlist larger than its outline"; unexpected=$$((unexpected + 1)); \
+	elif grep -q "STOP" $(CASES)/lane_floorplan.log; then \
+	    grep -m 1 "STOP" $(CASES)/lane_floorplan.log | sed 's/^/    /'; \
+	else \
+	    echo "cases: FAIL the lane floorplan stopped without its outline message"; unexpected=$$((unexpected + 1)); \
 	fi; \
 	case=0; \
 	while read -r check overrides; do \
@@ -190,6 +206,7 @@ check-cases:
 	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_broken_chain.v" \
 	    "check-unknown-netlist CHECK_LANE_NETLIST=$(CASES)/lane_no_reset.v" \
 	    "check-utilization CHECK_UTIL_DEF=$(CASES)/lane_fewer_rows.def" \
+	    "check-utilization CHECK_UTIL_NETLIST=$(CASES)/lane_larger.v" \
 	    "check-channels CHECK_JAMMER_DEF=$(CASES)/jammer_crowded.def" \
 	    "check-crossings CHECK_JAMMER_DEF=$(CASES)/jammer_swapped.def" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_over.json" \

@@ -60,8 +60,10 @@ Checks and limits
      - X or Z on a control output after reset, in four-state simulation
      - none
    * - ``check-utilization``
-     - placed cell area over core area of the lane
-     - 55% to 61%
+     - cell area of the lane's synthesized netlist, with scan flops
+       counted, over the core area; the placed and routed figures are
+       printed beside it
+     - 58% within half a point
    * - ``check-channels``
      - width of each channel between lanes, and cells in it
      - at most 20 um, no cell
@@ -119,14 +121,15 @@ the netlists of both levels.
 Lane utilization
 ----------------
 
-The script adds the area of every placed cell of the lane, fill and decap
-cells aside, and divides it by the area of the rows. It reads the placed lane
-at every stage, because the target is defined before the clock tree and hold
-repair add their buffers (the routed lane stands at about 63%). The lane's outline is
-set at RTL freeze for 58%. The band of 3 points either side allows for repair
-buffers and small changes. Above 61%, routing and later repair run short of
-room. Below 55%, the lane and with it the top's floorplan are larger than the
-design needs, and the outline must be derived again.
+The script reads the lane's synthesized netlist (``build/lane/synth.v``) and
+adds the area of its cells, each flip-flop counted as its scan version. It
+takes the core area from the rows of the placed lane and holds the ratio to
+the specification's 58% within half a point. The placed and routed lanes
+(``CHECK_UTIL_DEF`` and, once routed, ``CHECK_LANE_DEF``) are read as well,
+fill and decap cells aside, and their utilization is printed with no limit.
+They stand a few points higher, because the clock tree and the hold and repair
+buffers are not part of the definition. You can point the check at another
+netlist with ``CHECK_UTIL_NETLIST``.
 
 Channels between lanes
 ----------------------
@@ -182,9 +185,10 @@ constraints, and the top with the lane's timing views, in sessions of their
 own. The last lines set the three results side by side.
 
 Once the levels are routed, the run reads the parasitics that the layout flow
-extracts (one file for both corners), and clocks are propagated. Before that,
-it estimates each level's wires from the placement, keeps the clocks ideal,
-and says so in its output. Paths of the worst endpoints go to ``build/checks/flat/``.
+extracts, one file for each corner and level with that corner's capacitance,
+and clocks are propagated. Before that, it estimates each level's wires from
+the placement at each corner, keeps the clocks ideal, and says so in its
+output. Paths of the worst endpoints go to ``build/checks/flat/``.
 
 Bad inputs
 ==========
@@ -208,7 +212,12 @@ fails.
    * - unknown outputs
      - the lane netlist with every flop's reset held inactive
    * - utilization
-     - the lane's layout with every third row removed
+     - the lane's layout with every third row removed, and the lane
+       netlist with every ``sg13g2_inv_1`` sized up to ``sg13g2_inv_8``
+       (59.4%)
+   * - lane floorplan
+     - the same larger netlist, which must stop the floorplan with its
+       outline message
    * - channels
      - the top's layout with ``u_lane1`` moved 10 um west and one cell moved
        into the channel west of ``u_lane3``
@@ -222,4 +231,4 @@ fails.
      - the routed lane with the clock pin of ``evt[1]`` moved onto the clock
        port, ahead of the tree
    * - flat timing
-     - a lane parasitics file that does not exist
+     - a lane parasitics file of the fast corner that does not exist

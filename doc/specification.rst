@@ -905,28 +905,41 @@ channel stand above each lane at the lane pitch:
     W >= 784.48 + 65 - 20 = 829.48 um, rounded to W = 830 um.
 
 The lane pitch is W + 20 = 850 um, and the channel beside each bank is
-850 - 784.48 = 65.52 um, used as 65 um. The height follows from the placed
-standard-cell area A at 58% utilization at RTL freeze, rounded up to whole
-rows of 3.78 um:
+850 - 784.48 = 65.52 um, used as 65 um. On the kit's 0.48 um sites the width
+is 830.40 um.
 
-    H = A / (0.58 x 830 um).
+Lane utilization is the cell area of the RTL-freeze netlist (the lane's
+synthesized netlist), with every flip-flop counted as its scan version, over
+the core area. It must be 58% within half a point. Clock tree, hold and repair
+buffers come later and are not counted, so the placed and routed lanes stand
+a few points higher. ``check-utilization`` measures it and prints the placed
+and routed figures beside it.
+
+The height holds the netlist's cell area A at 58% in whole rows of 3.78 um:
+
+    H = A / (0.58 x 830.40 um), rounded up to whole rows.
 
 The plan's own registers, about 4,500 scan flip-flops per lane, put the first
-estimate near 900 um. The synthesized lane holds 6,301 flops (the decision
+estimate near 900 um. The synthesized lane holds 6,305 flops (the decision
 table, response buffer, FIFO entries and output pipeline come on top of the
-plan's count), and its cell area with scan flops counted is 514,453 um2. That
-gives H = 514,453 / (0.58 x 830.40) = 1,068.2 um, rounded up to 283 rows at
-the floorplan. With the core's row margins the lane outline is
-830.40 um x 1,073.52 um (891,451 um2).
+plan's count), and its cell area with scan flops counted is 516,115 um2. That
+gives H = 516,115 / (0.58 x 830.40) = 1,071.6 um, or 284 rows. The lane
+outline is 830.40 um x 1,073.52 um (891,451 um2), and the netlist fills 57.9%
+of it.
+
+The outline is frozen. It is written into the floorplan as fixed figures and
+stands in the lane's limits as a goal of at most 891,500 um2. A netlist that
+would fill more than 58.5% of it stops the floorplan with a message, and the
+outline must then be derived again here. The floorplan never moves it on its
+own.
 
 RTL freeze
 ----------
 
-The RTL of commit cda89d4 is proposed for freeze. On it, 58% utilization of
-the placed lane gives the outline 830.40 um x 1,073.52 um (891,451 um2), and
-the top's 3:2 outline from that width is 3,461.28 um x 2,305.80 um
-(7.981 mm2). After freeze, an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL of commit cda89d4 is proposed for freeze. On it, the lane outline
+above is 830.40 um x 1,073.52 um (891,451 um2), and the top's 3:2 outline
+from that width is 3,461.28 um x 2,305.80 um (7.981 mm2). After freeze, an
+RTL change needs a reason from a report, a review or a failing test.
 
 Top outline
 -----------
@@ -937,8 +950,19 @@ Top outline
 The 40 um margins lie at the west and east edges. From south to north the
 height holds the 25 um port strip, the lanes (H) and the two bank rows
 (2 x 191.34 um). The rest, about 800 um for H = 1,073.52 um, is shared by the
-lane-side, crossbar and north strips. The laid-out top is
-3,461.28 um x 2,305.80 um, the outline above on the kit's placement grid.
+lane-side, crossbar and north strips.
+
+On the kit's grid the lane pitch is rounded down to whole sites (850.08 um,
+which leaves 19.68 um channels) and the margins up (40.32 um):
+
+    width = 2 x 40.32 + 3 x 850.08 + 830.40 = 3,461.28 um,
+    height = 2/3 x 3,461.28 um in whole rows = 610 x 3.78 = 2,305.80 um.
+
+This outline (7,981,019 um2) is frozen as well, and stands in the top's limits
+as a goal of at most 7,981,100 um2. The top's floorplan takes it as fixed
+figures and stops on a lane abstract of any other size than 830.40 um x
+1,073.52 um, or on a netlist whose own cells, with scan flops counted, would
+need more than 60% of the top's rows.
 
 Channels
 --------

@@ -37,21 +37,29 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Size the outline
+# Take the frozen outline
 #
-# Four lanes stand in a row with three channels of at most 20 um and two
-# margins of 40 um. Lane origins stay on whole 0.48 um sites, so the lane
-# pitch is rounded down (850.08 um for 830.40 um lanes, a 19.68 um channel)
-# and the margin up (40.32 um). For 830.40 um lanes the width is 3461.28 um
-# and the height, two thirds of it in whole 3.78 um rows, 2305.80 um.
+# Four lanes stand in a row at a pitch of 850.08 um, which leaves 19.68 um
+# channels between them, with margins of 40.32 um at the west and east edges.
+# The height is two thirds of the width in whole 3.78 um rows.
 set site_width 0.48
 set row_height 3.78
-set lane_pitch [expr {floor(($lane_width + 20.0) / $site_width) * $site_width}]
-set margin [expr {ceil(40.0 / $site_width) * $site_width}]
-set die_width [expr {2 * $margin + 3 * $lane_pitch + $lane_width}]
-set die_height [expr {round($die_width * 2.0 / 3.0 / $row_height) * $row_height}]
-puts [format "jammer outline: 2 x %.2f + 3 x %.2f + %.2f = %.2f um wide, %.2f um high" \
-    $margin $lane_pitch $lane_width $die_width $die_height]
+set die_width 3461.28
+set die_height 2305.80
+set lane_pitch 850.08
+set margin 40.32
+puts [format "jammer outline: %.2f x %.2f um fixed, lanes at a pitch of %.2f um from x = %.2f um" \
+    $die_width $die_height $lane_pitch $margin]
+
+# Stop on a lane that the outline was not drawn for
+#
+# The top's outline follows from the lane's frozen one, so a lane of another
+# size stops the stage, and the outline is never moved to suit it.
+if {abs($lane_width - 830.40) > 0.001 || abs($lane_height - 1073.52) > 0.001} {
+    puts [format "jammer outline: STOP the lane abstract is %.2f x %.2f um, not the frozen 830.40 x 1073.52 um" \
+        $lane_width $lane_height]
+    error "the lane abstract does not match the frozen outline"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -110,6 +118,21 @@ foreach bank $banks {
 
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Stop on a netlist whose cells the strips cannot hold at the placement density
+set highest_density 0.6
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area [scan_swapped_area]
+puts [format "jammer rows: %.0f um2, cell area %.0f um2 with scan flops, %.1f%% of the rows" \
+    $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
+if {$cell_area > $highest_density * $row_area} {
+    puts [format "jammer outline: STOP the cells need more than %.0f%% of the rows" [expr {100 * $highest_density}]]
+    error "the netlist needs a larger outline than the frozen 3461.28 x 2305.80 um"
+}
 
 # Keep the channels between lanes empty
 for {set channel 0} {$channel < 3} {incr channel} {

@@ -12,23 +12,30 @@ link_design lane
 read_sdc $::env(SDC)
 source $flow_dir/common/parasitics.tcl
 
-# Size the outline
+# Take the frozen outline
 #
-# The lane is at least 830 um wide, so that a 784.48 um bank and a 65 um
-# channel stand above it at a pitch of the lane width plus 20 um. The width is
-# rounded up to whole 0.48 um sites (830.40 um). The height holds the cell
-# area, with every flip-flop already counted as its scan version, at 58%
-# utilization, rounded up to whole 3.78 um rows.
-set site_width 0.48
-set row_height 3.78
-set lane_width [expr {ceil(830.0 / $site_width) * $site_width}]
-set utilization 0.58
+# The outline is fixed at RTL freeze. Its width lets one bank and its channel
+# stand above the lane at the top's lane pitch, and its 284 rows hold the
+# frozen netlist's cell area at 58% utilization.
+set lane_width 830.40
+set lane_height 1073.52
+set core_area [expr {$lane_width * $lane_height}]
+
+# Stop on a netlist that the outline cannot hold
+#
+# The cell area counts every flip-flop as its scan version. Above 58.5% of
+# the core the netlist needs a larger outline, and the top's floorplan and
+# its limits were drawn for this one, so the stage stops and never moves it.
+set highest_utilization 58.5
 set cell_area [scan_swapped_area]
-set rows [expr {int(ceil($cell_area / $utilization / $lane_width / $row_height))}]
-set lane_height [expr {$rows * $row_height}]
-puts [format "lane outline: cell area %.0f um2 with scan flops / %.2f / %.2f um = %.2f um, %d rows of %.2f um" \
-    $cell_area $utilization $lane_width [expr {$cell_area / $utilization / $lane_width}] $rows $row_height]
-puts [format "lane outline: %.2f x %.2f um" $lane_width $lane_height]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "lane outline: %.2f x %.2f um fixed, %.0f um2 of core" $lane_width $lane_height $core_area]
+puts [format "lane outline: cell area %.0f um2 with scan flops, %.2f%% of the core" $cell_area $utilization]
+if {$utilization > $highest_utilization} {
+    puts [format "lane outline: STOP the netlist fills %.2f%% of the fixed outline, more than %.1f%%" \
+        $utilization $highest_utilization]
+    error "the netlist needs a larger outline than the frozen 830.40 x 1073.52 um"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $lane_width $lane_height] \
@@ -43,6 +50,7 @@ set_routing_layers -signal Metal2-Metal4
 #
 # They are spread evenly over the edge on whole sites. The top puts each of
 # its south ports right below the matching lane pin.
+set site_width 0.48
 set south_pins [phy_quad_order]
 set south_pitch [expr {floor($lane_width / ([llength $south_pins] + 1) / $site_width) * $site_width}]
 set south_start [expr {round(($lane_width - $south_pitch * ([llength $south_pins] - 1)) / 2.0 / $site_width) * $site_width}]

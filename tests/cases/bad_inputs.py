@@ -47,6 +47,15 @@ def fewer_rows(def_file, output):
     write(output, "".join(kept))
 
 
+def larger_netlist(netlist, output):
+    """Size every sg13g2_inv_1 up to sg13g2_inv_8, which adds about 2.5% of cell area."""
+    text, count = re.subn(r"^(\s*)sg13g2_inv_1(\s)", r"\1sg13g2_inv_8\2", read(netlist), flags=re.M)
+    if count == 0:
+        sys.exit("cases: no sg13g2_inv_1 in " + netlist)
+    print(f"cases: {count} inverters sized up")
+    write(output, text)
+
+
 def crowded_channel(def_file, output):
     """Move u_lane1 10 um west, and one cell into the channel west of u_lane3."""
     text = read(def_file)
@@ -120,6 +129,7 @@ COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
     "fewer-rows": fewer_rows,
+    "larger-netlist": larger_netlist,
     "crowded-channel": crowded_channel,
     "swapped-pins": swapped_pins,
     "ir-reports": ir_reports,
