@@ -23,3 +23,6 @@ eco-jammer-1,2026-12-23,66ab732,jammer,final (ECO),1.631,0.000,0.076,51,0,533946
 signoff-jammer-1,2026-12-23,732fc4c,jammer,sign-off (whole run; bench not yet passing at the time),,,,,,,
 signoff-jammer-2,2026-12-23,cda89d4,jammer,sign-off (whole run stopped during DRC; electrical 1 pin over; mutants 21 of 30),3.201,0.000,0.381,,,5337181,31978
 signoff-jammer-3,2026-12-23,b9c1c4c,jammer,sign-off (whole run: PASS),1.254,0.000,0.060,,0,572840,32440
+pnr-lane-3,2026-12-23,b4112e4,lane,final,1.041,0.000,0.076,0,0,567934,23034
+pnr-jammer-4,2026-12-23,b4112e4,jammer,final,0.792,0.000,0.053,168,0,5347269,33029
+pnr-jammer-5,2026-12-23,8a43244,jammer,final (return logic fenced; not kept),0.663,0.000,0.065,316,0,5365800,
