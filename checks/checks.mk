@@ -17,8 +17,7 @@ CHECK_LANE_DEF ?= $(BUILD)/lane/final.def
 CHECK_LANE_NETLIST ?= $(BUILD)/lane/final.v
 CHECK_JAMMER_DEF ?= $(BUILD)/jammer/final.def
 CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/final.v
-CHECK_LANE_SPEF ?= $(BUILD)/lane/final.spef
-CHECK_JAMMER_SPEF ?= $(BUILD)/jammer/final.spef
+CHECK_SPEF_DIR := $(BUILD)
 CHECK_WIRES := extracted
 CHECK_CLOCKS := propagated
 else
@@ -26,11 +25,14 @@ CHECK_LANE_DEF ?= $(BUILD)/lane/placed.def
 CHECK_LANE_NETLIST ?= $(BUILD)/lane/placed.v
 CHECK_JAMMER_DEF ?= $(BUILD)/jammer/placed.def
 CHECK_JAMMER_NETLIST ?= $(BUILD)/jammer/placed.v
-CHECK_LANE_SPEF ?= $(CHECKS)/flat/lane_estimated.spef
-CHECK_JAMMER_SPEF ?= $(CHECKS)/flat/jammer_estimated.spef
+CHECK_SPEF_DIR := $(CHECKS)/flat
 CHECK_WIRES := estimated
 CHECK_CLOCKS := ideal
 endif
+CHECK_LANE_SPEF_SLOW ?= $(CHECK_SPEF_DIR)/lane/final_slow_1p08V_125C.spef
+CHECK_LANE_SPEF_FAST ?= $(CHECK_SPEF_DIR)/lane/final_fast_1p32V_m40C.spef
+CHECK_JAMMER_SPEF_SLOW ?= $(CHECK_SPEF_DIR)/jammer/final_slow_1p08V_125C.spef
+CHECK_JAMMER_SPEF_FAST ?= $(CHECK_SPEF_DIR)/jammer/final_fast_1p32V_m40C.spef
 CHECK_LANE_REPORT ?= $(BUILD)/signoff/lane/report.json
 CHECK_JAMMER_REPORT ?= $(BUILD)/signoff/jammer/report.json
 
@@ -75,12 +77,18 @@ check-unknown-netlist:
 	    checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
 
 # Lane utilization, channels and pin order from the layout
-# The 58% is defined on the placed lane, before the clock tree and hold
-# buffers, so the check reads the placed database at every stage.
-CHECK_UTIL_DEF ?= $(BUILD)/lane/placed.def
+#
+# Utilization is that of the frozen netlist, the lane's synthesized one, over
+# the placed lane's core. The placed and routed lanes are only reported.
+CHECK_UTIL_NETLIST ?= $(LANE_NETLIST)
+CHECK_UTIL_DEF ?= $(LANE_PLACED_DEF)
+ifeq ($(CHECK_STAGE),routed)
+CHECK_UTIL_ROUTED := ROUTED_DEF=$(CHECK_LANE_DEF)
+endif
 
-check-utilization:
-	$(call run_check,DEF=$(CHECK_UTIL_DEF) $(ROUTER) checks/utilization.tcl,utilization)
+check-utilization: $(CHECK_UTIL_DEF)
+	$(call run_check,NETLIST=$(CHECK_UTIL_NETLIST) PLACED_DEF=$(CHECK_UTIL_DEF) $(CHECK_UTIL_ROUTED) \
+	    $(ROUTER) checks/utilization.tcl,utilization)
 
 check-channels:
 	$(call run_check,DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/channels.tcl,channels)
@@ -104,21 +112,26 @@ check-skew-jammer-%:
 check-skew: check-skew-lane-slow check-skew-lane-fast check-skew-jammer-slow check-skew-jammer-fast
 
 # Flat timing of the top with its four lanes, beside each level alone
-$(CHECKS)/flat/lane_estimated.spef: $(CHECK_LANE_DEF)
+#
+# Each corner reads its own parasitics, extracted or estimated with that
+# corner's capacitance.
+$(CHECKS)/flat/lane/final_%.spef: $(CHECK_LANE_DEF)
 	@mkdir -p $(dir $@)
-	$(call run_check,DEF=$(CHECK_LANE_DEF) SPEF=$@ $(ROUTER) checks/wire_estimate.tcl,wires)
+	$(call run_check,CORNER=$(firstword $(subst _, ,$*)) DEF=$(CHECK_LANE_DEF) SPEF=$@ $(ROUTER) checks/wire_estimate.tcl,wires)
 
-$(CHECKS)/flat/jammer_estimated.spef: $(CHECK_JAMMER_DEF)
+$(CHECKS)/flat/jammer/final_%.spef: $(CHECK_JAMMER_DEF)
 	@mkdir -p $(dir $@)
-	$(call run_check,DEF=$(CHECK_JAMMER_DEF) SPEF=$@ MACRO_LEFS="$(CHECK_JAMMER_LEFS)" $(ROUTER) checks/wire_estimate.tcl,wires)
+	$(call run_check,CORNER=$(firstword $(subst _, ,$*)) DEF=$(CHECK_JAMMER_DEF) SPEF=$@ MACRO_LEFS="$(CHECK_JAMMER_LEFS)" \
+	    $(ROUTER) checks/wire_estimate.tcl,wires)
 
+FLAT_SPEFS = $(CHECK_LANE_SPEF_SLOW) $(CHECK_LANE_SPEF_FAST) $(CHECK_JAMMER_SPEF_SLOW) $(CHECK_JAMMER_SPEF_FAST)
 FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(BUILD)/lane/views \
-    TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF) \
-    LANE_SPEF_SLOW=$(CHECK_LANE_SPEF) LANE_SPEF_FAST=$(CHECK_LANE_SPEF) \
+    TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF_SLOW) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF_FAST) \
+    LANE_SPEF_SLOW=$(CHECK_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(CHECK_LANE_SPEF_FAST) \
     WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat
 
 ifeq ($(CHECK_STAGE),placed)
-FLAT_WIRES := $(CHECKS)/flat/lane_estimated.spef $(CHECKS)/flat/jammer_estimated.spef
+FLAT_WIRES = $(filter $(CHECKS)/flat/%,$(FLAT_SPEFS))
 endif
 
 check-flat-%: $(FLAT_WIRES)
@@ -162,6 +175,7 @@ check-cases:
 	@$(BAD_INPUTS) broken-chain $(CHECK_LANE_NETLIST) $(CASES)/lane_broken_chain.v
 	@$(BAD_INPUTS) no-reset $(CHECK_LANE_NETLIST) $(CASES)/lane_no_reset.v
 	@$(BAD_INPUTS) fewer-rows $(CHECK_LANE_DEF) $(CASES)/lane_fewer_rows.def
+	@$(BAD_INPUTS) larger-netlist $(LANE_NETLIST) $(CASES)/lane_larger.v
 	@$(BAD_INPUTS) crowded-channel $(CHECK_JAMMER_DEF) $(CASES)/jammer_crowded.def
 	@$(BAD_INPUTS) swapped-pins $(CHECK_JAMMER_DEF) $(CASES)/jammer_swapped.def
 	@$(BAD_INPUTS) ir-reports $(CASES)
@@ -169,6 +183,15 @@ check-cases:
 	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
 	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
 	    unexpected=1; rm -f $(CASES)/lane_early_clock.def; \
+	fi; \
+	echo "cases: lane floorplan with $(CASES)/lane_larger.v"; \
+	if INPUT= OUTPUT=$(CASES)/lane_floorplan.odb NETLIST=$(CASES)/lane_larger.v SDC=$(LANE_FLOW_SDC) THREADS=$(THREADS) \
+	    $(ROUTER) flow/lane/floorplan.tcl > $(CASES)/lane_floorplan.log 2>&1; then \
+	    echo "cases: FAIL the lane floorplan took a netlist larger than its outline"; unexpected=$$((unexpected + 1)); \
+	elif grep -q "STOP" $(CASES)/lane_floorplan.log; then \
+	    grep -m 1 "STOP" $(CASES)/lane_floorplan.log | sed 's/^/    /'; \
+	else \
+	    echo "cases: FAIL the lane floorplan stopped without its outline message"; unexpected=$$((unexpected + 1)); \
 	fi; \
 	case=0; \
 	while read -r check overrides; do \
@@ -183,13 +206,14 @@ check-cases:
 	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_broken_chain.v" \
 	    "check-unknown-netlist CHECK_LANE_NETLIST=$(CASES)/lane_no_reset.v" \
 	    "check-utilization CHECK_UTIL_DEF=$(CASES)/lane_fewer_rows.def" \
+	    "check-utilization CHECK_UTIL_NETLIST=$(CASES)/lane_larger.v" \
 	    "check-channels CHECK_JAMMER_DEF=$(CASES)/jammer_crowded.def" \
 	    "check-crossings CHECK_JAMMER_DEF=$(CASES)/jammer_swapped.def" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_over.json" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_vss.json" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_ir.json" \
 	    "check-skew-lane-slow CHECK_LANE_DEF=$(CASES)/lane_early_clock.def" \
-	    "check-flat-func CHECK_LANE_SPEF=$(CASES)/missing.spef"); \
+	    "check-flat-func CHECK_LANE_SPEF_FAST=$(CASES)/missing.spef"); \
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected cases"; exit 1; fi; \
 	echo "cases: PASS, every check failed on its bad input"
 
