@@ -35,6 +35,7 @@ endef
 
 -include flow/layout.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # Placed lane, as the layout flow writes it
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
@@ -120,6 +121,7 @@ signoff: lane-final jammer-final
 	$(SIGNOFF) signoff/lane.toml
 	$(SIGNOFF) signoff/jammer.toml
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
 
 # Testbench runs in the simulator, four states, kit cell and SRAM models
 BENCH_TESTS := fc sas sata errors apb fifo slots prim desc reset_core reset_apb workload

@@ -1,0 +1,130 @@
+# Hand-off helpers
+
+proc fail {message} {
+    puts "handoff: FAIL $message"
+    exit 1
+}
+
+proc need {path} {
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+    return $path
+}
+
+# Corner names as the kit's views give them
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+# Worst setup and hold slack at each port with a constrained path, in ns
+#
+# Each port also gets the shortest period among the clocks that end its
+# paths. Clock sources are left out, since their paths are clock paths.
+proc port_slacks {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set slacks {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} {
+            continue
+        }
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set figures {}
+        set period ""
+        foreach delay {max min} {
+            set worst ""
+            foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                set clock [get_property $path endpoint_clock]
+                if {$clock ne ""} {
+                    set clock_period [get_property $clock period]
+                    if {$period eq "" || $clock_period < $period} {
+                        set period $clock_period
+                    }
+                }
+            }
+            lappend figures $worst
+        }
+        if {$period ne ""} {
+            dict set slacks $name [list {*}$figures $period]
+        }
+    }
+    return $slacks
+}
+
+proc write_slacks {slacks path} {
+    set stream [open $path w]
+    dict for {name figures} $slacks {
+        puts $stream [list $name {*}$figures]
+    }
+    close $stream
+}
+
+proc read_slacks {path} {
+    set stream [open [need $path]]
+    set slacks {}
+    foreach line [split [string trim [read $stream]] "\n"] {
+        if {[llength $line] != 4} {
+            fail "cannot parse '$line' in $path"
+        }
+        dict set slacks [lindex $line 0] [lrange $line 1 3]
+    }
+    close $stream
+    return $slacks
+}
+
+# Compare two sets of port slacks against a share of each port's clock period
+#
+# Prints the largest difference and returns the number of failures. A port or
+# side that one set times and the other does not is a failure.
+proc compare_slacks {label reference candidate share} {
+    set failures 0
+    set largest 0.0
+    set signed 0.0
+    set largest_port none
+    dict for {name figures} $reference {
+        if {![dict exists $candidate $name]} {
+            puts "handoff: $label: $name is timed in one view only"
+            incr failures
+            continue
+        }
+        set limit [expr {$share * [lindex $figures 2]}]
+        foreach side {setup hold} want [lrange $figures 0 1] have [lrange [dict get $candidate $name] 0 1] {
+            if {($want eq "") != ($have eq "")} {
+                puts "handoff: $label: $name $side is timed in one view only"
+                incr failures
+                continue
+            }
+            if {$want eq ""} {
+                continue
+            }
+            set difference [expr {abs($have - $want)}]
+            if {$difference > $largest} {
+                set largest $difference
+                set signed [expr {$have - $want}]
+                set largest_port "$name $side"
+            }
+            if {$difference > $limit} {
+                puts [format "handoff: %s: %s %s differs by %.3f ns (%.3f against %.3f), limit %.3f ns" \
+                    $label $name $side $difference $have $want $limit]
+                incr failures
+            }
+        }
+    }
+    foreach name [dict keys $candidate] {
+        if {![dict exists $reference $name]} {
+            puts "handoff: $label: $name is timed in one view only"
+            incr failures
+        }
+    }
+    puts [format "handoff: %s: %d ports, largest difference %+.3f ns at %s" \
+        $label [dict size $reference] $signed $largest_port]
+    return $failures
+}
