@@ -46,6 +46,8 @@ for level in levels:
         match = "the report names no GDS"
     elif judged == sha256(gds):
         match = "on this GDS"
+    elif report.get("inputs", {}).get(f"build/{level}/final.def") == sha256(os.path.join("build", level, "final.def")):
+        match = "on the same routed DEF, but on another merge of its GDS"
     else:
         match = "on another GDS than this one"
     if verdict == "PASS" and judged == sha256(gds):
