@@ -2,69 +2,369 @@
 Integration notes
 =================
 
-The jammer is a hard block of 3,460 um by 2,307 um on IHP SG13G2. Its south
-edge abuts the PHY quad and faces the trace engine, and its north edge takes
-APB, the interrupt, clocks, resets and scan. Inside, four copies of one lane
-partition stand in a row along the south edge, under the eight store banks.
-This document tells you what you receive, and what the block expects of the
-chip around it. Behaviour and derivations are in *Link jammer specification*,
-and ports and registers in *Link jammer interface*.
+The jammer is a hard block of 3,461.28 um by 2,305.80 um on IHP SG13G2. Its
+south edge abuts the PHY quad and faces the trace engine, and its north edge
+takes APB, the interrupt, clocks, resets and scan. Inside, four copies of one
+lane partition stand in a row along the south edge, under the eight store
+banks. This document tells you what the block needs of the chip around it and
+what you receive. Behaviour and derivations are in *Link jammer
+specification*, and ports and registers in *Link jammer interface*.
 
-Views handed over
-=================
+Outline and abutment
+====================
 
-Both levels are rebuilt from a clean checkout of the repository, and the
-Makefile builds every view. The chip uses the views of ``jammer``. The views of
-``lane`` are handed over with them, since the top is built on the lane's
-abstract and its budgets.
+The outline is the rectangle from (0, 0) to (3,461.28 um, 2,305.80 um), the
+3:2 outline of the specification on the kit's placement grid. You place the
+block in orientation R0, since a mirrored block would reverse the PHY pin
+order. The PHY quad abuts the south edge
+directly, since the block is timed with the PHY's pins right at its own. The
+trace engine sits across one routing channel from the south edge. Nothing of
+the chip is placed inside the outline.
+
+Inside the block, the four lanes stand at x = 40.32, 890.40, 1,740.48 and
+2,590.56 um, all at y = 34.02 um and in orientation R0. Each lane is
+830.40 um x 1,073.52 um, and the channels between them are 19.68 um wide
+and hold no cells or signal routes. The strip of 34.02 um below the lanes
+holds the port buffers of the south pins.
+
+Pins
+====
+
+Every signal pin is on Metal2 and lies on the south or north edge. The west
+and east edges carry no signal pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 12 74
 
-   * - View
+   * - Edge
+     - Pins
      - Contents
-   * - GDS
-     - full layout of ``jammer`` with the lanes and SRAM macros merged in
-   * - LEF
-     - abstract with pins, obstructions on every layer used, and supply pins
-   * - Liberty
-     - timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners
-   * - netlist
-     - gate-level Verilog after routing, with scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for ``func`` and ``shift``, arranged by clock and
-       interface
+   * - south
+     - 476
+     - per lane c, from lane 0 at the west, ``phy_rx{c}_*``,
+       ``phy_tx{c}_*`` and ``cap{c}_*`` in the PHY quad's order
+   * - north
+     - 114
+     - from 1,622.40 um to 1,839.36 um, west to east: APB and ``irq``, then
+       ``apb_clk``, ``apb_rst_n``, ``core_clk``, ``core_rst_n``, then the
+       scan pins
+   * - TopMetal2
+     - 2 nets
+     - ``VDD`` and ``VSS`` straps across the whole width, see "Power"
 
-The SRAM's fast timing view is characterized at -55 C, not at -40 C, and the
-fast corner uses it. Figures that rest on the SRAM's abstract or on a
-typical-only view are marked as estimates where they are reported.
+Pin order file
+--------------
 
-Clocks and resets at the boundary
-=================================
+``make handoff`` writes the pin order of each level from its routed DEF into
+``build/handoff/LEVEL/LEVEL_pins.csv``, one line per signal pin, edge by
+edge, west to east along the south and north edges.
 
-You supply two clocks with no phase relation. ``core_clk`` runs at 106.25 MHz
-and ``apb_clk`` at 50 MHz in ``func``, and both at 25 MHz in ``shift``. The
-``core_clk`` tree starts at the north pin, so the Liberty view gives its
-insertion delay to the port registers. The APB master must run on the same
-``apb_clk`` as the block, and ``irq`` is a level on ``apb_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-``core_rst_n`` and ``apb_rst_n`` are independent and can be applied alone or
-together, asserted and released at any time. Each must stay low for at least 5
-cycles of each clock while both clocks run, because each domain samples the
-other's reset. Release need not be synchronous to either clock. After either
-reset, the first APB accesses end with PSLVERR until the core side reports
-ready, so your boot code should poll ``STATUS`` until a read completes
-without error.
+   * - Column
+     - Meaning
+   * - ``pin``
+     - port name, one line per bit
+   * - ``edge``
+     - ``south``, ``north``, ``west`` or ``east``
+   * - ``position_um``
+     - centre of the pin along its edge, from the south-west corner
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``lane``
+     - south pins of the top only, the PHY lane c of the name
+   * - ``bit``
+     - south pins only, the bit of the PHY word or capture tap, or
+       ``valid``
+   * - ``order``
+     - south pins only, the pin's place in the PHY quad order, counted from
+       0 at lane 0's ``phy_rx0_valid``
 
-Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. Both are
-static in each mode and are not timed as data.
+The south edge matches the PHY quad when the ``order`` column, read west to
+east, runs 0, 1, 2 and so on without a gap. Any other sequence has crossings
+between the two orders. Their number is the count of pin pairs that stand in
+the opposite order on the two sides, the sum of the inversion values in
+"Pin Assignment Approach to PGA Package and PCB Codesign", Section 3.1.
+``make check-crossings`` computes it from the routed DEF and fails above 0.
+On the current build it gives 0 crossings for 476 pins.
+
+Clocks
+======
+
+You supply two clocks with no phase relation. ``core_clk`` runs at
+106.25 MHz and ``apb_clk`` at 50 MHz in ``func``, and both at 25 MHz in
+``shift``. Drive each with a buffer of the strength of ``sg13g2_buf_8`` or
+stronger at the north pin.
+
+The ``core_clk`` tree enters at the north pin in the middle of the north edge
+and runs a trunk down the middle channel to the crossbar strip, and from
+there to the SRAM clock pins, the top's registers and the four lane clock
+pins. ``apb_clk`` stays within the north strip. The block's port budgets
+count from the mean clock arrival at its registers, which the table gives
+as the early and late arrival of the register nearest that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 1.764 / 1.950
+     - 1.238 / 1.368
+     - 0.878 / 0.970
+   * - ``apb_clk``
+     - 0.489 / 0.540
+     - 0.313 / 0.346
+     - 0.213 / 0.236
+
+The Liberty views carry these insertion delays in their arcs, so that your
+chip tree can balance the block's clock pins against your own registers.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low, independent, and can be
+asserted and released at any time, alone or together. Each must stay low for
+at least 5 cycles of each clock (100 ns in ``func``) while both clocks run.
+Release need not be synchronous to either clock. After either reset, APB
+accesses end with PSLVERR until the core side is ready, so your boot code
+polls ``STATUS`` until a read completes without error.
+
+The block bounds each reset's path from its pin to the two-stage
+synchronizers at 9.0 ns without clock latency, and has no hold check on it.
+A Liberty view cannot carry a bound that ignores clock latency. The views
+therefore give recovery and removal arcs against the reset's clock in its
+place, and you bound the chip's reset nets by the same 9.0 ns.
+
+Scan
+====
+
+Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
+In ``func`` you hold both at 0. No chain mixes clock domains, so no chain
+needs a lock-up latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 36 14
+
+   * - Chain
+     - Clock
+     - Partition
+     - Pins
+     - Flops
+   * - 2c, 2c+1
+     - ``core_clk``
+     - lane c (``u_lane<c>``)
+     - ``scan_in[2c]`` to ``scan_out[2c]``, ``scan_in[2c+1]`` to
+       ``scan_out[2c+1]``
+     - 3,150 and 3,151
+   * - 8, 9
+     - ``core_clk``
+     - top
+     - ``scan_in[8]`` to ``scan_out[8]``, ``scan_in[9]`` to ``scan_out[9]``
+     - 2,442 and 2,443
+   * - 10
+     - ``apb_clk``
+     - top
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - 94
+
+The chains are stitched by location after the first global placement, so
+their lengths follow the placement. The hand-off netlist of the top holds
+4,979 scan flops and that of the lane 6,301, which the chains above cover
+exactly. Write test patterns from the hand-off netlists.
+
+Power
+=====
+
+The supply pins are 122 TopMetal2 straps, each 2.2 um high, running east to
+west across the whole block. ``VDD`` and ``VSS`` alternate at a pitch of
+18.9 um. Feed every strap at both ends, west and east. The abstract exposes
+the straps as the only supply pins, and the ends of the Metal1 rails at the
+block's edges, which the routed database also marks as pins, are left out of
+it.
+
+Inside the block, TopMetal1 straps land on the lanes' Metal5 supply pins and
+Metal5 straps land on the banks' Metal4 supply pins. The static IR-drop limit
+is 3% per rail from the block's TopMetal2 pins. It is shared as 1% inside
+each lane and 2% in the top, and the drop of your chip grid up to those pins
+comes on top of it.
+
+Keep-outs and layers
+====================
+
+The block uses every layer up to TopMetal2, so you route no chip wires over
+it. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+block, except near the edges where the pins must be reached, and TopMetal2
+everywhere except on the supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``lane``
+     - Metal1 to Metal4
+     - supply pins on Metal5
+   * - ``jammer``
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1 inside, supply pins on TopMetal2
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``.
+The chip uses those of ``jammer``. Those of ``lane`` come with them, since
+the top is built on the lane's abstract and its budgets. The target needs the
+routed build of both levels and each level's parasitics at the three
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - merged layout, for the top with the lanes and SRAM macros
+   * - ``LEVEL.lef``
+     - abstract with pins on their layers and sides and obstructions on
+       every routed layer (the lane's is the one that the top was built on)
+   * - ``LEVEL_CORNER.lib``
+     - timing view at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corner, each written with only that corner
+       loaded, from the layout flow's constraints without driving cells
+   * - ``LEVEL.v``
+     - netlist after routing, with the scan chains stitched
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of the routed level with sign-off's RC at that corner
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift``, written by the timer, with the
+       port delays resolved against the clock arrival of that corner
+   * - ``LEVEL_pins.csv``
+     - pin order, see "Pin order file"
+   * - ``partition_slack.txt``
+     - worst flat slack across the lane boundary, by port group, mode and
+       corner
+   * - ``manifest.txt``
+     - every file with its sha256, the commit, and each level's sign-off
+       verdict
+
+The constraints in ``constraints/`` reach the sign-off installation's helper
+to place the port delays at the mean clock arrival. The hand-off SDC does
+not need it, since each delay there is a plain value against the clock
+port. It holds one corner's arrival, so you use the file of the corner that
+you time. At outputs it is up to 90 ps pessimistic against sign-off, since
+the credit for the clock path that the register and the reference share is
+lost.
+
+The target reads every view back in a fresh session and fails on a read
+error, a missing cell or an unannotated net. The abstract is compared with
+the pin order of the routed DEF, the GDS with the DEF's outline, the netlist,
+SDC and SPEF are timed together, and each Liberty view is timed in place of
+the layout. A view fails where a port's slack differs from the layout's by
+more than 2% of its clock period. ``make handoff-cases`` shows each of these
+checks failing on a bad input. The figures of the current build are in the
+run record *Hand-off views, first run*.
+
+Partition budgets
+=================
+
+The lane is timed to budgets at its own pins, derived in *Link jammer
+specification*, section "Lane port budgets". The top's share is what lies
+outside the lane pin. The last three columns give the worst flat slack
+through that group's pins of all four lanes, setup and then hold in ns, with
+the top and the lanes timed as netlists with their parasitics. The mode is
+``func``, and ``shift`` for the scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 27 14 14 14
+
+   * - Lane ports
+     - Lane budget
+     - Top's share and its wire
+     - Slow
+     - Typical
+     - Fast
+   * - ``phy_rx_*`` inputs
+     - 4.0 ns
+     - 3.3 ns outside the die, 0.7 ns for the port buffer and 34 um of wire
+     - 4.222 / 0.353
+     - 4.816 / 0.210
+     - 5.157 / 0.119
+   * - ``phy_tx_*`` outputs
+     - 4.0 ns
+     - 3.3 ns outside the die, 0.7 ns as above
+     - 4.632 / 0.450
+     - 5.080 / 0.253
+     - 5.331 / 0.148
+   * - ``cap_*`` outputs
+     - 5.4 ns
+     - 4.7 ns outside the die, 0.7 ns as above
+     - 3.000 / 0.453
+     - 3.526 / 0.258
+     - 3.830 / 0.163
+   * - ``st_rsp_*``, ``desc_rsp_*``, ``cfg_valid``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata`` inputs
+     - 7.0 ns
+     - the top's launching register and up to 4 mm of wire
+     - 2.143 / 0.559
+     - 4.699 / 0.328
+     - 6.207 / 0.189
+   * - ``rst_n``, recovery
+     - 4.0 ns
+     - the retiming register in the lane-side strip and its wire
+     - 4.630 / 1.007
+     - 6.281 / 0.593
+     - 7.225 / 0.361
+   * - ``st_req_*``, ``desc_req_*``, ``cfg_rvalid``, ``cfg_rdata``, ``evt``
+       outputs
+     - 7.0 ns
+     - up to 4 mm of wire to the top's capturing register
+     - 2.706 / 0.663
+     - 5.106 / 0.397
+     - 6.546 / 0.243
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 7.0 ns
+     - the top's scan wiring between the north pins and the lanes
+     - 34.119 / 1.407
+     - 35.464 / 0.835
+     - 36.274 / 0.528
+
+Note that the lane's constraints give ``rst_n`` and the scan ports tighter
+budgets for the top (4.0 ns and 7.0 ns) than the specification's table does
+(7.0 ns and 20 ns). Every row holds with the tighter figure.
+
+Each row was confirmed twice. The lane's own sign-off run timed the lane
+alone against its budget at the slow and fast corners, and passed. The flat
+figures come from ``make handoff`` on the routed build that the run record
+*Hand-off views, first run* names, with the top's SDC of each mode and each
+corner's parasitics. They will be replaced by those of the release run.
+
+Estimates
+=========
+
+Some figures rest on views of the SRAM that the kit gives only in part, and
+count as estimates.
+
+* Power and IR drop inside the banks come from the SRAM's abstract and its
+  Liberty power tables, not from its layout.
+* The SRAM's fast timing view is characterized at -55 C, not at -40 C, and
+  the fast corner uses it, so fast-corner hold at the bank pins is an
+  estimate.
+* The power figure of the workload is taken at the typical corner only.
+* Eight cells of the SRAM macro are empty in the kit's own GDS, so the GDS
+  shows the banks only as far as the kit's layout goes.
 
 Bringing up a lane
-------------------
+==================
 
 1. Release both resets and poll ``STATUS``.
 2. Write the substitution content into the store.
@@ -76,100 +376,3 @@ Bringing up a lane
 
 To change a rule in use, clear its enable first. To change the protocol,
 wait until the link is idle.
-
-Port timing
-===========
-
-The block is timed to 3.3 ns of external input and output delay on the PHY
-ports, 4.7 ns of output delay on the capture taps and 9.0 ns on APB and
-``irq``. These figures assume that the PHY abuts the south edge and that the
-trace engine sits across one routing channel from it. If your floorplan moves
-either one, the budgets have to be derived again.
-
-The lane is timed to budgets derived from these, given in *Link jammer
-specification*, section "Lane port budgets". They leave 0.7 ns between each
-south die pin and the lane pin above it for the port buffer and the wire
-across the port strip, and 7.0 ns for the top's wires to and from the lanes'
-north pins. Every lane port is registered inside the lane, so the lane needs
-little of the cycle at its pins.
-
-Pin order
-=========
-
-The 476 south pins follow the PHY quad's pin order given in *Link jammer
-interface*, section "South pin order", with lane 0 at the west. Connect them
-in that order and no two connections cross. Each lane's capture tap pins lie
-east of its PHY pins, inside the same lane's span.
-
-The north pins are grouped by interface. APB and ``irq`` lie west of the
-middle, ``core_clk``, ``apb_clk`` and the two resets in the middle, where the
-clock trunk starts, and the scan pins east of the middle.
-
-Power hookup
-============
-
-The block's supply pins are TopMetal2 straps running east to west across the
-whole block. Feed every strap at both ends, west and east. Inside the block,
-TopMetal1 straps land on the lanes' Metal5 supply pins, and Metal5 straps land
-on the banks' Metal4 supply pins. The nets are ``VDD`` and ``VSS``.
-
-The static IR-drop limit is 3% per rail, measured from the block's TopMetal2
-pins. It is shared as 1% inside each lane and 2% in the top. The drop of your
-chip grid up to those pins comes on top of it.
-
-Scan chains
-===========
-
-Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
-No chain mixes clock domains.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 22 44
-
-   * - Chain
-     - Clock
-     - Partition
-     - Pins
-   * - 2c, 2c+1
-     - ``core_clk``
-     - lane c (``u_lane<c>``)
-     - ``scan_in[2c]`` to ``scan_out[2c]``, ``scan_in[2c+1]`` to
-       ``scan_out[2c+1]``, through the lane's ``scan_in[0]`` and ``[1]``
-   * - 8, 9
-     - ``core_clk``
-     - top
-     - ``scan_in[8]`` to ``scan_out[8]``, ``scan_in[9]`` to ``scan_out[9]``
-   * - 10
-     - ``apb_clk``
-     - top
-     - ``scan_in[10]`` to ``scan_out[10]``
-
-The chains are stitched by location after the first global placement, so their
-lengths follow the placement. On the current layout each lane's two chains
-hold 3,150 and 3,151 flops, and the top's chains 8, 9 and 10 hold 2,442,
-2,443 and 94. Test patterns are written from the stitched netlist.
-
-What the floorplan expects
-==========================
-
-Around the block, the floorplan expects:
-
-* the PHY quad against the south edge and the trace engine across one channel
-  from it,
-* the APB master, interrupt controller, clock sources and scan access to the
-  north,
-* no chip routing over the block, since it uses every layer up to TopMetal2,
-* its full outline with nothing placed inside it.
-
-Inside the block, the top's floorplan expects of the lane abstract:
-
-* a rectangle 830.40 um x 1,073.52 um, its height set by the placed area,
-* all lanes placed in orientation R0, 20 um apart, with the 20 um channels
-  left empty,
-* south pins in the PHY order, each directly above its die pin, and north pins
-  grouped by interface towards the lane's channel,
-* signal routing on Metal1 to Metal4 only, with the supply grid and supply
-  pins on Metal5,
-* a clock pin whose insertion delay the top's tree can drive early, so that
-  the lane's registers see the clock when the top's do.
