@@ -98,3 +98,5 @@ reason = "address, write data and read data are held stable while their toggle c
 
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

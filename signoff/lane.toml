@@ -67,3 +67,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
