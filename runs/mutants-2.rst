@@ -33,11 +33,11 @@ HOLD, HOLD, CONT, two filler dwords, HOLD, with gaps   10          kept
 =====================================================  ==========  ==========
 
 A model limit of 7 or 9 cycles makes the run fail with output mismatches, so
-the bound in the RTL is 8 cycles. Section "Actions" of the specification
-still says that a CRC whose EOF comes more than 7 cycles later is sent as
-received, which is one cycle short of what the RTL does. The run also checks the event counters and
-IRQ_STATUS against the model, and that each case met the timing it was built
-for.
+the bound in the RTL is 8 cycles. Section "Actions" of the Link jammer
+specification still says that a CRC whose EOF comes more than 7 cycles later
+is sent as received, which is one cycle short of what the RTL does. The run
+also checks the event counters and IRQ_STATUS against the model, and that
+each case met the timing it was built for.
 
 Survivors and tests
 -------------------
@@ -97,7 +97,8 @@ lane, control caught (bar 14)          16 of 20        17 of 20
 
 The top's figure after counts two mutants caught by a hang, as before. The
 twelve runs take 8.8 s together in Verilator, and coverage of the top's RTL
-is 100% of lines (1287) and of branches (652).
+is 100% of lines (1287) and of branches (652). ``make bench-sim`` passes all
+twelve runs in the four-state simulator.
 
 Not covered
 -----------
