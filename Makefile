@@ -138,8 +138,11 @@ bench-sim:
 	done; [ $$failed -eq 0 ]
 
 # Continuous integration
-TESTS := lock bench-sim lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
+#
+# CI routes no top, so its latency runs stop at the synthesized netlists.
+TESTS := lock bench-sim bench-latency lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
 
+test: export LATENCY_LEVELS := rtl synth
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TESTS); do \

@@ -143,10 +143,63 @@ check-flat-%: $(FLAT_WIRES)
 
 check-flat: check-flat-func check-flat-shift
 
+# Store read latency at the lane ports, on the RTL and on the netlists
+#
+# The probe binds to module lane, which sign-off's bench check refuses, so it
+# runs here beside the bench and not in it. A run fails on its own verdict, on
+# an exit code other than 0, or where the probe printed no table.
+LATENCY := $(BUILD)/bench-latency
+LATENCY_LEVELS ?= rtl synth final
+LATENCY_TESTS := workload slots
+LATENCY_BOUND ?= 7
+LATENCY_BENCH := tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/lane_read_probe.sv tb/jammer_tb.sv
+LATENCY_SYNTH := $(LANE_NETLIST) $(JAMMER_NETLIST)
+LATENCY_FINAL := $(BUILD)/lane/final.v $(BUILD)/jammer/final.v
+
+bench-latency: $(if $(filter synth,$(LATENCY_LEVELS)),$(LATENCY_SYNTH))
+	@mkdir -p $(LATENCY)
+	@echo "latency: levels $(LATENCY_LEVELS), runs $(LATENCY_TESTS), bound $(LATENCY_BOUND) cycles"
+	@runs=0; failed=0; worst=0; \
+	for level in $(LATENCY_LEVELS); do \
+	    case $$level in \
+	        rtl) sources="$(JAMMER_RTL)" ;; \
+	        synth) sources="$(LATENCY_SYNTH)" ;; \
+	        final) sources="$(LATENCY_FINAL)" ;; \
+	        *) echo "latency: FAIL no level $$level"; failed=$$((failed + 1)); continue ;; \
+	    esac; \
+	    for test in $(LATENCY_TESTS); do \
+	        runs=$$((runs + 1)); \
+	        log=$(LATENCY)/$$level-$$test.log; \
+	        missing=$$(for file in $$sources; do [ -f $$file ] || echo -n " $$file"; done); \
+	        if [ -n "$$missing" ]; then \
+	            echo "latency: $$level $$test FAIL, missing$$missing"; failed=$$((failed + 1)); continue; \
+	        fi; \
+	        start=$$(date +%s%N); \
+	        status=0; \
+	        $(SIM) $(SIM_THREADS) $(SIM_GATES) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $$sources $(LATENCY_BENCH) \
+	            $(SIM_TOP) jammer_tb +test=$$test +period_ns=9.411 +read_bound=$(LATENCY_BOUND) > $$log 2>&1 || status=$$?; \
+	        seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c 1-10); \
+	        figure=$$(sed -n 's/^FIGURE measured_read_latency_cycles //p' $$log); \
+	        rows=$$(grep -cE '^lane [0-3] ' $$log || true); \
+	        result=PASS; \
+	        if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then result=FAIL; fi; \
+	        if [ "$$rows" -ne 8 ] || [ -z "$$figure" ]; then result=FAIL; verdict="$$verdict, no table"; fi; \
+	        printf 'latency: %s %s %s (%s, exit %d, %d.%d s)\n' $$level $$test $$result "$${verdict:-no verdict}" $$status \
+	            $$((seconds / 1000)) $$((seconds % 1000 / 100)); \
+	        grep -m 3 -E '^\[[0-9]+\] read probe: ' $$log | sed 's/^/    /' || true; \
+	        grep -E '^(read probe: |lane [0-3] |  +bank 0 |BENCH FAIL)' $$log | grep -v ': PASS' | sed 's/^/    /' || true; \
+	        if [ -n "$$figure" ] && [ "$$figure" -gt $$worst ]; then worst=$$figure; fi; \
+	        if [ "$$result" != PASS ]; then failed=$$((failed + 1)); fi; \
+	    done; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "latency: FAIL, $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "latency: PASS, $$runs runs, worst read $$worst cycles, bound $(LATENCY_BOUND)"
+
 # Every check, each run whatever the others gave
 CHECK_TARGETS := check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization \
     check-channels check-ir check-crossings check-skew-lane-slow check-skew-lane-fast check-skew-jammer-slow \
-    check-skew-jammer-fast check-flat-func check-flat-shift
+    check-skew-jammer-fast check-flat-func check-flat-shift bench-latency
 
 checks:
 	@passed=0; failed=0; failures=""; \
@@ -213,9 +266,10 @@ check-cases:
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_vss.json" \
 	    "check-ir CHECK_LANE_REPORT=$(CASES)/lane.json CHECK_JAMMER_REPORT=$(CASES)/jammer_no_ir.json" \
 	    "check-skew-lane-slow CHECK_LANE_DEF=$(CASES)/lane_early_clock.def" \
-	    "check-flat-func CHECK_LANE_SPEF_FAST=$(CASES)/missing.spef"); \
+	    "check-flat-func CHECK_LANE_SPEF_FAST=$(CASES)/missing.spef" \
+	    "bench-latency LATENCY_LEVELS=rtl LATENCY_BOUND=6"); \
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected cases"; exit 1; fi; \
 	echo "cases: PASS, every check failed on its bad input"
 
-.PHONY: check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

@@ -7,7 +7,8 @@ between the levels or outside what sign-off measures: the scan chains as a
 whole, unknown values at the control outputs after reset, the lane's
 utilization, the channels between the lanes, the IR drop of lane and top
 together, the PHY pin order, the clock arrival at port registers while the
-layout is in progress, and timing across both levels. The checks described
+layout is in progress, timing across both levels, and the store read
+latency at the lane's ports. The checks described
 here cover them. Each is a short script run from make, prints its progress as
 it runs, and ends with a line that contains ``PASS`` or ``FAIL``. A check that
 cannot read an input, or whose input lacks the section it needs, fails.
@@ -81,6 +82,11 @@ Checks and limits
    * - ``check-flat-func``, ``check-flat-shift``
      - setup and hold slack across both levels, beside each level alone
      - no negative slack
+   * - ``bench-latency``
+     - store read latency of every lane and bank in the ``workload`` and
+       ``slots`` runs, on the RTL and on the synthesized and routed
+       netlists
+     - at most 7 cycles, and every lane and bank read in each run
 
 Scan shift
 ----------
@@ -190,6 +196,63 @@ and clocks are propagated. Before that, it estimates each level's wires from
 the placement at each corner, keeps the clocks ideal, and says so in its
 output. Paths of the worst endpoints go to ``build/checks/flat/``.
 
+Store read latency
+------------------
+
+The specification bounds a substitution read at 7 cycles from the lane's
+request register to its data input register. These registers sit behind the
+lane's ports ``st_req_valid``, ``st_req_addr``, ``st_req_tag``,
+``st_rsp_valid`` and ``st_rsp_tag``, which do not reach the top's pins. The
+probe in ``tb/lane_read_probe.sv`` is bound to module ``lane`` and reads only
+these ports. Sign-off's bench check refuses a bench that binds into the
+design, so the probe is not listed in ``design.json`` and sign-off's bench
+runs without it. Its figure ``read_latency_cycles`` therefore remains the
+bound inferred from zero underruns at the pins. ``bench-latency`` runs the
+testbench with the probe in the simulator, four-state, with the kit's cell and
+SRAM models.
+
+The probe samples the ports on the falling edge of ``core_clk`` and matches
+each response to the open request of the same tag. A read counts from the
+edge that loads the request register to the edge that loads the response,
+and its bank is ``st_req_addr[2:0]``. The lane number is taken from the lane
+instance's name (``u_lane0`` in the RTL, prefixed, escaped or indexed in a
+netlist). At the end of the run the probe prints the least and greatest
+latency and the number of reads as two tables of 4 lanes by 8 banks, and
+the worst read as ``FIGURE measured_read_latency_cycles``. A run fails with a
+line that starts with ``BENCH FAIL`` and an ``$error`` in the following
+cases:
+
+* a read takes more than the bound (``+read_bound``, 7 by default),
+* a lane and bank pair sees no read in a ``workload`` or ``slots`` run,
+* a lane number is missing from an instance name or appears twice,
+* a response arrives with no open request, a request reuses an open tag, or a
+  valid, tag or bank bit is unknown after reset.
+
+The target runs ``workload`` and ``slots`` at each level of
+``LATENCY_LEVELS``. Each level reads fixed files, not the stage that the
+other checks choose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Design files
+   * - ``rtl``
+     - the RTL of ``rtl/``
+   * - ``synth``
+     - ``build/lane/synth.v`` and ``build/jammer/synth.v``, made by the
+       target if needed
+   * - ``final``
+     - ``build/lane/final.v`` and ``build/jammer/final.v`` from
+       ``make lane-final jammer-final``, not made by the target
+
+The target prints each run's verdict, time and tables, keeps the logs in
+``build/bench-latency/``, and fails where a run fails, exits with an error,
+prints no table or lacks a netlist. ``make checks`` runs all three levels.
+CI runs ``rtl`` and ``synth`` only, because it does not route the top. You
+can change the bound with ``LATENCY_BOUND``.
+
 Bad inputs
 ==========
 
@@ -232,3 +295,5 @@ fails.
        port, ahead of the tree
    * - flat timing
      - a lane parasitics file of the fast corner that does not exist
+   * - store read latency
+     - the bound lowered to 6 cycles (``LATENCY_BOUND=6``), on the RTL

@@ -45,7 +45,7 @@ bench of commit 8630316.
 | apb_clk | 20 ns | met at all corners | signoff-jammer-3 |
 | PHY, capture tap and APB port budgets | 3.3, 4.7 and 9.0 ns | met (slack check at both modes and corners) | signoff-jammer-3 |
 | Flat timing across both levels, extracted parasitics | met | setup and hold met in func and shift, slow and fast | `make checks` (check-flat-func, check-flat-shift) |
-| Substitution read, farthest bank, no contention | at most 7 cycles | 7 (no underrun in any run) | bench workload |
+| Substitution read, farthest bank, no contention | at most 7 cycles | 4 to 7 at every lane and bank, with contention, on the RTL and both netlists; 7 from zero underruns at the pins in sign-off's bench | `make bench-latency` (run bench-2), bench workload |
 | Store throughput with four lanes substituting | 4 dwords per cycle | 4.00 | bench workload |
 | Lane throughput | 1 dword per cycle | 1.000 | bench workload |
 | Lost dwords | 0 | 0 | bench workload |
@@ -68,11 +68,12 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, lock, design, bench and mutants at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check |
+| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench and mutants at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks (`doc/checks.rst`) |
 | `make checks` | the project's own checks alone |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
+| `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists (Design checks, "Store read latency") |
 
 `build/` holds every generated file. A stage is redone when the content of its
 inputs changes. Runs are recorded in `runs/`.
