@@ -57,40 +57,73 @@ least 30000 expected``).
 Read latency
 ------------
 
-A probe module was bound onto module ``lane`` and connected only to the
-lane's own ports. It matched each ``st_rsp_tag`` to the open ``st_req_tag``
-and counted the cycles from the edge that loads the request register to the
-edge that loads the response input register, with the bank taken from
-``st_req_addr[2:0]``. It ran in Verilator and in the simulator, all twelve
-runs passing, and at gate level on both of the top's netlists (24 of 24
-items), where the flattened netlist names the lanes ``u_u_lane0`` to
-``u_u_lane3``. With the bound lowered to 6 cycles it failed 10 of the 12
-runs (``lane 0 bank 3: store read took 7 cycles``). Every (lane, bank) pair
-gave the same range in both runs:
-
-===========  ===========  ==========  ==========
-Run          Reads/pair   Minimum     Maximum
-===========  ===========  ==========  ==========
-workload     1,254        4           7
-slots        60           4           7
-===========  ===========  ==========  ==========
-
-Sign-off's design check refuses the bind::
+A first probe was bound onto module ``lane`` from the bench and connected
+only to the lane's own ports. It matched each ``st_rsp_tag`` to the open
+``st_req_tag`` and counted the cycles from the edge that loads the request
+register to the edge that loads the response input register, with the bank
+taken from ``st_req_addr[2:0]``. It measured 4 to 7 cycles, and with the
+bound lowered to 6 it failed 10 of the 12 runs. Sign-off's design check
+refuses the bind::
 
     FAIL  design       13 of 14 items passed, 1 s
             fail bench/inside: 1 places where the bench reaches inside the
             design: tb/jammer_tb.sv:103 bind lane
 
-The probe is therefore not part of the bench. The lane's ports are not
-visible at the top's pins, so the bench still bounds the latency from
-underruns. A read later than 7 cycles shows as a lost body dword, and
-``read_latency_cycles`` prints 7 only when none was lost.
+The probe and its bind statement now stand in ``tb/lane_read_probe.sv``,
+which ``design.json`` does not list, and ``make bench-latency`` runs
+``workload`` and ``slots`` with it in the simulator. The probe samples on the
+falling edge, so that zero-delay netlist flops cannot race it, and it takes
+the lane from the instance name wherever that name stands in ``%m``. The
+first version read only the name that ends the path and numbered no lane in
+Verilator, which prints ``u_lane0.read_probe.unnamedblk1``. Sign-off's bench
+runs without the probe, so its ``read_latency_cycles`` is still the bound
+from zero underruns at the pins::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 22 s
+    figures: bench_read_latency_cycles=7 ...
+
+Both levels were rebuilt from the same RTL with ``make lane-final
+jammer-final`` (1 min 36 s together). Every lane and bank gave the same
+figures at every level, so one row stands for all 32 pairs of a run:
+
+=========  ===============  ==========  =======  =======  ======
+Run        Level            Reads/pair  Minimum  Maximum  Time
+=========  ===============  ==========  =======  =======  ======
+workload   RTL              1,254       4        7        2.0 s
+workload   synthesized      1,254       4        7        2.8 s
+workload   routed           1,254       4        7        3.1 s
+slots      RTL              60          4        7        0.7 s
+slots      synthesized      60          4        7        1.2 s
+slots      routed           60          4        7        1.4 s
+=========  ===============  ==========  =======  =======  ======
+
+The range is the specification's 4 to 7 cycles of the read pipeline, and the
+worst read (``FIGURE measured_read_latency_cycles 7``) meets the bound of 7.
+With ``LATENCY_BOUND=6`` all six runs fail, with 10,032 reads over the bound
+in each ``workload`` run and 480 in each ``slots`` run::
+
+    latency: rtl slots FAIL (BENCH FAIL, exit 1, 0.7 s)
+        BENCH FAIL: read probe, 480 faults, worst read 7 cycles, bound 6
+
+A top netlist with ``u_lane1`` renamed ``u_port1`` failed both runs with
+``no lane number 0 to 3 in the instance name jammer_tb.dut.u_port1.read_probe``.
+In Verilator, on the RTL, both runs gave the same table, and the bound of 6
+failed ``slots``.
 
 Not run
 -------
 
-No whole sign-off was run. The gate-level and power runs used the netlists
-and layouts of the last full build, which predate the RTL change that pulses
-event 7 for an XOR frame. The workload does not meet that event. The lane's
-own bench, coverage and mutants were not run, only its gate-level and power
-checks.
+No whole sign-off was run. The gate-level and power runs of the workload
+used the netlists and layouts of the last full build before it, which predate
+the RTL change that pulses event 7 for an XOR frame. The workload does not
+meet that event. The lane's own bench, coverage and mutants were not run, only
+its gate-level and power checks.
+
+For the read latency, ``make checks`` was not run as a whole, only
+``bench-latency`` and ``check-cases``. The gate-level runs are zero-delay,
+without the cells' timing, so the netlists confirm the cycle count of the
+logic and not its timing, which sign-off's timing checks cover. The Verilator
+run used a behavioural stand-in for the kit's clock-gate cell, kept outside
+the repository, because the kit's cell models are built from UDPs, which
+Verilator does not read.
