@@ -10,6 +10,9 @@ ROUTER_VERSION_CMD = laypnr -version
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 ROUTER = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 
+# Final extraction in the open OpenROAD, whose SPEF matches sign-off's
+EXTRACTOR = openroad -exit
+
 # Simulation
 SIM_VERSION_CMD = poppy --version
 SIM = poppy sim
