@@ -44,6 +44,32 @@ $$(BUILD)/$(1)/layout/$(2).odb: $$(BUILD)/$(1)/layout/$(2).inputs
 	echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+# Final extraction and timing of one level
+#
+# $(1) level, $(2) macro LEFs, $(3) constraints and views, $(4) environment
+# of the timing run. The extractor reads the final DEF, as sign-off does, and
+# writes one SPEF for each corner. The router then times the final database
+# with those files.
+define final_timing
+$(1)_LAYOUT_SPEFS := $$(foreach corner,$$(CORNER_NAMES),$$(BUILD)/$(1)/layout/final_$$(corner).spef)
+
+$$($(1)_LAYOUT_SPEFS) &: $$(BUILD)/$(1)/layout/final.odb $$(LAYOUT_COMMON)
+	@echo "layout: $(1) extraction"
+	@start=$$$$(date +%s); \
+	DEF=$$(BUILD)/$(1)/layout/final.def MACRO_LEFS="$(2)" OUTPUT_PREFIX=$$(BUILD)/$(1)/layout/final THREADS=$$(THREADS) \
+	    $$(EXTRACTOR) flow/common/extract.tcl > $$(BUILD)/$(1)/layout/extract.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/layout/extract.log; rm -f $$($(1)_LAYOUT_SPEFS); exit 1; }; \
+	grep -E "^$(1) extraction:" $$(BUILD)/$(1)/layout/extract.log; \
+	echo "layout: $(1) extraction took $$$$(( $$$$(date +%s) - start )) s"
+
+$$(BUILD)/$(1)/layout/final_timing.rpt: $$($(1)_LAYOUT_SPEFS) $$(LAYOUT_COMMON) $(3)
+	@echo "layout: $(1) final timing"
+	@INPUT=$$(BUILD)/$(1)/layout/final.odb SPEF_PREFIX=$$(BUILD)/$(1)/layout/final THREADS=$$(THREADS) $(4) \
+	    $$(ROUTER) flow/common/final_timing.tcl > $$(BUILD)/$(1)/layout/final_timing.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/layout/final_timing.log; rm -f $$@; exit 1; }
+	@grep -E "^$(1) final:" $$(BUILD)/$(1)/layout/final_timing.log
+endef
+
 # Lane stages
 LANE_ENV := NETLIST=$(LANE_NETLIST) SDC=$(LANE_FLOW_SDC)
 $(eval $(call layout_stage,lane,floorplan,,$(LANE_NETLIST) $(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ENV)))
@@ -67,14 +93,15 @@ $(eval $(call layout_stage,lane,cts,$(LANE_LAYOUT)/repair.odb,$(LANE_FLOW_SDC) c
 $(eval $(call layout_stage,lane,groute,$(LANE_LAYOUT)/cts.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
 $(eval $(call layout_stage,lane,droute,$(LANE_LAYOUT)/groute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
 $(eval $(call layout_stage,lane,final,$(LANE_LAYOUT)/droute.odb,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
+$(eval $(call final_timing,lane,,$(LANE_FLOW_SDC) constraints/lane.sdc,$(LANE_ROUTE_ENV)))
 
 # Routed lane for sign-off and the top, with one SPEF for each corner
 LANE_FINAL := $(BUILD)/lane/final
 LANE_SPEFS := $(foreach corner,$(CORNER_NAMES),$(LANE_FINAL)_$(corner).spef)
-$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_SPEFS) &: $(LANE_LAYOUT)/final.odb
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_SPEFS) &: $(LANE_LAYOUT)/final.odb $(lane_LAYOUT_SPEFS)
 	cp $(LANE_LAYOUT)/final.def $(LANE_FINAL).def
 	cp $(LANE_LAYOUT)/final.v $(LANE_FINAL).v
-	cp $(foreach corner,$(CORNER_NAMES),$(LANE_LAYOUT)/final_$(corner).spef) $(dir $(LANE_FINAL))
+	cp $(lane_LAYOUT_SPEFS) $(dir $(LANE_FINAL))
 
 $(LANE_FINAL).gds: $(LANE_FINAL).def scripts/gds_merge.py
 	@echo "layout: lane GDS"
@@ -84,7 +111,7 @@ $(LANE_FINAL).gds: $(LANE_FINAL).def scripts/gds_merge.py
 	tail -1 $(BUILD)/lane/gds.log; \
 	echo "layout: lane GDS took $$(( $$(date +%s) - start )) s"
 
-lane-final: $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_SPEFS) $(LANE_LEF) $(LANE_CORNER_LIBS)
+lane-final: $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_SPEFS) $(LANE_LEF) $(LANE_CORNER_LIBS) $(LANE_LAYOUT)/final_timing.rpt
 	@cat $(LANE_LAYOUT)/final_timing.rpt
 
 # Lane abstract, one timing view per corner, each in a run of its own with that corner's SPEF
@@ -129,14 +156,15 @@ $(eval $(call layout_stage,jammer,groute,$(JAMMER_LAYOUT)/cts.odb,$(JAMMER_FLOW_
 $(eval $(call layout_stage,jammer,droute,$(JAMMER_LAYOUT)/groute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 $(eval $(call layout_stage,jammer,eco,$(JAMMER_LAYOUT)/droute.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 $(eval $(call layout_stage,jammer,final,$(JAMMER_LAYOUT)/eco.odb,$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
+$(eval $(call final_timing,jammer,$(JAMMER_MACRO_LEFS),$(JAMMER_FLOW_SDC) constraints/jammer.sdc $(JAMMER_VIEWS),$(JAMMER_ROUTE_ENV)))
 
 # Routed top, with the lane's own GDS in each lane and one SPEF for each corner
 JAMMER_FINAL := $(BUILD)/jammer/final
 JAMMER_SPEFS := $(foreach corner,$(CORNER_NAMES),$(JAMMER_FINAL)_$(corner).spef)
-$(JAMMER_FINAL).def $(JAMMER_FINAL).v $(JAMMER_SPEFS) &: $(JAMMER_LAYOUT)/final.odb
+$(JAMMER_FINAL).def $(JAMMER_FINAL).v $(JAMMER_SPEFS) &: $(JAMMER_LAYOUT)/final.odb $(jammer_LAYOUT_SPEFS)
 	cp $(JAMMER_LAYOUT)/final.def $(JAMMER_FINAL).def
 	cp $(JAMMER_LAYOUT)/final.v $(JAMMER_FINAL).v
-	cp $(foreach corner,$(CORNER_NAMES),$(JAMMER_LAYOUT)/final_$(corner).spef) $(dir $(JAMMER_FINAL))
+	cp $(jammer_LAYOUT_SPEFS) $(dir $(JAMMER_FINAL))
 
 $(JAMMER_FINAL).gds: $(JAMMER_FINAL).def $(LANE_FINAL).gds scripts/gds_merge.py
 	@echo "layout: jammer GDS"
@@ -147,7 +175,7 @@ $(JAMMER_FINAL).gds: $(JAMMER_FINAL).def $(LANE_FINAL).gds scripts/gds_merge.py
 	tail -1 $(BUILD)/jammer/gds.log; \
 	echo "layout: jammer GDS took $$(( $$(date +%s) - start )) s"
 
-jammer-final: $(JAMMER_FINAL).gds $(JAMMER_FINAL).v $(JAMMER_SPEFS)
+jammer-final: $(JAMMER_FINAL).gds $(JAMMER_FINAL).v $(JAMMER_SPEFS) $(JAMMER_LAYOUT)/final_timing.rpt
 	@cat $(JAMMER_LAYOUT)/final_timing.rpt
 
 # Floorplan and scan targets of both placed levels

@@ -6,8 +6,10 @@ proc corner_slack {scene side} {
 }
 
 # Write the stage's timing reports and print one line of figures
-proc report_stage {stage} {
-    set reports [file rootname $::env(OUTPUT)]
+proc report_stage {stage {reports ""}} {
+    if {$reports eq ""} {
+        set reports [file rootname $::env(OUTPUT)]
+    }
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > ${reports}_paths.rpt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> ${reports}_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_limits.rpt

@@ -3,7 +3,6 @@
 set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/common/timing_libs.tcl
 source $flow_dir/common/settings.tcl
-source $flow_dir/common/report.tcl
 
 read_db $::env(INPUT)
 
@@ -14,19 +13,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Write the database, DEF and netlist before extraction, which drops the router's patches
+# Write the database, and the DEF and netlist for extraction and sign-off
 set reports [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 write_def ${reports}.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} ${reports}.v
-
-# Time the extracted layout, each corner with its own SPEF
-#
-# The constraints are read after the wires, because the port delays take
-# their reference register from the clock arrivals at that moment.
-source $flow_dir/common/parasitics.tcl
-write_corner_spefs $reports
-read_corner_spefs $reports
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-report_stage "final"
