@@ -16,6 +16,12 @@ repair_design
 # Repair setup at the slow corner
 repair_timing -setup
 
+# Buffer again every port that the repair left without a buffer
+#
+# A buffer that the timing-driven placer put on a port counts as the port's
+# buffer, and repair_timing may then remove it (core_rst_n lost its own so).
+buffer_ports
+
 # Guard the wires that cross a lane's edge with antenna diodes
 #
 # The lane's abstract carries no antenna areas, so a long wire into a lane
