@@ -26,3 +26,6 @@ signoff-jammer-3,2026-12-23,b9c1c4c,jammer,sign-off (whole run: PASS),1.254,0.00
 pnr-lane-3,2026-12-23,b4112e4,lane,final,1.041,0.000,0.076,0,0,567934,23034
 pnr-jammer-4,2026-12-23,b4112e4,jammer,final,0.792,0.000,0.053,168,0,5347269,33029
 pnr-jammer-5,2026-12-23,8a43244,jammer,final (return logic fenced; not kept),0.663,0.000,0.065,316,0,5365800,
+pnr-lane-4,2026-12-23,f55c806,lane,final (OpenROAD extraction),1.044,0.000,0.065,0,0,567934,23034
+pnr-jammer-6,2026-12-23,f55c806,jammer,final (OpenROAD extraction; core_rst_n unbuffered),1.164,0.000,0.079,193,0,5347395,
+pnr-jammer-7,2026-12-23,6843f8a,jammer,final,1.389,0.000,0.076,114,0,5348037,32872
