@@ -762,6 +762,20 @@ register bus. The longest wires, from lane 0 to banks 3
 and 7, are about 4 mm long and have a full cycle, between the lane's request
 register and the holding register.
 
+Each lane's buses take a channel of their own. Lanes 0 and 1 use the channel
+west of their bank, and lanes 2 and 3 the one east of it, which leaves the
+middle channel to the register bus and the clock trunk. The return bus to a
+lane is an OR over all eight banks, and left alone the placer puts all four
+ORs near the middle of the crossbar strip. The gates that drive each lane's
+``st_rsp`` pins are therefore fenced in sixteen rows at the top of that
+lane's channel, and the rest of each OR is placed freely between them and the
+bank output registers.
+
+The global router counts tracks in gcells of 7.2 um from the die's origin.
+Each bank row is placed so that its pin edge lies 1.5 um inside the bank
+from a gcell line. The gcell along the pins then lies mostly outside the
+bank and keeps most of its Metal2 tracks for the pins.
+
 The SRAM's clock-to-data time at the slow corner is about 6.5 ns of the
 9.411 ns period. The bank output registers must therefore sit within a few
 tens of microns of the data pins, and the SRAM clock must not arrive later
@@ -981,14 +995,17 @@ Channels
      - empty, no cells or signal routes
    * - between bank columns
      - 65.52 um
-     - vertical signals past the lower bank row, about 85 per channel
+     - store buses of lane 1 (west) or lane 2 (east), about 85 signals, and the
+       register bus and clock trunk (middle)
    * - west and east of the outer bank columns
      - 62.76 um
-     - the same, made of the 40 um margin and half of 830 - 784.48 um
+     - store buses of lane 0 (west) or lane 3 (east), made of the 40 um margin
+       and half of 830 - 784.48 um
 
 A 65 um channel offers about 135 vertical tracks on each of Metal2 and Metal4
 at their 0.48 um pitch, so about 85 signals use a third of them and leave room
-for the clock trunk and supply straps. Signals cross over the banks only on
+for the clock trunk and supply straps. The middle channel carries about 165
+signals, most of them the register bus. Signals cross over the banks only on
 Metal5.
 
 Static IR drop

@@ -73,10 +73,11 @@ set_routing_layers -signal Metal2-Metal5
 # Stack the strips from south to north
 #
 # The port strip holds seven rows of cells (26.46 um) below the lanes' halo of
-# two rows (7.56 um). The north strip is ten rows (37.8 um). The height that
-# the lanes and both bank rows leave is shared evenly, in whole rows, between
-# the lane-side strip and the crossbar strip. Rows stop 10 um short of the
-# sides of every lane and bank, and two rows short of their other edges.
+# two rows (7.56 um). The north strip is at least ten rows (37.8 um). The
+# height that the lanes and both bank rows leave is shared evenly, in whole
+# rows, between the lane-side strip and the crossbar strip. Rows stop 10 um
+# short of the sides of every lane and bank, and two rows short of their other
+# edges.
 set halo_x 10.0
 set halo_y [expr {2 * $row_height}]
 set port_strip [expr {7 * $row_height}]
@@ -88,6 +89,20 @@ set lane_side_strip [expr {floor($free_height / 2.0 / $row_height) * $row_height
 set crossbar_strip [expr {$free_height - $lane_side_strip}]
 set lower_bank_y [expr {$lane_top + $lane_side_strip}]
 set upper_bank_y [expr {$lower_bank_y + $bank_height + $crossbar_strip}]
+
+# Put each bank row's pin edge 1.5 um past a line of the router's grid
+#
+# Global route counts tracks in gcells of 7.2 um from the die's origin. A
+# gcell that a bank covers all but a sliver of keeps five or six Metal2
+# tracks, which the bank's own pins nearly fill. With the pin edge 1.5 um past
+# a grid line, the gcell along the pins lies mostly outside the bank.
+set gcell 7.2
+set pin_inset 1.5
+set lower_bank_y [expr {ceil(($lower_bank_y + $bank_height) / $gcell) * $gcell + $pin_inset - $bank_height}]
+set upper_bank_y [expr {floor($upper_bank_y / $gcell) * $gcell - $pin_inset}]
+set lane_side_strip [expr {$lower_bank_y - $lane_top}]
+set crossbar_strip [expr {$upper_bank_y - $lower_bank_y - $bank_height}]
+set north_strip [expr {$die_height - $upper_bank_y - $bank_height}]
 puts [format "jammer strips: port %.2f, lanes %.2f-%.2f, lane side %.2f, lower banks at %.2f, crossbar %.2f, upper banks at %.2f, north %.2f um" \
     $port_strip $lane_y $lane_top $lane_side_strip $lower_bank_y $crossbar_strip $upper_bank_y $north_strip]
 
@@ -100,14 +115,15 @@ foreach lane $lanes {
     incr index
 }
 
-# Place bank b in column b mod 4, with its pins toward the crossbar strip
+# Place bank b in column b mod 4, centred above lane b mod 4 on whole sites
 #
 # The banks' pins lie on their south edge. The lower row is mirrored about
 # the x axis so that its pins face north, and the upper row is left unturned.
+set bank_offset [expr {round(($lane_width - $bank_width) / 2.0 / $site_width) * $site_width}]
 foreach bank $banks {
     regexp {bank\D*(\d+)} [$bank getName] -> number
     set column [expr {$number % 4}]
-    set x [expr {$margin + $column * $lane_pitch}]
+    set x [expr {$margin + $column * $lane_pitch + $bank_offset}]
     if {$number < 4} {
         place_macro -macro_name [$bank getName] -location [list $x $lower_bank_y] -orientation MX -exact
     } else {
@@ -148,7 +164,7 @@ for {set channel 0} {$channel < 3} {incr channel} {
 foreach row_y [list $lower_bank_y $upper_bank_y] {
     set edges [list 0.0]
     for {set column 0} {$column < 4} {incr column} {
-        set west [expr {$margin + $column * $lane_pitch}]
+        set west [expr {$margin + $column * $lane_pitch + $bank_offset}]
         lappend edges $west [expr {$west + $bank_width}]
     }
     lappend edges $die_width
@@ -192,6 +208,63 @@ foreach bank $banks {
     }
     puts [format "jammer fences: bank %d slice of %d cells in %.2f-%.2f x %.2f-%.2f um" \
         $number $members $west $east $south [expr {$south + $fence_depth}]]
+}
+
+# Fence the last gates of each lane's return bus at the mouth of its channel
+#
+# The return bus to a lane is an OR over all eight banks, so the placer would
+# put every lane's OR near the middle of the crossbar strip, and all four
+# buses would crowd the middle channel. The gates that drive a lane's st_rsp
+# pins are held in sixteen rows across the top of a channel of their own, and
+# the rest of each OR is left free. Lanes 0 and 1 take the channel west of
+# their bank, lanes 2 and 3 the one east of it, and the middle channel is
+# left to the register bus and the clock trunk.
+proc return_gates {lane} {
+    set gates {}
+    foreach iterm [$lane getITerms] {
+        if {![string match st_rsp_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "[$iterm getName] has no driver"
+            }
+            lappend gates $driver
+            if {![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $gates]
+}
+
+set return_depth [expr {16 * $row_height}]
+set return_south [expr {ceil(($lower_bank_y + $bank_height + $halo_y) / $row_height) * $row_height}]
+set index 0
+foreach lane $lanes {
+    set channel [expr {$index < 2 ? $index : $index + 1}]
+    set west [expr {$channel == 0 ? 0.0 : $margin + ($channel - 1) * $lane_pitch + $bank_offset + $bank_width}]
+    set east [expr {$channel == 4 ? $die_width : $margin + $channel * $lane_pitch + $bank_offset}]
+    set region [odb::dbRegion_create [ord::get_db_block] "return${index}_fence"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($return_south * $dbu)}] \
+        [expr {round($east * $dbu)}] [expr {round(($return_south + $return_depth) * $dbu)}]
+    set group [odb::dbGroup_create $region "return${index}_gates"]
+    set gates [return_gates $lane]
+    foreach gate $gates {
+        $group addInst $gate
+    }
+    puts [format "jammer fences: lane %d return gates, %d cells in %.2f-%.2f x %.2f-%.2f um" \
+        $index [llength $gates] $west $east $return_south [expr {$return_south + $return_depth}]]
+    incr index
 }
 
 # Place the south pins under the lanes' own pins
