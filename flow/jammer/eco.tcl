@@ -84,7 +84,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set over [report_eco before]
 
-if {$over > 0} {
+# Hold the routed top to 50 ps of hold slack at every corner
+#
+# Global route repairs hold to 0.1 ns on estimated wires, but the estimate can
+# put a launching register's clock later than the extracted tree does (by
+# 0.15 ns from apb_wdata into the data pins of u_bank1), and such a path can
+# then keep almost nothing.
+set hold_floor 0.05
+set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {corner_slack $scene min}]]
+set short_hold [expr {$worst_hold < $hold_floor}]
+if {$short_hold} {
+    puts [format "%s eco: hold slack %.3f ns, under the floor of %.3f ns" [current_design] $worst_hold $hold_floor]
+}
+set repair [expr {$over > 0 || $short_hold}]
+
+if {$repair} {
     # Record what every net connects and every cell is
     set before_nets {}
     foreach net [$block getNets] {
@@ -116,6 +130,9 @@ if {$over > 0} {
     if {$worst < 0} {
         puts [format "%s eco: worst slack %.3f ns after the repair, so timing is repaired" [current_design] $worst]
         repair_timing -setup -hold
+    }
+    if {$short_hold} {
+        repair_timing -hold -hold_margin $hold_floor
     }
 
     # Legalize only new and resized cells
@@ -189,13 +206,13 @@ if {$over > 0} {
     close $report
     puts "[current_design] eco detailed route: $violations violations"
 } else {
-    puts "[current_design] eco: nothing over, so the database is kept as it is"
+    puts "[current_design] eco: nothing over and hold above the floor, so the database is kept as it is"
 }
 
 write_db $::env(OUTPUT)
 
 # Time the result
-if {$over > 0} {
+if {$repair} {
     extract_wires ${reports}_after
     report_eco after
 }
