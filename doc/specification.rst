@@ -772,9 +772,9 @@ lane's channel, and the rest of each OR is placed freely between them and the
 bank output registers.
 
 The global router counts tracks in gcells of 7.2 um from the die's origin.
-Each bank row is placed so that its pin edge lies 1.5 um inside the bank
-from a gcell line. The gcell along the pins then lies mostly outside the
-bank and keeps most of its Metal2 tracks for the pins.
+Each bank row is placed so that a gcell line runs 1.5 um inside the bank
+from its pin edge. The gcell along the pins then lies mostly outside the bank
+and keeps most of its Metal2 tracks for the pins.
 
 The SRAM's clock-to-data time at the slow corner is about 6.5 ns of the
 9.411 ns period. The bank output registers must therefore sit within a few

@@ -47,16 +47,16 @@ Both levels were rebuilt with ``make lane-final`` and ``make jammer-final``
 (``THREADS=4``), and sign-off ran as ``signoff run signoff/LEVEL.toml --only
 corners,parasitics,slack,electrical -j 4``. Slacks in ns:
 
-========================  ==========  ==========  ==========  ==========
-Level and figure          Flow before Sign-off    Flow now    Sign-off
-                          (b4112e4)   (b4112e4)   (6843f8a)   (6843f8a)
-========================  ==========  ==========  ==========  ==========
-lane, setup slow          1.041       1.044       1.044       1.044
-lane, hold fast           0.076       0.065       0.065       0.065
-top, setup slow           0.792       0.745       1.389       1.390
-top, hold slow            0.171       0.215       0.269       0.268
-top, hold fast            0.053       0.035       0.076       0.075
-========================  ==========  ==========  ==========  ==========
+========================  ===========  ===========  ===========  ===========
+Level and figure          Flow before  Sign-off     Flow now     Sign-off
+                          (b4112e4)    (b4112e4)    (6843f8a)    (6843f8a)
+========================  ===========  ===========  ===========  ===========
+lane, setup slow          1.041        1.044        1.044        1.044
+lane, hold fast           0.076        0.065        0.065        0.065
+top, setup slow           0.792        0.745        1.389        1.390
+top, hold slow            0.171        0.215        0.269        0.268
+top, hold fast            0.053        0.035        0.076        0.075
+========================  ===========  ===========  ===========  ===========
 
 The lane's layout did not change, only its extraction, and its earlier
 figures are those of *Lane at sign-off's corner RC*. The top's columns are

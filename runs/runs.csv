@@ -29,3 +29,7 @@ pnr-jammer-5,2026-12-23,8a43244,jammer,final (return logic fenced; not kept),0.6
 pnr-lane-4,2026-12-23,f55c806,lane,final (OpenROAD extraction),1.044,0.000,0.065,0,0,567934,23034
 pnr-jammer-6,2026-12-23,f55c806,jammer,final (OpenROAD extraction; core_rst_n unbuffered),1.164,0.000,0.079,193,0,5347395,
 pnr-jammer-7,2026-12-23,6843f8a,jammer,final,1.389,0.000,0.076,114,0,5348037,32872
+pnr-jammer-8,2026-12-23,9f0c07d,jammer,final (centred banks; return gates fenced 8 rows),1.307,0.000,0.069,3,0,5362576,
+pnr-jammer-9,2026-12-23,9f0c07d,jammer,final (return gates fenced 16 rows),1.363,0.000,0.074,1,0,,
+pnr-jammer-10,2026-12-23,5db36a3,jammer,final (bank pin edges off the gcell grid),1.286,0.000,0.013,0,0,5355944,33957
+pnr-jammer-11,2026-12-23,9edc4e7,jammer,final (hold repair in the ECO),1.286,0.000,0.090,0,0,5356944,34090
