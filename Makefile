@@ -100,7 +100,11 @@ lane-place-check: lane-place
 	LEVEL=lane DEF=$(LANE_PLACED_DEF) SDC=$(LANE_FLOW_SDC) $(ROUTER) scripts/check_place.tcl
 
 # Sign-off
+#
+# SIGNOFF_FLAGS passes more options to the whole runs of make signoff, such as
+# --record to write the figures to runs/signoff.csv, or --release.
 SIGNOFF := signoff run -j $(THREADS)
+SIGNOFF_FLAGS ?=
 
 lock:
 	signoff lock
@@ -117,11 +121,21 @@ lane-early: lane-place
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
+# Every part runs even where one before it failed, and each prints its time.
 signoff: lane-final jammer-final
-	$(SIGNOFF) signoff/lane.toml
-	$(SIGNOFF) signoff/jammer.toml
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory handoff
+	@failed=""; \
+	for part in "lane:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/lane.toml" \
+	            "jammer:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/jammer.toml" \
+	            "checks:$(MAKE) --no-print-directory checks" \
+	            "handoff:$(MAKE) --no-print-directory handoff"; do \
+	    name=$${part%%:*}; command=$${part#*:}; \
+	    echo "signoff: $$name: $$command, started $$(date -u +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    if $$command; then result=passed; else result=FAILED; failed="$$failed $$name"; fi; \
+	    echo "signoff: $$name $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # Testbench runs in the simulator, four states, kit cell and SRAM models
 BENCH_TESTS := fc sas sata errors apb fifo slots prim desc reset_core reset_apb workload

@@ -421,8 +421,9 @@ lowest priority of the descriptor port. For PRIM it then reads store word
 ``address`` and takes the half that ``half`` names. For XOR the operand is the
 descriptor's mask, and for any other action it is 0.
 
-A refresh pass starts when a rule's enable rises and every 64 cycles after
-that. A pass that is still running when the next is due is followed by the
+A refresh pass starts when a rule's enable rises, and on a free-running
+count of 64 cycles from reset that does not restart when an enable rises, so
+the first timed pass after an enable comes within 1 to 64 cycles. A pass that is still running when the next is due is followed by the
 next at once. The loader sends a store read only while no body substitution
 is in progress and no BODY decision is pending in the decision table or at the
 descriptor port, so its reads do not meet body reads. Clearing a rule's enable

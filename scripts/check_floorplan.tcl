@@ -275,24 +275,17 @@ puts [format "check: %.2f x %.2f um, cells %.0f um2 over rows of %.0f um2, utili
 
 if {$level eq "lane"} {
 
-    # Check the outline and utilization
-    if {$die_width < 830.0} {
-        fail [format "lane is %.2f um wide, under 830 um" $die_width]
+    # Check the frozen outline, and the placed utilization as a loose bound.
+    # The utilization of the frozen netlist is held by check-utilization.
+    if {abs($die_width - 830.40) > 0.005 || abs($die_height - 1073.52) > 0.005} {
+        fail [format "lane is %.2f x %.2f um, not the frozen 830.40 x 1073.52 um" $die_width $die_height]
     } else {
-        pass [format "lane is %.2f um wide" $die_width]
-    }
-    set script [open flow/lane/floorplan.tcl]
-    set floorplan [read $script]
-    close $script
-    if {![regexp -line {^set utilization 0\.58$} $floorplan]} {
-        fail "the lane floorplan is not sized for 58% utilization"
-    } else {
-        pass "the lane floorplan is sized for 58% utilization"
+        pass [format "lane is the frozen %.2f x %.2f um" $die_width $die_height]
     }
     if {$utilization < 56.0 || $utilization > 64.0} {
-        fail [format "utilization %.1f%% is not within 56%% to 64%%" $utilization]
+        fail [format "placed utilization %.1f%% is not within 56%% to 64%%" $utilization]
     } else {
-        pass [format "utilization %.1f%% is near 58%%" $utilization]
+        pass [format "placed utilization %.1f%% is within 56%% to 64%%" $utilization]
     }
 
     # Check the PHY and tap pins south in the quad order and the rest north
@@ -308,7 +301,12 @@ if {$level eq "lane"} {
 
 } else {
 
-    # Check the 3:2 outline
+    # Check the frozen 3:2 outline
+    if {abs($die_width - 3461.28) > 0.005 || abs($die_height - 2305.80) > 0.005} {
+        fail [format "jammer is %.2f x %.2f um, not the frozen 3461.28 x 2305.80 um" $die_width $die_height]
+    } else {
+        pass [format "jammer is the frozen %.2f x %.2f um" $die_width $die_height]
+    }
     set ratio [expr {$die_width / $die_height}]
     if {abs($ratio - 1.5) > 0.015} {
         fail [format "outline ratio %.3f is not 3:2" $ratio]
