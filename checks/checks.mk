@@ -229,6 +229,7 @@ check-cases:
 	@$(BAD_INPUTS) no-reset $(CHECK_LANE_NETLIST) $(CASES)/lane_no_reset.v
 	@$(BAD_INPUTS) fewer-rows $(CHECK_LANE_DEF) $(CASES)/lane_fewer_rows.def
 	@$(BAD_INPUTS) larger-netlist $(LANE_NETLIST) $(CASES)/lane_larger.v
+	@$(BAD_INPUTS) wider-outline $(LANE_PLACED_DEF) $(CASES)/lane_wider.def
 	@$(BAD_INPUTS) crowded-channel $(CHECK_JAMMER_DEF) $(CASES)/jammer_crowded.def
 	@$(BAD_INPUTS) swapped-pins $(CHECK_JAMMER_DEF) $(CASES)/jammer_swapped.def
 	@$(BAD_INPUTS) ir-reports $(CASES)
@@ -245,6 +246,14 @@ check-cases:
 	    grep -m 1 "STOP" $(CASES)/lane_floorplan.log | sed 's/^/    /'; \
 	else \
 	    echo "cases: FAIL the lane floorplan stopped without its outline message"; unexpected=$$((unexpected + 1)); \
+	fi; \
+	echo "cases: floorplan check with $(CASES)/lane_wider.def"; \
+	if LEVEL=lane DEF=$(CASES)/lane_wider.def $(ROUTER) scripts/check_floorplan.tcl > $(CASES)/lane_wider.log 2>&1; then \
+	    echo "cases: FAIL the floorplan check passed a lane off its frozen outline"; unexpected=$$((unexpected + 1)); \
+	elif grep -q "not the frozen" $(CASES)/lane_wider.log; then \
+	    grep -m 1 "not the frozen" $(CASES)/lane_wider.log | sed 's/^/    /'; \
+	else \
+	    echo "cases: FAIL the floorplan check failed without its outline message"; unexpected=$$((unexpected + 1)); \
 	fi; \
 	case=0; \
 	while read -r check overrides; do \

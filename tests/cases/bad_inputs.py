@@ -56,6 +56,19 @@ def larger_netlist(netlist, output):
     write(output, text)
 
 
+def wider_outline(def_file, output):
+    """Widen the die by 100 um to the east, which leaves the frozen outline."""
+    text = read(def_file)
+    match = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, flags=re.M)
+    if not match:
+        sys.exit("cases: no DIEAREA in " + def_file)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M).group(1))
+    x0, y0, x1, y1 = (int(value) for value in match.groups())
+    wider = f"DIEAREA ( {x0} {y0} ) ( {x1 + 100 * units} {y1} ) ;"
+    print(f"cases: die widened from {(x1 - x0) / units:.2f} to {(x1 - x0) / units + 100:.2f} um")
+    write(output, text[:match.start()] + wider + text[match.end():])
+
+
 def crowded_channel(def_file, output):
     """Move u_lane1 10 um west, and one cell into the channel west of u_lane3."""
     text = read(def_file)
@@ -130,6 +143,7 @@ COMMANDS = {
     "no-reset": no_reset,
     "fewer-rows": fewer_rows,
     "larger-netlist": larger_netlist,
+    "wider-outline": wider_outline,
     "crowded-channel": crowded_channel,
     "swapped-pins": swapped_pins,
     "ir-reports": ir_reports,
