@@ -16,10 +16,7 @@ read_spef [need $::env(TOP_SPEF)]
 foreach lane $lanes {
     read_spef -path $lane [need $::env(LANE_SPEF)]
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated} {
-    fail "the flat design is not fully annotated: $annotation"
-}
+check_annotation "flat parasitics"
 set ::clock_tree_built 1
 read_sdc [need $::env(SDC)]
 set_propagated_clock [all_clocks]

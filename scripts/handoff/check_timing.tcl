@@ -30,16 +30,7 @@ if {$missing} {
 if {[catch {read_spef [need $::env(SPEF)]} message]} {
     fail "parasitics [file tail $::env(SPEF)]: $message"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "cannot read the annotation report: $annotation"
-}
-puts "handoff: parasitics [file tail $::env(SPEF)]: $unannotated drivers without parasitics, $partial in part"
-if {$unannotated || $partial} {
-    report_parasitic_annotation -report_unannotated
-    fail "[expr {$unannotated + $partial}] drivers are not fully annotated"
-}
+check_annotation "parasitics [file tail $::env(SPEF)]"
 
 # Read the resolved constraints and write them as the timer holds them
 #

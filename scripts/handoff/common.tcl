@@ -12,6 +12,61 @@ proc need {path} {
     return $path
 }
 
+# Count the drivers left without parasitics, and fail on any
+#
+# An input port that drives no pin has no wire, so the extraction writes no
+# net for it and the timer counts it as an unannotated driver. Those are named
+# and set apart; any other driver without full parasitics fails.
+proc check_annotation {label} {
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "cannot read the annotation report: $annotation"
+    }
+    puts "handoff: $label: $unannotated drivers without parasitics, $partial in part"
+    if {$unannotated == 0 && $partial == 0} {
+        return
+    }
+    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+    set unloaded {}
+    set others {}
+    set section ""
+    foreach line [split $listing "\n"] {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> part]} {
+            set section [expr {$part eq "" ? "none" : "part"}]
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || $section eq ""} {
+            continue
+        }
+        set port [get_ports -quiet $name]
+        set loads {}
+        set input [expr {$port ne "" && [get_property $port direction] eq "input"}]
+        if {$input} {
+            set net [get_nets -quiet $name]
+            if {$net ne ""} {
+                set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            }
+        }
+        if {$section eq "none" && $input && [llength $loads] == 0} {
+            lappend unloaded $name
+        } else {
+            lappend others $name
+        }
+    }
+    if {[llength $unloaded] + [llength $others] != $unannotated + $partial} {
+        fail "read [expr {[llength $unloaded] + [llength $others]}] names from the annotation report of [expr {$unannotated + $partial}] drivers"
+    }
+    if {[llength $unloaded]} {
+        puts "handoff: $label: [llength $unloaded] input ports drive no pin and have no wire: [lsort -dictionary $unloaded]"
+    }
+    if {[llength $others]} {
+        puts "handoff: $label: not fully annotated: [lrange $others 0 9]"
+        fail "$label: [llength $others] drivers are not fully annotated"
+    }
+}
+
 # Corner names as the kit's views give them
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
