@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work, against the requirements alone, by
-reviewers who had no part in it. They worked concrete cases through the plan,
-recomputed its budgets and reported only faults that they could show. The
+The plan was reviewed before design work, against the requirements alone.
+The review worked concrete cases through the plan, recomputed its budgets
+and reported only faults that it could show. The
 plan was then fixed, and *Link jammer specification* describes the fixed
 design. Later changes to the architecture are reviewed the same way.
 
@@ -257,3 +257,125 @@ plan as it stood, and the specification now settles it.
        dwords with a nonzero mask must exist, the CRC dword can be matched
        like any other, and partial matches are cleared at each SOF.
      - ``sata`` with one-dword and two-dword FISes against a rule on dword 0.
+
+Review of the implementation
+============================
+
+A review of the landed design, built and signed off level by level, found
+eight faults in what was measured and how. Each is closed below; the cover
+column names the test, check or run record that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The read latency was not measured. The workload printed
+       ``read_latency_cycles`` as 7 when no dword was lost, and the table per
+       lane and bank printed "<= 7" from underruns alone.
+     - serious
+     - A probe on each lane instance's store ports (``st_req_*`` out of the
+       request register, ``st_rsp_*`` into the data input register) counts
+       core_clk cycles for every read and keeps the minimum and maximum per
+       lane and bank. It prints the 4 x 8 table and the worst case, and fails
+       a run where a read takes more than 7 cycles or a pair saw no read. It
+       runs in ``workload`` and ``slots`` on the RTL, the synthesized and the
+       routed netlists. Sign-off's design check refuses a bench that binds
+       inside the design (``bench/inside``), so the probe stands beside the
+       bench, and sign-off's own bench figure ``read_latency_cycles`` is
+       still the bound from zero underruns.
+     - ``make bench-latency`` (in ``make checks``, and in CI on the RTL and
+       the synthesized netlist): 4 to 7 cycles at all 32 pairs; a bound of 6
+       fails it in ``make check-cases``. Record *Bench: sustained workload
+       and read latency at the lane ports*.
+   * - C2
+     - Every stage of the flow timed both corners at nominal capacitance,
+       while sign-off scales extraction by 1.12 at the slow corner and 0.88
+       at the fast one. Repair saw light loads, the fast corner's hold was
+       optimistic, and the flat check read one nominal SPEF for both corners.
+     - serious
+     - Each stage sets the slow corner's wire RC at 1.12 and the fast
+       corner's at 0.88 of the kit's nominal figures. The final stage
+       extracts one SPEF per corner with sign-off's own extraction rules and
+       factors, and the flat check and the hand-off read the SPEF of the
+       corner they time. The ECO stage stays for what is left.
+     - Records *Lane at sign-off's corner RC* (pnr-lane-3) and *Final
+       extraction in OpenROAD* (pnr-jammer-6), whose extraction writes
+       sign-off's own SPEF: the flow's last setup and hold figures lie within
+       about 1 ps of sign-off's on the same database, side by side in the
+       release record. ``check-flat-func`` and ``check-flat-shift``.
+   * - C3
+     - Lane utilization had two definitions (synthesized area with scan
+       flops, and the placed lane) and a check that accepted 55% to 61% of
+       the placed lane.
+     - serious
+     - One definition in the specification (section "Lane outline"): the RTL
+       freeze netlist's cell area, each flop counted as its scan version,
+       over the core area. ``check-utilization`` holds it to 58% within half
+       a point and prints the placed and routed figures beside it without a
+       limit.
+     - ``check-utilization``: 57.90%. It fails on a core with fewer rows and
+       on a larger netlist in ``make check-cases``.
+   * - C4
+     - A SATA frame with XOR and the CRC recompute bit, with HOLD, HOLD,
+       CONT, three filler dwords and HOLD between its CRC and its EOF, left
+       with the received CRC, and nothing told software. The model did not
+       model the look-ahead, so the bench kept its cases inside it.
+     - serious
+     - The frozen pipeline keeps its look-ahead: the CRC is recomputed when
+       the EOF leaves at most 8 cycles after the CRC dword. Beyond that the
+       received CRC leaves and the lane pulses event 7, "action cut short",
+       at the EOF, which sets the lane's error bit. The model plays the
+       coming output slots to find the EOF and models the bound exactly.
+     - ``sata``: the bound, one cycle beyond it, a run of twenty filler
+       dwords, an inserted ALIGN pair before and after the CRC, and input
+       gaps, on every lane, with the event counters and IRQ_STATUS checked.
+       A model bound of 7 or 9 fails the run. Record *Mutants: second round
+       on both levels*.
+   * - C5
+     - The workload's power was that of a mostly idle block: 134 us of
+       store writes with idle lanes, and a sustained part of 2,317 cycles.
+     - moderate
+     - The sustained part runs four lanes substituting maximum-length frames
+       back to back, in step and out of phase, for 20,619 cycles. The bench
+       prints the window's start and end, fails a window under 20,000
+       cycles, and sign-off's power runs read only that window.
+     - ``workload``. Record *Bench: sustained workload and read latency at
+       the lane ports*: lane 26.80 mW, top's own cells and banks 28.08 mW
+       at the typical corner over the window.
+   * - C6
+     - Mutants survived: at the lane 4 of 30 drawn and 5 of 20 control, at
+       the top 3 and 3.
+     - moderate
+     - Each survivor was read from the sign-off report and a test written
+       where an input can tell it apart: K28 codes outside byte 0, the
+       loader's reads at every residue beside body reads, and a body cut
+       with an ALIGN pair due. The design and the draw are unchanged.
+     - Record *Mutants: second round on both levels*: 28 of 30 and 17 of 20
+       at both levels; the table there gives each survivor and the reason
+       for those that no input separates.
+   * - C7
+     - The top's global route ended with overflow at the east edge of bank 1
+       and detailed routing was started on it.
+     - minor
+     - The middle channel of the lower bank row carried the return buses of
+       three lanes and the register bus. The return gates of each lane are
+       now fenced in that lane's own channel, the banks are centred, and
+       each bank row's pin edge lies 1.5 um inside a gcell line of the
+       router's grid. The reserves are unchanged.
+     - Records *Top: each lane's store buses in a channel of their own*
+       (pnr-jammer-8) and *Top: bank pin edges off the router's grid*
+       (pnr-jammer-10): zero overflow at global route, and zero again in the
+       release run.
+   * - C8
+     - The integration notes gave the outline as 3,460 um by 2,307 um and
+       said that the build writes every view.
+     - minor
+     - The notes give the built outline, 3,461.28 um x 2,305.80 um, and
+       ``make handoff`` now writes and reads back every view of both levels.
+     - ``make handoff``, run by ``make signoff``; ``make handoff-cases``.

@@ -34,8 +34,9 @@ HOLD, HOLD, CONT, two filler dwords, HOLD, with gaps   10          kept
 
 A model limit of 7 or 9 cycles makes the run fail with output mismatches, so
 the bound in the RTL is 8 cycles. Section "Actions" of the Link jammer
-specification still says that a CRC whose EOF comes more than 7 cycles later
-is sent as received, which is one cycle short of what the RTL does. The run
+specification said at this commit that a CRC whose EOF comes more than 7
+cycles later is sent as received, one cycle short of what the RTL does; it
+was corrected to 8 cycles at commit 1cecb35. The run
 also checks the event counters and IRQ_STATUS against the model, and that
 each case met the timing it was built for.
 
