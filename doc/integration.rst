@@ -265,7 +265,10 @@ the credit for the clock path that the register and the reference share is
 lost.
 
 The target reads every view back in a fresh session and fails on a read
-error, a missing cell or an unannotated net. The abstract is compared with
+error, a missing cell or an unannotated net. Input ports that drive no pin
+(seven unused bits of ``desc_rsp_data`` at the lane, ``apb_paddr[1:0]`` at
+the top) have no wire, so the SPEF holds no net for them; the target names
+them and sets them apart. The abstract is compared with
 the pin order of the routed DEF, the GDS with the DEF's outline, the netlist,
 SDC and SPEF are timed together, and each Liberty view is timed in place of
 the layout. A view fails where a port's slack differs from the layout's by
