@@ -191,4 +191,15 @@ jammer-picture: $(JAMMER_FINAL).def
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/jammer/final.png MACRO_LEFS="$(JAMMER_MACRO_LEFS)" \
 	    openroad -exit scripts/layout_picture.tcl
 
-.PHONY: lane-place lane-views jammer-place lane-final jammer-final floorplan-check lane-picture jammer-picture
+# The flow's final slack with the scan controls held as in mode func, to read
+# beside sign-off's (scripts/flow_func_slack.tcl)
+lane-func-slack: $(LANE_LAYOUT)/final_timing.rpt
+	@INPUT=$(LANE_LAYOUT)/final.odb SPEF_PREFIX=$(LANE_LAYOUT)/final THREADS=$(THREADS) $(LANE_ROUTE_ENV) \
+	    $(ROUTER) scripts/flow_func_slack.tcl 2>&1 | grep -E "^func slack:" | sed 's/^/lane /'
+
+jammer-func-slack: $(JAMMER_LAYOUT)/final_timing.rpt
+	@INPUT=$(JAMMER_LAYOUT)/final.odb SPEF_PREFIX=$(JAMMER_LAYOUT)/final THREADS=$(THREADS) $(JAMMER_ROUTE_ENV) \
+	    $(ROUTER) scripts/flow_func_slack.tcl 2>&1 | grep -E "^func slack:" | sed 's/^/jammer /'
+
+.PHONY: lane-place lane-views jammer-place lane-final jammer-final floorplan-check lane-picture jammer-picture \
+    lane-func-slack jammer-func-slack
