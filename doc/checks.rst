@@ -281,6 +281,9 @@ fails.
    * - lane floorplan
      - the same larger netlist, which must stop the floorplan with its
        outline message
+   * - floorplan check (``make floorplan-check``)
+     - the placed lane with its die widened by 100 um, which must fail with
+       its frozen outline message
    * - channels
      - the top's layout with ``u_lane1`` moved 10 um west and one cell moved
        into the channel west of ``u_lane3``

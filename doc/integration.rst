@@ -89,7 +89,7 @@ between the two orders. Their number is the count of pin pairs that stand in
 the opposite order on the two sides, the sum of the inversion values in
 "Pin Assignment Approach to PGA Package and PCB Codesign", Section 3.1.
 ``make check-crossings`` computes it from the routed DEF and fails above 0.
-On the current build it gives 0 crossings for 476 pins.
+In the release run (record *Release 1.0*) it gave 0 crossings for 476 pins.
 
 Clocks
 ======
@@ -162,7 +162,7 @@ needs a lock-up latch.
      - lane c (``u_lane<c>``)
      - ``scan_in[2c]`` to ``scan_out[2c]``, ``scan_in[2c+1]`` to
        ``scan_out[2c+1]``
-     - 3,150 and 3,151
+     - 3,152 and 3,153
    * - 8, 9
      - ``core_clk``
      - top
@@ -176,7 +176,7 @@ needs a lock-up latch.
 
 The chains are stitched by location after the first global placement, so
 their lengths follow the placement. The hand-off netlist of the top holds
-4,979 scan flops and that of the lane 6,301, which the chains above cover
+4,979 scan flops and that of the lane 6,305, which the chains above cover
 exactly. Write test patterns from the hand-off netlists.
 
 Power
@@ -273,8 +273,8 @@ the pin order of the routed DEF, the GDS with the DEF's outline, the netlist,
 SDC and SPEF are timed together, and each Liberty view is timed in place of
 the layout. A view fails where a port's slack differs from the layout's by
 more than 2% of its clock period. ``make handoff-cases`` shows each of these
-checks failing on a bad input. The figures of the current build are in the
-run record *Hand-off views, first run*.
+checks failing on a bad input. The figures of the release build are in the
+run record *Release 1.0*.
 
 Partition budgets
 =================
@@ -299,57 +299,54 @@ the top and the lanes timed as netlists with their parasitics. The mode is
    * - ``phy_rx_*`` inputs
      - 4.0 ns
      - 3.3 ns outside the die, 0.7 ns for the port buffer and 34 um of wire
-     - 4.222 / 0.353
-     - 4.816 / 0.210
-     - 5.157 / 0.119
+     - 4.478 / 0.379
+     - 4.977 / 0.220
+     - 5.267 / 0.116
    * - ``phy_tx_*`` outputs
      - 4.0 ns
      - 3.3 ns outside the die, 0.7 ns as above
-     - 4.632 / 0.450
-     - 5.080 / 0.253
-     - 5.331 / 0.148
+     - 4.449 / 0.605
+     - 4.950 / 0.348
+     - 5.226 / 0.205
    * - ``cap_*`` outputs
      - 5.4 ns
      - 4.7 ns outside the die, 0.7 ns as above
-     - 3.000 / 0.453
-     - 3.526 / 0.258
-     - 3.830 / 0.163
+     - 2.848 / 0.587
+     - 3.466 / 0.333
+     - 3.760 / 0.200
    * - ``st_rsp_*``, ``desc_rsp_*``, ``cfg_valid``, ``cfg_write``,
        ``cfg_addr``, ``cfg_wdata`` inputs
      - 7.0 ns
      - the top's launching register and up to 4 mm of wire
-     - 2.143 / 0.559
-     - 4.699 / 0.328
-     - 6.207 / 0.189
+     - 1.792 / 0.788
+     - 4.892 / 0.432
+     - 6.519 / 0.220
    * - ``rst_n``, recovery
      - 4.0 ns
      - the retiming register in the lane-side strip and its wire
-     - 4.630 / 1.007
-     - 6.281 / 0.593
-     - 7.225 / 0.361
+     - 4.312 / 1.186
+     - 6.219 / 0.666
+     - 7.274 / 0.356
    * - ``st_req_*``, ``desc_req_*``, ``cfg_rvalid``, ``cfg_rdata``, ``evt``
        outputs
      - 7.0 ns
      - up to 4 mm of wire to the top's capturing register
-     - 2.706 / 0.663
-     - 5.106 / 0.397
-     - 6.546 / 0.243
+     - 1.910 / 0.465
+     - 4.901 / 0.289
+     - 6.580 / 0.192
    * - ``scan_in``, ``scan_out`` in ``shift``
      - 7.0 ns
      - the top's scan wiring between the north pins and the lanes
-     - 34.119 / 1.407
-     - 35.464 / 0.835
-     - 36.274 / 0.528
-
-Note that the lane's constraints give ``rst_n`` and the scan ports tighter
-budgets for the top (4.0 ns and 7.0 ns) than the specification's table does
-(7.0 ns and 20 ns). Every row holds with the tighter figure.
+     - 34.033 / 1.468
+     - 35.561 / 0.820
+     - 36.356 / 0.484
 
 Each row was confirmed twice. The lane's own sign-off run timed the lane
-alone against its budget at the slow and fast corners, and passed. The flat
-figures come from ``make handoff`` on the routed build that the run record
-*Hand-off views, first run* names, with the top's SDC of each mode and each
-corner's parasitics. They will be replaced by those of the release run.
+alone against its budget at all three corners in both modes, and passed. The
+flat figures come from ``make handoff`` in the release run (record *Release
+1.0*), with the top's SDC of each mode and each corner's parasitics for both
+levels; the flat check of ``make checks`` in the same run gives the same
+worst figures at the slow and fast corners.
 
 Estimates
 =========

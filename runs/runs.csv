@@ -33,3 +33,5 @@ pnr-jammer-8,2026-12-23,9f0c07d,jammer,final (centred banks; return gates fenced
 pnr-jammer-9,2026-12-23,9f0c07d,jammer,final (return gates fenced 16 rows),1.363,0.000,0.074,1,0,,
 pnr-jammer-10,2026-12-23,5db36a3,jammer,final (bank pin edges off the gcell grid),1.286,0.000,0.013,0,0,5355944,33957
 pnr-jammer-11,2026-12-23,9edc4e7,jammer,final (hold repair in the ECO),1.286,0.000,0.090,0,0,5356944,34090
+closure-1,2026-12-23,25d3d1e,lane,sign-off (whole run with --record: PASS),1.044,0.000,0.065,0,0,567930,23034
+closure-1,2026-12-23,25d3d1e,jammer,sign-off (whole run with --record: PASS),1.526,0.000,0.090,0,0,590320,34090
