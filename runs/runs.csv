@@ -35,3 +35,5 @@ pnr-jammer-10,2026-12-23,5db36a3,jammer,final (bank pin edges off the gcell grid
 pnr-jammer-11,2026-12-23,9edc4e7,jammer,final (hold repair in the ECO),1.286,0.000,0.090,0,0,5356944,34090
 closure-1,2026-12-23,25d3d1e,lane,sign-off (whole run with --record: PASS),1.044,0.000,0.065,0,0,567930,23034
 closure-1,2026-12-23,25d3d1e,jammer,sign-off (whole run with --record: PASS),1.526,0.000,0.090,0,0,590320,34090
+release-1.0,2026-12-23,be53270,lane,sign-off (make signoff whole run and --release: PASS),1.044,0.000,0.065,0,0,567930,23034
+release-1.0,2026-12-23,be53270,jammer,sign-off (make signoff whole run and --release: PASS; first --release pass failed without the lane's run),1.526,0.000,0.090,0,0,590320,34090

@@ -14,84 +14,149 @@ partition placed four times and the top `jammer`.
 ![Routed top level, lanes at the south, banks in two rows above](doc/images/jammer_layout.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
-ports and registers (`doc/interface.rst`), integration notes, the design
-review and the project's own checks. The tools and the step each one runs are
-listed in `tools/README.rst`.
+ports and registers (`doc/interface.rst`), integration notes
+(`doc/integration.rst`), the design review (`doc/design_review.rst`) and the
+project's own checks (`doc/checks.rst`). The tools and the step each one runs
+are listed in `tools/README.rst`. Runs are recorded in `runs/`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off: SIGNOFF PASS on the lane (run `signoff-lane-4`,
-commit cda89d4) and on the top (run `signoff-jammer-3`, RTL of commit
-cda89d4 with the ECO stage of commit b9c1c4c), each a whole run in both
-modes at all three corners. The project's own checks pass on the routed
-levels (`make checks`, 14 of 14, flat timing and the IR sum of both levels
-included). The RTL of commit cda89d4 is proposed for freeze, with the lane
-outline 830.40 um x 1,073.52 um (891,451 um2, 60.2% placed utilization) and
-the top outline 3,461.28 um x 2,305.80 um (7.98 mm2). A limit of the
-CRC recompute and a few weaker points are still listed at the end.
+Release 1.0 is commit be53270. The figures in this file come from its
+release run, recorded in `runs/release-1.0.rst`: `make signoff` from a clean
+checkout with an empty build folder, then `signoff run --release` for both
+levels on the same build. The closure run before it, `make signoff` with
+`--record` at commit 25d3d1e, gave the same GDS files and figures
+(`runs/closure-1.rst`). Commits after be53270 add documents, run records and
+a report of the flow's slack with the scan controls held (`make
+lane-func-slack jammer-func-slack`); none changes the RTL, the constraints,
+a flow stage or a check.
+
+Both levels are signed off at this commit: SIGNOFF PASS for `lane` and for
+`jammer` in the whole runs of `make signoff`, and again with the release
+bars (`signoff run --release`), where nothing may be open. The project's 15
+checks (`make checks`), flat timing on per-corner parasitics included, and
+the hand-off (`make handoff`) pass in the same run. The RTL is frozen at
+commit cda89d4 with the one change named below.
+
+Closed at this release:
+
+* The RTL is frozen at commit cda89d4, with one change since, named by its
+  finding: event 7, "action cut short", for a SATA frame whose CRC leaves as
+  received because its EOF lies beyond the look-ahead (finding C4 of the
+  review of the implementation).
+* The outlines are fixed in the floorplan scripts: the lane 830.40 um x
+  1,073.52 um, the top 3,461.28 um x 2,305.80 um. A netlist that needs more
+  stops the floorplan.
+* The review of the implementation (C1 to C8 in `doc/design_review.rst`):
+  the store read latency is measured at the lane ports; every stage of the
+  flow uses sign-off's corner RC and the final SPEF files are extracted as
+  sign-off extracts them; lane utilization has one definition; the CRC
+  look-ahead is modelled and reported; the workload is sustained for 20,619
+  cycles and power is taken over that window; the surviving mutants have
+  tests or reasons; the top routes globally with no overflow; the
+  integration notes give the built outline.
+* The hand-off (`make handoff`): GDS, LEF abstract, Liberty at three corners
+  each written with one corner loaded, routed netlist, SPEF per corner and
+  stand-alone SDC of both modes, for both levels, each read back once, with a
+  manifest of sha256 sums.
+
+Open at this release: see "Open items and known weaknesses" below.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. The sign-off runs are
-`signoff-lane-4` (lane, whole run, SIGNOFF PASS, commit cda89d4) and
-`signoff-jammer-3` (top, whole run, RTL of commit cda89d4 with the ECO stage
-of commit b9c1c4c); the bench figures come from the workload run of the
-bench of commit 8630316.
+Every figure comes from the release run `release-1.0` (commit be53270,
+record `runs/release-1.0.rst`): sign-off's whole runs of both levels, the
+project's checks and the hand-off of `make signoff`, on one build.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured in release-1.0 | From |
 |---|---|---|---|
-| core_clk at the slow corner (1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty) | 9.411 ns | lane +1.20 ns; top +1.25 ns | signoff-lane-4, signoff-jammer-3 |
-| hold at the fast corner (0.05 ns uncertainty) | met | lane +0.037 ns; top +0.060 ns | same |
-| apb_clk | 20 ns | met at all corners | signoff-jammer-3 |
-| PHY, capture tap and APB port budgets | 3.3, 4.7 and 9.0 ns | met (slack check at both modes and corners) | signoff-jammer-3 |
-| Flat timing across both levels, extracted parasitics | met | setup and hold met in func and shift, slow and fast | `make checks` (check-flat-func, check-flat-shift) |
-| Substitution read, farthest bank, no contention | at most 7 cycles | 4 to 7 at every lane and bank, with contention, on the RTL and both netlists; 7 from zero underruns at the pins in sign-off's bench | `make bench-latency` (run bench-2), bench workload |
-| Store throughput with four lanes substituting | 4 dwords per cycle | 4.00 | bench workload |
-| Lane throughput | 1 dword per cycle | 1.000 | bench workload |
-| Lost dwords | 0 | 0 | bench workload |
-| Lane size | about 17,000 cells (limit 34,000) | 17,497 cells, 6,301 flops | synthesis at cda89d4 |
-| Top's own size | about 11,000 cells (limit 22,000) | 20,410 cells, 4,979 flops; 84,242 cells over both levels | signoff-jammer-3 |
-| Lane utilization at RTL freeze | 58% | 60.2% placed, 63.3% routed | check-utilization, signoff-lane-4 |
-| Channels between lanes | at most 20 um, empty | 19.68 um, no cells | check-channels |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.05%, top 0.05%, fed at each level's supply pins | signoff-lane-4, signoff-jammer-3 |
-| Power of the workload (typical corner) | reported | lane 16.5 mW; top 75.5 mW with its four lanes | signoff-lane-4, signoff-jammer-3 |
-| South pin order against the PHY quad | 0 crossings | 0 | check-crossings |
-| DRC, LVS | clean | both levels clean, with the kit's extra rules | signoff-lane-4, signoff-jammer-3 |
-| Coverage | 90% of lines and branches | lane 99.5% and 96.9%; top 99.7% and 98.1% | signoff-lane-4, signoff-jammer-3 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26 and 15; top 27 and 17 | signoff-lane-4, signoff-jammer-3 |
+| core_clk at the slow corner (1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty) | 9.411 ns | lane +1.044 ns; top +1.526 ns (func) | sign-off, slack |
+| Hold at the fast corner (0.05 ns uncertainty) | met | lane +0.065 ns; top +0.090 ns | sign-off, slack |
+| apb_clk | 20 ns | met at all corners | sign-off, slack |
+| PHY, capture tap and APB port budgets | 3.3, 4.7 and 9.0 ns | met in both modes at all corners | sign-off, slack |
+| Flat timing across both levels, per-corner parasitics | met | func: setup +1.526 ns slow, hold +0.085 ns fast; shift: setup +7.248 ns slow, hold +0.085 ns fast | `check-flat-func`, `check-flat-shift` |
+| Store read latency, every lane and bank | at most 7 cycles | 4 to 7 cycles at all 32 pairs, on the RTL, the synthesized and the routed netlists (sign-off's own bench figure is the bound from zero underruns, 7) | `make bench-latency` |
+| Store throughput, four lanes substituting | 4 dwords per cycle | 4 | sign-off, bench |
+| Lane throughput | 1 dword per cycle | 1 | sign-off, bench |
+| Lost dwords | 0 | 0 | sign-off, bench |
+| Sustained window of the workload | at least 20,000 cycles | 20,619 cycles (135.06 to 329.12 us) | sign-off, bench |
+| Lane size | about 17,000 cells (limit 34,000) | 17,535 cells synthesized, 6,305 flops; 23,034 placed | synthesis, sign-off |
+| Top's own size | about 11,000 cells (limit 22,000) | 20,371 cells synthesized, 4,979 flops; 34,090 placed | synthesis, sign-off |
+| Lane outline | at most 891,500 um2 | 830.40 x 1,073.52 um, 891,451 um2 | sign-off, goals |
+| Top outline | at most 7,981,100 um2 | 3,461.28 x 2,305.80 um, 7,981,019 um2 | sign-off, goals |
+| Lane utilization at RTL freeze (frozen netlist, scan flops, over the core) | 58% within half a point | 57.90% (placed 60.30%, routed 63.71%, no limit) | `check-utilization` |
+| Channels between lanes | at most 20 um, empty | 19.68 um, no cells | `check-channels` |
+| Static IR drop per rail | 3% (1% lane, 2% top) | VDD 0.092% + 0.069%, VSS 0.226% + 0.063% | sign-off, ir; `check-ir` |
+| Power over the sustained window (typical corner) | reported | lane 27.22 mW; top 137.9 mW with its four lanes (own cells and banks 29.0 mW) | sign-off, power |
+| South pin order against the PHY quad | 0 crossings | 0 of 476 pins | `check-crossings` |
+| Global route overflow | 0 | 0 at both levels | layout flow |
+| DRC, LVS, antennas | clean | both levels clean | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 at both levels | sign-off, mutants |
+
+The flow's own final figures agree with sign-off's to 1 ps at both levels
+once the scan controls are held as in `func` (`make lane-func-slack
+jammer-func-slack`); the record gives them side by side.
 
 ## Building
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, the tools named in
 `tools/README.rst`, and the sign-off command `signoff`, which is the project's
-sign-off and is not part of this repository.
+sign-off and a tool that the project needs; it is not part of this
+repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench and mutants at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check |
+| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks (`doc/checks.rst`) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the project's own checks (`doc/checks.rst`) and the hand-off; `SIGNOFF_FLAGS=--record` or `--release` passes options to both sign-off runs |
 | `make checks` | the project's own checks alone |
+| `make check-cases` | each project check on a bad input, where it must fail |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, read back, with their manifest |
+| `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
-| `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists (Design checks, "Store read latency") |
+| `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists |
 
 `build/` holds every generated file. A stage is redone when the content of its
-inputs changes. Runs are recorded in `runs/`.
+inputs changes.
 
-## Open items
+## Open items and known weaknesses
 
-The pending list (`signoff/pending`) holds one item, a limit of the design
-that the reference model does not model yet. The other points below are
-known weaknesses, listed so that they are not lost.
+Nothing is in `signoff/pending` or `tb/pending`. These points are open or
+weak, and listed so that they are not lost:
 
-* A SATA frame corrupted by XOR with a recomputed CRC keeps the received CRC
-  when more than 7 cycles of HOLD, CONT and filler lie between its CRC and
-  EOF. The specification states this look-ahead limit, but the reference
-  model does not model it yet, so the bench keeps its cases inside it.
-* Six mutants survive at the top (listed in `runs/signoff-jammer-1.rst`);
-  the bars are met.
+* Sign-off's bench figure `read_latency_cycles` is not a measurement: it is
+  7 when no dword underran at the pins. Sign-off's design check refuses a
+  bench that binds inside the design, so the measured latency comes from
+  `make bench-latency` with a probe beside the bench, and not from sign-off's
+  own run. The measured worst case is 7 cycles.
+* The reference model does not count a frame without an EOF as a frame
+  error, and does not model a primitive rule that replaces a primitive
+  inside a frame. No bench case sends either.
+* Mutants that no input of the bench separates, or that need a model that
+  times the primitive loader, are listed with their reasons in
+  `runs/mutants-2.rst`; the APB ready mutant needs an access that outlives a
+  short APB reset, which no case sends yet.
+* The SATA CRC look-ahead is a limit of the frozen pipeline: a frame with XOR
+  and the CRC recompute bit whose EOF leaves more than 8 cycles after its CRC
+  keeps the received CRC, and the lane reports it on event 7.
 * The top's own logic is about 20,400 cells against the plan's 11,000. The
   specification gives the corrected size and its cause.
+* The flow's final report leaves `scan_en` free and so times it into the
+  lanes at the functional period (+1.286 ns at the slow corner), a path that
+  sign-off holds constant in `func` and times at 40 ns in `shift`.
+* At the fast corner the flow reads the capture outputs 79 ps worse than
+  sign-off (+3.771 against +3.850 ns). The flow loads both corners in one
+  session, and its port delays take the clock arrival that the constraints
+  find when they are read, where sign-off times one corner at a time.
+* Figures at the bank pins rest on the SRAM's abstract and on its fast view
+  at -55 C (see `doc/integration.rst`, "Estimates").
+* Sign-off checked no metal density at either level (its note: "density was
+  not checked"), so density and fill are left to the chip. DRC and LVS take
+  the SRAM as the kit's black box, and the top takes each lane as a black box
+  that its own run passed. The release runs leave out the kit's extra DRC
+  rules, as sign-off does for a release of over 10,000 cells; the whole runs
+  of `make signoff` ran them and passed.
 * The project's port-register skew check repeats what sign-off's clock check
   measures on the routed level; it is kept for the placed stage, where
   sign-off does not look.
