@@ -250,13 +250,10 @@ The action unit applies the decision when it takes the frame's SOF.
      - Frame dword ``index`` leaves as ``data ^ mask``, K flags unchanged. The
        received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
        case the CRC dword is recomputed over the emitted data, even when
-       ``index`` points at the CRC dword. The output path finds the CRC dword
-       by looking ahead for the EOF over its plan delay, passing over
-       primitives and filler. A CRC dword whose EOF leaves more than 8 cycles
-       after it (a long SATA HOLD or CONT run after the CRC) has already been
-       sent as received when the EOF arrives, and the lane then pulses the
-       action-cut-short event at that EOF. A frame without dword ``index`` is
-       unchanged.
+       ``index`` points at the CRC dword, and whatever the number of
+       primitives and filler dwords between the CRC dword and the EOF (see
+       "Recomputed CRC behind a run" below). A frame without dword ``index``
+       is unchanged.
    * - DROP
      - Every dword from the SOF to the EOF leaves as the protocol's fill word,
        except ALIGN, which passes.
@@ -296,6 +293,58 @@ EOF is at the head of the FIFO in the new EOF's slot, which is always the case
 for a body at least as long as the received one, cut or not. Otherwise (a
 shorter FC body) the frame ends with EOFn, because the received EOF's type is
 not known yet. SAS and SATA have one EOF value each.
+
+Recomputed CRC behind a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output path finds the CRC dword of an XOR frame with the ``crc`` bit by
+looking for the EOF in the 8 cycles that follow each frame dword, over its
+plan delay, passing over primitives and filler. A SATA receiver that answers
+a full buffer with HOLD makes the transmitter send HOLDA, and after two of
+them CONT and filler, for as long as the receiver needs. The EOF can
+therefore follow its CRC dword by any number of slots.
+
+When a frame dword of such a frame reaches the output path and neither its
+frame's next frame dword, nor its EOF, nor a SOF is in sight, the dword is
+held back:
+
+1. Its slot carries a repeat of the nearest primitive after it that is not
+   ALIGN (HOLDA, for example). The dword and its K flags wait in a register.
+2. Until the run of primitives and filler ends, every CONT and every filler
+   dword leaves as a repeat of the last primitive before it other than ALIGN
+   and CONT. Other primitives leave unchanged, and every ALIGN keeps its
+   slot.
+3. The held dword leaves in the first slot other than ALIGN in which the end
+   of the run is in sight, in place of the primitive or filler dword of that
+   slot. It leaves as the recomputed CRC when the run ends in the EOF, and
+   unchanged, counted into the CRC, when it ends in a frame dword.
+
+This rests on two rules of the Serial ATA specification (*Serial ATA
+Revision 3.0*, Link layer, the description of CONTP and of repeated
+primitives): every dword after CONT that is not a primitive is ignored up to
+the next primitive other than ALIGN, and a repeated primitive means the same
+however often it is repeated, so a run of repeats can stand for CONT and its
+filler and one repeat can be added or taken away. The number of slots, the
+place of every ALIGN and the number of other dwords between ALIGN pairs do
+not change, and no word is written to or taken from the fill-word FIFO for
+it. The ALIGN insertion rate, the FIFO levels, throughput and the store read
+latency are therefore those of a frame without a run. A data dword never
+follows filler in the output, because the held dword and the dwords after
+it up to the end of the run follow a primitive.
+
+The end of the run is in sight within those 8 cycles when ``phy_rx_valid`` is
+low in no more than 5 of any 17 consecutive cycles, as the PHY's 3 Gb/s
+pattern is, and ALIGN primitives come in pairs with at least one other dword
+between pairs. A run that ends in a SOF leaves the held dword unchanged
+before it. If the run ends before the held dword has left (outside those
+limits), the dword is lost and the frame leaves one dword short. A lane
+reset clears the held dword with the rest of the output path. SAS applies the
+same rule to its primitives inside a frame. Fibre Channel carries none, so
+its CRC dword always sits next to the EOF.
+
+Release 1.0 of the lane has no held dword. There a CRC dword whose EOF
+leaves more than 8 slots after it leaves as received, and the lane pulses
+the action-cut-short event at that EOF.
 
 Primitive actions
 ~~~~~~~~~~~~~~~~~
