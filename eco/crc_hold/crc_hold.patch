@@ -1,5 +1,5 @@
 diff --git a/rtl/lane/lane_output.sv b/rtl/lane/lane_output.sv
-index 209aafd..79581e1 100644
+index 209aafd..b81ce34 100644
 --- a/rtl/lane/lane_output.sv
 +++ b/rtl/lane/lane_output.sv
 @@ -19,7 +19,6 @@ module lane_output (
@@ -10,7 +10,7 @@ index 209aafd..79581e1 100644
      output reg         out_valid,
      output reg  [31:0] out_data,
      output reg  [3:0]  out_k,
-@@ -106,39 +105,104 @@ module lane_output (
+@@ -106,26 +105,94 @@ module lane_output (
              merge_k <= 4'b0001;
      end
  
@@ -81,6 +81,7 @@ index 209aafd..79581e1 100644
 +    reg        repeating;
 +    reg [31:0] held_data;
 +    reg [3:0]  held_k;
++    reg [31:0] held_crc;
 +    reg [31:0] run_primitive;
 +
 +    wire merge_primitive = is_primitive(merge_data[7:0], merge_k);
@@ -109,14 +110,10 @@ index 209aafd..79581e1 100644
 +    wire        emit_crc = emit_data
 +                           && (release_held ? next_eof
 +                                            : merge_insert || (merge_recompute && next_eof));
-+    wire [31:0] step_data = release_held ? held_data : merge_data;
      wire [31:0] crc_next;
      wire [31:0] crc_final = sata ? crc : ~crc;
  
-     crc32_step u_crc (
-         .crc  (crc),
--        .data (merge_data),
-+        .data (step_data),
+@@ -135,10 +202,7 @@ module lane_output (
          .next (crc_next)
      );
  
@@ -128,11 +125,13 @@ index 209aafd..79581e1 100644
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              in_frame <= 1'b0;
-@@ -149,38 +213,63 @@ module lane_output (
+@@ -149,38 +213,66 @@ module lane_output (
                  crc <= sata ? 32'h52325032 : 32'hFFFFFFFF;
              end else if (merge_eof) begin
                  in_frame <= 1'b0;
 -            end else if (frame_data && !replace) begin
++            end else if (release_held && !emit_crc) begin
++                crc <= held_crc;
 +            end else if (emit_data && !emit_crc) begin
                  crc <= crc_next;
              end
@@ -177,6 +176,7 @@ index 209aafd..79581e1 100644
 +        if (hold) begin
 +            held_data <= merge_data;
 +            held_k <= merge_k;
++            held_crc <= crc_next;
 +            run_primitive <= repeat_data;
 +        end else if (in_run && !release_held && !merge_align && !merge_filler && !merge_cont) begin
 +            run_primitive <= merge_data;
@@ -212,7 +212,7 @@ index 209aafd..79581e1 100644
  
      reg        checked_valid;
      reg        checked_restart;
-@@ -205,9 +294,9 @@ module lane_output (
+@@ -205,9 +297,9 @@ module lane_output (
  
      // Scramble only bytes without a K flag, so that a code violation stays one
      always @(posedge clk) begin
