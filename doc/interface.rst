@@ -499,12 +499,12 @@ Descriptor format
    * - [3]
      - crc
      - XOR only. 1 recomputes the CRC after corruption, 0 keeps the
-       received CRC. From release 1.1 the CRC is recomputed whatever the
-       run of primitives and filler between the CRC dword and the EOF, and
-       a frame dword may leave a few slots later than it arrived, behind
-       that run (*Link jammer specification*, section "Recomputed CRC
-       behind a run"). Release 1.0 keeps the received CRC when the EOF
-       follows the CRC dword by more than 8 cycles.
+       received CRC. From release 1.1 a SATA CRC is recomputed whatever the
+       run of primitives and filler between the CRC dword and the EOF, and a
+       frame dword may leave behind that run, later than it arrived by up to
+       the run's length (*Link jammer specification*, section "Recomputed
+       CRC behind a run"). SAS, and SATA in release 1.0, keep the received
+       CRC when the EOF follows the CRC dword by more than 8 cycles.
    * - [15:8]
      - index
      - XOR only. Frame dword to corrupt, 0 is the first after the SOF.
@@ -560,10 +560,12 @@ Events
      - body dword whose store word was not back in time
    * - 7
      - action cut short
-     - lengthened body cut at the FIFO limit. In release 1.0 it also
-       pulses for an XOR frame with the ``crc`` bit whose CRC dword left as
-       received because its EOF came more than 8 cycles after it, and when
-       both meet in one cycle the second pulse follows in the next cycle.
+     - lengthened body cut at the FIFO limit, and XOR frame with the ``crc``
+       bit whose CRC dword left as received because its EOF came more than
+       8 cycles after it. The second happens in SAS, and in SATA only in
+       release 1.0 or outside the limits given in *Link jammer
+       specification*, section "Recomputed CRC behind a run". When both meet
+       in one cycle, the second pulse follows in the next cycle.
 
 Events of lane l set IRQ_STATUS bits as follows. Underrun (bit 6) sets
 4l+1, late decision (bit 5) sets 4l+2, and code error, frame error and body

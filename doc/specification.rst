@@ -304,9 +304,9 @@ a full buffer with HOLD makes the transmitter send HOLDA, and after two of
 them CONT and filler, for as long as the receiver needs. The EOF can
 therefore follow its CRC dword by any number of slots.
 
-When a frame dword of such a frame reaches the output path and neither its
-frame's next frame dword, nor its EOF, nor a SOF is in sight, the dword is
-held back:
+When a SATA frame dword of such a frame reaches the output path and neither
+its frame's next frame dword, nor its EOF, nor a SOF or SYNC is in sight, the
+dword is held back:
 
 1. Its slot carries a repeat of the nearest primitive after it that is not
    ALIGN (HOLDA, for example). The dword and its K flags wait in a register.
@@ -317,7 +317,8 @@ held back:
 3. The held dword leaves in the first slot other than ALIGN in which the end
    of the run is in sight, in place of the primitive or filler dword of that
    slot. It leaves as the recomputed CRC when the run ends in the EOF, and
-   unchanged, counted into the CRC, when it ends in a frame dword.
+   unchanged, counted into the CRC, when it ends in a frame dword, a SOF or
+   a SYNC.
 
 This rests on two rules of the Serial ATA specification (*Serial ATA
 Revision 3.0*, Link layer, the description of CONTP and of repeated
@@ -330,21 +331,28 @@ not change, and no word is written to or taken from the fill-word FIFO for
 it. The ALIGN insertion rate, the FIFO levels, throughput and the store read
 latency are therefore those of a frame without a run. A data dword never
 follows filler in the output, because the held dword and the dwords after
-it up to the end of the run follow a primitive.
+it up to the end of the run follow a primitive. A held dword leaves later
+than it arrived by up to the length of the run. The frame is reshaped in
+this way even when it has no dword ``index``, since its CRC is still
+recomputed.
 
-The end of the run is in sight within those 8 cycles when ``phy_rx_valid`` is
-low in no more than 5 of any 17 consecutive cycles, as the PHY's 3 Gb/s
+The end of the run is in sight within those 8 cycles when ``phy_rx_valid``
+is low in no more than 5 of any 17 consecutive cycles, as the PHY's 3 Gb/s
 pattern is, and ALIGN primitives come in pairs with at least one other dword
-between pairs. A run that ends in a SOF leaves the held dword unchanged
-before it. If the run ends before the held dword has left (outside those
-limits), the dword is lost and the frame leaves one dword short. A lane
-reset clears the held dword with the rest of the output path. SAS applies the
-same rule to its primitives inside a frame. Fibre Channel carries none, so
-its CRC dword always sits next to the EOF.
+between pairs. Outside those limits the run can end before the held dword
+has left: the dword is then lost, the frame leaves one dword short with the
+received CRC, and the action-cut-short event pulses at its EOF. A lane reset
+clears the held dword with the rest of the output path.
 
-Release 1.0 of the lane has no held dword. There a CRC dword whose EOF
-leaves more than 8 slots after it leaves as received, and the lane pulses
-the action-cut-short event at that EOF.
+SAS counts each primitive inside a frame (ACK, NAK and RRDY among them), so
+none can be repeated or taken away. A SAS CRC dword whose EOF leaves more
+than 8 cycles after it therefore leaves as received, and the lane pulses the
+action-cut-short event at that EOF. Fibre Channel carries no ordered set
+inside a frame, so its CRC dword always sits next to the EOF.
+
+Release 1.0 of the lane has no held dword. There a SATA CRC dword whose EOF
+leaves more than 8 cycles after it leaves as received, as in SAS, with the
+same event.
 
 Primitive actions
 ~~~~~~~~~~~~~~~~~

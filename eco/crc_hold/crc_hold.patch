@@ -1,21 +1,14 @@
 diff --git a/rtl/lane/lane_output.sv b/rtl/lane/lane_output.sv
-index 209aafd..b81ce34 100644
+index 209aafd..1ffa8eb 100644
 --- a/rtl/lane/lane_output.sv
 +++ b/rtl/lane/lane_output.sv
-@@ -19,7 +19,6 @@ module lane_output (
-     input  wire        lookup_present,
-     input  wire [63:0] lookup_data,
-     output reg         underrun_event,
--    output reg         crc_kept_event,
-     output reg         out_valid,
-     output reg  [31:0] out_data,
-     output reg  [3:0]  out_k,
-@@ -106,26 +105,94 @@ module lane_output (
+@@ -106,26 +106,97 @@ module lane_output (
              merge_k <= 4'b0001;
      end
  
 -    reg next_eof;
 +    localparam SATA_CONT = 32'h9999AA7C;
++    localparam SATA_SYNC = 32'hB5B5957C;
  
 -    // Look behind for the next frame dword or EOF of the frame, passing over
 -    // primitives and filler, to find the received CRC. The plan register
@@ -32,7 +25,8 @@ index 209aafd..b81ce34 100644
 +        end
 +    endfunction
 +
-+    // Take a delimiter or a frame dword as the end of a run of primitives and filler
++    // Take a delimiter, a SATA SYNC or a frame dword as the end of a run of
++    // primitives and filler
 +    function ends_run;
 +        input        sof;
 +        input        eof;
@@ -40,7 +34,8 @@ index 209aafd..b81ce34 100644
 +        input [31:0] data;
 +        input [3:0]  k;
 +        begin
-+            ends_run = sof || eof || (!filler && !is_primitive(data[7:0], k));
++            ends_run = sof || eof || (!filler && !is_primitive(data[7:0], k))
++                       || (sata && !filler && k == 4'b0001 && data == SATA_SYNC);
 +        end
 +    endfunction
 +
@@ -90,22 +85,22 @@ index 209aafd..b81ce34 100644
 +    wire merge_ends_run = ends_run(merge_sof, merge_eof, merge_filler, merge_data, merge_k);
 +    wire frame_data = in_frame && !merge_filler && !merge_primitive;
 +    wire repeat_usable = repeat_found && !(sata && repeat_data == SATA_CONT);
- 
--    wire        frame_data = in_frame && !merge_filler && !is_primitive(merge_data[7:0], merge_k);
--    wire        replace = frame_data && (merge_insert || (merge_recompute && next_eof));
-+    // Hold a frame dword whose CRC may have to be recomputed while the end of
-+    // the run after it is out of sight. Its slot takes a repeat of the run's
++
++    // Hold a SATA frame dword whose CRC may have to be recomputed while the
++    // end of the run after it is out of sight. Its slot takes a repeat of the run's
 +    // first primitive, and the dword returns in the first slot other than
 +    // ALIGN once the run's end is seen. Until the run ends, CONT and its
 +    // filler leave as repeats of the primitive that they continue, so that
 +    // the dword never follows filler.
-+    wire hold = merge_valid && !held && frame_data && merge_recompute && !merge_insert
++    wire hold = sata && merge_valid && !held && frame_data && merge_recompute && !merge_insert
 +                && !run_end_seen && repeat_usable;
 +    wire in_run = merge_valid && repeating && !merge_ends_run;
 +    wire release_held = in_run && held && !merge_align && run_end_seen;
 +    wire fill_run = in_run && !release_held && (merge_filler || merge_cont);
 +    wire cut_held = merge_valid && held && merge_ends_run;
-+
+ 
+-    wire        frame_data = in_frame && !merge_filler && !is_primitive(merge_data[7:0], merge_k);
+-    wire        replace = frame_data && (merge_insert || (merge_recompute && next_eof));
 +    wire        emit_data = release_held || (frame_data && !hold);
 +    wire        emit_crc = emit_data
 +                           && (release_held ? next_eof
@@ -113,7 +108,7 @@ index 209aafd..b81ce34 100644
      wire [31:0] crc_next;
      wire [31:0] crc_final = sata ? crc : ~crc;
  
-@@ -135,10 +202,7 @@ module lane_output (
+@@ -135,10 +206,7 @@ module lane_output (
          .next (crc_next)
      );
  
@@ -125,7 +120,7 @@ index 209aafd..b81ce34 100644
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              in_frame <= 1'b0;
-@@ -149,38 +213,66 @@ module lane_output (
+@@ -149,12 +217,17 @@ module lane_output (
                  crc <= sata ? 32'h52325032 : 32'hFFFFFFFF;
              end else if (merge_eof) begin
                  in_frame <= 1'b0;
@@ -138,29 +133,33 @@ index 209aafd..b81ce34 100644
          end
      end
  
--    // Report a frame whose CRC was to be recomputed but left as received,
--    // because its EOF came after the look-ahead had passed the CRC dword
-+    // Track the held dword and the run that it waits behind
++    reg frame_held_data;
++    reg frame_replaced;
++
+     // Report a frame whose CRC was to be recomputed but left as received,
+     // because its EOF came after the look-ahead had passed the CRC dword
      always @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
--            frame_held_data <= 1'b0;
--            frame_replaced <= 1'b0;
--            crc_kept_event <= 1'b0;
+@@ -169,18 +242,67 @@ module lane_output (
+                 if (merge_sof) begin
+                     frame_held_data <= 1'b0;
+                     frame_replaced <= 1'b0;
+-                end else if (frame_data) begin
++                end else if (emit_data) begin
+                     frame_held_data <= 1'b1;
+-                    if (replace)
++                    if (emit_crc)
+                         frame_replaced <= 1'b1;
+                 end
+             end
+         end
+     end
+ 
++    // Track the held dword and the run that it waits behind
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
 +            held <= 1'b0;
 +            repeating <= 1'b0;
-         end else begin
--            crc_kept_event <= merge_valid && merge_eof && in_frame && merge_recompute
--                              && frame_held_data && !frame_replaced;
--            if (merge_valid) begin
--                if (merge_sof) begin
--                    frame_held_data <= 1'b0;
--                    frame_replaced <= 1'b0;
--                end else if (frame_data) begin
--                    frame_held_data <= 1'b1;
--                    if (replace)
--                        frame_replaced <= 1'b1;
--                end
--            end
++        end else begin
 +            if (hold)
 +                held <= 1'b1;
 +            else if (release_held || cut_held)
@@ -199,11 +198,11 @@ index 209aafd..b81ce34 100644
 +        end else if (fill_run) begin
 +            slot_data = run_primitive;
 +            slot_k = 4'b0001;
-         end
++        end
 +        if (emit_crc)
 +            slot_data = crc_final;
-     end
- 
++    end
++
      // Step the rescrambler on frame dwords and SAS idle dwords, errored ones included
 -    wire sas_idle = sas && !in_frame && !is_primitive(merge_data[7:0], merge_k);
 -    wire scramble = (sas || sata) && (frame_data || sas_idle);
@@ -212,7 +211,7 @@ index 209aafd..b81ce34 100644
  
      reg        checked_valid;
      reg        checked_restart;
-@@ -205,9 +297,9 @@ module lane_output (
+@@ -205,9 +327,9 @@ module lane_output (
  
      // Scramble only bytes without a K flag, so that a code violation stays one
      always @(posedge clk) begin
@@ -225,46 +224,3 @@ index 209aafd..b81ce34 100644
          checked_eof <= merge_eof;
      end
  
-diff --git a/rtl/lane/lane_tx.sv b/rtl/lane/lane_tx.sv
-index 14e623a..253c900 100644
---- a/rtl/lane/lane_tx.sv
-+++ b/rtl/lane/lane_tx.sv
-@@ -297,7 +297,6 @@ module lane_tx #(
-     );
- 
-     wire        underrun_event;
--    wire        crc_kept_event;
-     wire        out_valid;
-     wire [31:0] out_data;
-     wire [3:0]  out_k;
-@@ -322,7 +321,6 @@ module lane_tx #(
-         .lookup_present     (lookup_present),
-         .lookup_data        (lookup_data),
-         .underrun_event     (underrun_event),
--        .crc_kept_event     (crc_kept_event),
-         .out_valid          (out_valid),
-         .out_data           (out_data),
-         .out_k              (out_k),
-@@ -352,21 +350,7 @@ module lane_tx #(
-             hit_owed <= hit_total[1:0] - 2'd1;
-     end
- 
--    reg kept_owed;
--
--    // A body cut and a kept CRC share event bit 7. They come from different
--    // frames but can meet in one cycle, so the second pulse is sent in the
--    // following cycle to keep the count exact.
--    always @(posedge clk or negedge rst_n) begin
--        if (!rst_n)
--            kept_owed <= 1'b0;
--        else
--            kept_owed <= cut_event && crc_kept_event;
--    end
--
--    wire short_event = cut_event || crc_kept_event || kept_owed;
--
-     // Collect the transmit events, leaving bits 0, 3 and 4 to the receive half
--    assign evt = {short_event, underrun_event, late_event, 2'b00, action_event, hit_total != 3'd0, 1'b0};
-+    assign evt = {cut_event, underrun_event, late_event, 2'b00, action_event, hit_total != 3'd0, 1'b0};
- 
- endmodule
