@@ -250,10 +250,10 @@ The action unit applies the decision when it takes the frame's SOF.
      - Frame dword ``index`` leaves as ``data ^ mask``, K flags unchanged. The
        received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
        case the CRC dword is recomputed over the emitted data, even when
-       ``index`` points at the CRC dword, and whatever the number of
-       primitives and filler dwords between the CRC dword and the EOF (see
-       "Recomputed CRC behind a run" below). A frame without dword ``index``
-       is unchanged.
+       ``index`` points at the CRC dword. In SATA this holds whatever the
+       number of primitives and filler dwords between the CRC dword and the
+       EOF (see "Recomputed CRC behind a run" below). A frame without dword
+       ``index`` is otherwise unchanged.
    * - DROP
      - Every dword from the SOF to the EOF leaves as the protocol's fill word,
        except ALIGN, which passes.
