@@ -379,3 +379,74 @@ column names the test, check or run record that shows the fix.
      - The notes give the built outline, 3,461.28 um x 2,305.80 um, and
        ``make handoff`` now writes and reads back every view of both levels.
      - ``make handoff``, run by ``make signoff``; ``make handoff-cases``.
+
+Review of the CRC hold
+======================
+
+Release 1.1 changes how the output path plans an XOR frame with the ``crc``
+bit (*Link jammer specification*, section "Recomputed CRC behind a run").
+The change was reviewed as the plan was, against the requirements, the
+specification and the proposed patch alone. The review drove the patched
+output path with directed and random dword streams (1,600 SATA frames with
+HOLD, HOLDA, CONT and filler runs, ALIGN pairs anywhere, and 12-in-17 input
+gaps spread or bunched) and read every output as the far end would. It found
+the faults below. It also worked these cases through and found them sound: a
+run that starts with an ALIGN pair, pairs inside the run, CONT after two
+repeats, filler that ends in the EOF, the run's end coming into sight in an
+ALIGN slot, back-to-back held frames, two holds in one frame, a run that ends
+in a frame dword, a lane reset during a hold, the FIFO level and ALIGN
+insertion (untouched), and four lanes at once (no shared state).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - SAS: ``SOF D0..D4 CRC ACK - ALIGN ALIGN - RRDY - RRDY ALIGN - ALIGN
+       EOF`` (``-`` an idle cycle) left as ``SOF D0..D4 ACK ACK ALIGN ALIGN
+       CRC' RRDY ALIGN ALIGN EOF``. The hold repeated one ACK and dropped an
+       RRDY, although SAS counts each primitive inside a frame.
+     - serious
+     - The hold applies to SATA alone. A SAS CRC dword beyond the look-ahead
+       leaves as received and pulses event 7, as in release 1.0.
+     - COVER_H1
+   * - H2
+     - The patch changed the RTL alone, and the bench still expected the
+       kept CRCs and event 7 of release 1.0.
+     - serious
+     - The bench change is part of the same patch: the model holds the
+       dword as the specification says, and the runs send the distances
+       and runs listed below.
+     - COVER_H2
+   * - H3
+     - SATA frame aborted by SYNC: ``SOF D0..D5 HOLDA HOLDA CONT f x12
+       SYNC SYNC CONT f x12 X_RDY X_RDY CONT f x12 SOF`` left D5 between
+       the X_RDYs of the next handshake, about 40 slots after the abort.
+     - minor
+     - SYNC ends a run, so the held dword leaves before it, inside the
+       aborted frame.
+     - COVER_H3
+   * - H4
+     - The documents said that release 1.0 kept a CRC whose EOF came more
+       than 8 slots after it (8 cycles is right: ``CRC HOLDA - HOLDA -
+       HOLDA x4 EOF`` keeps it), that a dword leaves "a few slots" later
+       (the delay grows with the run), and that a frame without dword
+       ``index`` is unchanged (it is reshaped by the hold).
+     - minor
+     - The specification and the interface say 8 cycles, a delay of up to
+       the run's length, and that such a frame is reshaped.
+     - *Link jammer specification*, section "Recomputed CRC behind a run";
+       *Link jammer interface*, descriptor field ``crc`` and event 7.
+   * - H5
+     - A held dword whose run ends before it can leave (outside the stated
+       input limits, for example four ALIGNs in a row beside five idle
+       cycles) was lost without an event.
+     - minor
+     - The frame then leaves with the received CRC, and event 7 pulses at
+       its EOF.
+     - COVER_H5
