@@ -26,24 +26,34 @@ proc json_file {args} {
     return null
 }
 
-set common [sources {rtl/common/*.sv}]
-set lane [sources {rtl/lane/*.sv}]
-set top [sources {rtl/top/*.sv}]
-set bench_support [lsearch -all -inline -not -exact [sources {tb/*.sv}] tb/jammer_tb.sv]
-set bench [concat [sources {tb/model/*.sv}] $bench_support [sources {tb/jammer_tb.sv}]]
-set model [sources {tb/model/*.sv}]
+# Collect the sources below one root, in compile order
+proc source_sets {root} {
+    set prefix [expr {$root eq "." ? "" : "$root/"}]
+    set bench_top ${prefix}tb/jammer_tb.sv
+    set bench_support [lsearch -all -inline -not -exact [sources [list ${prefix}tb/*.sv]] $bench_top]
+
+    # Keep the store read probe out, since sign-off refuses a bench that binds into the design
+    set bench_support [lsearch -all -inline -not -glob $bench_support *_probe.sv]
+    set model [sources [list ${prefix}tb/model/*.sv]]
+    return [dict create \
+        common [sources [list ${prefix}rtl/common/*.sv]] \
+        lane [sources [list ${prefix}rtl/lane/*.sv]] \
+        top [sources [list ${prefix}rtl/top/*.sv]] \
+        bench [concat $model $bench_support [sources [list $bench_top]]] \
+        model $model]
+}
 
 set plusargs [lmap test {fc sas sata errors apb fifo slots prim desc reset_core reset_apb workload} {
     format "+test=%s" $test
 }]
 
 set spec [json_file doc/plan.rst doc/specification.rst doc/spec.rst]
-set model_file [expr {[llength $model] ? "\"[lindex $model 0]\"" : "null"}]
 set flow_config [json_file flow/layout.mk]
 
 # Write one description
-proc write_design {path top files bench_files instance clocks resets macros flow_sdc} {
-    global spec model_file flow_config plusargs
+proc write_design {path top files bench_files model instance clocks resets macros flow_sdc} {
+    global spec flow_config plusargs
+    set model_file [expr {[llength $model] ? "\"[lindex $model 0]\"" : "null"}]
     set bench "{\"top\": \"jammer_tb\", \"files\": [json_list $bench_files], \"inc\": \[\], \"data\": \[\], \"seconds\": 40"
     if {$instance ne ""} {
         append bench ", \"instance\": \"$instance\""
@@ -69,11 +79,34 @@ set core {{"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411}}
 set apb {{"port": "apb_clk", "period_ns": 20, "target_ns": 20}}
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
-write_design design.json jammer [concat $common $lane $top] $bench "" "$core, $apb" \
-    {"reset": {"port": "core_rst_n", "active": "low", "sync": false},
+# Write the descriptions of one source tree
+proc write_release {root top_path lane_path} {
+    global core apb sram
+    set found [source_sets $root]
+    dict with found {
+        foreach {label files} [list "lane RTL" $lane "top RTL" $top "bench" $bench] {
+            if {[llength $files] == 0} {
+                puts "design lists: FAIL no $label under $root"
+                exit 1
+            }
+        }
+        write_design $top_path jammer [concat $common $lane $top] $bench $model "" "$core, $apb" \
+            {"reset": {"port": "core_rst_n", "active": "low", "sync": false},
  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}]} \
-    [list $sram lane] constraints/jammer_flow.sdc
+            [list $sram lane] constraints/jammer_flow.sdc
+        write_design $lane_path lane [concat $common $lane] [concat $top $bench] $model dut.u_lane0 $core \
+            {"reset": {"port": "rst_n", "active": "low", "sync": false}} \
+            [list $sram] constraints/lane_flow.sdc
+    }
+}
 
-write_design designs/lane.json lane [concat $common $lane] [concat $top $bench] dut.u_lane0 $core \
-    {"reset": {"port": "rst_n", "active": "low", "sync": false}} \
-    [list $sram] constraints/lane_flow.sdc
+write_release . design.json designs/lane.json
+
+# Describe the ECO's patched copy of the sources, which make writes
+set eco_source build/eco/src
+if {[file isdirectory $eco_source]} {
+    write_release $eco_source designs/jammer_crc.json designs/lane_crc.json
+} else {
+    puts "design lists: FAIL no patched copy in $eco_source, run make eco-source first"
+    exit 1
+}
