@@ -34,6 +34,14 @@ define stamp
 endef
 
 -include flow/layout.mk
+
+# Release 1.1, the lane's CRC hold ECO on the 1.0 databases
+-include flow/eco.mk
+ifeq ($(wildcard flow/eco.mk),)
+include flow/eco_standin.mk
+endif
+include flow/eco_jammer.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 
