@@ -1,11 +1,13 @@
 # Project checks
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_JAMMER_LEFS = $(JAMMER_MACRO_LEFS)
 CHECK_JAMMER_LIBS = $(JAMMER_MACRO_LIBS)
+CHECK_LANE_VIEWS ?= $(BUILD)/lane/views
+CHECK_RTL ?= $(JAMMER_RTL)
 
 # Check the routed levels once both exist, else the placed ones
 ifeq ($(words $(wildcard $(BUILD)/lane/final.def $(BUILD)/jammer/final.def)),2)
@@ -55,22 +57,27 @@ define run_check
 	exit $$status
 endef
 
-# Count the scan flops of a netlist
+# Count the scan flops of a netlist, and the flops outside every chain
 scan_flops = $$(grep -cE '^ *sg13g2_sdfrbp' $(1))
+plain_flops = $$(cat $(1) | grep -cE '^ *sg13g2_df' || true)
+no_plain_flops = plain=$$(( $(foreach netlist,$(1),$(call plain_flops,$(netlist)) +) 0 )); \
+    if [ $$plain -gt 0 ]; then echo "scan: FAIL $$plain flops of $(1) are not scan flops, so no chain reaches them"; exit 1; fi
 
 # Scan shift through every chain
 check-scan-lane:
-	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(CHECK_LANE_NETLIST) checks/scan_flush.sv checks/scan_lane_tb.sv \
-	    $(SIM_TOP) scan_lane_tb +scan_flops=$(call scan_flops,$(CHECK_LANE_NETLIST)),scan)
+	$(call run_check,( $(call no_plain_flops,$(CHECK_LANE_NETLIST)); \
+	    $(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(CHECK_LANE_NETLIST) checks/scan_flush.sv checks/scan_lane_tb.sv \
+	    $(SIM_TOP) scan_lane_tb +scan_flops=$(call scan_flops,$(CHECK_LANE_NETLIST)) ),scan)
 
 check-scan-jammer:
-	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST) \
+	$(call run_check,( $(call no_plain_flops,$(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST)); \
+	    $(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST) \
 	    checks/scan_flush.sv checks/scan_jammer_tb.sv $(SIM_TOP) scan_jammer_tb \
-	    +scan_flops=$$(( $(call scan_flops,$(CHECK_JAMMER_NETLIST)) + 4 * $(call scan_flops,$(CHECK_LANE_NETLIST)) )),scan)
+	    +scan_flops=$$(( $(call scan_flops,$(CHECK_JAMMER_NETLIST)) + 4 * $(call scan_flops,$(CHECK_LANE_NETLIST)) )) ),scan)
 
 # Control outputs after reset, on the RTL and on the netlists
 check-unknown-rtl:
-	$(call run_check,$(SIM) $(SIM_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(JAMMER_RTL) checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
+	$(call run_check,$(SIM) $(SIM_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_RTL) checks/unknown_tb.sv $(SIM_TOP) unknown_tb,unknown)
 
 check-unknown-netlist:
 	$(call run_check,$(SIM) $(SIM_THREADS) $(SIM_GATES) $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_JAMMER_NETLIST) \
@@ -125,7 +132,7 @@ $(CHECKS)/flat/jammer/final_%.spef: $(CHECK_JAMMER_DEF)
 	    $(ROUTER) checks/wire_estimate.tcl,wires)
 
 FLAT_SPEFS = $(CHECK_LANE_SPEF_SLOW) $(CHECK_LANE_SPEF_FAST) $(CHECK_JAMMER_SPEF_SLOW) $(CHECK_JAMMER_SPEF_FAST)
-FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(BUILD)/lane/views \
+FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(CHECK_LANE_VIEWS) \
     TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF_SLOW) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF_FAST) \
     LANE_SPEF_SLOW=$(CHECK_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(CHECK_LANE_SPEF_FAST) \
     WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat
@@ -148,13 +155,15 @@ check-flat: check-flat-func check-flat-shift
 # The probe binds to module lane, which sign-off's bench check refuses, so it
 # runs here beside the bench and not in it. A run fails on its own verdict, on
 # an exit code other than 0, or where the probe printed no table.
-LATENCY := $(BUILD)/bench-latency
+LATENCY ?= $(BUILD)/bench-latency
 LATENCY_LEVELS ?= rtl synth final
 LATENCY_TESTS := workload slots
 LATENCY_BOUND ?= 7
-LATENCY_BENCH := tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/lane_read_probe.sv tb/jammer_tb.sv
-LATENCY_SYNTH := $(LANE_NETLIST) $(JAMMER_NETLIST)
-LATENCY_FINAL := $(BUILD)/lane/final.v $(BUILD)/jammer/final.v
+LATENCY_BENCH_DIR ?= tb
+LATENCY_BENCH = $(foreach file,model/jammer_model_pkg.sv jammer_tb_pkg.sv lane_read_probe.sv jammer_tb.sv,$(LATENCY_BENCH_DIR)/$(file))
+LATENCY_RTL ?= $(JAMMER_RTL)
+LATENCY_SYNTH ?= $(LANE_NETLIST) $(JAMMER_NETLIST)
+LATENCY_FINAL ?= $(BUILD)/lane/final.v $(BUILD)/jammer/final.v
 
 bench-latency: $(if $(filter synth,$(LATENCY_LEVELS)),$(LATENCY_SYNTH))
 	@mkdir -p $(LATENCY)
@@ -162,7 +171,7 @@ bench-latency: $(if $(filter synth,$(LATENCY_LEVELS)),$(LATENCY_SYNTH))
 	@runs=0; failed=0; worst=0; \
 	for level in $(LATENCY_LEVELS); do \
 	    case $$level in \
-	        rtl) sources="$(JAMMER_RTL)" ;; \
+	        rtl) sources="$(LATENCY_RTL)" ;; \
 	        synth) sources="$(LATENCY_SYNTH)" ;; \
 	        final) sources="$(LATENCY_FINAL)" ;; \
 	        *) echo "latency: FAIL no level $$level"; failed=$$((failed + 1)); continue ;; \
@@ -233,6 +242,8 @@ check-cases:
 	@$(BAD_INPUTS) crowded-channel $(CHECK_JAMMER_DEF) $(CASES)/jammer_crowded.def
 	@$(BAD_INPUTS) swapped-pins $(CHECK_JAMMER_DEF) $(CASES)/jammer_swapped.def
 	@$(BAD_INPUTS) ir-reports $(CASES)
+	@$(BAD_INPUTS) plain-flop $(CHECK_LANE_NETLIST) $(CASES)/lane_plain_flop.v
+	@$(BAD_INPUTS) moved-pin $(LANE_LEF) $(CASES)/lane_moved_pin.lef
 	@unexpected=0; \
 	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
 	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
@@ -255,6 +266,12 @@ check-cases:
 	else \
 	    echo "cases: FAIL the floorplan check failed without its outline message"; unexpected=$$((unexpected + 1)); \
 	fi; \
+	echo "cases: lane abstract of the ECO with $(CASES)/lane_moved_pin.lef"; \
+	if python3 scripts/eco_abstract.py $(LANE_LEF) $(CASES)/lane_moved_pin.lef > $(CASES)/lane_moved_pin.log 2>&1; then \
+	    echo "cases: FAIL the abstract comparison passed a lane with a moved pin"; unexpected=$$((unexpected + 1)); \
+	else \
+	    grep -m 2 -E "^abstract: (pin|FAIL)" $(CASES)/lane_moved_pin.log | sed 's/^/    /'; \
+	fi; \
 	case=0; \
 	while read -r check overrides; do \
 	    case=$$((case + 1)); \
@@ -266,6 +283,7 @@ check-cases:
 	    fi; \
 	done < <(printf '%s\n' \
 	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_broken_chain.v" \
+	    "check-scan-lane CHECK_LANE_NETLIST=$(CASES)/lane_plain_flop.v" \
 	    "check-unknown-netlist CHECK_LANE_NETLIST=$(CASES)/lane_no_reset.v" \
 	    "check-utilization CHECK_UTIL_DEF=$(CASES)/lane_fewer_rows.def" \
 	    "check-utilization CHECK_UTIL_NETLIST=$(CASES)/lane_larger.v" \
@@ -280,5 +298,27 @@ check-cases:
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected cases"; exit 1; fi; \
 	echo "cases: PASS, every check failed on its bad input"
 
-.PHONY: bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+# The same checks on release 1.1
+#
+# The ECO lane has no placed stage of its own, so its routed layout also
+# gives the core for the utilization figure.
+ECO_LANE_PLACED_DEF ?= $(ECO_LANE)/final.def
+ECO_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(ECO)/checks \
+    CHECK_LANE_DEF=$(ECO_LANE)/final.def CHECK_LANE_NETLIST=$(ECO_LANE)/final.v \
+    CHECK_JAMMER_DEF=$(ECO_JAMMER)/final.def CHECK_JAMMER_NETLIST=$(ECO_JAMMER)/final.v \
+    CHECK_LANE_SPEF_SLOW=$(ECO_LANE)/final_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(ECO_LANE)/final_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(ECO_JAMMER)/final_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(ECO_JAMMER)/final_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_crc/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_crc/report.json \
+    CHECK_LANE_VIEWS=$(ECO_LANE_VIEWS) CHECK_JAMMER_LEFS="$(ECO_JAMMER_MACRO_LEFS)" CHECK_JAMMER_LIBS="$(ECO_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(ECO_LANE)/synth.v CHECK_UTIL_DEF=$(ECO_LANE_PLACED_DEF) \
+    CHECK_RTL="$(call source_rtl,$(ECO_SOURCE))" LATENCY=$(ECO)/bench-latency LATENCY_BENCH_DIR=$(ECO_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(ECO_SOURCE))" LATENCY_SYNTH="$(ECO_LANE)/synth.v $(JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(ECO_LANE)/final.v $(ECO_JAMMER)/final.v"
+
+eco-checks: eco-source eco-final eco-lane-synth
+	@echo "checks: release 1.1, in $(ECO)/checks"
+	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+.PHONY: eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

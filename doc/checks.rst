@@ -42,6 +42,34 @@ files with the variables below.
      - parasitics for the flat timing run
    * - ``CHECK_LANE_REPORT``, ``CHECK_JAMMER_REPORT``
      - sign-off reports (``build/signoff/NAME/report.json``)
+   * - ``CHECK_LANE_VIEWS``
+     - the lane's timing views, which the top's own timing reads
+   * - ``CHECK_RTL``
+     - RTL of the four-state run after reset
+   * - ``CHECKS``
+     - folder of the logs (``build/checks``)
+
+Release 1.1
+-----------
+
+``make eco-checks`` runs the same checks on release 1.1, the lane's CRC
+hold ECO, and keeps their logs in ``build/eco/checks/``. It points every
+variable above at the ECO design:
+
+* the ECO lane (``build/eco/lane/final.def``, ``final.v`` and its SPEF
+  files) and the ECO top (``build/eco/jammer/``), with the ECO lane's
+  abstract and timing views,
+* the reports of the sign-off runs ``lane_crc`` and ``jammer_crc``,
+* the patched copy of the sources (``build/eco/src/``) for the RTL run,
+  and its bench and probe for the store read latency,
+* the patched lane's synthesized netlist (``build/eco/lane/synth.v``) for
+  the utilization figure.
+
+The ECO lane is patched on its routed database and has no placed stage, so
+its routed layout gives both the core and the placed figure
+(``ECO_LANE_PLACED_DEF``). The 58% of the utilization check belongs to the
+RTL freeze, and the check then tells you how far the patched netlist has
+moved from it.
 
 Checks and limits
 =================
@@ -101,7 +129,10 @@ chain gets its own pattern, so a chain that is joined to another is found. The
 chain's length is the number of cycles until that first 1 appears at its
 output, and the rest of the pattern must follow bit by bit. The sum of the
 lengths must equal the number of scan flops in the netlists, which make
-counts from the netlist text.
+counts from the netlist text. Before the run, make also counts the plain
+flip-flops (``sg13g2_df*``) of the same netlists, and the check fails if
+there is one. Such a flop lies on no chain, as a flop added by an ECO
+would if it were not swapped and stitched.
 
 The chains are numbered as the top's scan ports: lane c on chains 2c and
 2c+1, the top's ``core_clk`` flops on 8 and 9, and its ``apb_clk`` flops on
@@ -271,7 +302,11 @@ fails.
      - Bad input
    * - scan shift
      - the lane netlist with the scan input of one flop in the middle tied
-       to 0
+       to 0, and the lane netlist with one scan flop replaced by a plain
+       flop
+   * - ECO lane abstract (``scripts/eco_abstract.py``)
+     - the lane's abstract with the first signal pin moved by 0.48 um,
+       which the top's ECO must refuse
    * - unknown outputs
      - the lane netlist with every flop's reset held inactive
    * - utilization

@@ -138,6 +138,27 @@ def early_clock(def_file, register, output):
     write(output, head + nets)
 
 
+def plain_flop(netlist, output):
+    """Take one flop out of scan by giving it the plain flop cell, as an ECO might add it."""
+    text, count = re.subn(r"^(\s*)sg13g2_sdfrbpq_1(\s)", r"\1sg13g2_dfrbpq_1\2", read(netlist), count=1, flags=re.M)
+    if count == 0:
+        sys.exit("cases: no sg13g2_sdfrbpq_1 in " + netlist)
+    print("cases: one scan flop made a plain flop")
+    write(output, text)
+
+
+def moved_pin(lef_file, output):
+    """Move the first signal pin of an abstract 0.48 um along its edge."""
+    text = read(lef_file)
+    found = re.search(r"(PIN \S+\n(?:(?!  END ).*\n)*?\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)", text)
+    if found is None:
+        sys.exit("cases: no pin shape in " + lef_file)
+    left, bottom, right, top = (float(value) for value in found.groups()[1:])
+    moved = f"{left + 0.48:.3f} {bottom} {right + 0.48:.3f} {top}"
+    print(f"cases: {found.group(1).split()[1]} moved to {moved}")
+    write(output, text[:found.start(2)] + moved + text[found.end(5):])
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -148,6 +169,8 @@ COMMANDS = {
     "swapped-pins": swapped_pins,
     "ir-reports": ir_reports,
     "early-clock": early_clock,
+    "plain-flop": plain_flop,
+    "moved-pin": moved_pin,
 }
 
 if __name__ == "__main__":
