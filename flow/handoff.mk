@@ -14,13 +14,28 @@ HANDOFF_SRAM_LIB := $(HANDOFF_PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
 HANDOFF_SRAM_LEF := $(HANDOFF_PLATFORM)/lef/$(SRAM).lef
 HANDOFF_KIT_GDS := $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)/gds/$(SRAM).gds
 
+# Releases
+#
+# Release 1.0 is built in $(BUILD), and release 1.1, the lane's CRC hold ECO,
+# in $(BUILD)/eco. Each writes its views to a folder of its own, with the
+# manifest naming its own sign-off runs.
+HANDOFF_RELEASES := base eco
+HANDOFF_base := $(HANDOFF)
+HANDOFF_WORK_base := $(HANDOFF_WORK)
+HANDOFF_BUILD_base := $(BUILD)
+HANDOFF_LANE_LEF_base := $(LANE_LEF)
+HANDOFF_RUNS_base := lane:lane:$(BUILD)/lane jammer:jammer:$(BUILD)/jammer
+HANDOFF_eco := $(BUILD)/eco/handoff
+HANDOFF_WORK_eco := $(BUILD)/eco/handoff-work
+HANDOFF_BUILD_eco := $(BUILD)/eco
+HANDOFF_LANE_LEF_eco := $(ECO_LANE_LEF)
+HANDOFF_RUNS_eco := lane:lane_crc:$(BUILD)/eco/lane jammer:jammer_crc:$(BUILD)/eco/jammer
+
 # Macros that each level is timed with; the top takes the lane's hand-off view
-HANDOFF_MACRO_LIBS_lane :=
-HANDOFF_MACRO_LIBS_jammer := $(HANDOFF_SRAM_LIB) $(HANDOFF)/lane/lane_slow_1p08V_125C.lib
-HANDOFF_LIB_DEPS_lane :=
-HANDOFF_LIB_DEPS_jammer := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane/lane_$(corner_$(corner)).lib)
-HANDOFF_MACRO_LEFS_lane :=
-HANDOFF_MACRO_LEFS_jammer := $(HANDOFF_SRAM_LEF) $(HANDOFF)/lane/lane.lef
+# $(1) level, $(2) release
+handoff_macro_libs = $(if $(filter jammer,$(1)),$(HANDOFF_SRAM_LIB) $(HANDOFF_$(2))/lane/lane_slow_1p08V_125C.lib)
+handoff_lib_deps = $(if $(filter jammer,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(2))/lane/lane_$(corner_$(corner)).lib))
+handoff_macro_lefs = $(if $(filter jammer,$(1)),$(HANDOFF_SRAM_LEF) $(HANDOFF_$(2))/lane/lane.lef)
 
 # Layers of each level's abstract
 HANDOFF_SUPPLY_lane := Metal5
@@ -31,8 +46,7 @@ HANDOFF_SUPPLY_ONLY_jammer := 1
 HANDOFF_OBS_jammer := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 HANDOFF_CELLS_lane :=
 HANDOFF_CELLS_jammer := lane $(SRAM)
-HANDOFF_SOURCE_GDS_lane := $(HANDOFF_KIT_GDS)
-HANDOFF_SOURCE_GDS_jammer := $(HANDOFF_KIT_GDS) $(BUILD)/lane/final.gds
+handoff_source_gds = $(HANDOFF_KIT_GDS) $(if $(filter jammer,$(1)),$(HANDOFF_BUILD_$(2))/lane/final.gds)
 
 # Run one hand-off step, show its own lines and keep its log
 #
@@ -51,139 +65,175 @@ define handoff_run
 endef
 
 # Checks that the bad-input cases also run
-# $(1) level, $(2) file under test, $(3) further environment
-handoff_check_lef = LEVEL=$(1) LEF=$(2) PINS=$(HANDOFF)/$(1)/$(1)_pins.csv SUPPLY_LAYER=$(HANDOFF_SUPPLY_$(1)) \
+# $(1) level, $(2) file under test, $(3) further environment, and last the
+# release, which is 1.0 where it is left out
+handoff_check_lef = LEVEL=$(1) LEF=$(2) PINS=$(HANDOFF_$(or $(4),base))/$(1)/$(1)_pins.csv SUPPLY_LAYER=$(HANDOFF_SUPPLY_$(1)) \
     SUPPLY_ONLY=$(HANDOFF_SUPPLY_ONLY_$(1)) OBS_LAYERS="$(HANDOFF_OBS_$(1))" $(3) $(ROUTER) scripts/handoff/check_lef.tcl
-handoff_check_gds = LEVEL=$(1) GDS=$(2) DEF=$(BUILD)/$(1)/final.def SOURCE_GDS="$(HANDOFF_SOURCE_GDS_$(1))" \
+handoff_check_gds = LEVEL=$(1) GDS=$(2) DEF=$(HANDOFF_BUILD_$(or $(4),base))/$(1)/final.def \
+    SOURCE_GDS="$(call handoff_source_gds,$(1),$(or $(4),base))" \
     REQUIRED_CELLS="$(HANDOFF_CELLS_$(1))" $(3) python3 scripts/handoff/check_gds.py
-handoff_check_liberty = LEVEL=$(1) CORNER=$(2) VIEW=$(3) NETLIST=$(HANDOFF)/$(1)/$(1).v WORK_DIR=$(HANDOFF_WORK)/$(1) \
-    SDC=$(HANDOFF_WORK)/$(1)/$(1)_views_$(2).sdc SLACKS=$(HANDOFF_WORK)/$(1)/$(1)_views_$(2).slacks \
-    SHARE=$(HANDOFF_SHARE) MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" $(4) $(ROUTER) scripts/handoff/check_liberty.tcl
-handoff_check_timing = LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v \
-    SPEF=$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef SDC=$(HANDOFF_WORK)/$(1)/$(1)_$(3)_$(2).sdc \
-    SLACKS=$(HANDOFF_WORK)/$(1)/$(1)_$(3)_$(2).slacks SHARE=$(HANDOFF_SHARE) MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" \
-    OUTPUT=$(4) $(5) $(ROUTER) scripts/handoff/check_timing.tcl
+handoff_check_liberty = LEVEL=$(1) CORNER=$(2) VIEW=$(3) NETLIST=$(HANDOFF_$(or $(5),base))/$(1)/$(1).v \
+    WORK_DIR=$(HANDOFF_WORK_$(or $(5),base))/$(1) SDC=$(HANDOFF_WORK_$(or $(5),base))/$(1)/$(1)_views_$(2).sdc \
+    SLACKS=$(HANDOFF_WORK_$(or $(5),base))/$(1)/$(1)_views_$(2).slacks SHARE=$(HANDOFF_SHARE) \
+    MACRO_LIBS="$(call handoff_macro_libs,$(1),$(or $(5),base))" $(4) $(ROUTER) scripts/handoff/check_liberty.tcl
+handoff_check_timing = LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF_$(or $(6),base))/$(1)/$(1).v \
+    SPEF=$(HANDOFF_$(or $(6),base))/$(1)/$(1)_$(corner_$(2)).spef SDC=$(HANDOFF_WORK_$(or $(6),base))/$(1)/$(1)_$(3)_$(2).sdc \
+    SLACKS=$(HANDOFF_WORK_$(or $(6),base))/$(1)/$(1)_$(3)_$(2).slacks SHARE=$(HANDOFF_SHARE) \
+    MACRO_LIBS="$(call handoff_macro_libs,$(1),$(or $(6),base))" OUTPUT=$(4) $(5) $(ROUTER) scripts/handoff/check_timing.tcl
 
 # Views of one level
 #
-# $(1) level. The routed database is the one after the level's last stage,
-# the top's ECO included.
+# $(1) level, $(2) release. The routed database is the one after the level's
+# last stage, the top's ECO included.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_$(2))/$(1)/$(1).gds: $(HANDOFF_BUILD_$(2))/$(1)/final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF_$(2))/$(1)/$(1).v: $(HANDOFF_BUILD_$(2))/$(1)/final.v
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_pins.csv: $(BUILD)/$(1)/final.def $(HANDOFF_SCRIPTS) $(HANDOFF_MACRO_LEFS_$(1))
-	$$(call handoff_run,DEF=$$< OUTPUT=$$@ MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" THREADS=$$(THREADS) \
+$(HANDOFF_$(2))/$(1)/$(1)_pins.csv: $(HANDOFF_BUILD_$(2))/$(1)/final.def $(HANDOFF_SCRIPTS) $(call handoff_macro_lefs,$(1),$(2))
+	$$(call handoff_run,DEF=$$< OUTPUT=$$@ MACRO_LEFS="$(call handoff_macro_lefs,$(1),$(2))" THREADS=$$(THREADS) \
 	    $$(ROUTER) scripts/handoff/pin_order.tcl)
 
-$(HANDOFF_WORK)/$(1)/$(1).lef.checked: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pins.csv
-	$$(call handoff_run,$$(call handoff_check_lef,$(1),$$<,THREADS=$$(THREADS)))
+$(HANDOFF_WORK_$(2))/$(1)/$(1).lef.checked: $(HANDOFF_$(2))/$(1)/$(1).lef $(HANDOFF_$(2))/$(1)/$(1)_pins.csv
+	$$(call handoff_run,$$(call handoff_check_lef,$(1),$$<,THREADS=$$(THREADS),$(2)))
 	@touch $$@
 
-$(HANDOFF_WORK)/$(1)/$(1).gds.checked: $(HANDOFF)/$(1)/$(1).gds $(BUILD)/$(1)/final.def scripts/handoff/check_gds.py
-	$$(call handoff_run,$$(call handoff_check_gds,$(1),$$<))
+$(HANDOFF_WORK_$(2))/$(1)/$(1).gds.checked: $(HANDOFF_$(2))/$(1)/$(1).gds $(HANDOFF_BUILD_$(2))/$(1)/final.def scripts/handoff/check_gds.py
+	$$(call handoff_run,$$(call handoff_check_gds,$(1),$$<,,$(2)))
 	@touch $$@
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pins.csv
-HANDOFF_CHECKED += $(HANDOFF_WORK)/$(1)/$(1).lef.checked $(HANDOFF_WORK)/$(1)/$(1).gds.checked
+HANDOFF_FILES_$(2) += $(HANDOFF_$(2))/$(1)/$(1).gds $(HANDOFF_$(2))/$(1)/$(1).v $(HANDOFF_$(2))/$(1)/$(1).lef \
+    $(HANDOFF_$(2))/$(1)/$(1)_pins.csv
+HANDOFF_CHECKED_$(2) += $(HANDOFF_WORK_$(2))/$(1)/$(1).lef.checked $(HANDOFF_WORK_$(2))/$(1)/$(1).gds.checked
 endef
 
 # Views of one level at one corner
 #
-# $(1) level, $(2) corner. The view's constraints are the layout flow's, with
-# the scan controls free, so that the view carries both modes' arcs.
+# $(1) level, $(2) corner, $(3) release. The view's constraints are the layout
+# flow's, with the scan controls free, so that the view carries both modes'
+# arcs.
 define handoff_corner
-$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef: $(BUILD)/$(1)/final_$(corner_$(2)).spef
+$(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).spef: $(HANDOFF_BUILD_$(3))/$(1)/final_$(corner_$(2)).spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF_WORK)/$(1)/$(1)_views_$(2).sdc: $(BUILD)/$(1)/layout/final.odb $(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef \
-    constraints/$(1)_flow.sdc constraints/$(1).sdc $(HANDOFF_SCRIPTS) $(HANDOFF_LIB_DEPS_$(1))
-	$$(call handoff_run,DB=$(BUILD)/$(1)/layout/final.odb SDC=constraints/$(1)_flow.sdc \
-	    SPEF=$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef OUTPUT=$$@ FOR_VIEW=1 CORNER=$(2) \
-	    MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/resolve_sdc.tcl)
+$(HANDOFF_WORK_$(3))/$(1)/$(1)_views_$(2).sdc: $(HANDOFF_BUILD_$(3))/$(1)/layout/final.odb \
+    $(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).spef constraints/$(1)_flow.sdc constraints/$(1).sdc $(HANDOFF_SCRIPTS) \
+    $(call handoff_lib_deps,$(1),$(3))
+	$$(call handoff_run,DB=$(HANDOFF_BUILD_$(3))/$(1)/layout/final.odb SDC=constraints/$(1)_flow.sdc \
+	    SPEF=$(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).spef OUTPUT=$$@ FOR_VIEW=1 CORNER=$(2) \
+	    MACRO_LIBS="$(call handoff_macro_libs,$(1),$(3))" THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/resolve_sdc.tcl)
 
-$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).lib: $(HANDOFF_WORK)/$(1)/$(1)_views_$(2).sdc
-	$$(call handoff_run,DB=$(BUILD)/$(1)/layout/final.odb SDC=$$< SPEF=$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef \
-	    OUTPUT=$$@ SLACKS=$(HANDOFF_WORK)/$(1)/$(1)_views_$(2).slacks CORNER=$(2) \
-	    MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/liberty.tcl)
+$(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).lib: $(HANDOFF_WORK_$(3))/$(1)/$(1)_views_$(2).sdc
+	$$(call handoff_run,DB=$(HANDOFF_BUILD_$(3))/$(1)/layout/final.odb SDC=$$< \
+	    SPEF=$(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).spef OUTPUT=$$@ \
+	    SLACKS=$(HANDOFF_WORK_$(3))/$(1)/$(1)_views_$(2).slacks CORNER=$(2) \
+	    MACRO_LIBS="$(call handoff_macro_libs,$(1),$(3))" THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/liberty.tcl)
 
-$(HANDOFF_WORK)/$(1)/$(1)_$(corner_$(2)).lib.checked: $(HANDOFF)/$(1)/$(1)_$(corner_$(2)).lib $(HANDOFF)/$(1)/$(1).v
-	$$(call handoff_run,$$(call handoff_check_liberty,$(1),$(2),$$<,THREADS=$$(THREADS)))
+$(HANDOFF_WORK_$(3))/$(1)/$(1)_$(corner_$(2)).lib.checked: $(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).lib \
+    $(HANDOFF_$(3))/$(1)/$(1).v
+	$$(call handoff_run,$$(call handoff_check_liberty,$(1),$(2),$$<,THREADS=$$(THREADS),$(3)))
 	@touch $$@
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef $(HANDOFF)/$(1)/$(1)_$(corner_$(2)).lib
-HANDOFF_CHECKED += $(HANDOFF_WORK)/$(1)/$(1)_$(corner_$(2)).lib.checked
+HANDOFF_FILES_$(3) += $(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).spef $(HANDOFF_$(3))/$(1)/$(1)_$(corner_$(2)).lib
+HANDOFF_CHECKED_$(3) += $(HANDOFF_WORK_$(3))/$(1)/$(1)_$(corner_$(2)).lib.checked
 endef
 
 # Stand-alone constraints of one level, mode and corner
 #
-# $(1) level, $(2) corner, $(3) mode. The first run resolves the port delays
-# on the database, the second reads them back with the netlist and parasitics
-# and writes the hand-off file.
+# $(1) level, $(2) corner, $(3) mode, $(4) release. The first run resolves
+# the port delays on the database, the second reads them back with the
+# netlist and parasitics and writes the hand-off file.
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)/$(1)_$(3)_$(2).sdc: $(BUILD)/$(1)/layout/final.odb $(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef \
-    constraints/$(1)_$(3).sdc constraints/$(1).sdc $(HANDOFF_SCRIPTS) $(HANDOFF_LIB_DEPS_$(1))
-	$$(call handoff_run,DB=$(BUILD)/$(1)/layout/final.odb SDC=constraints/$(1)_$(3).sdc \
-	    SPEF=$(HANDOFF)/$(1)/$(1)_$(corner_$(2)).spef OUTPUT=$$@ SLACKS=$(HANDOFF_WORK)/$(1)/$(1)_$(3)_$(2).slacks \
-	    CORNER=$(2) MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/resolve_sdc.tcl)
+$(HANDOFF_WORK_$(4))/$(1)/$(1)_$(3)_$(2).sdc: $(HANDOFF_BUILD_$(4))/$(1)/layout/final.odb \
+    $(HANDOFF_$(4))/$(1)/$(1)_$(corner_$(2)).spef constraints/$(1)_$(3).sdc constraints/$(1).sdc $(HANDOFF_SCRIPTS) \
+    $(call handoff_lib_deps,$(1),$(4))
+	$$(call handoff_run,DB=$(HANDOFF_BUILD_$(4))/$(1)/layout/final.odb SDC=constraints/$(1)_$(3).sdc \
+	    SPEF=$(HANDOFF_$(4))/$(1)/$(1)_$(corner_$(2)).spef OUTPUT=$$@ SLACKS=$(HANDOFF_WORK_$(4))/$(1)/$(1)_$(3)_$(2).slacks \
+	    CORNER=$(2) MACRO_LIBS="$(call handoff_macro_libs,$(1),$(4))" THREADS=$$(THREADS) \
+	    $$(ROUTER) scripts/handoff/resolve_sdc.tcl)
 
-$(HANDOFF)/$(1)/$(1)_$(3)_$(corner_$(2)).sdc: $(HANDOFF_WORK)/$(1)/$(1)_$(3)_$(2).sdc $(HANDOFF)/$(1)/$(1).v
-	$$(call handoff_run,$$(call handoff_check_timing,$(1),$(2),$(3),$$@,THREADS=$$(THREADS)))
+$(HANDOFF_$(4))/$(1)/$(1)_$(3)_$(corner_$(2)).sdc: $(HANDOFF_WORK_$(4))/$(1)/$(1)_$(3)_$(2).sdc $(HANDOFF_$(4))/$(1)/$(1).v
+	$$(call handoff_run,$$(call handoff_check_timing,$(1),$(2),$(3),$$@,THREADS=$$(THREADS),$(4)))
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(3)_$(corner_$(2)).sdc
+HANDOFF_FILES_$(4) += $(HANDOFF_$(4))/$(1)/$(1)_$(3)_$(corner_$(2)).sdc
 endef
 
-$(foreach level,lane jammer,$(eval $(call handoff_level,$(level))))
-$(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
-$(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-    $(eval $(call handoff_sdc,$(level),$(corner),$(mode))))))
+# Abstracts and flat slack of one release
+#
+# $(1) release. The lane's abstract is the one that the top was built on.
+define handoff_release
+$(HANDOFF_$(1))/lane/lane.lef: $(HANDOFF_LANE_LEF_$(1))
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
 
-# Lane abstract, the one that the top was built on
-$(HANDOFF)/lane/lane.lef: $(LANE_LEF)
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF_$(1))/jammer/jammer.lef: $(HANDOFF_BUILD_$(1))/jammer/layout/final.odb $(HANDOFF_SCRIPTS) $(LAYOUT_HOOKS)
+	$$(call handoff_run,DB=$$< OUTPUT=$$@ SUPPLY_LAYER=$(HANDOFF_SUPPLY_jammer) THREADS=$$(THREADS) \
+	    $$(ROUTER) scripts/handoff/abstract.tcl)
 
-# Abstract of the routed top
-$(HANDOFF)/jammer/jammer.lef: $(BUILD)/jammer/layout/final.odb $(HANDOFF_SCRIPTS) $(LAYOUT_HOOKS)
-	$(call handoff_run,DB=$< OUTPUT=$@ SUPPLY_LAYER=$(HANDOFF_SUPPLY_jammer) THREADS=$(THREADS) \
-	    $(ROUTER) scripts/handoff/abstract.tcl)
+HANDOFF_FLAT_SPEFS_$(1) := $(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_$(1))/$(level)/$(level)_$(corner_$(corner)).spef))
+endef
 
-# Flat slack across the lane boundary at each corner
-HANDOFF_FLAT_SPEFS := $(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner_$(corner)).spef))
-
+# Flat slack across the lane boundary at one corner and mode
+#
+# $(1) corner, $(2) mode, $(3) release
 define handoff_boundary
-$(HANDOFF_WORK)/boundary_$(2)_$(1).txt: $(HANDOFF)/lane/lane.v $(HANDOFF)/jammer/jammer.v $(HANDOFF_FLAT_SPEFS) \
-    constraints/jammer_$(2).sdc constraints/jammer.sdc $(HANDOFF_SCRIPTS)
-	$$(call handoff_run,CORNER=$(1) MODE=$(2) MACRO_LIBS="$(HANDOFF_SRAM_LIB)" TOP_NETLIST=$(HANDOFF)/jammer/jammer.v \
-	    LANE_NETLIST=$(HANDOFF)/lane/lane.v TOP_SPEF=$(HANDOFF)/jammer/jammer_$(corner_$(1)).spef \
-	    LANE_SPEF=$(HANDOFF)/lane/lane_$(corner_$(1)).spef SDC=constraints/jammer_$(2).sdc OUTPUT=$$@ \
+$(HANDOFF_WORK_$(3))/boundary_$(2)_$(1).txt: $(HANDOFF_$(3))/lane/lane.v $(HANDOFF_$(3))/jammer/jammer.v \
+    $(HANDOFF_FLAT_SPEFS_$(3)) constraints/jammer_$(2).sdc constraints/jammer.sdc $(HANDOFF_SCRIPTS)
+	$$(call handoff_run,CORNER=$(1) MODE=$(2) MACRO_LIBS="$(HANDOFF_SRAM_LIB)" TOP_NETLIST=$(HANDOFF_$(3))/jammer/jammer.v \
+	    LANE_NETLIST=$(HANDOFF_$(3))/lane/lane.v TOP_SPEF=$(HANDOFF_$(3))/jammer/jammer_$(corner_$(1)).spef \
+	    LANE_SPEF=$(HANDOFF_$(3))/lane/lane_$(corner_$(1)).spef SDC=constraints/jammer_$(2).sdc OUTPUT=$$@ \
 	    THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/boundary.tcl)
 
-HANDOFF_BOUNDARY += $(HANDOFF_WORK)/boundary_$(2)_$(1).txt
+HANDOFF_BOUNDARY_$(3) += $(HANDOFF_WORK_$(3))/boundary_$(2)_$(1).txt
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,$(corner),$(mode)))))
 
-$(HANDOFF)/partition_slack.txt: $(HANDOFF_BOUNDARY)
-	@{ echo "# group mode corner setup_ns hold_ns, flat jammer with four lanes"; cat $^; } > $@
-	@echo "handoff: wrote $@"
+$(foreach release,$(HANDOFF_RELEASES),\
+    $(eval $(call handoff_release,$(release)))\
+    $(foreach level,lane jammer,$(eval $(call handoff_level,$(level),$(release))))\
+    $(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner),$(release)))))\
+    $(foreach level,lane jammer,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+        $(eval $(call handoff_sdc,$(level),$(corner),$(mode),$(release))))))\
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+        $(eval $(call handoff_boundary,$(corner),$(mode),$(release))))))
 
-HANDOFF_FILES += $(HANDOFF)/partition_slack.txt
+# Flat slack table and manifest of one release
+#
+# $(1) release. The manifest lists every file with its checksum, the commit
+# and each level's sign-off verdict.
+define handoff_manifest
+$(HANDOFF_$(1))/partition_slack.txt: $$(HANDOFF_BOUNDARY_$(1))
+	@{ echo "# group mode corner setup_ns hold_ns, flat jammer with four lanes"; cat $$^; } > $$@
+	@echo "handoff: wrote $$@"
 
-# Manifest of every file, with the commit and each level's sign-off verdict
-handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKED)
-	@python3 scripts/handoff/manifest.py $(HANDOFF) lane jammer
-	@echo "handoff: PASS, views and checks in $(HANDOFF)"
+HANDOFF_FILES_$(1) += $(HANDOFF_$(1))/partition_slack.txt
+endef
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release))))
+
+# Release 1.0, and then release 1.1
+handoff-base: $(HANDOFF_FILES_base) $(HANDOFF_CHECKED_base)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_base) $(HANDOFF_RUNS_base)
+	@echo "handoff: PASS, views and checks of release 1.0 in $(HANDOFF_base)"
+
+eco-handoff: $(HANDOFF_FILES_eco) $(HANDOFF_CHECKED_eco)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_eco) $(HANDOFF_RUNS_eco)
+	@echo "handoff: PASS, views and checks of release 1.1 in $(HANDOFF_eco)"
+
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	exit $$status
 
 # Each hand-off check on a bad input, which it must fail
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
-handoff-cases: handoff
+handoff-cases: handoff-base
 	@mkdir -p $(HANDOFF_CASES)
 	@echo "cases: building bad hand-off inputs in $(HANDOFF_CASES)"
 	@python3 tests/cases/handoff_cases.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CASES)
@@ -207,4 +257,4 @@ handoff-cases: handoff
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff handoff-cases
