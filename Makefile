@@ -15,6 +15,9 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 JAMMER_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# RTL of a copy of the sources, in the same order
+source_rtl = $(foreach folder,common lane top,$(sort $(wildcard $(1)/rtl/$(folder)/*.sv)))
+
 # Netlists and constraints for the layout
 LANE_NETLIST := $(BUILD)/lane/synth.v
 JAMMER_NETLIST := $(BUILD)/jammer/synth.v
@@ -123,6 +126,9 @@ lane-function:
 jammer-function:
 	$(SIGNOFF) signoff/jammer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-function
 
+lane-crc-function: eco-source
+	$(SIGNOFF) signoff/lane_crc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-crc-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
@@ -130,11 +136,16 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
 # Every part runs even where one before it failed, and each prints its time.
-signoff: lane-final jammer-final
+# The lane of each release runs before its top, whose levels check reads the
+# lane's report.
+signoff: lane-final jammer-final eco-final eco-lane-synth
 	@failed=""; \
 	for part in "lane:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/lane.toml" \
 	            "jammer:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/jammer.toml" \
+	            "lane_crc:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/lane_crc.toml" \
+	            "jammer_crc:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/jammer_crc.toml" \
 	            "checks:$(MAKE) --no-print-directory checks" \
+	            "eco-checks:$(MAKE) --no-print-directory eco-checks" \
 	            "handoff:$(MAKE) --no-print-directory handoff"; do \
 	    name=$${part%%:*}; command=$${part#*:}; \
 	    echo "signoff: $$name: $$command, started $$(date -u +%H:%M:%S)"; \
@@ -148,21 +159,35 @@ signoff: lane-final jammer-final
 # Testbench runs in the simulator, four states, kit cell and SRAM models
 BENCH_TESTS := fc sas sata errors apb fifo slots prim desc reset_core reset_apb workload
 
+BENCH_SIM_DIR ?= $(BUILD)/bench-sim
+BENCH_SOURCE ?= .
+BENCH_TB := tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/jammer_tb.sv
+ifeq ($(BENCH_SOURCE),.)
+BENCH_FILES := $(JAMMER_RTL) $(BENCH_TB)
+else
+BENCH_FILES = $(call source_rtl,$(BENCH_SOURCE)) $(addprefix $(BENCH_SOURCE)/,$(BENCH_TB))
+endif
+
 bench-sim:
-	@mkdir -p $(BUILD)/bench-sim
+	@mkdir -p $(BENCH_SIM_DIR)
+	@echo "bench-sim: sources in $(BENCH_SOURCE)"
 	@failed=0; for test in $(BENCH_TESTS); do \
-	    $(SIM) $(SIM_THREADS) $(SIM_GATES) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(JAMMER_RTL) \
-	        tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/jammer_tb.sv $(SIM_TOP) jammer_tb \
-	        +test=$$test +period_ns=9.411 > $(BUILD)/bench-sim/$$test.log 2>&1 || true; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench-sim/$$test.log | tail -1); \
+	    $(SIM) $(SIM_THREADS) $(SIM_GATES) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) $(SIM_TOP) jammer_tb \
+	        +test=$$test +period_ns=9.411 > $(BENCH_SIM_DIR)/$$test.log 2>&1 || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_SIM_DIR)/$$test.log | tail -1); \
 	    echo "bench-sim: $$test $${verdict:-no verdict}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
+# Testbench runs on the ECO's patched copy of the sources
+eco-bench-sim: eco-source
+	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(BUILD)/eco/bench-sim BENCH_SOURCE=$(ECO_SOURCE)
+
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists.
-TESTS := lock bench-sim bench-latency lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early floorplan-check
+TESTS := lock bench-sim bench-latency lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early \
+    floorplan-check eco-bench-sim lane-crc-function
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -181,14 +206,20 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Design descriptions from the source folders
-designs:
+# Design descriptions from the source folders, the ECO's patched copy included
+designs: eco-source
 	tclsh scripts/design_lists.tcl
+
+# Frozen exceptions of the ECO lane, from the list that its ECO stage writes
+ECO_LANE_CHANGES ?= $(ECO_LANE)/frozen_except.txt
+
+eco-frozen-except: $(ECO_LANE_CHANGES)
+	python3 scripts/eco_frozen_except.py $(ECO_LANE_CHANGES) signoff/lane_crc.toml
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/jammer $(BUILD)/ci
 
 FORCE:
 
-.PHONY: bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE
