@@ -62,6 +62,45 @@ Closed at this release:
 
 Open at this release: see "Open items and known weaknesses" below.
 
+## Release 1.1
+
+Release 1.1 changes the lane's CRC path as an ECO on the routed 1.0
+databases. The 1.0 RTL, bench and flow stay as they are, and `make
+lane-final jammer-final` still rebuilds the 1.0 databases. The change to
+`rtl/` and `tb/` is the patch `eco/crc_hold/crc_hold.patch`, which make
+applies to a copy in `build/eco/src/`.
+
+| Part | Where | Target |
+|---|---|---|
+| Patched copy of the sources | `build/eco/src/` | `make eco-source` |
+| ECO lane on the 1.0 routed lane, with its views | `build/eco/lane/` | `make eco-lane-final eco-lane-views` |
+| ECO top on the 1.0 routed top, with the ECO lane's views | `build/eco/jammer/` | `make eco-jammer-final` |
+| Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` |
+| Project checks | `build/eco/checks/` | `make eco-checks` |
+| Hand-off views | `build/eco/handoff/` | `make eco-handoff` |
+
+The top is not laid out again. Its ECO starts from the 1.0 database before
+fill, times it at the slow and fast corners with the ECO lane's views, and
+repairs only what misses, with the 1.0 ECO script (`flow/jammer/eco.tcl`).
+The 1.0 fill stage then runs on the result. Where nothing misses, the ECO top
+equals the 1.0 top, and each lane of its GDS holds the ECO lane's GDS. Before
+the ECO, `scripts/eco_abstract.py` compares the ECO lane's abstract with the
+one that the top was routed on, and stops on a moved pin, another outline or
+a new obstruction.
+
+Both ECO configurations keep the locked limits of their level and add a
+`[frozen]` table against the 1.0 routed DEF and goals on the size of the
+ECO. `designs/lane_crc.json` and `designs/jammer_crc.json` list the patched
+copy and are written by `make designs`. The lane's frozen exceptions are
+written into `signoff/lane_crc.toml` by `make eco-frozen-except` from the
+list of removed, moved and added cells that the lane's ECO stage leaves in
+`build/eco/lane/frozen_except.txt`.
+
+Release 1.1 is not signed off. Until the lane's ECO stage is in the
+repository, `flow/eco_standin.mk` fills `build/eco/lane/` with copies of the
+1.0 lane, so that the rest of the release can be run. Those copies are not
+an ECO lane.
+
 ## Targets and results
 
 Every figure comes from the release run `release-1.0` (commit be53270,
@@ -107,12 +146,12 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check |
+| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check, and for release 1.1 the bench in the simulator on the patched copy and lock, design, bench, mutants and coverage of `lane_crc` |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the project's own checks (`doc/checks.rst`) and the hand-off; `SIGNOFF_FLAGS=--record` or `--release` passes options to both sign-off runs |
+| `make signoff` | both levels of both releases to GDS, the whole sign-off of each (lane before top in each release), the project's own checks (`doc/checks.rst`) on both releases and the hand-off of both; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, read back, with their manifest |
+| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`) and of release 1.1 in `build/eco/handoff/` (`make eco-handoff`), read back, each with its manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
 | `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists |
