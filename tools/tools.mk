@@ -20,6 +20,7 @@ SIM = poppy sim
 # Equivalence
 EQUIV_VERSION_CMD = eqcheck --version
 EQUIV = tools/eqcheck.sh
+EQUIV_NETLISTS = tools/eqcheck_netlists.sh
 
 # Print the versions in use
 tool-versions:
