@@ -36,6 +36,7 @@ endef
 -include flow/layout.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Placed lane, as the layout flow writes it
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
