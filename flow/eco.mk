@@ -42,3 +42,10 @@ $(ECO_LANE)/synth.v: $(ECO_LANE)/synth.inputs
 eco-lane-synth: $(ECO_LANE)/synth.v
 
 .PHONY: eco-source eco-lane-synth
+
+# Cones of the patched netlist against the routed lane
+$(ECO_LANE)/patch.tcl: $(ECO_LANE)/synth.v $(LANE_FINAL).v scripts/eco_cones.tcl
+	@echo "eco: cones of the patched netlist against the routed lane"
+	@tclsh scripts/eco_cones.tcl $(ECO_LANE)/synth.v $(LANE_FINAL).v $@ > $(ECO_LANE)/cones.log 2>&1 \
+	    || { tail -20 $(ECO_LANE)/cones.log; rm -f $@; exit 1; }
+	@grep -E "^eco cones: [0-9]" $(ECO_LANE)/cones.log
