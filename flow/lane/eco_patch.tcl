@@ -1,0 +1,207 @@
+# Lane functional ECO
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/common/timing_libs.tcl
+source $flow_dir/common/settings.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/lane/eco_edit.tcl
+
+read_db $::env(INPUT)
+source $flow_dir/common/parasitics.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+
+# Time the released lane with its own SPEF files
+read_corner_spefs $::env(SPEF_PREFIX)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_corners "eco before"
+
+# Record the released cells and nets
+lassign [snapshot] start_cells start_nets
+write_snapshot $::env(START) $start_cells $start_nets
+
+# Take out the fill and open an incremental route on the global route stage's layers
+remove_fillers
+set_routing_layers -signal Metal2-Metal4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -start_incremental
+
+# Read the edits
+set edits {}
+set input [open $::env(PATCH)]
+foreach line [split [read $input] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+        lappend edits $line
+    }
+}
+close $input
+
+# Create the new cells and registers
+set new_cells {}
+set new_registers {}
+foreach edit $edits {
+    switch -- [lindex $edit 0] {
+        add_cell {
+            lassign $edit - name master
+            lappend new_cells [create_cell $name $master]
+        }
+        add_register {
+            lassign $edit - name master
+            set scan_master [scan_master_name $master]
+            if {$scan_master eq ""} {
+                error "no scan flop for $master of $name"
+            }
+            set inst [create_cell $name $scan_master]
+            lappend new_cells $inst
+            lappend new_registers $inst
+        }
+    }
+}
+
+# Place each new cell at the middle of the pins that it will connect
+estimate_locations $edits
+
+# Make the connections, each to the nearest copy of its net with room under the fanout limit
+set cut_nets {}
+foreach edit $edits {
+    switch -- [lindex $edit 0] {
+        connect {
+            lassign $edit - name pin reference
+            set inst [$block findInst $name]
+            set net [reference_net $reference [inst_center $inst]]
+            [$inst findITerm $pin] connect $net
+        }
+        rewire {
+            lassign $edit - name pin reference
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no register $name in the routed lane"
+            }
+            set iterm [$inst findITerm $pin]
+            lappend cut_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [reference_net $reference [inst_center $inst]]
+            puts "lane eco: $name/$pin takes its new cone"
+        }
+        rewire_port {
+            lassign $edit - port reference
+            set buffer [output_buffer $port]
+            set iterm [$buffer findITerm A]
+            lappend cut_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [reference_net $reference [inst_center $buffer]]
+            puts "lane eco: port $port takes its new cone through [$buffer getName]"
+        }
+        clock {
+            lassign $edit - name reference
+            set inst [$block findInst $name]
+            [$inst findITerm CLK] connect [clock_leaf $reference [inst_center $inst]]
+        }
+    }
+}
+
+# Stitch each new register into the chain after its nearest neighbour
+set scan_enable [follow_buffers [[$block findBTerm scan_en] getNet]]
+foreach inst $new_registers {
+    [$inst findITerm SCE] connect [nearest_with_room $scan_enable [inst_center $inst]]
+    insert_in_chain $inst
+}
+
+# Remove the registers that the patch drops, closing the chain around each
+set removed_registers {}
+foreach edit $edits {
+    if {[lindex $edit 0] eq "remove_register"} {
+        set name [lindex $edit 1]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no register $name in the routed lane"
+        }
+        remove_from_chain $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend cut_nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        lappend removed_registers $name
+        puts "lane eco: removed register $name"
+    }
+}
+
+# Sweep the gates left driving nothing
+set swept [sweep_dead_logic $cut_nets]
+puts "lane eco: [llength $new_cells] cells added by the patch, [llength $removed_registers] registers removed, $swept dead cells swept"
+global_connect
+
+# Legalize the new cells with every released cell locked
+proc legalize_new_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+legalize_new_cells
+
+# Repair only new cells and the nets whose pins changed
+#
+# Every released cell and untouched net is marked do-not-touch for the
+# repair, so that it can size and buffer new logic alone, and the marks are
+# cleared before the database is written.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+estimate_parasitics -placement
+report_corners "eco patched"
+repair_design
+repair_timing -setup -hold -hold_margin 0.05
+foreach object $held {
+    $object setDoNotTouch 0
+}
+legalize_new_cells
+estimate_parasitics -placement
+report_corners "eco repaired"
+
+# Remove the wires of every net whose pins changed or moved, and route them again
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+        continue
+    }
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+write_lines [file rootname $::env(OUTPUT)]_rerouted.txt $rerouted
+puts "lane eco: [llength $rerouted] nets to route again"
+write_db $::env(OUTPUT)
