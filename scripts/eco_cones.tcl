@@ -212,6 +212,33 @@ proc endpoints {prefix} {
     }
 }
 
+# Whether a net's cone holds a term that reads constant on every pattern
+#
+# Such a term, a compare with a 32-bit value say, hides whatever it gates
+# from the patterns, so a cone that holds one is never taken as unchanged
+# or matched by its word.
+proc rare_cone {net} {
+    if {[info exists ::rare($net)]} {
+        return $::rare($net)
+    }
+    if {![info exists ::new_driver($net)]} {
+        return [set ::rare($net) 0]
+    }
+    lassign $::new_driver($net) instance pin
+    set cell $::new_master($instance)
+    if {[is_flop $cell] || [is_clock_gate $cell] || [string match sg13g2_tie* $cell]} {
+        return [set ::rare($net) 0]
+    }
+    set word [net_value new $net]
+    set found [expr {$word == 0 || $word == $::mask}]
+    foreach {input input_net} $::new_pins($instance) {
+        if {!$found && $::direction($cell,$input) ne "output"} {
+            set found [rare_cone $input_net]
+        }
+    }
+    return [set ::rare($net) $found]
+}
+
 proc same_signature {first second} {
     if {[lsort [dict keys $first]] ne [lsort [dict keys $second]]} {
         return 0
@@ -224,6 +251,18 @@ proc same_signature {first second} {
     return 1
 }
 
+proc endpoint_rare {name} {
+    if {[string match port:* $name]} {
+        return [rare_cone [string range $name 5 end]]
+    }
+    foreach {pin net} $::new_pins($name) {
+        if {$pin ne "CLK" && $::direction($::new_master($name),$pin) ne "output" && [rare_cone $net]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Reference to the source of a net of the new netlist in the routed database
 #
 # A cone is copied only back to the first net whose function the routed
@@ -232,13 +271,10 @@ proc source_reference {net} {
     if {$net in {1'b0 1'b1}} {
         return [list const [string index $net end]]
     }
-    set word [net_value new $net]
-    if {$word == 0 || $word == $::mask} {
-        if {![info exists ::new_driver($net)] || ![string match sg13g2_tie* $::new_master([lindex $::new_driver($net) 0])]} {
-            error "net $net of the new netlist is constant on every pattern but not tied"
-        }
-        return [list const [expr {$word == 0 ? 0 : 1}]]
+    if {[info exists ::new_driver($net)] && [string match sg13g2_tie* $::new_master([lindex $::new_driver($net) 0])]} {
+        return [list const [expr {[net_value new $net] == 0 ? 0 : 1}]]
     }
+    set word [net_value new $net]
     if {[info exists ::new_port($net)] && $::new_port($net) eq "input"} {
         return [list port $net]
     }
@@ -256,7 +292,9 @@ proc source_reference {net} {
         }
         return [list gate $instance]
     }
-    if {[info exists ::reusable($word)]} {
+    # A net that reads constant on every pattern is a rare term, such as a
+    # compare with a 32-bit value, and is copied rather than matched.
+    if {![rare_cone $net] && [info exists ::reusable($word)]} {
         return [list routed $::reusable($word)]
     }
 
@@ -307,7 +345,7 @@ set removed {}
 foreach name [lsort [array names new_endpoint]] {
     if {![info exists routed_endpoint($name)]} {
         lappend added $name
-    } elseif {[same_signature $routed_endpoint($name) $new_endpoint($name)]} {
+    } elseif {[same_signature $routed_endpoint($name) $new_endpoint($name)] && ![endpoint_rare $name]} {
         incr unchanged
     } else {
         lappend changed $name
@@ -380,7 +418,7 @@ foreach name $changed {
         continue
     }
     dict for {pin word} $new_endpoint($name) {
-        if {[dict get $routed_endpoint($name) $pin] == $word} {
+        if {[dict get $routed_endpoint($name) $pin] == $word && ![rare_cone [dict get $new_pins($name) $pin]]} {
             continue
         }
         if {$pin eq "CLK"} {
