@@ -566,3 +566,67 @@ proc sweep_dead_logic {nets} {
     }
     return $swept
 }
+
+# Legalize the new cells with every released cell locked
+proc legalize_new_cells {start_cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# Repair only new cells and the nets whose pins changed
+#
+# Every released cell and untouched net is marked do-not-touch for the
+# repair, so that it can size and buffer new logic alone, and the marks are
+# cleared again before the database is written.
+proc repair_new_logic {start_cells start_nets} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && [dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design
+    repair_timing -setup -hold -hold_margin 0.05
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    legalize_new_cells $start_cells
+}
+
+# Remove the wires of every net whose pins changed or moved since a snapshot
+proc clear_changed_wires {nets} {
+    set cleared {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pins $net]} {
+            continue
+        }
+        lappend cleared $name
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return $cleared
+}

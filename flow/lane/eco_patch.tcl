@@ -138,70 +138,23 @@ set swept [sweep_dead_logic $cut_nets]
 puts "lane eco: [llength $new_cells] cells added by the patch, [llength $removed_registers] registers removed, $swept dead cells swept"
 global_connect
 
-# Legalize the new cells with every released cell locked
-proc legalize_new_cells {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
-legalize_new_cells
-
-# Repair only new cells and the nets whose pins changed
-#
-# Every released cell and untouched net is marked do-not-touch for the
-# repair, so that it can size and buffer new logic alone, and the marks are
-# cleared before the database is written.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-estimate_parasitics -placement
+# Legalize the new cells and route them globally
+legalize_new_cells $start_cells
+set rerouted [clear_changed_wires $start_nets]
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_corners "eco patched"
-repair_design
-repair_timing -setup -hold -hold_margin 0.05
-foreach object $held {
-    $object setDoNotTouch 0
-}
-legalize_new_cells
-estimate_parasitics -placement
+
+# Repair the new logic on its global routes
+lassign [snapshot] - patched_nets
+global_route -start_incremental
+repair_new_logic $start_cells $start_nets
+lappend rerouted {*}[clear_changed_wires $patched_nets]
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_corners "eco repaired"
 
-# Remove the wires of every net whose pins changed or moved, and route them again
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
-        continue
-    }
-    lappend rerouted $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
+set rerouted [lsort -unique $rerouted]
 write_lines [file rootname $::env(OUTPUT)]_rerouted.txt $rerouted
 puts "lane eco: [llength $rerouted] nets to route again"
 write_db $::env(OUTPUT)

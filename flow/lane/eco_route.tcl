@@ -17,6 +17,37 @@ set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "[current_design] eco detailed route: $violations violations"
 
+# Time the routed patch on extracted wires
+source $flow_dir/common/parasitics.tcl
+lassign [read_snapshot $::env(START)] start_cells start_nets
+write_corner_spefs ${reports}_routed
+read_corner_spefs ${reports}_routed
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_corners "eco routed"
+
+# Repair the new logic once more on the extracted wires where a corner misses
+set worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {expr {min([corner_slack $scene max], [corner_slack $scene min])}}]]
+if {$worst < 0} {
+    lassign [snapshot] - routed_nets
+    set_routing_layers -signal Metal2-Metal4
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.15
+    set_global_routing_layer_adjustment Metal4 0.15
+    global_route -start_incremental
+    repair_new_logic $start_cells $start_nets
+    set cleared [clear_changed_wires $routed_nets]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc ${reports}_drc.rpt
+    set report [open ${reports}_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    puts "[current_design] eco repair route: [llength $cleared] nets, $violations violations"
+    set input [open $::env(REROUTED) a]
+    puts $input [join $cleared "\n"]
+    close $input
+}
+
 # Check antennas on the new wires
 check_antennas -report_file ${reports}_antenna.rpt
 set report [open ${reports}_antenna.rpt]
@@ -30,7 +61,6 @@ global_connect
 check_placement
 
 # Count the change against the released lane, fill aside
-lassign [read_snapshot $::env(START)] start_cells start_nets
 set added {}
 set added_registers {}
 set resized {}
@@ -62,7 +92,8 @@ dict for {name cell} $start_cells {
         lappend removed $name
     }
 }
-set rerouted [llength [split [string trim [read [set input [open $::env(REROUTED)]]]] "\n"]]
+set input [open $::env(REROUTED)]
+set rerouted [llength [lsort -unique [split [string trim [read $input]] "\n"]]]
 close $input
 puts [format "%s eco: cells added %d, removed %d, resized %d, moved %d, nets rerouted %d" [current_design] \
     [llength $added] [llength $removed] [llength $resized] [llength $moved] $rerouted]
