@@ -1,18 +1,15 @@
 diff --git a/rtl/lane/lane_output.sv b/rtl/lane/lane_output.sv
-index 209aafd..1ffa8eb 100644
+index 209aafd..84e2f5f 100644
 --- a/rtl/lane/lane_output.sv
 +++ b/rtl/lane/lane_output.sv
-@@ -106,26 +106,97 @@ module lane_output (
+@@ -106,28 +106,109 @@ module lane_output (
              merge_k <= 4'b0001;
      end
  
 -    reg next_eof;
 +    localparam SATA_CONT = 32'h9999AA7C;
 +    localparam SATA_SYNC = 32'hB5B5957C;
- 
--    // Look behind for the next frame dword or EOF of the frame, passing over
--    // primitives and filler, to find the received CRC. The plan register
--    // itself is the last place looked at.
++
 +    // Take the protocol's ALIGN values, which keep their slots
 +    function is_align;
 +        input [31:0] data;
@@ -40,27 +37,35 @@ index 209aafd..1ffa8eb 100644
 +    endfunction
 +
 +    reg        run_end_seen;
++    reg        run_end_eof;
 +    reg        next_eof;
 +    reg        repeat_found;
 +    reg [31:0] repeat_data;
-+
-+    // Look behind for the end of the run after the merge register, and for
-+    // the nearest primitive other than ALIGN. The plan register itself is
-+    // the last place looked at.
+ 
+     // Look behind for the next frame dword or EOF of the frame, passing over
+-    // primitives and filler, to find the received CRC. The plan register
+-    // itself is the last place looked at.
++    // primitives and filler, to find the received CRC. Look also for the end
++    // of a run, which a SOF or SYNC makes too, and for the nearest primitive
++    // other than ALIGN. The plan register itself is the last place looked
++    // at.
      always @(*) begin
 +        run_end_seen = plan_valid && ends_run(plan_sof, plan_eof, plan_filler, plan_data, plan_k);
++        run_end_eof = plan_valid && plan_eof;
          next_eof = plan_valid && plan_eof;
 +        repeat_found = plan_valid && !plan_filler && is_primitive(plan_data[7:0], plan_k) && !is_align(plan_data, plan_k);
 +        repeat_data = plan_data;
          for (stage = 0; stage < DEPTH; stage = stage + 1) begin
-             if (delay_valid[stage]
--                && (delay_entry[stage][38]
--                    || (!delay_entry[stage][36] && !is_primitive(delay_entry[stage][7:0], delay_entry[stage][35:32]))))
++            if (delay_valid[stage]
 +                && ends_run(delay_entry[stage][37], delay_entry[stage][38], delay_entry[stage][36],
 +                            delay_entry[stage][31:0], delay_entry[stage][35:32])) begin
 +                run_end_seen = 1'b1;
-                 next_eof = delay_entry[stage][38];
++                run_end_eof = delay_entry[stage][38];
 +            end
+             if (delay_valid[stage]
+                 && (delay_entry[stage][38]
+                     || (!delay_entry[stage][36] && !is_primitive(delay_entry[stage][7:0], delay_entry[stage][35:32]))))
+                 next_eof = delay_entry[stage][38];
 +            if (delay_valid[stage] && !delay_entry[stage][36]
 +                && is_primitive(delay_entry[stage][7:0], delay_entry[stage][35:32])
 +                && !is_align(delay_entry[stage][31:0], delay_entry[stage][35:32])) begin
@@ -100,15 +105,18 @@ index 209aafd..1ffa8eb 100644
 +    wire cut_held = merge_valid && held && merge_ends_run;
  
 -    wire        frame_data = in_frame && !merge_filler && !is_primitive(merge_data[7:0], merge_k);
--    wire        replace = frame_data && (merge_insert || (merge_recompute && next_eof));
 +    wire        emit_data = release_held || (frame_data && !hold);
 +    wire        emit_crc = emit_data
-+                           && (release_held ? next_eof
++                           && (release_held ? run_end_eof
 +                                            : merge_insert || (merge_recompute && next_eof));
+     wire        replace = frame_data && (merge_insert || (merge_recompute && next_eof));
      wire [31:0] crc_next;
      wire [31:0] crc_final = sata ? crc : ~crc;
++    wire [31:0] held_final = sata ? held_crc : ~held_crc;
  
-@@ -135,10 +206,7 @@ module lane_output (
+     crc32_step u_crc (
+         .crc  (crc),
+@@ -135,10 +216,9 @@ module lane_output (
          .next (crc_next)
      );
  
@@ -116,20 +124,13 @@ index 209aafd..1ffa8eb 100644
 -    reg frame_replaced;
 -
 -    // Accumulate the CRC over the frame's data dwords
-+    // Accumulate the CRC over the frame's emitted data dwords
++    // Accumulate the CRC over the frame's data dwords. A held dword steps it
++    // in its own slot, and the CRC from before it is kept for the case that
++    // it turns out to be the CRC dword.
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              in_frame <= 1'b0;
-@@ -149,12 +217,17 @@ module lane_output (
-                 crc <= sata ? 32'h52325032 : 32'hFFFFFFFF;
-             end else if (merge_eof) begin
-                 in_frame <= 1'b0;
--            end else if (frame_data && !replace) begin
-+            end else if (release_held && !emit_crc) begin
-+                crc <= held_crc;
-+            end else if (emit_data && !emit_crc) begin
-                 crc <= crc_next;
-             end
+@@ -155,6 +235,9 @@ module lane_output (
          end
      end
  
@@ -139,7 +140,7 @@ index 209aafd..1ffa8eb 100644
      // Report a frame whose CRC was to be recomputed but left as received,
      // because its EOF came after the look-ahead had passed the CRC dword
      always @(posedge clk or negedge rst_n) begin
-@@ -169,18 +242,67 @@ module lane_output (
+@@ -169,18 +252,67 @@ module lane_output (
                  if (merge_sof) begin
                      frame_held_data <= 1'b0;
                      frame_replaced <= 1'b0;
@@ -175,7 +176,7 @@ index 209aafd..1ffa8eb 100644
 +        if (hold) begin
 +            held_data <= merge_data;
 +            held_k <= merge_k;
-+            held_crc <= crc_next;
++            held_crc <= crc;
 +            run_primitive <= repeat_data;
 +        end else if (in_run && !release_held && !merge_align && !merge_filler && !merge_cont) begin
 +            run_primitive <= merge_data;
@@ -200,7 +201,7 @@ index 209aafd..1ffa8eb 100644
 +            slot_k = 4'b0001;
 +        end
 +        if (emit_crc)
-+            slot_data = crc_final;
++            slot_data = release_held ? held_final : crc_final;
 +    end
 +
      // Step the rescrambler on frame dwords and SAS idle dwords, errored ones included
@@ -211,7 +212,7 @@ index 209aafd..1ffa8eb 100644
  
      reg        checked_valid;
      reg        checked_restart;
-@@ -205,9 +327,9 @@ module lane_output (
+@@ -205,9 +337,9 @@ module lane_output (
  
      // Scramble only bytes without a K flag, so that a code violation stays one
      always @(posedge clk) begin
