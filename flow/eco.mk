@@ -2,6 +2,7 @@
 
 ECO := $(BUILD)/eco
 ECO_PATCH ?= eco/crc_hold/crc_hold.patch
+ECO_LISTED = $(wildcard $(dir $(ECO_PATCH))changed_registers.txt)
 ECO_SOURCE := $(ECO)/src
 ECO_LANE := $(ECO)/lane
 ECO_LAYOUT := $(ECO_LANE)/layout
@@ -44,9 +45,9 @@ eco-lane-synth: $(ECO_LANE)/synth.v
 .PHONY: eco-source eco-lane-synth
 
 # Cones of the patched netlist against the routed lane
-$(ECO_LANE)/patch.tcl: $(ECO_LANE)/synth.v $(LANE_FINAL).v scripts/eco_cones.tcl
+$(ECO_LANE)/patch.tcl: $(ECO_LANE)/synth.v $(LANE_FINAL).v scripts/eco_cones.tcl $(ECO_LISTED)
 	@echo "eco: cones of the patched netlist against the routed lane"
-	@tclsh scripts/eco_cones.tcl $(ECO_LANE)/synth.v $(LANE_FINAL).v $@ > $(ECO_LANE)/cones.log 2>&1 \
+	@tclsh scripts/eco_cones.tcl $(ECO_LANE)/synth.v $(LANE_FINAL).v $@ $(ECO_LISTED) > $(ECO_LANE)/cones.log 2>&1 \
 	    || { tail -20 $(ECO_LANE)/cones.log; rm -f $@; exit 1; }
 	@grep -E "^eco cones: [0-9]" $(ECO_LANE)/cones.log
 

@@ -251,18 +251,6 @@ proc same_signature {first second} {
     return 1
 }
 
-proc endpoint_rare {name} {
-    if {[string match port:* $name]} {
-        return [rare_cone [string range $name 5 end]]
-    }
-    foreach {pin net} $::new_pins($name) {
-        if {$pin ne "CLK" && $::direction($::new_master($name),$pin) ne "output" && [rare_cone $net]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Reference to the source of a net of the new netlist in the routed database
 #
 # A cone is copied only back to the first net whose function the routed
@@ -322,10 +310,34 @@ proc source_reference {net} {
     return [list new $output_net]
 }
 
-lassign $argv new_path routed_path output_path
+lassign $argv new_path routed_path output_path listed_path
 if {$output_path eq ""} {
-    puts stderr "usage: eco_cones.tcl PATCHED_SYNTH ROUTED_NETLIST PATCH"
+    puts stderr "usage: eco_cones.tcl PATCHED_SYNTH ROUTED_NETLIST PATCH ?LISTED_REGISTERS?"
     exit 2
+}
+
+# Read the registers that the patch is known to change, one RTL name a line
+set listed {}
+if {$listed_path ne ""} {
+    set input [open $listed_path]
+    foreach line [split [read $input] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend listed $line
+        }
+    }
+    close $input
+}
+
+# RTL name of a register cell, without its bit index and the synthesis suffix
+proc register_base {name} {
+    regsub {\$_\w+$} $name {} name
+    regsub {(\\\[\d+\\\])+$} $name {} name
+    return $name
+}
+
+proc is_listed {name} {
+    return [expr {[register_base $name] in $::listed}]
 }
 set scan_outputs [expr {[info exists ::env(SCAN_OUTPUTS)] ? $::env(SCAN_OUTPUTS) : "scan_out"}]
 set width 1024
@@ -345,7 +357,7 @@ set removed {}
 foreach name [lsort [array names new_endpoint]] {
     if {![info exists routed_endpoint($name)]} {
         lappend added $name
-    } elseif {[same_signature $routed_endpoint($name) $new_endpoint($name)] && ![endpoint_rare $name]} {
+    } elseif {[same_signature $routed_endpoint($name) $new_endpoint($name)] && ![is_listed $name]} {
         incr unchanged
     } else {
         lappend changed $name
@@ -359,6 +371,37 @@ foreach name [lsort [array names routed_endpoint]] {
 puts "eco cones: [llength $changed] endpoints changed, [llength $added] added, [llength $removed] removed, $unchanged unchanged"
 foreach name $changed {
     puts "eco cones: changed $name"
+}
+
+# Cross-check the patterns with the listed registers
+#
+# A change behind a rare term, such as a compare with a 32-bit value, is
+# invisible to the patterns, so a listed register is taken as changed even
+# where its words agree. A changed register that is not listed stops the run
+# once a list is given, since the list or the patch is then wrong.
+set unseen 0
+foreach name $changed {
+    if {[string match port:* $name] || [is_listed $name]} {
+        continue
+    }
+    if {[llength $listed]} {
+        puts "eco cones: error: $name changed on the patterns but is not listed"
+        incr unseen
+    }
+}
+foreach name $changed {
+    if {[is_listed $name] && [same_signature $routed_endpoint($name) $new_endpoint($name)]} {
+        puts "eco cones: listed $name is changed behind a term the patterns miss"
+    }
+}
+foreach base $listed {
+    if {![llength [lmap name [concat $changed $added] {expr {[register_base $name] eq $base ? $name : [continue]}}]]} {
+        puts "eco cones: error: listed register $base is not in the patched netlist"
+        incr unseen
+    }
+}
+if {$unseen} {
+    exit 1
 }
 
 # Nets of the routed database by function, the first of a buffer tree where there is one
@@ -418,7 +461,8 @@ foreach name $changed {
         continue
     }
     dict for {pin word} $new_endpoint($name) {
-        if {[dict get $routed_endpoint($name) $pin] == $word && ![rare_cone [dict get $new_pins($name) $pin]]} {
+        set same [expr {[dict get $routed_endpoint($name) $pin] == $word}]
+        if {$same && (![is_listed $name] || $pin in {CLK RESET_B})} {
             continue
         }
         if {$pin eq "CLK"} {
