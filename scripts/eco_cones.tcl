@@ -282,7 +282,7 @@ proc source_reference {net} {
     }
     # A net that reads constant on every pattern is a rare term, such as a
     # compare with a 32-bit value, and is copied rather than matched.
-    if {![rare_cone $net] && [info exists ::reusable($word)]} {
+    if {!$::strict && ![rare_cone $net] && [info exists ::reusable($word)]} {
         return [list routed $::reusable($word)]
     }
 
@@ -340,6 +340,7 @@ proc is_listed {name} {
     return [expr {[register_base $name] in $::listed}]
 }
 set scan_outputs [expr {[info exists ::env(SCAN_OUTPUTS)] ? $::env(SCAN_OUTPUTS) : "scan_out"}]
+set strict [expr {!([info exists ::env(ECO_REUSE)] && $::env(ECO_REUSE))}]
 set width 1024
 set mask [expr {(1 << $width) - 1}]
 expr {srand(1)}
@@ -468,7 +469,10 @@ foreach name $changed {
         if {$pin eq "CLK"} {
             error "$name changed its clock, which the ECO does not handle"
         }
+        set saved $::strict
+        set ::strict [expr {$::strict || [is_listed $name]}]
         lappend patch [list rewire $name $pin [source_reference [dict get $new_pins($name) $pin]]]
+        set ::strict $saved
     }
 }
 puts "eco cones: [array size copied] gates copied into the routed database"
