@@ -24,12 +24,12 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Every cell's master and place, and every signal net's pins
+# Every cell's master, place and orientation, and every signal net's pins
 proc snapshot {} {
     set cells [dict create]
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial]} {
@@ -567,18 +567,39 @@ proc sweep_dead_logic {nets} {
     return $swept
 }
 
-# Legalize the new cells with every released cell locked
-proc legalize_new_cells {start_cells} {
-    set locked {}
+# Hold every released cell in place and run a step on the new cells alone
+#
+# Released cells are set FIRM (fixed) rather than LOCKED, since the legalizer moved
+# LOCKED neighbours by up to 1.4 um to make room on the routed layout.
+proc with_released_fixed {start_cells script} {
+    set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus FIRM
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    set status [catch {uplevel 1 $script} result]
+    foreach entry $held {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    if {$status} {
+        error $result
+    }
+}
+
+# Spread the new cells into free sites near their pins, then legalize them
+proc place_new_cells {start_cells} {
+    with_released_fixed $start_cells {
+        global_placement -incremental -skip_io -density 0.72
+        detailed_placement
+    }
+    check_placement
+}
+
+proc legalize_new_cells {start_cells} {
+    with_released_fixed $start_cells {
+        detailed_placement
     }
     check_placement
 }
@@ -603,8 +624,12 @@ proc repair_new_logic {start_cells start_nets} {
             lappend held $net
         }
     }
-    repair_design
-    repair_timing -setup -hold -hold_margin 0.05
+    # Keep released cells fixed here too, since the repair's own legalization
+    # otherwise shifts them to make room for its buffers.
+    with_released_fixed $start_cells {
+        repair_design
+        repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -skip_cell_moves -skip_placing_again -skip_last_gasp
+    }
     foreach object $held {
         $object setDoNotTouch 0
     }
@@ -629,4 +654,16 @@ proc clear_changed_wires {nets} {
         }
     }
     return $cleared
+}
+
+# Released cells whose place or orientation differs from the snapshot
+proc moved_released {start_cells} {
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+            lappend moved $name
+        }
+    }
+    return $moved
 }

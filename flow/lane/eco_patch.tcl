@@ -138,8 +138,9 @@ set swept [sweep_dead_logic $cut_nets]
 puts "lane eco: [llength $new_cells] cells added by the patch, [llength $removed_registers] registers removed, $swept dead cells swept"
 global_connect
 
-# Legalize the new cells and route them globally
-legalize_new_cells $start_cells
+# Place the new cells among the fixed released ones and route them globally
+place_new_cells $start_cells
+puts "lane eco: [llength [moved_released $start_cells]] released cells moved by placement"
 set rerouted [clear_changed_wires $start_nets]
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -149,6 +150,7 @@ report_corners "eco patched"
 lassign [snapshot] - patched_nets
 global_route -start_incremental
 repair_new_logic $start_cells $start_nets
+puts "lane eco: [llength [moved_released $start_cells]] released cells moved after repair"
 lappend rerouted {*}[clear_changed_wires $patched_nets]
 global_route -end_incremental
 estimate_parasitics -global_routing

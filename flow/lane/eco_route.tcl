@@ -79,11 +79,11 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    lassign [dict get $start_cells $name] start_master start_location
+    lassign [dict get $start_cells $name] start_master start_location start_orient
     if {$start_master ne $master} {
         lappend resized $name
     }
-    if {$start_location ne [$inst getLocation]} {
+    if {$start_location ne [$inst getLocation] || $start_orient ne [$inst getOrient]} {
         lappend moved $name
     }
 }
@@ -119,6 +119,12 @@ puts $output [toml_list moved $moved]
 puts $output [toml_list added_registers $added_registers]
 puts $output [toml_list except [concat $removed $moved $added_registers]]
 close $output
+
+# Stop on any released cell that moved, since the frozen comparison must not
+# need to except one
+if {[llength $moved]} {
+    error "[llength $moved] released cells moved, [lindex $moved 0] first"
+}
 
 # Write the database, and the DEF and netlist for extraction and sign-off
 write_db $::env(OUTPUT)
