@@ -47,6 +47,7 @@ include flow/eco_jammer.mk
 
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Placed lane, as the layout flow writes it
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
