@@ -39,15 +39,11 @@ endef
 -include flow/layout.mk
 
 # Release 1.1, the lane's CRC hold ECO on the 1.0 databases
--include flow/eco.mk
-ifeq ($(wildcard flow/eco.mk),)
-include flow/eco_standin.mk
-endif
+include flow/eco.mk
 include flow/eco_jammer.mk
 
 include checks/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # Placed lane, as the layout flow writes it
 LANE_PLACED_DEF ?= $(BUILD)/lane/placed.def
@@ -166,7 +162,8 @@ BENCH_TB := tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv tb/jammer_tb.sv
 ifeq ($(BENCH_SOURCE),.)
 BENCH_FILES := $(JAMMER_RTL) $(BENCH_TB)
 else
-BENCH_FILES = $(call source_rtl,$(BENCH_SOURCE)) $(addprefix $(BENCH_SOURCE)/,$(BENCH_TB))
+BENCH_FILES = $(call source_rtl,$(BENCH_SOURCE)) $(addprefix $(BENCH_SOURCE)/,tb/model/jammer_model_pkg.sv tb/jammer_tb_pkg.sv) \
+    $(filter-out %/lane_read_probe.sv %/jammer_tb_pkg.sv %/jammer_tb.sv,$(sort $(wildcard $(BENCH_SOURCE)/tb/*.sv))) $(BENCH_SOURCE)/tb/jammer_tb.sv
 endif
 
 bench-sim:
@@ -212,7 +209,7 @@ designs: eco-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
-ECO_LANE_CHANGES ?= $(ECO_LANE)/frozen_except.txt
+ECO_LANE_CHANGES ?= $(ECO_LANE)/frozen_except.toml
 
 eco-frozen-except: $(ECO_LANE_CHANGES)
 	python3 scripts/eco_frozen_except.py $(ECO_LANE_CHANGES) signoff/lane_crc.toml

@@ -4,7 +4,7 @@
  "clocks": [{"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411}, {"port": "apb_clk", "period_ns": 20, "target_ns": 20}],
  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
- "bench": {"top": "jammer_tb", "files": ["build/eco/src/tb/model/jammer_model_pkg.sv", "build/eco/src/tb/jammer_tb_pkg.sv", "build/eco/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40,
+ "bench": {"top": "jammer_tb", "files": ["build/eco/src/tb/model/jammer_model_pkg.sv", "build/eco/src/tb/jammer_tb_pkg.sv", "build/eco/src/tb/link_checker.sv", "build/eco/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40,
               "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload"]},
  "spec": "doc/specification.rst", "model": "build/eco/src/tb/model/jammer_model_pkg.sv",
  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "lane"], "platform": "ihp-sg13g2",

@@ -3,7 +3,7 @@
  "inc": [],
  "clocks": [{"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411}],
  "reset": {"port": "rst_n", "active": "low", "sync": false},
- "bench": {"top": "jammer_tb", "files": ["build/eco/src/rtl/top/apb_bridge.sv", "build/eco/src/rtl/top/apb_slave.sv", "build/eco/src/rtl/top/desc_table.sv", "build/eco/src/rtl/top/event_counters.sv", "build/eco/src/rtl/top/irq_ctrl.sv", "build/eco/src/rtl/top/jammer.sv", "build/eco/src/rtl/top/lane_config.sv", "build/eco/src/rtl/top/lane_reset.sv", "build/eco/src/rtl/top/store_port.sv", "build/eco/src/rtl/top/store_return.sv", "build/eco/src/tb/model/jammer_model_pkg.sv", "build/eco/src/tb/jammer_tb_pkg.sv", "build/eco/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40, "instance": "dut.u_lane0",
+ "bench": {"top": "jammer_tb", "files": ["build/eco/src/rtl/top/apb_bridge.sv", "build/eco/src/rtl/top/apb_slave.sv", "build/eco/src/rtl/top/desc_table.sv", "build/eco/src/rtl/top/event_counters.sv", "build/eco/src/rtl/top/irq_ctrl.sv", "build/eco/src/rtl/top/jammer.sv", "build/eco/src/rtl/top/lane_config.sv", "build/eco/src/rtl/top/lane_reset.sv", "build/eco/src/rtl/top/store_port.sv", "build/eco/src/rtl/top/store_return.sv", "build/eco/src/tb/model/jammer_model_pkg.sv", "build/eco/src/tb/jammer_tb_pkg.sv", "build/eco/src/tb/link_checker.sv", "build/eco/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40, "instance": "dut.u_lane0",
               "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload"]},
  "spec": "doc/specification.rst", "model": "build/eco/src/tb/model/jammer_model_pkg.sv",
  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"], "platform": "ihp-sg13g2",

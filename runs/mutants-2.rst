@@ -58,8 +58,9 @@ Mutant                                     Why it lived                         
 =========================================  ===========================================  ==========================================
 top ``lane_reader.sv:37`` loader address   loader and body reads met only at residue    prim: loads beside body reads at
 bit 1 stuck at 1                           3, where the bit is 1 anyway                 residues 3, 0 and 1 (caught)
-top ``apb_bridge.sv:67`` ready stuck at 1  shows only when a core access outlives a     none yet
-                                           short APB reset
+top ``apb_bridge.sv:67`` ready stuck at 1  shows only when a core access outlives a     reset_apb: minimum APB reset in each
+                                           short APB reset                              cycle of a store access at a busy bank
+                                                                                        (survives, no input reaches it)
 top ``reset_sync.sv:13`` APB stage 1       moves the first access after an APB reset    none, the specification allows either
 stuck at 1                                 one edge earlier                             edge
 top ``lane_decision.sv:81`` response       every frame fetch is answered after the      none, no input separates them
@@ -101,10 +102,72 @@ twelve runs take 8.8 s together in Verilator, and coverage of the top's RTL
 is 100% of lines (1287) and of branches (652). ``make bench-sim`` passes all
 twelve runs in the four-state simulator.
 
+APB ready flag at the minimum APB reset
+---------------------------------------
+
+The survivor at ``apb_bridge.sv:67`` holds the core side's ready flag at 1,
+so the bridge runs again from the edge at which its synchronized copy of
+``apb_rst_n`` rises, even while an access abandoned by the APB reset is
+still on the register bus. In the design the flag stays low until that
+access is answered, and its answer is discarded. The ``reset_apb`` run now
+asserts an APB reset of the minimum length in each ``core_clk`` cycle of a
+store access while four lanes read the same bank (record *Bench: frames
+without EOF, primitive rules inside frames, APB reset at a busy bank*). The
+mutant still survives, because no input reaches it at that length. The
+cycle counts are as follows.
+
+Count ``core_clk`` edges from the one at which the bridge issues the access
+(edge 0). The store port takes it at edge 2 and the bank serves it after
+waiting W cycles. The bank output register is loaded at edge 4+W, the answer
+is registered at 5+W, and the bridge sees it in the cycle that ends at edge
+6+W. Let F be the edge at which the synchronized APB reset falls and R the
+one at which it rises. An access can only be issued while the bridge runs,
+so it is issued at F or before. The mutant differs only if the answer comes
+in a cycle that starts at R or later, which needs 5+W >= R - F.
+
+=====================================================  ================
+Quantity                                               Cycles
+=====================================================  ================
+minimum APB reset, 100 ns over 9.411 ns                10.6
+R - F, both ends passed through two flops              10 or 11
+bank wait needed, W >= R - F - 5                       5 or more
+bank wait that the lanes can cause                     at most 4
+=====================================================  ================
+
+A bank waits for an APB access only in cycles whose owner lane has a request
+there, and each lane owns one cycle in four. Five blocked cycles in a row
+therefore need one lane to be served twice at the bank 4 cycles apart. Body
+reads of one lane reach a bank once in 16 cycles. The primitive loader works
+one rule at a time and sends its store read after the descriptor fetch, so
+one lane's loader reads lie at least 10 cycles apart, and the loader does not
+read while that lane substitutes. With all four lanes reading one bank the
+access waits at most 4 cycles, one short of the 5 needed. The ``slots`` run
+agrees at the pins: a store access while four lanes substitute takes at most
+239.0 ns against 199.0 ns with idle lanes, two ``apb_clk`` cycles or about 4
+core cycles more.
+
+The minimum reset length alone does not rule the case out. The APB wait bound
+in the Link jammer specification, section "APB wait bound", allows 16 cycles
+at a bank, on the assumption that one lane's loader reads come 4 cycles
+apart. The loader of this RTL never reads that often, and that is what keeps
+the case out of reach.
+
+Even where the answer came after R, the mutant would show at the pins in
+only two ways. The first access that succeeds after the reset can move one
+``apb_clk`` edge earlier, which section "First transfer after a reset" allows
+(A5 or later). A wrong read needs the stale acknowledge to reach the APB
+half after that half sees the ready flag, at A4 or later, because an
+acknowledge that arrives earlier is dropped. Half of the sweep's trials
+therefore read ID with its setup phase sampled at A5, in place of the access
+in the first cycle after the reset. The sweep was also run outside the bench
+with the APB reset shortened to 40, 60, 70 and 80 ns, and at 40 and 100 ns
+with the read at each of edges 3 to 7. The mutant survived every variant.
+Only the first effect was seen (trial 302 at every length tried, an ID read
+at A5 that succeeded with the mutant and ended with PSLVERR in the design).
+
 Not covered
 -----------
 
 The loader's pass phase and its enable-to-load window need a model that
-times the loader. The APB ready mutant needs an access that outlives a short
-APB reset, which no case sends yet. A frame without EOF is still not counted
-as a frame error by the model, which no case relies on.
+times the loader. The APB ready mutant needs a store access that waits 5
+cycles or more at its bank, which no input reaches on this RTL (see above).

@@ -4,17 +4,17 @@
 import json
 import re
 import sys
+import tomllib
 
 changes_path, config_path = sys.argv[1], sys.argv[2]
 
-# Read the cells that the ECO removes or moves and the flops that it adds, one name a line
+# Read the cells that the ECO removes or moves and the flops that it adds
 try:
-    with open(changes_path) as stream:
-        lines = stream.read().splitlines()
-except OSError as error:
-    print(f"frozen except: FAIL cannot read {changes_path}: {error.strerror}")
+    with open(changes_path, "rb") as stream:
+        names = sorted(set(tomllib.load(stream)["except"]))
+except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+    print(f"frozen except: FAIL cannot read the except list of {changes_path}: {error}")
     sys.exit(1)
-names = sorted({line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")})
 
 # Replace the except line of the [frozen] table
 with open(config_path) as stream:
