@@ -21,9 +21,10 @@ ECO_JAMMER_ENV := NETLIST=$(JAMMER_NETLIST) SDC=$(JAMMER_FLOW_SDC) MACRO_LEFS="$
 ECO_JAMMER_INPUTS := $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(ECO_LANE_LEF) $(ECO_LANE_LIBS)
 
 # Lane abstract against the one the top was routed on
-$(ECO_JAMMER)/abstract.checked: $(LANE_LEF) $(ECO_LANE_LEF) scripts/eco_abstract.py
+$(ECO_JAMMER)/abstract.checked: $(LANE_LEF) $(ECO_LANE_LEF) $(JAMMER_FINAL).def $(JAMMER_FINAL).gds scripts/eco_abstract.py
 	@mkdir -p $(dir $@)
-	@python3 scripts/eco_abstract.py $(LANE_LEF) $(ECO_LANE_LEF) | tee $(ECO_JAMMER)/abstract.log
+	@$(PYTHON_EXE) scripts/eco_abstract.py $(LANE_LEF) $(ECO_LANE_LEF) $(JAMMER_FINAL).def $(JAMMER_FINAL).gds \
+	    | tee $(ECO_JAMMER)/abstract.log
 	@touch $@
 
 # One stage of the top's ECO
@@ -82,7 +83,14 @@ $(ECO_JAMMER_FINAL).gds: $(ECO_JAMMER_FINAL).def $(ECO_LANE_GDS) scripts/gds_mer
 	tail -1 $(ECO_JAMMER)/gds.log; \
 	echo "layout: eco jammer GDS took $$(( $$(date +%s) - start )) s"
 
-eco-jammer-final: $(ECO_JAMMER_FINAL).gds $(ECO_JAMMER_FINAL).v $(ECO_JAMMER_SPEFS) $(ECO_JAMMER_LAYOUT)/final_timing.rpt
+# Released top before fill, where the top's ECO starts, as the frozen start
+$(ECO_JAMMER)/start.def: $(JAMMER_LAYOUT)/eco.odb flow/jammer/eco_start.tcl
+	@mkdir -p $(dir $@)
+	@INPUT=$< OUTPUT=$@ $(ROUTER) flow/jammer/eco_start.tcl > $(ECO_JAMMER)/start.log 2>&1 \
+	    || { tail -20 $(ECO_JAMMER)/start.log; rm -f $@; exit 1; }
+
+eco-jammer-final: $(ECO_JAMMER_FINAL).gds $(ECO_JAMMER_FINAL).v $(ECO_JAMMER_SPEFS) $(ECO_JAMMER_LAYOUT)/final_timing.rpt \
+    $(ECO_JAMMER)/start.def
 	@cat $(ECO_JAMMER_LAYOUT)/final_timing.rpt
 
 # Both levels of release 1.1

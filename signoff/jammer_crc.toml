@@ -105,8 +105,13 @@ from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
 # ECO on the 1.0 routed top
+#
+# The top's ECO starts from the 1.0 routed database before fill and places
+# the fill again, so that database is the start. Where the ECO lane's views
+# leave nothing to repair, the final DEF equals the 1.0 final DEF byte for
+# byte, which sign-off refuses as a start.
 [frozen]
-start = "build/jammer/final.def"
+start = "build/eco/jammer/start.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO lane's views can leave hold to repair at the lane boundary, which adds buffers and sizes cells on the top's own nets"
 

@@ -1,0 +1,4 @@
+# Released top before fill
+
+read_db $::env(INPUT)
+write_def $::env(OUTPUT)
