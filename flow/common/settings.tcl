@@ -12,6 +12,7 @@ set_dont_use {
 # Options that depend on the router, which its hook file may change
 set clock_tree_options {}
 set abstract_options {-bloat_occupied_layers}
+set eco_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }

@@ -362,9 +362,11 @@ proc output_buffer {port} {
 
 # Clock tree leaf near a place, under a port or a clock gate
 #
-# A leaf with fewer than 8 sinks takes the register as it is. Where none has
-# room, a new leaf buffer of the nearest leaf's size is hung on that leaf's
-# parent.
+# The nearest leaf with fewer than 8 sinks takes the register, within 150 um.
+# Where none has room, a new leaf buffer of the nearest leaf's size is hung on
+# the nearest net that drives leaf buffers and has room itself, so that the
+# new leaf stands at the depth of the others and no net of the tree passes
+# the fanout limit.
 proc clock_leaf {reference place} {
     set block [ord::get_db_block]
     lassign $reference kind name
@@ -376,24 +378,30 @@ proc clock_leaf {reference place} {
         error "clock reference $reference is not understood"
     }
     set leaves {}
+    set parents {}
     set nets [list $root]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set sinks 0
+        set buffers {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
-                lappend nets [[$inst getFirstOutput] getNet]
+                lappend buffers [[$inst getFirstOutput] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
                 incr sinks
             }
         }
+        lappend nets {*}$buffers
         if {$sinks > 0} {
             lappend leaves $net
+        }
+        foreach child $buffers {
+            dict set parents $child $net
         }
     }
     set best ""
@@ -412,20 +420,40 @@ proc clock_leaf {reference place} {
     if {$nearest eq ""} {
         error "no clock tree leaf under $reference"
     }
-    if {$best ne "" && $best_distance < 3 * $nearest_distance + 50 * $::dbu} {
+    if {$best ne "" && $best_distance < 150 * $::dbu} {
         return $best
     }
 
-    # Hang a new leaf buffer on the nearest leaf's parent
-    foreach iterm [$nearest getITerms] {
+    # Find the nearest net with room that drives leaf buffers
+    set parent ""
+    foreach net $leaves {
+        if {![dict exists $parents $net]} {
+            continue
+        }
+        set candidate [dict get $parents $net]
+        if {[load_count $candidate] >= $::fanout_limit} {
+            continue
+        }
+        set gap [distance [net_anchor $net] $place]
+        if {$parent eq "" || $gap < $parent_distance} {
+            set parent $candidate
+            set parent_distance $gap
+            set sibling $net
+        }
+    }
+    if {$parent eq ""} {
+        error "no clock tree net with room for a new leaf under $reference"
+    }
+
+    # Hang a new leaf buffer, as big as its sibling's, on that net
+    foreach iterm [$sibling getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
     }
-    set parent [[$driver findITerm A] getNet]
     set name "eco_clkbuf_[incr ::clock_buffer_count]"
     set buffer [create_cell $name [[$driver getMaster] getName]]
-    $buffer setLocation {*}[$driver getLocation]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     lappend ::new_cells $buffer
     [$buffer findITerm A] connect $parent
@@ -628,7 +656,7 @@ proc repair_new_logic {start_cells start_nets} {
     # otherwise shifts them to make room for its buffers.
     with_released_fixed $start_cells {
         repair_design
-        repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -skip_cell_moves -skip_placing_again -skip_last_gasp
+        repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -skip_last_gasp {*}$::eco_repair_options
     }
     foreach object $held {
         $object setDoNotTouch 0
