@@ -414,7 +414,10 @@ insertion (untouched), and four lanes at once (no shared state).
      - serious
      - The hold applies to SATA alone. A SAS CRC dword beyond the look-ahead
        leaves as received and pulses event 7, as in release 1.0.
-     - COVER_H1
+     - Bench run ``sas`` (release 1.1 bench): XOR frames with the ``crc``
+       bit and 6, 7, 8, 9 and 40 primitives after the CRC dword on every
+       lane; event 7 must rise by exactly 3 and the frames must match the
+       model.
    * - H2
      - The patch changed the RTL alone, and the bench still expected the
        kept CRCs and event 7 of release 1.0.
@@ -422,7 +425,13 @@ insertion (untouched), and four lanes at once (no shared state).
      - The bench change is part of the same patch: the model holds the
        dword as the specification says, and the runs send the distances
        and runs listed below.
-     - COVER_H2
+     - Bench run ``sata``: EOF distances of 8, 9, 25 and 200 slots, with
+       ALIGN pairs, CONT filler and 12-in-17 input gaps inside the run, runs
+       between data dwords, back-to-back frames and an inserted ALIGN pair,
+       on all four lanes at once. The link checker on every lane output
+       decodes the stream as a receiver and checks CRC, filler, ALIGN pairs,
+       fill words and the FIFO limit. Record *Bench: the CRC hold of release
+       1.1*.
    * - H3
      - SATA frame aborted by SYNC: ``SOF D0..D5 HOLDA HOLDA CONT f x12
        SYNC SYNC CONT f x12 X_RDY X_RDY CONT f x12 SOF`` left D5 between
@@ -430,7 +439,9 @@ insertion (untouched), and four lanes at once (no shared state).
      - minor
      - SYNC ends a run, so the held dword leaves before it, inside the
        aborted frame.
-     - COVER_H3
+     - Bench run ``sata``: a run that ends in two or four SYNCs and then a
+       new SOF, and a held CRC whose release waits until a SYNC and the EOF
+       are both in sight (it leaves unchanged, and event 7 pulses).
    * - H4
      - The documents said that release 1.0 kept a CRC whose EOF came more
        than 8 slots after it (8 cycles is right: ``CRC HOLDA - HOLDA -
@@ -449,4 +460,6 @@ insertion (untouched), and four lanes at once (no shared state).
      - minor
      - The frame then leaves with the received CRC, and event 7 pulses at
        its EOF.
-     - COVER_H5
+     - No bench case sends a run that ends before the held dword can leave,
+       since the stated input limits rule it out. It is listed as open in
+       the README.

@@ -163,3 +163,13 @@ specification does not require it. A primitive rule whose PRIM operand is
 not a valid primitive, inside a frame, is not sent. The SATA cases put
 R_IP and HOLDA inside frames and do not combine a primitive rule with a HOLD
 and CONT run.
+
+Where the cases live
+--------------------
+
+The released bench stays as it is, so that release 1.0 still builds and signs
+off. These cases are part of the release 1.1 bench in the ECO patch
+(``eco/crc_hold/crc_hold.patch``), together with the cases of the CRC hold
+(record *Bench: the CRC hold of release 1.1*). There the link checker's fill
+rule is left out while the rest of the cut frame arrives without its SOF,
+since those data dwords stand outside any frame on purpose.

@@ -362,7 +362,8 @@ proc output_buffer {port} {
 
 # Clock tree leaf near a place, under a port or a clock gate
 #
-# The nearest leaf with fewer than 8 sinks takes the register, within 150 um.
+# The nearest leaf with fewer than 8 sinks and no buffer below it takes the
+# register, within 60 um.
 # Where none has room, a new leaf buffer of the nearest leaf's size is hung on
 # the nearest net that drives leaf buffers and has room itself, so that the
 # new leaf stands at the depth of the others and no net of the tree passes
@@ -397,7 +398,7 @@ proc clock_leaf {reference place} {
             }
         }
         lappend nets {*}$buffers
-        if {$sinks > 0} {
+        if {$sinks > 0 && ![llength $buffers]} {
             lappend leaves $net
         }
         foreach child $buffers {
@@ -420,7 +421,7 @@ proc clock_leaf {reference place} {
     if {$nearest eq ""} {
         error "no clock tree leaf under $reference"
     }
-    if {$best ne "" && $best_distance < 150 * $::dbu} {
+    if {$best ne "" && $best_distance < 60 * $::dbu} {
         return $best
     }
 

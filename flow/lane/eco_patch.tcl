@@ -33,6 +33,7 @@ global_route -start_incremental
 
 # Read the edits
 set edits {}
+set pending_clocks {}
 set input [open $::env(PATCH)]
 foreach line [split [read $input] "\n"] {
     if {$line ne "" && [string index $line 0] ne "#"} {
@@ -98,9 +99,7 @@ foreach edit $edits {
             puts "lane eco: port $port takes its new cone through [$buffer getName]"
         }
         clock {
-            lassign $edit - name reference
-            set inst [$block findInst $name]
-            [$inst findITerm CLK] connect [clock_leaf $reference [inst_center $inst]]
+            lappend pending_clocks [lrange $edit 1 2]
         }
     }
 }
@@ -140,6 +139,14 @@ global_connect
 
 # Place the new cells among the fixed released ones and route them globally
 place_new_cells $start_cells
+
+# Clock each new register from a leaf beside the place that it took
+foreach pending $pending_clocks {
+    lassign $pending name reference
+    set inst [$block findInst $name]
+    [$inst findITerm CLK] connect [clock_leaf $reference [inst_center $inst]]
+}
+legalize_new_cells $start_cells
 puts "lane eco: [llength [moved_released $start_cells]] released cells moved by placement"
 set rerouted [clear_changed_wires $start_nets]
 global_route -end_incremental
