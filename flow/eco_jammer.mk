@@ -20,7 +20,9 @@ ECO_JAMMER_ENV := NETLIST=$(JAMMER_NETLIST) SDC=$(JAMMER_FLOW_SDC) MACRO_LEFS="$
     MACRO_LIBS="$(ECO_JAMMER_MACRO_LIBS)" CORNERS="slow fast"
 ECO_JAMMER_INPUTS := $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(ECO_LANE_LEF) $(ECO_LANE_LIBS)
 
-# Lane abstract against the one the top was routed on
+# Lane abstract against the one the top was routed on, read with KLayout's module
+PYTHON_EXE ?= python3
+
 $(ECO_JAMMER)/abstract.checked: $(LANE_LEF) $(ECO_LANE_LEF) $(JAMMER_FINAL).def $(JAMMER_FINAL).gds scripts/eco_abstract.py
 	@mkdir -p $(dir $@)
 	@$(PYTHON_EXE) scripts/eco_abstract.py $(LANE_LEF) $(ECO_LANE_LEF) $(JAMMER_FINAL).def $(JAMMER_FINAL).gds \
