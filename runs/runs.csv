@@ -37,3 +37,7 @@ closure-1,2026-12-23,25d3d1e,lane,sign-off (whole run with --record: PASS),1.044
 closure-1,2026-12-23,25d3d1e,jammer,sign-off (whole run with --record: PASS),1.526,0.000,0.090,0,0,590320,34090
 release-1.0,2026-12-23,be53270,lane,sign-off (make signoff whole run and --release: PASS),1.044,0.000,0.065,0,0,567930,23034
 release-1.0,2026-12-23,be53270,jammer,sign-off (make signoff whole run and --release: PASS; first --release pass failed without the lane's run),1.526,0.000,0.090,0,0,590320,34090
+eco-lane-3,2026-12-23,eco-stage,lane,ECO route (first patch; equivalence undecided),-2.133,-155.300,0.012,0,0,,
+eco-lane-5,2026-12-23,eco-stage,lane,ECO route (CRC register as released; equivalence proved),-1.438,-38.600,0.035,0,0,,
+eco-lane-6,2026-12-23,da2cad3,lane,ECO route and sign-off (clocks and mutants failed),1.052,0.000,0.055,0,0,591099,
+eco-lane-9,2026-12-23,28b9ca5,lane,ECO route (clocks after placement; clocks electrical slack frozen PASS),0.885,0.000,0.068,0,0,591338,
