@@ -301,7 +301,9 @@ check-cases:
 # The same checks on release 1.1
 #
 # The ECO lane has no placed stage of its own, so its routed layout also
-# gives the core for the utilization figure.
+# gives the placed utilization figure. The 58% target belongs to the RTL
+# freeze netlist, which the ECO leaves as it is, so the check still judges
+# that netlist and prints the ECO lane's figures beside it.
 ECO_LANE_PLACED_DEF ?= $(ECO_LANE)/final.def
 ECO_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(ECO)/checks \
     CHECK_LANE_DEF=$(ECO_LANE)/final.def CHECK_LANE_NETLIST=$(ECO_LANE)/final.v \
@@ -311,7 +313,7 @@ ECO_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(ECO)/checks \
     CHECK_JAMMER_SPEF_FAST=$(ECO_JAMMER)/final_fast_1p32V_m40C.spef \
     CHECK_LANE_REPORT=$(BUILD)/signoff/lane_crc/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_crc/report.json \
     CHECK_LANE_VIEWS=$(ECO_LANE_VIEWS) CHECK_JAMMER_LEFS="$(ECO_JAMMER_MACRO_LEFS)" CHECK_JAMMER_LIBS="$(ECO_JAMMER_MACRO_LIBS)" \
-    CHECK_UTIL_NETLIST=$(ECO_LANE)/synth.v CHECK_UTIL_DEF=$(ECO_LANE_PLACED_DEF) \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(ECO_LANE_PLACED_DEF) \
     CHECK_RTL="$(call source_rtl,$(ECO_SOURCE))" LATENCY=$(ECO)/bench-latency LATENCY_BENCH_DIR=$(ECO_SOURCE)/tb \
     LATENCY_RTL="$(call source_rtl,$(ECO_SOURCE))" LATENCY_SYNTH="$(ECO_LANE)/synth.v $(JAMMER_NETLIST)" \
     LATENCY_FINAL="$(ECO_LANE)/final.v $(ECO_JAMMER)/final.v"

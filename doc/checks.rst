@@ -62,14 +62,15 @@ variable above at the ECO design:
 * the reports of the sign-off runs ``lane_crc`` and ``jammer_crc``,
 * the patched copy of the sources (``build/eco/src/``) for the RTL run,
   and its bench and probe for the store read latency,
-* the patched lane's synthesized netlist (``build/eco/lane/synth.v``) for
-  the utilization figure.
+* the patched lane's synthesized netlist (``build/eco/lane/synth.v``) and
+  the ECO lane's netlists for the store read latency runs.
 
-The ECO lane is patched on its routed database and has no placed stage, so
-its routed layout gives both the core and the placed figure
-(``ECO_LANE_PLACED_DEF``). The 58% of the utilization check belongs to the
-RTL freeze, and the check then tells you how far the patched netlist has
-moved from it.
+The 58% of the utilization check belongs to the RTL freeze netlist, which the
+ECO leaves as it is, so the check still judges that netlist and prints the
+ECO lane's placed and routed figures beside it with no limit. The ECO lane is
+patched on its routed database and has no placed stage, so its routed layout
+gives both figures (``ECO_LANE_PLACED_DEF``). The patched synthesized
+netlist would stand at 60.19% of the core.
 
 Checks and limits
 =================

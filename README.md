@@ -64,42 +64,64 @@ Open at this release: see "Open items and known weaknesses" below.
 
 ## Release 1.1
 
-Release 1.1 changes the lane's CRC path as an ECO on the routed 1.0
-databases. The 1.0 RTL, bench and flow stay as they are, and `make
-lane-final jammer-final` still rebuilds the 1.0 databases. The change to
-`rtl/` and `tb/` is the patch `eco/crc_hold/crc_hold.patch`, which make
-applies to a copy in `build/eco/src/`.
+Release 1.1 changes one behaviour of the lane. An XOR frame with the
+descriptor's `crc` bit now leaves SATA with the CRC recomputed over the
+emitted data whatever the run of HOLD, HOLDA, CONT, filler and ALIGN between
+its CRC dword and its EOF. The output path holds the candidate dword back,
+sends a repeat of the run's primitive in its slot and in place of CONT and
+filler, and sends the dword, or its new CRC, once the end of the run is in
+sight (*Link jammer specification*, section "Recomputed CRC behind a run",
+with the Serial ATA rules that it rests on). Event 7 then pulses only for a
+cut body, and in SAS, whose primitives inside a frame can be neither
+repeated nor dropped, for a CRC beyond the look-ahead as in release 1.0.
+Throughput, the store read latency, the lane's ports and the port budgets are
+unchanged. Release 1.0 behaves as before, and `doc/interface.rst` says where
+the two differ.
+
+The change is an ECO on the routed 1.0 databases. The 1.0 RTL, bench and
+flow stay as they are, and `make lane-final jammer-final` still rebuilds the
+1.0 databases. The change to `rtl/` and `tb/` is the patch
+`eco/crc_hold/crc_hold.patch`, which make applies to a copy in
+`build/eco/src/`. It holds the output path's change and the release 1.1
+bench: the model of the hold, the new cases, a link checker on every lane
+output, and the cases that close the three verification holes listed at 1.0.
 
 | Part | Where | Target |
 |---|---|---|
 | Patched copy of the sources | `build/eco/src/` | `make eco-source` |
+| Patched lane, synthesized as the 1.0 lane | `build/eco/lane/synth.v` | `make eco-lane-synth` |
 | ECO lane on the 1.0 routed lane, with its views | `build/eco/lane/` | `make eco-lane-final eco-lane-views` |
 | ECO top on the 1.0 routed top, with the ECO lane's views | `build/eco/jammer/` | `make eco-jammer-final` |
 | Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` |
 | Project checks | `build/eco/checks/` | `make eco-checks` |
 | Hand-off views | `build/eco/handoff/` | `make eco-handoff` |
 
-The top is not laid out again. Its ECO starts from the 1.0 database before
-fill, times it at the slow and fast corners with the ECO lane's views, and
-repairs only what misses, with the 1.0 ECO script (`flow/jammer/eco.tcl`).
-The 1.0 fill stage then runs on the result. Where nothing misses, the ECO top
-equals the 1.0 top, and each lane of its GDS holds the ECO lane's GDS. Before
-the ECO, `scripts/eco_abstract.py` compares the ECO lane's abstract with the
-one that the top was routed on, and stops on a moved pin, another outline or
-a new obstruction.
+The lane's ECO (record `runs/eco-lane-1.rst`) carries the cones of the 43
+changed registers of the output path into the routed lane, adds 141 scan
+flops stitched into the chains and hung on the clock tree, sweeps the gates
+left dead, places the new cells with every released cell fixed and routes
+the changed nets incrementally. No floorplan, placement or route is made
+again. Sign-off counts 1,892 cells added, 126 removed, 0 resized, 0 moved and
+3,032 nets rerouted. The top is not laid out again: its ECO starts from the
+1.0 database before fill, times it with the ECO lane's views, and repairs
+only what misses. Nothing missed, so the 1.1 top's DEF equals the 1.0 top's,
+and each lane of its GDS holds the ECO lane's GDS. Before that,
+`scripts/eco_abstract.py` compares the ECO lane's abstract with the one that
+the top was routed on: outline and pins must be equal, and no wire of the
+top may lie within 210 nm of an obstruction that grew.
 
-Both ECO configurations keep the locked limits of their level and add a
-`[frozen]` table against the 1.0 routed DEF and goals on the size of the
-ECO. `designs/lane_crc.json` and `designs/jammer_crc.json` list the patched
-copy and are written by `make designs`. The lane's frozen exceptions are
-written into `signoff/lane_crc.toml` by `make eco-frozen-except` from the
-list of removed, moved and added cells that the lane's ECO stage leaves in
-`build/eco/lane/frozen_except.txt`.
+Both ECO configurations include the locked limits of their level unchanged
+and add a `[frozen]` table and goals on the size of the ECO. The lane's table
+keeps ports, pins, pin order, outline, placement and clock tree against the
+1.0 routed DEF, with the removed cells, the added flops and the added clock
+leaf buffers under `except` (written by `make eco-frozen-except` from the
+list that the ECO stage leaves in `build/eco/lane/frozen_except.toml`). The
+top's table keeps ports, logic, placement, clock tree, pins, pin order and
+outline against the 1.0 routed top before fill, where its ECO starts.
+Sign-off refuses a start that equals the final DEF byte for byte, which the
+1.0 final DEF does here.
 
-Release 1.1 is not signed off. Until the lane's ECO stage is in the
-repository, `flow/eco_standin.mk` fills `build/eco/lane/` with copies of the
-1.0 lane, so that the rest of the release can be run. Those copies are not
-an ECO lane.
+RELEASE_11_STATUS
 
 ## Targets and results
 
@@ -169,16 +191,32 @@ weak, and listed so that they are not lost:
   bench that binds inside the design, so the measured latency comes from
   `make bench-latency` with a probe beside the bench, and not from sign-off's
   own run. The measured worst case is 7 cycles.
-* The reference model does not count a frame without an EOF as a frame
-  error, and does not model a primitive rule that replaces a primitive
-  inside a frame. No bench case sends either.
+* Release 1.0's bench does not count a frame without an EOF as a frame
+  error, and no case sends a primitive rule that replaces a primitive inside
+  a frame. The release 1.1 bench in the patch models and sends both
+  (`runs/bench-3.rst`); on the released RTL they pass, so no design defect
+  was found.
 * Mutants that no input of the bench separates, or that need a model that
   times the primitive loader, are listed with their reasons in
-  `runs/mutants-2.rst`; the APB ready mutant needs an access that outlives a
-  short APB reset, which no case sends yet.
-* The SATA CRC look-ahead is a limit of the frozen pipeline: a frame with XOR
-  and the CRC recompute bit whose EOF leaves more than 8 cycles after its CRC
-  keeps the received CRC, and the lane reports it on event 7.
+  `runs/mutants-2.rst`. The APB ready mutant still survives. It changes an
+  outcome only when a store access cut by an APB reset waits 5 cycles or
+  more at its bank, and this RTL's primitive loader reads at least 10 cycles
+  apart, so four substituting lanes hold a bank for 4 cycles at most. The
+  specification's own wait bound (16 cycles) does not rule the case out.
+* In release 1.0 an XOR frame with the `crc` bit whose EOF leaves more than
+  8 cycles after its CRC dword keeps the received CRC, and the lane reports
+  it on event 7. Release 1.1 closes this for SATA. SAS keeps it, because its
+  primitives inside a frame each count.
+* Release 1.1: a held dword whose run ends before it can leave (outside the
+  input limits that the specification states) is lost, and event 7 pulses.
+  No bench case sends it. A frame aborted by SYNC leaves its held dword
+  before the SYNC.
+* Release 1.1: the lane's ECO classifies registers by random patterns and a
+  list read from the patch, and only equivalence finds a register that both
+  miss. Changed cones are copied whole. New loads on a buffer tree without a
+  net that has room go on its root. Antennas on the new wires are checked
+  and not repaired (none were found). The cone script and its two stops have
+  no failing case in `tests/cases/`.
 * The top's own logic is about 20,400 cells against the plan's 11,000. The
   specification gives the corrected size and its cause.
 * The flow's final report leaves `scan_en` free and so times it into the
