@@ -244,6 +244,7 @@ check-cases:
 	@$(BAD_INPUTS) ir-reports $(CASES)
 	@$(BAD_INPUTS) plain-flop $(CHECK_LANE_NETLIST) $(CASES)/lane_plain_flop.v
 	@$(BAD_INPUTS) moved-pin $(LANE_LEF) $(CASES)/lane_moved_pin.lef
+	@$(BAD_INPUTS) grown-obstruction $(LANE_LEF) $(CASES)/lane_grown_obstruction.lef
 	@unexpected=0; \
 	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
 	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
@@ -266,12 +267,18 @@ check-cases:
 	else \
 	    echo "cases: FAIL the floorplan check failed without its outline message"; unexpected=$$((unexpected + 1)); \
 	fi; \
-	echo "cases: lane abstract of the ECO with $(CASES)/lane_moved_pin.lef"; \
-	if python3 scripts/eco_abstract.py $(LANE_LEF) $(CASES)/lane_moved_pin.lef > $(CASES)/lane_moved_pin.log 2>&1; then \
-	    echo "cases: FAIL the abstract comparison passed a lane with a moved pin"; unexpected=$$((unexpected + 1)); \
-	else \
-	    grep -m 2 -E "^abstract: (pin|FAIL)" $(CASES)/lane_moved_pin.log | sed 's/^/    /'; \
-	fi; \
+	for pair in "lane_moved_pin:pin .* differs" "lane_grown_obstruction:a top wire on Metal"; do \
+	    name=$${pair%%:*}; message=$${pair#*:}; \
+	    echo "cases: lane abstract of the ECO with $(CASES)/$$name.lef"; \
+	    if $(PYTHON_EXE) scripts/eco_abstract.py $(LANE_LEF) $(CASES)/$$name.lef $(JAMMER_FINAL).def $(JAMMER_FINAL).gds \
+	        > $(CASES)/$$name.log 2>&1; then \
+	        echo "cases: FAIL the abstract comparison passed $$name"; unexpected=$$((unexpected + 1)); \
+	    elif grep -qE "^abstract: $$message" $(CASES)/$$name.log; then \
+	        grep -m 1 -E "^abstract: $$message" $(CASES)/$$name.log | sed 's/^/    /'; \
+	    else \
+	        echo "cases: FAIL the abstract comparison failed $$name without its message"; unexpected=$$((unexpected + 1)); \
+	    fi; \
+	done; \
 	case=0; \
 	while read -r check overrides; do \
 	    case=$$((case + 1)); \

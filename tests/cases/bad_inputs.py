@@ -159,6 +159,20 @@ def moved_pin(lef_file, output):
     write(output, text[:found.start(2)] + moved + text[found.end(5):])
 
 
+def grown_obstruction(lef_file, output):
+    """Cover the band along the north edge of an abstract on Metal2 to Metal4, where the top reaches its pins."""
+    text = read(lef_file)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    obstructions = re.search(r"^\s*OBS\n", text, re.M)
+    if size is None or obstructions is None:
+        sys.exit("cases: no size or obstruction section in " + lef_file)
+    width, height = (float(value) for value in size.groups())
+    band = "".join(f"    LAYER {layer} ;\n      RECT 0.000 {height - 3.0:.3f} {width:.3f} {height:.3f} ;\n"
+                   for layer in ("Metal2", "Metal3", "Metal4"))
+    print(f"cases: Metal2 to Metal4 obstructed over the north 3 um of {width} um")
+    write(output, text[:obstructions.end()] + band + text[obstructions.end():])
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -171,6 +185,7 @@ COMMANDS = {
     "early-clock": early_clock,
     "plain-flop": plain_flop,
     "moved-pin": moved_pin,
+    "grown-obstruction": grown_obstruction,
 }
 
 if __name__ == "__main__":
