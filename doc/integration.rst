@@ -179,6 +179,10 @@ their lengths follow the placement. The hand-off netlist of the top holds
 4,979 scan flops and that of the lane 6,305, which the chains above cover
 exactly. Write test patterns from the hand-off netlists.
 
+In release 1.1 the lane's ECO adds 141 scan flops, each stitched after its
+nearest neighbour, so lane chain 2c+1 holds 3,294 flops and chain 2c still
+3,152 (6,446 in the lane). The top's chains are unchanged.
+
 Power
 =====
 
@@ -219,8 +223,12 @@ everywhere except on the supply straps.
 Views
 =====
 
-``make handoff`` writes the views of both levels into ``build/handoff/``.
-The chip uses those of ``jammer``. Those of ``lane`` come with them, since
+``make handoff`` writes the views of both levels of release 1.0 into
+``build/handoff/`` and those of release 1.1 into ``build/eco/handoff/``, each
+with its own manifest. The chip uses those of ``jammer``. Release 1.1 keeps
+the outline, every pin and the port budgets of release 1.0, and its top is
+the 1.0 top with the ECO lane's GDS in each lane, so you can take its views
+in place of the 1.0 views without another change. Those of ``lane`` come with them, since
 the top is built on the lane's abstract and its budgets. The target needs the
 routed build of both levels and each level's parasitics at the three
 corners.
