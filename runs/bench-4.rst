@@ -100,6 +100,13 @@ early, the lane's mutants were 28 of 30 and 18 of 20. The one survivor in
 the new logic, the SYNC term of the end of a run, is caught by the SYNC
 before the EOF case. The other survivors are the four of release 1.0.
 
+A later case in ``sata`` holds a CRC dword on every lane whose only HOLDA in
+sight stands 1 to 8 cycles after it, behind an ALIGN pair and up to five
+cycles with ``phy_rx_valid`` low. It catches survivor 105 (the plan register's
+primitive test in ``look_repeat_found``) at 7 cycles on lanes 1 and 3, which
+put an ALIGN pair between the two HOLDAs. The lane's control mutants rise from
+17 to 18 of 20, with 28 of 30 over all.
+
 During the work, the run that ends in SYNC first failed (``sata``, 267.749
 us, lane 0, output 5887: the model sent a HOLDA repeat and the RTL the held
 dword 2 slots early). The specification was then settled so that a SYNC ends
