@@ -156,7 +156,7 @@ eco-lane-equiv: $(ECO_FINAL).v $(ECO_LANE)/synth.v
 eco-lane-picture: $(ECO_FINAL).def $(LANE_FINAL).def
 	@awk '/^COMPONENTS/,/^END COMPONENTS/' $(LANE_FINAL).def | grep -oE '^ *- [^ ]+' | awk '{print $$2}' | sort > $(ECO_LANE)/released_cells.txt
 	@awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_FINAL).def | grep -oE '^ *- [^ ]+' | awk '{print $$2}' | sort \
-	    | comm -13 $(ECO_LANE)/released_cells.txt - | grep -v '^FILLER' | sed 's/\\//g' > $(ECO_LANE)/added_cells.txt
+	    | comm -13 $(ECO_LANE)/released_cells.txt - | grep -v '^FILLER' > $(ECO_LANE)/added_cells.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PNG=$(ECO_LANE)/final.png HIGHLIGHT=$(ECO_LANE)/added_cells.txt \
 	    openroad -exit scripts/layout_picture.tcl
 
