@@ -25,8 +25,12 @@ foreach {control value} {
     lappend options -display_option [list $control $value]
 }
 
-# Highlight the cells named in a file, one a line, such as those an ECO added
+# Highlight the cells named in a file, one a line, such as those an ECO added,
+# over the cells alone
 if {[info exists ::env(HIGHLIGHT)]} {
+    foreach layer {Metal1 Metal2 Metal3} {
+        lappend options -display_option [list "Layers/$layer" false]
+    }
     set input [open $::env(HIGHLIGHT)]
     set names [split [string trim [read $input]] "\n"]
     close $input
