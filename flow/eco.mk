@@ -151,13 +151,3 @@ eco-lane-equiv: $(ECO_FINAL).v $(ECO_LANE)/synth.v
 	CLOCKS=core_clk CONSTANTS="scan_en=0" REMOVE=scan_out $(EQUIV_NETLISTS) lane $(ECO_LANE)/synth.v $(ECO_FINAL).v $(ECO_LANE)/equiv
 
 .PHONY: eco-lane-equiv
-
-# Picture of the ECO lane, with the cells that the ECO added highlighted
-eco-lane-picture: $(ECO_FINAL).def $(LANE_FINAL).def
-	@awk '/^COMPONENTS/,/^END COMPONENTS/' $(LANE_FINAL).def | grep -oE '^ *- [^ ]+' | awk '{print $$2}' | sort > $(ECO_LANE)/released_cells.txt
-	@awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_FINAL).def | grep -oE '^ *- [^ ]+' | awk '{print $$2}' | sort \
-	    | comm -13 $(ECO_LANE)/released_cells.txt - | grep -v '^FILLER' > $(ECO_LANE)/added_cells.txt
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def PNG=$(ECO_LANE)/final.png HIGHLIGHT=$(ECO_LANE)/added_cells.txt \
-	    openroad -exit scripts/layout_picture.tcl
-
-.PHONY: eco-lane-picture

@@ -25,26 +25,6 @@ foreach {control value} {
     lappend options -display_option [list $control $value]
 }
 
-# Highlight the cells named in a file, one a line, such as those an ECO added,
-# over the cells alone
-if {[info exists ::env(HIGHLIGHT)]} {
-    foreach layer {Metal1 Metal2 Metal3} {
-        lappend options -display_option [list "Layers/$layer" false]
-    }
-    set input [open $::env(HIGHLIGHT)]
-    set names [split [string trim [read $input]] "\n"]
-    close $input
-    set block [ord::get_db_block]
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "layout picture: no cell $name to highlight"
-        }
-        gui::highlight_inst [$inst getName] 0
-    }
-    puts "layout picture: [llength $names] cells highlighted"
-}
-
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
 save_image -width $width {*}$options $::env(PNG)
 puts "layout picture: wrote $::env(PNG)"
