@@ -38,3 +38,42 @@ lane,setup_slack_ns,1.04391
 lane,synth_cells,17535
 lane,timed_endpoints,26380
 lane,wire_length_um,1.49545e+06
+jammer_crc,bench_cycles,20619
+jammer_crc,bench_lane_dwords_per_cycle,1
+jammer_crc,bench_lost_dwords,0
+jammer_crc,bench_read_latency_cycles,7
+jammer_crc,bench_store_dwords_per_cycle,4
+jammer_crc,bench_sustained_end_ns,329115
+jammer_crc,bench_sustained_start_ns,135059
+jammer_crc,cell_area_um2,590320
+jammer_crc,core_area_um2,7.98102e+06
+jammer_crc,die_area_um2,7.98102e+06
+jammer_crc,excepted_endpoints,350
+jammer_crc,exceptions,7
+jammer_crc,hold_slack_ns,0.090038
+jammer_crc,max_delays_ns,9
+jammer_crc,period_ns,9.411
+jammer_crc,power_mw,142.438
+jammer_crc,setup_slack_ns,1.52616
+jammer_crc,synth_cells,20371
+jammer_crc,timed_endpoints,26221
+jammer_crc,wire_length_um,5.22955e+06
+lane_crc,bench_cycles,20619
+lane_crc,bench_lane_dwords_per_cycle,1
+lane_crc,bench_lost_dwords,0
+lane_crc,bench_read_latency_cycles,7
+lane_crc,bench_store_dwords_per_cycle,4
+lane_crc,bench_sustained_end_ns,329115
+lane_crc,bench_sustained_start_ns,135059
+lane_crc,cell_area_um2,591338
+lane_crc,core_area_um2,891451
+lane_crc,die_area_um2,891451
+lane_crc,excepted_endpoints,0
+lane_crc,exceptions,1
+lane_crc,hold_slack_ns,0.068881
+lane_crc,period_ns,9.411
+lane_crc,power_mw,28.3555
+lane_crc,setup_slack_ns,0.88616
+lane_crc,synth_cells,18963
+lane_crc,timed_endpoints,26954
+lane_crc,wire_length_um,1.62931e+06

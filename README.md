@@ -121,7 +121,14 @@ outline against the 1.0 routed top before fill, where its ECO starts.
 Sign-off refuses a start that equals the final DEF byte for byte, which the
 1.0 final DEF does here.
 
-RELEASE_11_STATUS
+Release 1.1 is not yet released. At commit 28b9ca5, from clean checkouts,
+whole sign-off runs gave SIGNOFF PASS for `lane_crc` (ECO lane setup +0.886
+ns slow, hold +0.069 ns fast) and `jammer_crc` (setup +1.526 ns, hold
++0.090 ns), and for the released `lane` and `jammer` (record
+`runs/closure-1.1.rst`). The single `make signoff` run that covers all four
+configurations with the checks and the hand-off, and `signoff run
+--release` for both ECO configurations, have not been run. Release 1.0
+stays the signed-off release.
 
 ## Targets and results
 
