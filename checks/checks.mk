@@ -231,7 +231,7 @@ CASES := $(CHECKS)/cases
 CASE_TREE_DEF ?= $(BUILD)/lane/final.def
 BAD_INPUTS := python3 tests/cases/bad_inputs.py
 
-check-cases:
+check-cases: lane-place lane-final jammer-final eco-lane-synth
 	@mkdir -p $(CASES)
 	@echo "cases: building bad inputs in $(CASES)"
 	@$(BAD_INPUTS) broken-chain $(CHECK_LANE_NETLIST) $(CASES)/lane_broken_chain.v
@@ -245,6 +245,8 @@ check-cases:
 	@$(BAD_INPUTS) plain-flop $(CHECK_LANE_NETLIST) $(CASES)/lane_plain_flop.v
 	@$(BAD_INPUTS) moved-pin $(LANE_LEF) $(CASES)/lane_moved_pin.lef
 	@$(BAD_INPUTS) grown-obstruction $(LANE_LEF) $(CASES)/lane_grown_obstruction.lef
+	@$(BAD_INPUTS) unlisted-register $(ECO_LISTED) u_tx.u_output.frame_replaced $(CASES)/eco_unlisted.txt
+	@$(BAD_INPUTS) unknown-register $(ECO_LISTED) u_tx.u_output.no_such_register $(CASES)/eco_unknown.txt
 	@unexpected=0; \
 	if ! $(BAD_INPUTS) early-clock $(CASE_TREE_DEF) 'evt\[1\]$$_DFF_PN0_' $(CASES)/lane_early_clock.def; then \
 	    echo "cases: FAIL no lane with a clock tree in $(CASE_TREE_DEF), so the skew case cannot run"; \
@@ -277,6 +279,22 @@ check-cases:
 	        grep -m 1 -E "^abstract: $$message" $(CASES)/$$name.log | sed 's/^/    /'; \
 	    else \
 	        echo "cases: FAIL the abstract comparison failed $$name without its message"; unexpected=$$((unexpected + 1)); \
+	    fi; \
+	done; \
+	for pair in "eco_unlisted:error: u_tx.u_output.frame_replaced.* changed on the patterns but is not listed" \
+	            "eco_unknown:error: listed register u_tx.u_output.no_such_register is not in the patched netlist"; do \
+	    name=$${pair%%:*}; message=$${pair#*:}; \
+	    echo "cases: ECO cones with the list $(CASES)/$$name.txt"; \
+	    rm -f $(CASES)/$$name.tcl; \
+	    if tclsh scripts/eco_cones.tcl $(ECO_LANE)/synth.v $(LANE_FINAL).v $(CASES)/$$name.tcl $(CASES)/$$name.txt \
+	        > $(CASES)/$$name.log 2>&1; then \
+	        echo "cases: FAIL the ECO cones passed with $$name"; unexpected=$$((unexpected + 1)); \
+	    elif [ -e $(CASES)/$$name.tcl ]; then \
+	        echo "cases: FAIL the ECO cones wrote a patch with $$name"; unexpected=$$((unexpected + 1)); \
+	    elif grep -qE "^eco cones: $$message" $(CASES)/$$name.log; then \
+	        grep -m 1 -E "^eco cones: $$message" $(CASES)/$$name.log | sed 's/^/    /'; \
+	    else \
+	        echo "cases: FAIL the ECO cones stopped with $$name without its message"; unexpected=$$((unexpected + 1)); \
 	    fi; \
 	done; \
 	case=0; \

@@ -288,9 +288,11 @@ can change the bound with ``LATENCY_BOUND``.
 Bad inputs
 ==========
 
-``make check-cases`` builds a bad input for each check in
-``build/checks/cases/`` with ``tests/cases/bad_inputs.py``, runs the check on
-it, and passes only when every check fails. The case of the port registers
+``make check-cases`` first builds what its cases start from (the placed and
+routed lane, the routed top and the patched lane's netlist), then builds a
+bad input for each check in ``build/checks/cases/`` with
+``tests/cases/bad_inputs.py``, runs the check on it, and passes only when
+every check fails. The case of the port registers
 needs a lane with a clock tree, which is taken from ``build/lane/final.def``
 (``CASE_TREE_DEF``). Without it, that case cannot run and ``check-cases``
 fails.
@@ -306,8 +308,17 @@ fails.
        to 0, and the lane netlist with one scan flop replaced by a plain
        flop
    * - ECO lane abstract (``scripts/eco_abstract.py``)
-     - the lane's abstract with the first signal pin moved by 0.48 um,
-       which the top's ECO must refuse
+     - the lane's abstract with the first signal pin moved by 0.48 um, and
+       the abstract with Metal2 to Metal4 obstructed over its north 3 um,
+       beside the top's wires; the top's ECO must refuse each with its own
+       message
+   * - ECO cones (``scripts/eco_cones.tcl``)
+     - the list of changed registers of release 1.1 without
+       ``u_tx.u_output.frame_replaced``, which the patterns see change, and
+       the list with a register that the patched netlist does not hold;
+       each must stop the script with its own message and no patch written.
+       These cases read the patched lane's netlist
+       (``build/eco/lane/synth.v``) and the routed 1.0 lane's netlist
    * - unknown outputs
      - the lane netlist with every flop's reset held inactive
    * - utilization

@@ -173,6 +173,25 @@ def grown_obstruction(lef_file, output):
     write(output, text[:obstructions.end()] + band + text[obstructions.end():])
 
 
+def unlisted_register(listed, register, output):
+    """Leave one changed register out of the ECO's list, as a list behind its patch would."""
+    lines = read(listed).splitlines(keepends=True)
+    kept = [line for line in lines if line.strip() != register]
+    if len(kept) == len(lines):
+        sys.exit(f"cases: {register} is not listed in {listed}")
+    print(f"cases: {register} left out of the list")
+    write(output, "".join(kept))
+
+
+def unknown_register(listed, register, output):
+    """List a register that the patched netlist does not hold."""
+    text = read(listed)
+    if any(line.strip() == register for line in text.splitlines()):
+        sys.exit(f"cases: {register} is already listed in {listed}")
+    print(f"cases: {register} added to the list")
+    write(output, text + ("" if text.endswith("\n") or not text else "\n") + register + "\n")
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -186,6 +205,8 @@ COMMANDS = {
     "plain-flop": plain_flop,
     "moved-pin": moved_pin,
     "grown-obstruction": grown_obstruction,
+    "unlisted-register": unlisted_register,
+    "unknown-register": unknown_register,
 }
 
 if __name__ == "__main__":

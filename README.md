@@ -222,8 +222,10 @@ weak, and listed so that they are not lost:
   list read from the patch, and only equivalence finds a register that both
   miss. Changed cones are copied whole. New loads on a buffer tree without a
   net that has room go on its root. Antennas on the new wires are checked
-  and not repaired (none were found). The cone script and its two stops have
-  no failing case in `tests/cases/`.
+  and not repaired (none were found). Of the cone script's stops, only the
+  two on the list of changed registers have bad-input cases (`make
+  check-cases`); those on new ports, new clock gates and changed clocks
+  have none.
 * The top's own logic is about 20,400 cells against the plan's 11,000. The
   specification gives the corrected size and its cause.
 * The flow's final report leaves `scan_en` free and so times it into the
