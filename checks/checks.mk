@@ -347,5 +347,44 @@ eco-checks: eco-source eco-final eco-lane-synth
 	@echo "checks: release 1.1, in $(ECO)/checks"
 	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
 
-.PHONY: eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+# Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
+#
+# The kit's deck with a diode taken as protecting only the layers through
+# which the net reaches it, on the GDS of both levels of both releases, four
+# runs side by side. It takes about half an hour at the top, so neither
+# checks nor signoff runs it.
+ANTENNA_STRICT := $(BUILD)/checks/antenna
+ANTENNA_STRICT_GDS = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jammer \
+    lane_crc:$(ECO_LANE)/final.gds:lane jammer_crc:$(ECO_JAMMER)/final.gds:jammer
+
+antenna-strict: lane-final jammer-final eco-final
+	@mkdir -p $(ANTENNA_STRICT)
+	@pids=""; \
+	for entry in $(ANTENNA_STRICT_GDS); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; \
+	    python3 scripts/antenna_strict.py $${rest%%:*} $${rest#*:} $(ANTENNA_STRICT)/$$name > $(ANTENNA_STRICT)/$$name.txt 2>&1 & \
+	    pids="$$pids $$name:$$!"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do \
+	    if wait $${entry#*:}; then result=passed; else result=FAILED; failed="$$failed $${entry%%:*}"; fi; \
+	    sed 's/^/    /' $(ANTENNA_STRICT)/$${entry%%:*}.txt; \
+	    echo "antenna: $${entry%%:*} $$result"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "antenna: failed:$$failed"; exit 1; fi; \
+	echo "antenna: every GDS passed"
+
+# The same rules on the top of release 1.1 with every antenna diode cell taken out
+antenna-strict-case: eco-final
+	@mkdir -p $(CASES)
+	@$(PYTHON_EXE) tests/cases/bad_inputs.py no-antenna-cells $(ECO_JAMMER)/final.gds jammer $(CASES)/jammer_no_antenna_cells.gds
+	@if python3 scripts/antenna_strict.py $(CASES)/jammer_no_antenna_cells.gds jammer $(CASES)/antenna > $(CASES)/antenna.txt 2>&1; then \
+	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules passed a top without its antenna cells"; exit 1; \
+	elif grep -q "^antenna: Ant\." $(CASES)/antenna.txt; then \
+	    grep -E "^antenna: (Ant\.|FAIL)" $(CASES)/antenna.txt | sed 's/^/    /'; echo "cases: PASS, the antenna rules failed on their bad input"; \
+	else \
+	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
+	fi
+
+.PHONY: antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

@@ -192,6 +192,26 @@ def unknown_register(listed, register, output):
     write(output, text + ("" if text.endswith("\n") or not text else "\n") + register + "\n")
 
 
+def no_antenna_cells(gds, top, output):
+    """Take every antenna diode cell out of a GDS, which leaves nets into the lanes unprotected."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds)
+    if layout.cell(top) is None:
+        sys.exit(f"cases: no cell {top} in {gds}")
+    removed = 0
+    for cell in layout.each_cell():
+        for instance in list(cell.each_inst()):
+            if instance.cell.name.startswith("sg13g2_antennanp"):
+                instance.delete()
+                removed += 1
+    if removed == 0:
+        sys.exit("cases: no antenna cell in " + gds)
+    print(f"cases: {removed} antenna cells removed")
+    layout.write(output)
+    print(f"cases: wrote {output}")
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -207,6 +227,7 @@ COMMANDS = {
     "grown-obstruction": grown_obstruction,
     "unlisted-register": unlisted_register,
     "unknown-register": unknown_register,
+    "no-antenna-cells": no_antenna_cells,
 }
 
 if __name__ == "__main__":
