@@ -285,6 +285,27 @@ prints no table or lacks a netlist. ``make checks`` runs all three levels.
 CI runs ``rtl`` and ``synth`` only, because it does not route the top. You
 can change the bound with ``LATENCY_BOUND``.
 
+Antenna rules with a per-layer diode
+====================================
+
+Sign-off runs the kit's antenna deck, which takes a gate as protected when
+any diode lies on its net, even one that only a higher metal joins. The top
+places an antenna diode beside each lane input and each gate that a lane
+drives, and its nets climb across the lane's edge, so a net could break the
+rule on the way up while that deck passes. ``make antenna-strict`` runs
+``scripts/antenna_strict.py`` on the GDS of both levels of both releases,
+four runs side by side. The script writes a run-time copy of the kit's deck
+into the build folder in which a diode protects a layer's ratio only where
+the net up to that layer already reaches it, runs it with KLayout, and fails
+on any item, on a missing report or report section, on a non-zero exit, and
+where the kit's deck no longer holds each place that it edits. The top takes
+about half an hour, so neither ``make checks`` nor ``make signoff`` runs it.
+
+``make antenna-strict-case`` takes every ``sg13g2_antennanp`` cell out of
+the release 1.1 top's GDS (``tests/cases/bad_inputs.py no-antenna-cells``,
+with the Python that has KLayout's module) and runs the same rules on it,
+where they must fail with antenna items.
+
 Bad inputs
 ==========
 

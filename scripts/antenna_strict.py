@@ -48,6 +48,8 @@ def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     gds, top, folder = sys.argv[1:]
+    # The deck reads relative paths from the GDS's folder
+    gds, folder = os.path.abspath(gds), os.path.abspath(folder)
     if not os.path.isfile(gds):
         fail(f"no GDS {gds}")
     kit = os.environ.get("PDK_ROOT")
