@@ -160,7 +160,10 @@ LATENCY_LEVELS ?= rtl synth final
 LATENCY_TESTS := workload slots
 LATENCY_BOUND ?= 7
 LATENCY_BENCH_DIR ?= tb
-LATENCY_BENCH = $(foreach file,model/jammer_model_pkg.sv jammer_tb_pkg.sv lane_read_probe.sv jammer_tb.sv,$(LATENCY_BENCH_DIR)/$(file))
+# The packages first and the bench's top last, with every other module of the
+# bench folder between them (the probe, and the link checker of release 1.1)
+LATENCY_BENCH = $(LATENCY_BENCH_DIR)/model/jammer_model_pkg.sv $(LATENCY_BENCH_DIR)/jammer_tb_pkg.sv \
+    $(filter-out %/jammer_tb_pkg.sv %/jammer_tb.sv,$(sort $(wildcard $(LATENCY_BENCH_DIR)/*.sv))) $(LATENCY_BENCH_DIR)/jammer_tb.sv
 LATENCY_RTL ?= $(JAMMER_RTL)
 LATENCY_SYNTH ?= $(LANE_NETLIST) $(JAMMER_NETLIST)
 LATENCY_FINAL ?= $(BUILD)/lane/final.v $(BUILD)/jammer/final.v
@@ -188,10 +191,11 @@ bench-latency: $(if $(filter synth,$(LATENCY_LEVELS)),$(LATENCY_SYNTH))
 	        $(SIM) $(SIM_THREADS) $(SIM_GATES) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $$sources $(LATENCY_BENCH) \
 	            $(SIM_TOP) jammer_tb +test=$$test +period_ns=9.411 +read_bound=$(LATENCY_BOUND) > $$log 2>&1 || status=$$?; \
 	        seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c 1-10); \
+	        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c 1-10 || true); \
 	        figure=$$(sed -n 's/^FIGURE measured_read_latency_cycles //p' $$log); \
 	        rows=$$(grep -cE '^lane [0-3] ' $$log || true); \
 	        result=PASS; \
+	        if [ -z "$$verdict" ]; then verdict="no verdict"; fi; \
 	        if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then result=FAIL; fi; \
 	        if [ "$$rows" -ne 8 ] || [ -z "$$figure" ]; then result=FAIL; verdict="$$verdict, no table"; fi; \
 	        printf 'latency: %s %s %s (%s, exit %d, %d.%d s)\n' $$level $$test $$result "$${verdict:-no verdict}" $$status \
