@@ -61,7 +61,8 @@ variable above at the ECO design:
   abstract and timing views,
 * the reports of the sign-off runs ``lane_crc`` and ``jammer_crc``,
 * the patched copy of the sources (``build/eco/src/``) for the RTL run,
-  and its bench and probe for the store read latency,
+  and its bench (with the link checker) and probe for the store read
+  latency,
 * the patched lane's synthesized netlist (``build/eco/lane/synth.v``) and
   the ECO lane's netlists for the store read latency runs.
 

@@ -41,3 +41,7 @@ eco-lane-3,2026-12-23,eco-stage,lane,ECO route (first patch; equivalence undecid
 eco-lane-5,2026-12-23,eco-stage,lane,ECO route (CRC register as released; equivalence proved),-1.438,-38.600,0.035,0,0,,
 eco-lane-6,2026-12-23,da2cad3,lane,ECO route and sign-off (clocks and mutants failed),1.052,0.000,0.055,0,0,591099,
 eco-lane-9,2026-12-23,28b9ca5,lane,ECO route (clocks after placement; clocks electrical slack frozen PASS),0.885,0.000,0.068,0,0,591338,
+release-1.1-first,2026-12-24,948979d,both,make signoff: four sign-off runs PASS; eco-checks FAILED (latency runs without the link checker); --release lane_crc and jammer_crc PASS,,,,,,,
+antenna-strict-1,2026-12-24,94d266d,both,kit antenna rules with a diode counted per layer: 0 items on both levels of both releases; 2016 on the bad input,,,,,,,
+release-1.1,2026-12-24,950a4eb,lane_crc,sign-off (make signoff whole run and --release: PASS),0.886,0.000,0.069,0,0,591338,24800
+release-1.1,2026-12-24,950a4eb,jammer_crc,sign-off (make signoff whole run and --release: PASS),1.526,0.000,0.090,0,0,590320,34090

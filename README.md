@@ -121,14 +121,48 @@ outline against the 1.0 routed top before fill, where its ECO starts.
 Sign-off refuses a start that equals the final DEF byte for byte, which the
 1.0 final DEF does here.
 
-Release 1.1 is not yet released. At commit 28b9ca5, from clean checkouts,
-whole sign-off runs gave SIGNOFF PASS for `lane_crc` (ECO lane setup +0.886
-ns slow, hold +0.069 ns fast) and `jammer_crc` (setup +1.526 ns, hold
-+0.090 ns), and for the released `lane` and `jammer` (record
-`runs/closure-1.1.rst`). The single `make signoff` run that covers all four
-configurations with the checks and the hand-off, and `signoff run
---release` for both ECO configurations, have not been run. Release 1.0
-stays the signed-off release.
+Release 1.1 is commit 950a4eb. Its release run is recorded in
+`runs/release-1.1.rst`: on 2026-12-24, from two clean checkouts with empty
+build folders and `THREADS=4`, `make signoff` built both levels of both
+releases and gave SIGNOFF PASS for `lane`, `jammer`, `lane_crc` and
+`jammer_crc`, and the project's checks of both releases and the hand-off of
+both passed in the same run; the second checkout gave SIGNOFF PASS with the
+release bars (`signoff run --release`), where nothing may be open, for
+`lane_crc`, `jammer_crc`, `lane` and `jammer`, in that order. Both
+checkouts rebuilt the GDS of release 1.0 byte for byte (lane
+`2a2506ba93f7d212...`, top `0f1d3ef64397ba18...`), so release 1.0 stays
+signed off from the same checkout. The GDS of release 1.1 are lane
+`fdb93afd99ce80a4...` and top `96551d12ebfdbeca...` in both checkouts.
+A first release run at commit 948979d passed every sign-off run, but the
+store read latency runs of `make eco-checks` did not compile the patched
+bench's link checker; 950a4eb fixes the check and nothing else.
+
+Figures of release 1.1 from its release run (sign-off's whole runs and
+release runs agree; record `runs/release-1.1.rst`):
+
+| Figure | Release 1.0 | Release 1.1 | From |
+|---|---|---|---|
+| Lane setup, slow corner (func) | +1.044 ns | +0.886 ns | sign-off, slack |
+| Lane hold, fast corner | +0.065 ns | +0.069 ns | sign-off, slack |
+| Top setup / hold | +1.526 / +0.090 ns | +1.526 / +0.090 ns | sign-off, slack |
+| Lane cells synthesized / placed | 17,535 / 23,034 | 18,963 / 24,800 | synthesis, sign-off |
+| Lane cell area | 567,930 um2 | 591,338 um2 | sign-off |
+| ECO cells added / removed / resized / moved, nets rerouted | | 1,892 / 126 / 0 / 0, 3,032 (goals 2,000, 0, 3,300) | sign-off, goals |
+| Top cells added, moved, nets rerouted | | 0, 0, 0 | sign-off, goals |
+| Power over the sustained window (typical) | lane 27.22 mW, top 137.9 mW | lane 28.36 mW, top 142.4 mW | sign-off, power |
+| Mutants (all, control), both levels | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| Coverage (lines, branches) | 100%, 100% | 100%, 100% | sign-off, coverage |
+| Store read latency, lane, store and lost-dword figures | 7 cycles, 4, 1, 0 | 7 cycles, 4, 1, 0 | sign-off, bench; `make eco-checks` |
+| Flat timing, func (setup slow, hold fast) | +1.526 / +0.085 ns | +0.885 / +0.078 ns | `make checks`, `make eco-checks` |
+| Static IR drop per rail, lane + top | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | sign-off, ir; `check-ir` |
+
+Commits after 950a4eb change no RTL, patch, constraint, flow stage or check
+that `make signoff` runs; they add documents and records. Commits between
+948979d and 950a4eb added bad-input cases for the ECO cone script (`make
+check-cases`) and a run of the kit's antenna rules with a diode counted per
+layer on both levels of both releases (`make antenna-strict`, with its
+bad-input case `make antenna-strict-case`), neither of which `make signoff`
+runs.
 
 ## Targets and results
 
@@ -158,7 +192,7 @@ project's checks and the hand-off of `make signoff`, on one build.
 | Power over the sustained window (typical corner) | reported | lane 27.22 mW; top 137.9 mW with its four lanes (own cells and banks 29.0 mW) | sign-off, power |
 | South pin order against the PHY quad | 0 crossings | 0 of 476 pins | `check-crossings` |
 | Global route overflow | 0 | 0 at both levels | layout flow |
-| DRC, LVS, antennas | clean | both levels clean | sign-off |
+| DRC, LVS, antennas | clean | both levels clean; with a diode counted per layer, no antenna item on either level of either release (run `antenna-strict-1`, record `runs/release-1.1.rst`) | sign-off; `make antenna-strict` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 and 17 at both levels | sign-off, mutants |
 
@@ -180,6 +214,8 @@ repository.
 | `make signoff` | both levels of both releases to GDS, the whole sign-off of each (lane before top in each release), the project's own checks (`doc/checks.rst`) on both releases and the hand-off of both; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
+| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of both releases (about half an hour) |
+| `make antenna-strict-case` | the same rules on the 1.1 top with its antenna cells removed, where they must fail |
 | `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`) and of release 1.1 in `build/eco/handoff/` (`make eco-handoff`), read back, each with its manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
