@@ -42,6 +42,9 @@ endef
 include flow/eco.mk
 include flow/eco_jammer.mk
 
+# Release 1.2, the lane's delay ring
+include flow/power.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 
@@ -126,31 +129,46 @@ jammer-function:
 lane-crc-function: eco-source
 	$(SIGNOFF) signoff/lane_crc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-crc-function
 
+lane-power-function: power-source
+	$(SIGNOFF) signoff/lane_power.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-power-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
-# Every part runs even where one before it failed, and each prints its time.
-# The lane of each release runs before its top, whose levels check reads the
-# lane's report.
-signoff: lane-final jammer-final eco-final eco-lane-synth
-	@failed=""; \
-	for part in "lane:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/lane.toml" \
-	            "jammer:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/jammer.toml" \
-	            "lane_crc:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/lane_crc.toml" \
-	            "jammer_crc:$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/jammer_crc.toml" \
-	            "checks:$(MAKE) --no-print-directory checks" \
-	            "eco-checks:$(MAKE) --no-print-directory eco-checks" \
-	            "handoff:$(MAKE) --no-print-directory handoff"; do \
-	    name=$${part%%:*}; command=$${part#*:}; \
-	    echo "signoff: $$name: $$command, started $$(date -u +%H:%M:%S)"; \
-	    start=$$(date +%s); \
-	    if $$command; then result=passed; else result=FAILED; failed="$$failed $$name"; fi; \
-	    echo "signoff: $$name $$result in $$(( $$(date +%s) - start )) s"; \
+# The three releases run side by side, each on its own cores, and every part
+# runs even where one before it failed. Within a release the lane runs before
+# its top, whose levels check reads the lane's report, and the release's
+# checks follow. The hand-off of all three runs last. Each part prints its
+# time, and each line carries its release.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks
+
+signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.failed
+	@for release in $(SIGNOFF_RELEASES); do \
+	    name=$${release%%:*}; \
+	    ( for part in $$(echo $${release#*:} | tr , ' '); do \
+	        case $$part in \
+	            *checks) command="$(MAKE) --no-print-directory $$part" ;; \
+	            *) command="$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$$part.toml" ;; \
+	        esac; \
+	        echo "signoff: $$part: $$command, started $$(date -u +%H:%M:%S)"; \
+	        start=$$(date +%s); \
+	        if $$command; then result=passed; else result=FAILED; touch $(SIGNOFF_LOGS)/$$part.failed; fi; \
+	        echo "signoff: $$part $$result in $$(( $$(date +%s) - start )) s"; \
+	    done ) 2>&1 | sed -u "s/^/[$$name] /" | tee $(SIGNOFF_LOGS)/$$name.log & \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	wait
+	@echo "signoff: handoff: $(MAKE) --no-print-directory handoff, started $$(date -u +%H:%M:%S)"; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory handoff; then result=passed; else result=FAILED; touch $(SIGNOFF_LOGS)/handoff.failed; fi; \
+	echo "signoff: handoff $$result in $$(( $$(date +%s) - start )) s"
+	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 # Testbench runs in the simulator, four states, kit cell and SRAM models
@@ -181,11 +199,15 @@ bench-sim:
 eco-bench-sim: eco-source
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(BUILD)/eco/bench-sim BENCH_SOURCE=$(ECO_SOURCE)
 
+# Testbench runs of release 1.1's bench on release 1.2's patched copy
+power-bench-sim: power-source
+	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(POWER)/bench-sim BENCH_SOURCE=$(POWER_SOURCE)
+
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists.
 TESTS := lock bench-sim bench-latency lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim lane-crc-function
+    floorplan-check eco-bench-sim lane-crc-function power-bench-sim lane-power-function
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -205,7 +227,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source
+designs: eco-source power-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -219,5 +241,5 @@ clean:
 
 FORCE:
 
-.PHONY: eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

@@ -351,6 +351,30 @@ eco-checks: eco-source eco-final eco-lane-synth
 	@echo "checks: release 1.1, in $(ECO)/checks"
 	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
 
+# The same checks on release 1.2
+#
+# The 1.2 lane has a placed stage of its own, on the released floorplan. The
+# 58% target still belongs to the RTL freeze netlist, so the check judges that
+# netlist and prints the 1.2 lane's figures beside it. The proof that the
+# delay ring equals the released delay line runs with them.
+POWER_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(POWER)/checks \
+    CHECK_LANE_DEF=$(POWER_LANE)/final.def CHECK_LANE_NETLIST=$(POWER_LANE)/final.v \
+    CHECK_JAMMER_DEF=$(POWER_JAMMER)/final.def CHECK_JAMMER_NETLIST=$(POWER_JAMMER)/final.v \
+    CHECK_LANE_SPEF_SLOW=$(POWER_LANE)/final_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(POWER_LANE)/final_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(POWER_JAMMER)/final_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(POWER_JAMMER)/final_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_power/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_power/report.json \
+    CHECK_LANE_VIEWS=$(POWER_VIEWS) CHECK_JAMMER_LEFS="$(POWER_JAMMER_MACRO_LEFS)" CHECK_JAMMER_LIBS="$(POWER_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(POWER_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(POWER_SOURCE))" LATENCY=$(POWER)/bench-latency LATENCY_BENCH_DIR=$(POWER_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(POWER_SOURCE))" LATENCY_SYNTH="$(POWER_NETLIST) $(JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(POWER_LANE)/final.v $(POWER_JAMMER)/final.v" \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-delay-ring"
+
+power-checks: power-source power-final power-lane-synth
+	@echo "checks: release 1.2, in $(POWER)/checks"
+	@$(MAKE) --no-print-directory checks $(POWER_CHECK_VARS)
+
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
@@ -390,5 +414,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

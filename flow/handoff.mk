@@ -16,10 +16,11 @@ HANDOFF_KIT_GDS := $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM
 
 # Releases
 #
-# Release 1.0 is built in $(BUILD), and release 1.1, the lane's CRC hold ECO,
-# in $(BUILD)/eco. Each writes its views to a folder of its own, with the
-# manifest naming its own sign-off runs.
-HANDOFF_RELEASES := base eco
+# Release 1.0 is built in $(BUILD), release 1.1, the lane's CRC hold ECO,
+# in $(BUILD)/eco, and release 1.2, the lane's delay ring, in $(BUILD)/power.
+# Each writes its views to a folder of its own, with the manifest naming its
+# own sign-off runs.
+HANDOFF_RELEASES := base eco power
 HANDOFF_base := $(HANDOFF)
 HANDOFF_WORK_base := $(HANDOFF_WORK)
 HANDOFF_BUILD_base := $(BUILD)
@@ -30,6 +31,11 @@ HANDOFF_WORK_eco := $(BUILD)/eco/handoff-work
 HANDOFF_BUILD_eco := $(BUILD)/eco
 HANDOFF_LANE_LEF_eco := $(ECO_LANE_LEF)
 HANDOFF_RUNS_eco := lane:lane_crc:$(BUILD)/eco/lane jammer:jammer_crc:$(BUILD)/eco/jammer
+HANDOFF_power := $(BUILD)/power/handoff
+HANDOFF_WORK_power := $(BUILD)/power/handoff-work
+HANDOFF_BUILD_power := $(BUILD)/power
+HANDOFF_LANE_LEF_power := $(POWER_LANE_LEF)
+HANDOFF_RUNS_power := lane:lane_power:$(BUILD)/power/lane jammer:jammer_power:$(BUILD)/power/jammer
 
 # Macros that each level is timed with; the top takes the lane's hand-off view
 # $(1) level, $(2) release
@@ -215,7 +221,7 @@ HANDOFF_FILES_$(1) += $(HANDOFF_$(1))/partition_slack.txt
 endef
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release))))
 
-# Release 1.0, and then release 1.1
+# Release 1.0, then release 1.1 and release 1.2
 handoff-base: $(HANDOFF_FILES_base) $(HANDOFF_CHECKED_base)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_base) $(HANDOFF_RUNS_base)
 	@echo "handoff: PASS, views and checks of release 1.0 in $(HANDOFF_base)"
@@ -224,10 +230,15 @@ eco-handoff: $(HANDOFF_FILES_eco) $(HANDOFF_CHECKED_eco)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_eco) $(HANDOFF_RUNS_eco)
 	@echo "handoff: PASS, views and checks of release 1.1 in $(HANDOFF_eco)"
 
+power-handoff: $(HANDOFF_FILES_power) $(HANDOFF_CHECKED_power)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_power) $(HANDOFF_RUNS_power)
+	@echo "handoff: PASS, views and checks of release 1.2 in $(HANDOFF_power)"
+
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(MAKE) --no-print-directory power-handoff || status=1; \
 	exit $$status
 
 # Each hand-off check on a bad input, which it must fail
@@ -257,4 +268,4 @@ handoff-cases: handoff-base
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-base eco-handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff power-handoff handoff-cases

@@ -110,3 +110,12 @@ if {[file isdirectory $eco_source]} {
     puts "design lists: FAIL no patched copy in $eco_source, run make eco-source first"
     exit 1
 }
+
+# Describe release 1.2's patched copy of the sources, which make writes
+set power_source build/power/src
+if {[file isdirectory $power_source]} {
+    write_release $power_source designs/jammer_power.json designs/lane_power.json
+} else {
+    puts "design lists: FAIL no patched copy in $power_source, run make power-source first"
+    exit 1
+}
