@@ -30,10 +30,13 @@ LANE_SLOW_LIB := $(BUILD)/lane/views/lane_slow_1p08V_125C.lib
 # The stamp holds the stage's command and the sha256 of its input files, and
 # is rewritten only when that content changes. A stage that depends on it is
 # then redone for new content, never for a new date alone.
+#
+# The new stamp is written under a name of its own, so that makes running side
+# by side can check the same stamp.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(1))'; sha256sum $(2); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 -include flow/layout.mk
@@ -205,9 +208,28 @@ power-bench-sim: power-source
 
 # Continuous integration
 #
-# CI routes no top, so its latency runs stop at the synthesized netlists.
-TESTS := lock bench-sim bench-latency lane-function jammer-function lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim lane-crc-function power-bench-sim lane-power-function
+# CI routes no top, so its latency runs stop at the synthesized netlists. The
+# four function runs of sign-off (lock, design, bench, mutants and coverage)
+# go side by side, one for each level of release 1.0 and one for the lane of
+# each later release.
+FUNCTION_RUNS := lane-function jammer-function lane-crc-function lane-power-function
+
+functions: eco-source power-source
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.function-failed
+	@for run in $(FUNCTION_RUNS); do \
+	    ( start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$run > $(BUILD)/ci/$$run.log 2>&1; then result=passed; \
+	      else result=FAILED; touch $(BUILD)/ci/$$run.function-failed; fi; \
+	      grep -E "^SIGNOFF " $(BUILD)/ci/$$run.log | sed "s/^/functions: $$run: /" || true; \
+	      echo "functions: $$run $$result in $$(( $$(date +%s) - start )) s" ) & \
+	done; \
+	wait; \
+	failed=$$(cd $(BUILD)/ci && ls *.function-failed 2>/dev/null | sed 's/\.function-failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
+
+TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
+    floorplan-check eco-bench-sim power-bench-sim
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -241,5 +263,5 @@ clean:
 
 FORCE:
 
-.PHONY: power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

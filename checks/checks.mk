@@ -351,6 +351,40 @@ eco-checks: eco-source eco-final eco-lane-synth
 	@echo "checks: release 1.1, in $(ECO)/checks"
 	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
 
+# Delay ring of release 1.2 against the released delay line, by model checking
+DELAY_RING_RELEASED ?= rtl/lane/lane_delay.sv
+DELAY_RING_NEW ?= $(POWER_SOURCE)/rtl/lane/lane_delay.sv
+DELAY_RING_GATE ?= rtl/common/clock_gate.sv
+DELAY_RING_CASES := $(CHECKS)/cases/delay_ring
+
+check-delay-ring: $(POWER_SOURCE)/patched
+	$(call run_check,python3 checks/delay_ring/prove.py $(CHECKS)/delay_ring $(DELAY_RING_RELEASED) $(DELAY_RING_NEW) \
+	    $(DELAY_RING_GATE),delay ring)
+
+# The same proof on two faulty rings, which it must fail
+check-delay-ring-case: $(POWER_SOURCE)/patched
+	@mkdir -p $(DELAY_RING_CASES)
+	@unexpected=0; \
+	for fault in short-ring valid-set; do \
+	    ring=$(DELAY_RING_CASES)/$$fault.sv; \
+	    python3 tests/cases/delay_ring_bad.py $$fault $(DELAY_RING_NEW) $$ring || exit 1; \
+	    echo "cases: delay ring proof with $$ring"; \
+	    start=$$(date +%s); \
+	    if python3 checks/delay_ring/prove.py $(DELAY_RING_CASES)/$$fault $(DELAY_RING_RELEASED) $$ring $(DELAY_RING_GATE) \
+	        > $(DELAY_RING_CASES)/$$fault.log 2>&1; then \
+	        echo "cases: FAIL the delay ring proof passed $$fault"; unexpected=$$((unexpected + 1)); \
+	    elif grep -q "^delay ring: FAIL the ring differs" $(DELAY_RING_CASES)/$$fault.log; then \
+	        grep -E "^delay ring: (out_[a-z_]+ fails|FAIL)" $(DELAY_RING_CASES)/$$fault.log | sed 's/^/    /'; \
+	        echo "cases: $$fault failed as it must, in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -3 $(DELAY_RING_CASES)/$$fault.log; \
+	        echo "cases: FAIL the delay ring proof stopped on $$fault without a difference at the outputs"; \
+	        unexpected=$$((unexpected + 1)); \
+	    fi; \
+	done; \
+	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected delay ring cases"; exit 1; fi; \
+	echo "cases: PASS, the delay ring proof failed on both faulty rings"
+
 # The same checks on release 1.2
 #
 # The 1.2 lane has a placed stage of its own, on the released floorplan. The
@@ -414,5 +448,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

@@ -264,3 +264,33 @@ power-breakdown:
 	exit $$status
 
 .PHONY: power-breakdown
+
+# The breakdown on a cut activity table and on a table whose sum is off,
+# both of which it must refuse
+POWER_BREAKDOWN_CASES := $(POWER_BREAKDOWN)/cases
+
+power-breakdown-case:
+	@mkdir -p $(POWER_BREAKDOWN_CASES)
+	@python3 tests/cases/bad_inputs.py short-activity $(BUILD)/signoff/lane_power/activity/activity.tcl \
+	    $(POWER_BREAKDOWN_CASES)/short_activity.tcl
+	@python3 tests/cases/bad_inputs.py raised-instance $(BUILD)/signoff/lane_power/power/instances.tsv \
+	    $(POWER_BREAKDOWN_CASES)/raised_instances.tsv
+	@unexpected=0; \
+	for pair in "short_activity:--activity $(POWER_BREAKDOWN_CASES)/short_activity.tcl --instances $(BUILD)/signoff/lane_power/power/instances.tsv:ends before the loop" \
+	            "raised_instances:--activity $(BUILD)/signoff/lane_power/activity/activity.tcl --instances $(POWER_BREAKDOWN_CASES)/raised_instances.tsv:differs from sign-off"; do \
+	    IFS=: read -r name options message <<< "$$pair"; \
+	    echo "cases: power breakdown with $$name"; \
+	    if python3 scripts/power_breakdown.py --level lane --label $$name $$options --netlist $(POWER_FINAL).v \
+	        --figures $(BUILD)/signoff/lane_power/report.json > $(POWER_BREAKDOWN_CASES)/$$name.log 2>&1; then \
+	        echo "cases: FAIL the breakdown passed with $$name"; unexpected=$$((unexpected + 1)); \
+	    elif grep -q "^power breakdown: FAIL .*$$message" $(POWER_BREAKDOWN_CASES)/$$name.log; then \
+	        grep -m 1 "^power breakdown: FAIL" $(POWER_BREAKDOWN_CASES)/$$name.log | sed 's/^/    /'; \
+	    else \
+	        tail -3 $(POWER_BREAKDOWN_CASES)/$$name.log; echo "cases: FAIL the breakdown stopped with $$name without its message"; \
+	        unexpected=$$((unexpected + 1)); \
+	    fi; \
+	done; \
+	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected breakdown cases"; exit 1; fi; \
+	echo "cases: PASS, the breakdown refused both bad inputs"
+
+.PHONY: power-breakdown-case

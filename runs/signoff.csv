@@ -19,25 +19,6 @@ jammer,setup_slack_ns,1.52616
 jammer,synth_cells,20371
 jammer,timed_endpoints,26221
 jammer,wire_length_um,5.22955e+06
-lane,bench_cycles,20619
-lane,bench_lane_dwords_per_cycle,1
-lane,bench_lost_dwords,0
-lane,bench_read_latency_cycles,7
-lane,bench_store_dwords_per_cycle,4
-lane,bench_sustained_end_ns,329115
-lane,bench_sustained_start_ns,135059
-lane,cell_area_um2,567934
-lane,core_area_um2,891451
-lane,die_area_um2,891451
-lane,excepted_endpoints,0
-lane,exceptions,1
-lane,hold_slack_ns,0.0653
-lane,period_ns,9.411
-lane,power_mw,27.2242
-lane,setup_slack_ns,1.04391
-lane,synth_cells,17535
-lane,timed_endpoints,26380
-lane,wire_length_um,1.49545e+06
 jammer_crc,bench_cycles,20619
 jammer_crc,bench_lane_dwords_per_cycle,1
 jammer_crc,bench_lost_dwords,0
@@ -58,6 +39,45 @@ jammer_crc,setup_slack_ns,1.52616
 jammer_crc,synth_cells,20371
 jammer_crc,timed_endpoints,26221
 jammer_crc,wire_length_um,5.22955e+06
+jammer_power,bench_cycles,20619
+jammer_power,bench_lane_dwords_per_cycle,1
+jammer_power,bench_lost_dwords,0
+jammer_power,bench_read_latency_cycles,7
+jammer_power,bench_store_dwords_per_cycle,4
+jammer_power,bench_sustained_end_ns,329115
+jammer_power,bench_sustained_start_ns,135059
+jammer_power,cell_area_um2,594846
+jammer_power,core_area_um2,7.98102e+06
+jammer_power,die_area_um2,7.98102e+06
+jammer_power,excepted_endpoints,350
+jammer_power,exceptions,7
+jammer_power,hold_slack_ns,0.063628
+jammer_power,max_delays_ns,9
+jammer_power,period_ns,9.411
+jammer_power,power_mw,125.204
+jammer_power,setup_slack_ns,1.07987
+jammer_power,synth_cells,20371
+jammer_power,timed_endpoints,26221
+jammer_power,wire_length_um,5.23063e+06
+lane,bench_cycles,20619
+lane,bench_lane_dwords_per_cycle,1
+lane,bench_lost_dwords,0
+lane,bench_read_latency_cycles,7
+lane,bench_store_dwords_per_cycle,4
+lane,bench_sustained_end_ns,329115
+lane,bench_sustained_start_ns,135059
+lane,cell_area_um2,567934
+lane,core_area_um2,891451
+lane,die_area_um2,891451
+lane,excepted_endpoints,0
+lane,exceptions,1
+lane,hold_slack_ns,0.0653
+lane,period_ns,9.411
+lane,power_mw,27.2242
+lane,setup_slack_ns,1.04391
+lane,synth_cells,17535
+lane,timed_endpoints,26380
+lane,wire_length_um,1.49545e+06
 lane_crc,bench_cycles,20619
 lane_crc,bench_lane_dwords_per_cycle,1
 lane_crc,bench_lost_dwords,0
@@ -77,3 +97,22 @@ lane_crc,setup_slack_ns,0.88616
 lane_crc,synth_cells,18963
 lane_crc,timed_endpoints,26954
 lane_crc,wire_length_um,1.62931e+06
+lane_power,bench_cycles,20619
+lane_power,bench_lane_dwords_per_cycle,1
+lane_power,bench_lost_dwords,0
+lane_power,bench_read_latency_cycles,7
+lane_power,bench_store_dwords_per_cycle,4
+lane_power,bench_sustained_end_ns,329115
+lane_power,bench_sustained_start_ns,135059
+lane_power,cell_area_um2,601067
+lane_power,core_area_um2,891451
+lane_power,die_area_um2,891451
+lane_power,excepted_endpoints,0
+lane_power,exceptions,1
+lane_power,hold_slack_ns,0.063182
+lane_power,period_ns,9.411
+lane_power,power_mw,23.8976
+lane_power,setup_slack_ns,0.717323
+lane_power,synth_cells,19692
+lane_power,timed_endpoints,27114
+lane_power,wire_length_um,1.6257e+06

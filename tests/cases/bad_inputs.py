@@ -212,6 +212,28 @@ def no_antenna_cells(gds, top, output):
     print(f"cases: wrote {output}")
 
 
+def short_activity(activity, output):
+    """Keep the first thousand lines of an activity table, without the loop that applies it."""
+    lines = read(activity).splitlines(keepends=True)
+    if len(lines) < 2000:
+        sys.exit("cases: the activity table " + activity + " is too short to cut")
+    write(output, "".join(lines[:1000]))
+
+
+def raised_instance(instances, output):
+    """Raise the power of one flop of an instance table by a milliwatt."""
+    lines = read(instances).splitlines(keepends=True)
+    for number, line in enumerate(lines[1:], start=1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[1].startswith("sg13g2_sdfrbp"):
+            fields[5] = repr(float(fields[5]) + 1e-3)
+            lines[number] = "\t".join(fields) + "\n"
+            print(f"cases: raising {fields[0]} by 1 mW")
+            write(output, "".join(lines))
+            return
+    sys.exit("cases: no flop in " + instances)
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -228,6 +250,8 @@ COMMANDS = {
     "unlisted-register": unlisted_register,
     "unknown-register": unknown_register,
     "no-antenna-cells": no_antenna_cells,
+    "short-activity": short_activity,
+    "raised-instance": raised_instance,
 }
 
 if __name__ == "__main__":
