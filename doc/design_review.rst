@@ -463,3 +463,129 @@ insertion (untouched), and four lanes at once (no shared state).
      - No bench case sends a run that ends before the held dword can leave,
        since the stated input limits rule it out. It is listed as open in
        the README.
+
+Review of the delay ring
+========================
+
+Release 1.2 replaces the lane's delay line, a shift register of 20 stages
+that was clocked in every cycle, by a gated ring of 20 entries (*Link jammer
+specification*, section "Delay line"). The change was reviewed against the
+requirements, the specification and the proposed patch alone, by running the
+locked testbench on the patched sources in four states and from random
+two-state starts, the old and new delay lines side by side over 20,220
+cycles (valid patterns of FC, SATA at 12 in 17 and random, resets at 40
+offsets and 5 lengths, pointers loaded by force), a k-induction proof of the
+new line against the old, and hand-made mutants of the new line through the
+locked testbench. It found the faults below, fixed in the patch before
+layout. It found these cases sound: a lane reset with records in flight, the
+fixed 20-cycle delay under every valid pattern and the fixed 7-cycle store
+read timing, ALIGN insertion at the FIFO, the CRC hold across a run, four
+lanes at once, scan shift through the new gates, the gate enable's timing
+and X propagation in four states. Each row gives the run, proof or check
+that covers it, since the testbench is locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A simulation that starts with the lane reset already low never sees
+       its falling edge, so only the entry under the pointer was cleared in
+       reset. The other 19 valid bits kept their start values and left as
+       extra words: every testbench run failed from random starts.
+     - serious
+     - Every entry's clock gate is also opened by reset, as the other gated
+       registers of the lane do, so each valid bit clears at the first
+       clock edge in reset.
+     - Sign-off's gate-level runs of ``lane_power`` (all twelve runs on the
+       synthesized and routed netlists, from three random starts and from
+       all ones).
+   * - P2
+     - The ring was written as one array from 20 clock domains of one clock.
+       Sign-off's RTL reader took it for a memory and stopped (``rtl``
+       failed in the first sign-off run of ``lane_power``), and Verilator
+       warned of several drivers.
+     - serious
+     - Each entry holds its own registers inside its generate block.
+     - Sign-off's ``rtl`` and ``bench`` checks of ``lane_power``.
+   * - P3
+     - Scan, or an upset, can leave the pointer with no bit or several bits
+       set. Rotation keeps that count, so the lane then dropped or mixed
+       every record until a reset, where the shift register flushed itself
+       in 20 cycles. No document said that a reset must follow scan.
+     - minor
+     - The pointer takes entry 0 again whenever no lower entry holds it,
+       which leaves a one-hot pointer unchanged and makes any other value
+       one-hot within 20 cycles. The specification now asks for
+       ``core_rst_n`` after scan.
+     - The delay ring proof (``make check-delay-ring``, in ``make
+       power-checks``); *Link jammer specification*, sections "Modes and
+       scan" and "Delay line".
+   * - P4
+     - The locked testbench does not see the line's length. Found by the
+       review and repeated by a probe after it: with rings of 19 and 21
+       entries in place of 20, all twelve runs pass in the simulator.
+     - serious
+     - The fixed delay is proved instead of simulated: the new line equals
+       the released one at its outputs, with the reset free at every cycle.
+     - ``make check-delay-ring``, which fails on a ring of 19 entries
+       (``make check-delay-ring-case``).
+   * - P5
+     - The specification still said that the delay line shifts in every
+       cycle and is not gated, and the integration notes gave the 1.1 scan
+       chain lengths.
+     - minor
+     - Both documents describe the ring and give the 1.2 figures beside
+       those of 1.1.
+     - *Link jammer specification*, sections "Pipeline", "Modes and scan"
+       and "Delay line"; *Link jammer integration notes*, sections "Scan"
+       and "Power".
+
+The cases that held are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Cover
+   * - Lane reset with records in flight, and a reset pulse between two
+       edges
+     - The delay ring proof, whose reset is free at every cycle; testbench
+       run ``reset_core`` on ``lane_power``.
+   * - Valid bit and record equal to the shift register's in every valid
+       cycle, and the valid bit in every cycle
+     - The delay ring proof. Record data can differ only while the valid
+       bit is low, for 20 cycles after a reset, where ``phy_tx_data`` is not
+       defined.
+   * - SATA at 12 valid cycles in 17, and the fixed 7-cycle store read
+       timing
+     - Testbench runs ``sata``, ``slots`` and ``workload`` on
+       ``lane_power``; store read latency of ``make power-checks`` on the
+       RTL and the synthesized and routed netlists.
+   * - ALIGN insertion at the FIFO, and the CRC hold across a run
+     - Testbench runs ``sata`` and ``fifo`` on ``lane_power``.
+   * - Four lanes at once
+     - Testbench run ``workload``, and sign-off's bench figures of
+       ``jammer_power`` (4 store and 1 lane dwords per cycle, no lost
+       dword).
+   * - Scan shift and capture through the new gates
+     - Scan shift through every chain of the 1.2 lane and top (``make
+       power-checks``).
+   * - Gate enable from the pointer register, hold and skew between gated
+       and ungated flops, reset removal at the gated valid bits
+     - Sign-off's ``slack``, ``clocks`` and ``electrical`` checks of
+       ``lane_power`` at all corners, and the port-register skew and flat
+       timing of ``make power-checks``.
+   * - X propagation in four states
+     - Control outputs after reset on the RTL and the netlists (``make
+       power-checks``).
+   * - Mutants on the ring that the locked testbench cannot catch (a lost
+       reset of a valid bit, which the open gates clear in reset, and the
+       scan enable of a gate held at 0)
+     - The mutant record of ``lane_power``.

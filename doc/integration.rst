@@ -183,6 +183,12 @@ In release 1.1 the lane's ECO adds 141 scan flops, each stitched after its
 nearest neighbour, so lane chain 2c+1 holds 3,294 flops and chain 2c still
 3,152 (6,446 in the lane). The top's chains are unchanged.
 
+Release 1.2 lays the lane out again with 20 more flops, the delay ring's
+pointer, so each lane chain holds 3,233 flops (6,466 in the lane). The top,
+routed again with the same netlist, keeps chains of 2,442, 2,443 and 94.
+After scan you must assert ``core_rst_n`` before functional traffic, since
+the last pattern leaves the lanes' pipelines in any state.
+
 Power
 =====
 
@@ -224,11 +230,14 @@ Views
 =====
 
 ``make handoff`` writes the views of both levels of release 1.0 into
-``build/handoff/`` and those of release 1.1 into ``build/eco/handoff/``, each
-with its own manifest. The chip uses those of ``jammer``. Release 1.1 keeps
+``build/handoff/``, those of release 1.1 into ``build/eco/handoff/`` and
+those of release 1.2 into ``build/power/handoff/``, each with its own
+manifest. The chip uses those of ``jammer``. Release 1.1 keeps
 the outline, every pin and the port budgets of release 1.0, and its top is
 the 1.0 top with the ECO lane's GDS in each lane, so you can take its views
-in place of the 1.0 views without another change. Those of ``lane`` come with them, since
+in place of the 1.0 views without another change. Release 1.2 keeps the
+outline, every pin, the pin order and the port budgets as well, but its top
+is routed again, so take its top and lane views together. Those of ``lane`` come with them, since
 the top is built on the lane's abstract and its budgets. The target needs the
 routed build of both levels and each level's parasitics at the three
 corners.

@@ -60,7 +60,8 @@ number of cycles whatever the valid pattern.
      - ``MATCH_RULES`` masked rules over header dwords 0 to 5
    * - 8 to 27
      - delay line
-     - 20 cycles, shifts in every cycle and carries the valid bit
+     - 20 cycles whatever the valid pattern, and carries the valid bit
+       (a shift register up to release 1.1, a gated ring from release 1.2)
    * - 28
      - fill-word FIFO, write side
      - 32 entries of 37 bits (data, K flags, filler bit), drops deletable
@@ -786,9 +787,15 @@ Clock gates, synchronizers and SRAMs sit behind wrapper modules:
 ``reset_sync`` and ``sram_512x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist, BIST
 inputs tied off, A_DLY tied high). Register banks with a write enable (rules,
 primitive registers, descriptors, counters, FIFO entries, the response buffer)
-are clocked through clock gates. The delay line shifts in every cycle and is
-not gated, because gating it on valid would count dwords and break the fixed
-7-cycle read timing.
+are clocked through clock gates. Up to release 1.1 the delay line shifts in
+every cycle and is not gated, because gating it on valid would count dwords
+and break the fixed 7-cycle read timing. From release 1.2 its entries are
+gated by a pointer that steps in every cycle, never by valid (see "Delay
+line").
+
+Scan leaves the lanes' pipelines, the delay ring's pointer among them, in
+whatever state the last pattern gave. You must assert ``core_rst_n`` after
+scan and before functional traffic.
 
 Floorplan and clocking
 ======================
@@ -896,6 +903,20 @@ pattern dword 5 enters at cycle 12. Even if all five invalid cycles of one
 pattern fall inside the header it enters at cycle 13. A 20-cycle line leaves
 4 cycles of margin in the ordinary case, and 3 in the bunched one. Each word
 that the FIFO holds delays the SOF by one more slot, which only adds margin.
+
+From release 1.2 the line is a ring of 20 entries of 38 bits and a valid bit,
+with a one-hot pointer that steps in every cycle, valid or not. At each edge
+the entry under the pointer is read out, 20 cycles after its last write, and
+written again with the new record. Each entry has its own clock gate, opened
+by its pointer bit, by ``scan_en`` and during reset, so 39 of the line's 780
+flops are clocked in a cycle where all 780 were before. The entry is chosen
+for reading by an AND-OR over the pointer. The pointer resets to entry 0, and
+it takes entry 0 again whenever no lower entry holds it, so a pointer that
+scan left with no bit or several bits set is one-hot again within 20 cycles.
+At the lane's ports nothing changes: the valid bit leaves the ring exactly as
+it left the shift register, and so does the record in every valid cycle.
+``phy_tx_data`` is not defined while ``phy_tx_valid`` is low, and there the
+two can differ for 20 cycles after a reset.
 
 Decision table
 --------------
