@@ -205,6 +205,35 @@ is 3% per rail from the block's TopMetal2 pins. It is shared as 1% inside
 each lane and 2% in the top, and the drop of your chip grid up to those pins
 comes on top of it.
 
+The figures below are sign-off's, at the typical corner over the workload's
+sustained window with four lanes substituting (release runs, records
+*Release 1.1* and *Release 1.2*). The drop adds the lane's own to the top's
+for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Block power
+     - 142.4 mW
+     - 125.2 mW
+   * - Each lane
+     - 28.36 mW
+     - 23.90 mW
+   * - Top's own cells and banks
+     - 29.0 mW
+     - 29.6 mW
+   * - IR drop, ``VDD``, lane + top
+     - 0.092% + 0.069% = 0.160%
+     - 0.079% + 0.051% = 0.130%
+   * - IR drop, ``VSS``, lane + top
+     - 0.226% + 0.063% = 0.289%
+     - 0.135% + 0.069% = 0.204%
+
+Plan the chip's supply for the release you take.
+
 Keep-outs and layers
 ====================
 

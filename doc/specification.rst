@@ -1182,3 +1182,35 @@ muxes of the descriptor table map to two-input gates, about 21 cells per bit
 of each 32:1 mux, and each counter carries its own 32-bit incrementer and
 write path, which the plan's table counted at about half. The locked size
 limit of 22,000 cells (with synthesis allowed 1.5 times that) still holds.
+
+Power
+-----
+
+Power is taken at the typical corner over the sustained window of the
+workload run (20,619 cycles), with four lanes substituting at once. Each
+lane counts at the top with the power of its own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Lane
+     - Top with four lanes
+     - Change
+   * - 1.0
+     - 27.22 mW
+     - 137.9 mW
+     -
+   * - 1.1
+     - 28.36 mW
+     - 142.4 mW
+     - the CRC hold in the output path
+   * - 1.2
+     - 23.90 mW
+     - 125.2 mW
+     - the delay line as a gated ring
+
+In release 1.1 flops make 69% of the lane's power, and the 780 flops of the
+delay line, clocked in every cycle, 19%. The ring of release 1.2 clocks 39 of
+them in a cycle, which saves 4.46 mW a lane. Each bank's enable is high only
+in the cycles that carry one of its reads.

@@ -92,7 +92,9 @@ output, and the cases that close the three verification holes listed at 1.0.
 | Patched lane, synthesized as the 1.0 lane | `build/eco/lane/synth.v` | `make eco-lane-synth` |
 | ECO lane on the 1.0 routed lane, with its views | `build/eco/lane/` | `make eco-lane-final eco-lane-views` |
 | ECO top on the 1.0 routed top, with the ECO lane's views | `build/eco/jammer/` | `make eco-jammer-final` |
-| Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` |
+| Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` | both levels of all three releases to GDS, then the three releases side by side, each with the whole sign-off of its lane and then its top and then its project checks, and last the hand-off of all three; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
+| `make power-final power-checks power-breakdown` | release 1.2 to GDS, its project checks and the delay ring proof, and its power by unit and class beside release 1.1's |
+| `make check-delay-ring-case power-breakdown-case` | the delay ring proof and the power breakdown on bad inputs, where they must fail |
 | Project checks | `build/eco/checks/` | `make eco-checks` |
 | Hand-off views | `build/eco/handoff/` | `make eco-handoff` |
 
@@ -164,6 +166,83 @@ layer on both levels of both releases (`make antenna-strict`, with its
 bad-input case `make antenna-strict-case`), neither of which `make signoff`
 runs.
 
+## Release 1.2
+
+Release 1.2 recovers power from the release 1.1 design without changing what
+is seen at any port. The lane's delay line, 20 stages of 38 bits and a valid
+bit shifted in every cycle without a clock gate, becomes a ring of 20 entries
+with a one-hot pointer that steps in every cycle, valid or not. The entry
+under the pointer is read through an AND-OR and written again at the same
+edge, through its own clock gate, so 39 of the line's 780 flops are clocked
+in a cycle (*Link jammer specification*, sections "Delay line" and "Power").
+The delay stays 20 cycles whatever the valid pattern, so the store read
+timing, throughput, ports, pins, outline and port budgets are those of
+release 1.1. Releases 1.0 and 1.1 are built and signed off from the same
+checkout as before.
+
+The change is the patch `eco/delay_ring/delay_ring.patch`, applied after the
+CRC hold patch to a copy in `build/power/src/`. It changes `rtl/` alone, so
+release 1.2 runs the bench of release 1.1 as it stands. The power breakdown
+that chose it is recorded in `runs/power-breakdown-1.rst`: flops made 69% of
+the 1.1 lane's power, and the delay line alone 18.7%.
+
+The ring moves 780 flops onto 20 new clock gates, which the 1.1 ECO flow
+cannot carry, so the lane is laid out again from the patched copy on the
+released lane floorplan: its outline, rows, tracks and 364 pins are read from
+the released floorplan database (`flow/lane/power_floorplan.tcl`), and every
+later stage runs the released lane's script. The released floorplan stage
+itself would stop, since the 1.2 netlist fills 61.22% of the frozen outline
+against its 58.5% margin for the frozen netlist (57.90%). The new lane's
+abstract covers wires of the released top near the lane pins, so the top is
+routed again on its released floorplan with its released netlist and
+scripts and the 1.2 lane's views. Record `runs/pnr-power-1.rst` gives the
+runs that decided this.
+
+| Part | Where | Target |
+|---|---|---|
+| Patched copy of the sources | `build/power/src/` | `make power-source` |
+| Lane, synthesized, laid out, with its views | `build/power/lane/` | `make power-lane-final power-lane-views` |
+| Top, routed again | `build/power/jammer/` | `make power-jammer-final` |
+| Sign-off | `signoff/lane_power.toml`, `signoff/jammer_power.toml` | `make signoff` | both levels of all three releases to GDS, then the three releases side by side, each with the whole sign-off of its lane and then its top and then its project checks, and last the hand-off of all three; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
+| `make power-final power-checks power-breakdown` | release 1.2 to GDS, its project checks and the delay ring proof, and its power by unit and class beside release 1.1's |
+| `make check-delay-ring-case power-breakdown-case` | the delay ring proof and the power breakdown on bad inputs, where they must fail |
+| Project checks, the delay ring proof included | `build/power/checks/` | `make power-checks` |
+| Power by unit and class | `build/power/breakdown/` | `make power-breakdown` |
+| Hand-off views | `build/power/handoff/` | `make power-handoff` |
+
+Both configurations include the locked limits of their level unchanged. The
+lane's `[frozen]` table keeps ports, pins, pin order and outline against the
+released 1.1 lane, and the top's the same against the released top. Their
+goals are the power (at most 25.5 mW for the lane, 128.0 mW for the top with
+its four lanes), setup slack of at least 0.30 ns, and the bench figures of
+1.1. The top takes the 1.2 lane as its macro, judged by the lane's own run.
+
+The testbench is locked and does not see the delay line's length: rings of
+19 and 21 entries pass all twelve runs. The fixed delay is therefore proved:
+`make check-delay-ring` shows by k-induction, from any start state and with
+the reset free, that the ring's valid output equals the shift register's in
+every cycle and its record in every valid cycle. It fails on a ring of 19
+entries and on valid bits set at reset (`make check-delay-ring-case`). The
+ring was reviewed before layout (*Design review*, section "Review of the
+delay ring"), and the three faults found there are fixed in the patch.
+
+Figures of release 1.2 from sign-off's runs at commit 01be2bf (records
+`runs/pnr-power-1.rst` and `runs/power-breakdown-1.rst`):
+
+| Figure | Release 1.1 | Release 1.2 | From |
+|---|---|---|---|
+| Lane power, typical, sustained window | 28.36 mW | 23.90 mW (goal 25.5) | sign-off, power |
+| Top power with four lanes | 142.4 mW | 125.2 mW (goal 128.0) | sign-off, power |
+| Lane sequential / clock / logic | 19.60 / 5.46 / 3.29 mW | 15.91 / 4.47 / 3.51 mW | sign-off, power |
+| Lane setup (slow, func) / hold (fast) | +0.886 / +0.069 ns | +0.717 / +0.063 ns | sign-off, slack |
+| Top setup / hold | +1.526 / +0.090 ns | +1.080 / +0.064 ns | sign-off, slack |
+| Lane cells synthesized / placed | 18,963 / 24,800 | 19,692 / 25,500 | synthesis, sign-off |
+| Lane cell area | 591,338 um2 | 601,070 um2 | sign-off |
+| Lane netlist with scan flops, of the frozen core | 60.19% | 61.22% (frozen netlist 57.90%) | floorplan stage |
+| Mutants, lane (all, control) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| Store read latency, store and lane throughput, lost dwords | 7, 4, 1, 0 | 7, 4, 1, 0 | sign-off, bench |
+| Static IR drop per rail, lane + top | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | `check-ir` |
+
 ## Targets and results
 
 Every figure comes from the release run `release-1.0` (commit be53270,
@@ -209,14 +288,14 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check, and for release 1.1 the bench in the simulator on the patched copy and lock, design, bench, mutants and coverage of `lane_crc` |
+| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check, for release 1.1 and for release 1.2 the bench in the simulator on each patched copy and lock, design, bench, mutants and coverage of `lane_crc` and of `lane_power`; the four sign-off function runs go side by side |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
 | `make signoff` | both levels of both releases to GDS, the whole sign-off of each (lane before top in each release), the project's own checks (`doc/checks.rst`) on both releases and the hand-off of both; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
 | `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of both releases (about half an hour) |
 | `make antenna-strict-case` | the same rules on the 1.1 top with its antenna cells removed, where they must fail |
-| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`) and of release 1.1 in `build/eco/handoff/` (`make eco-handoff`), read back, each with its manifest |
+| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`), of release 1.1 in `build/eco/handoff/` (`make eco-handoff`) and of release 1.2 in `build/power/handoff/` (`make power-handoff`), read back, each with its manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
 | `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists |
@@ -228,6 +307,23 @@ inputs changes.
 
 Nothing is in `signoff/pending` or `tb/pending`. These points are open or
 weak, and listed so that they are not lost:
+
+* Release 1.2: the locked testbench does not see the length of the lane's
+  delay line. With rings of 19 and 21 entries in place of 20, all twelve runs
+  pass. Only the delay ring proof (`make check-delay-ring`) covers it, and
+  only with `scan_en` at 0.
+* Release 1.2: mutants on the ring that change only idle data, or that the
+  open gates mend in reset (a lost reset of a valid bit, the scan enable of
+  a gate held at 0), cannot be caught by the locked testbench. None was drawn
+  by sign-off's mutant check, whose four survivors are those of release 1.1
+  (`runs/mutants-2.rst`).
+* Release 1.2: the lane's floorplan stage takes the released floorplan and
+  so does not apply the 58.5% margin of the released stage. The 1.2 netlist
+  fills 61.22% of the core. The routed top's own power rose from 29.0 to
+  29.6 mW, mostly in its clock tree (3.19 to 3.70 mW), since it was routed
+  again.
+* Release 1.2: the kit's antenna rules with a diode counted per layer
+  (`make antenna-strict`) were not run on its GDS.
 
 * Sign-off's bench figure `read_latency_cycles` is not a measurement: it is
   7 when no dword underran at the pins. Sign-off's design check refuses a
