@@ -34,8 +34,9 @@ without the valid bit                       response is valid, so the open gate 
 Mutants on the ring that the review ran by hand through the locked bench
 (*Design review*, section "Review of the delay ring") were not drawn here.
 A lost reset of a ring valid bit survives the bench, since every gate is open
-in reset and the bench drives ``rx_valid`` low then, and the delay ring proof
-catches it, since its inputs are free in reset. The scan enable of a gate
+in reset and the bench drives ``rx_valid`` low then. The delay ring proof,
+whose inputs are free in reset, fails on it: a copy of the ring with the
+reset of every valid bit removed differed at its outputs at the first step. The scan enable of a gate
 held at 0 survives the bench and the proof, both of which hold ``scan_en``
 at 0, and only the scan shift check of ``make power-checks`` catches it. The
 design and the testbench are left as they are.
