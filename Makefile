@@ -170,7 +170,7 @@ signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane
 	start=$$(date +%s); \
 	if $(MAKE) --no-print-directory handoff; then result=passed; else result=FAILED; touch $(SIGNOFF_LOGS)/handoff.failed; fi; \
 	echo "signoff: handoff $$result in $$(( $$(date +%s) - start )) s"
-	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	@failed=$$(cd $(SIGNOFF_LOGS) && { ls *.failed 2>/dev/null || true; } | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -225,7 +225,7 @@ functions: eco-source power-source
 	      echo "functions: $$run $$result in $$(( $$(date +%s) - start )) s" ) & \
 	done; \
 	wait; \
-	failed=$$(cd $(BUILD)/ci && ls *.function-failed 2>/dev/null | sed 's/\.function-failed$$//' | tr '\n' ' '); \
+	failed=$$(cd $(BUILD)/ci && { ls *.function-failed 2>/dev/null || true; } | sed 's/\.function-failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
