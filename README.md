@@ -226,8 +226,23 @@ entries and on valid bits set at reset (`make check-delay-ring-case`). The
 ring was reviewed before layout (*Design review*, section "Review of the
 delay ring"), and the three faults found there are fixed in the patch.
 
-Figures of release 1.2 from sign-off's runs at commit 01be2bf (records
-`runs/pnr-power-1.rst` and `runs/power-breakdown-1.rst`):
+The release run of release 1.2 was made at commit 16ab050 (record
+`runs/release-1.2.rst`). From a clean checkout with an empty build folder,
+`make signoff` gave SIGNOFF PASS for all six configurations (`lane`,
+`jammer`, `lane_crc`, `jammer_crc`, `lane_power`, `jammer_power`), the
+project's checks of all three releases passed (15, 15 and 16), the hand-off
+of all three read back, and the GDS of releases 1.0 and 1.1 were rebuilt byte
+for byte. A second checkout gave SIGNOFF PASS for `lane_power` with the
+release bars (`signoff run --release`). The `make signoff` target itself
+then ended with exit 2 at its summary line, a fault of that line alone,
+which commit 09dffc1 fixes. Release 1.2 is therefore not yet declared: its
+release run is to be repeated at 09dffc1 or later, and release 1.1 stays the
+released block until then. Both 1.2 configurations are signed off at
+16ab050.
+
+Figures of release 1.2 from its release run at commit 16ab050 (records
+`runs/release-1.2.rst`, `runs/pnr-power-1.rst` and
+`runs/power-breakdown-1.rst`):
 
 | Figure | Release 1.1 | Release 1.2 | From |
 |---|---|---|---|
@@ -242,6 +257,8 @@ Figures of release 1.2 from sign-off's runs at commit 01be2bf (records
 | Mutants, lane (all, control) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | Store read latency, store and lane throughput, lost dwords | 7, 4, 1, 0 | 7, 4, 1, 0 | sign-off, bench |
 | Static IR drop per rail, lane + top | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | `check-ir` |
+| Flat timing, func (setup slow, hold fast) | +0.885 / +0.078 ns | +1.075 / +0.064 ns | `make power-checks` |
+| GDS, lane / top | `fdb93afd99ce80a4...` / `96551d12ebfdbeca...` | `d2f39dead4fa88b3...` / `1c487e57ef3cfe5c...` | release run |
 
 ## Targets and results
 
