@@ -185,3 +185,24 @@ ECO top
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS jammer_crc: 32 passed; not applicable: rebuilt, faults
+
+Release 1.2
+-----------
+
+From the release run at commit 16ab050 (record *Release 1.2 release run*),
+``make signoff`` in a clean checkout::
+
+    [1.2] PASS  frozen       4 of 4 items passed
+    [1.2] PASS  equiv        5 of 5 items passed
+    [1.2] PASS  power        3 of 3 items passed
+    [1.2] PASS  goals        7 of 7 items passed
+    [1.2] SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults
+    [1.2] PASS  equiv        6 of 6 items passed
+    [1.2] PASS  frozen       4 of 4 items passed
+    [1.2] PASS  power        4 of 4 items passed
+    [1.2]         note: each lane counts with the 23.9 mW of its own run
+    [1.2] SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults
+
+and ``signoff run --release signoff/lane_power.toml`` in a second checkout::
+
+    SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults

@@ -198,6 +198,8 @@ routed again on its released floorplan with its released netlist and
 scripts and the 1.2 lane's views. Record `runs/pnr-power-1.rst` gives the
 runs that decided this.
 
+![Routed lane of release 1.2, PHY pins at the south](doc/images/lane_1.2_layout.png)
+
 | Part | Where | Target |
 |---|---|---|
 | Patched copy of the sources | `build/power/src/` | `make power-source` |
