@@ -31,7 +31,7 @@ A: ``handoff``, all three releases read back           13:29:17     129 s
 A: end of ``make signoff``, exit 2 at the summary                   66 min 51 s
 B: 1.2 to GDS, then ``--release``, ``lane_power``:     12:37        22 min 50 s
 SIGNOFF PASS, 30
-B: ``--release``, ``jammer_power``                     14:39        see below
+B: ``--release``, ``jammer_power``: SIGNOFF PASS, 32   14:43        1,052 s
 =====================================================  ===========  ==========
 
 Times are UTC. The three releases of A ran side by side, with B beside them
@@ -94,3 +94,7 @@ Not run
 The kit's antenna rules with a diode counted per layer (``make
 antenna-strict``) were not run on the 1.2 GDS. The hand-off cases and
 ``make check-cases`` were not run in this session.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit 09dffc1) passed
+12 of 12 steps in 14 min 38 s, beside the last release run; its four function
+runs took 364 to 676 s side by side.

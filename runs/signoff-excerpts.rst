@@ -203,6 +203,7 @@ From the release run at commit 16ab050 (record *Release 1.2 release run*),
     [1.2]         note: each lane counts with the 23.9 mW of its own run
     [1.2] SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults
 
-and ``signoff run --release signoff/lane_power.toml`` in a second checkout::
+and ``signoff run --release`` for both configurations in a second checkout::
 
     SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults

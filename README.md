@@ -234,8 +234,9 @@ The release run of release 1.2 was made at commit 16ab050 (record
 `jammer`, `lane_crc`, `jammer_crc`, `lane_power`, `jammer_power`), the
 project's checks of all three releases passed (15, 15 and 16), the hand-off
 of all three read back, and the GDS of releases 1.0 and 1.1 were rebuilt byte
-for byte. A second checkout gave SIGNOFF PASS for `lane_power` with the
-release bars (`signoff run --release`). The `make signoff` target itself
+for byte. A second checkout gave SIGNOFF PASS for `lane_power` and
+`jammer_power` with the release bars (`signoff run --release`), where
+nothing may be open. The `make signoff` target itself
 then ended with exit 2 at its summary line, a fault of that line alone,
 which commit 09dffc1 fixes. Release 1.2 is therefore not yet declared: its
 release run is to be repeated at 09dffc1 or later, and release 1.1 stays the
