@@ -29,8 +29,7 @@ A: ``power-checks`` (1.2), 16 of 16                                 53 s
 A: ``eco-checks`` (1.1), 15 of 15                                   31 s
 A: ``handoff``, all three releases read back           13:29:17     129 s
 A: end of ``make signoff``, exit 2 at the summary                   66 min 51 s
-B: 1.2 to GDS, then ``--release``, ``lane_power``:     12:37        22 min 50 s
-SIGNOFF PASS, 30
+B: 1.2 to GDS, ``--release`` ``lane_power``: PASS, 30  12:37        22 min 50 s
 B: ``--release``, ``jammer_power``: SIGNOFF PASS, 32   14:43        1,052 s
 =====================================================  ===========  ==========
 
