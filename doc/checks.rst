@@ -294,8 +294,9 @@ any diode lies on its net, even one that only a higher metal joins. The top
 places an antenna diode beside each lane input and each gate that a lane
 drives, and its nets climb across the lane's edge, so a net could break the
 rule on the way up while that deck passes. ``make antenna-strict`` runs
-``scripts/antenna_strict.py`` on the GDS of both levels of both releases,
-four runs side by side. The script writes a run-time copy of the kit's deck
+``scripts/antenna_strict.py`` on the GDS of both levels of the three
+releases, six runs side by side; ``ANTENNA_STRICT_NAMES`` picks some of them
+by configuration name, and a name that matches no GDS stops the target. The script writes a run-time copy of the kit's deck
 into the build folder in which a diode protects a layer's ratio only where
 the net up to that layer already reaches it, runs it with KLayout, and fails
 on any item, on a missing report or report section, on a non-zero exit, and

@@ -291,7 +291,7 @@ project's checks and the hand-off of `make signoff`, on one build.
 | Power over the sustained window (typical corner) | reported | lane 27.22 mW; top 137.9 mW with its four lanes (own cells and banks 29.0 mW) | sign-off, power |
 | South pin order against the PHY quad | 0 crossings | 0 of 476 pins | `check-crossings` |
 | Global route overflow | 0 | 0 at both levels | layout flow |
-| DRC, LVS, antennas | clean | both levels clean; with a diode counted per layer, no antenna item on either level of either release (run `antenna-strict-1`, record `runs/release-1.1.rst`) | sign-off; `make antenna-strict` |
+| DRC, LVS, antennas | clean | both levels clean; with a diode counted per layer, no antenna item on either level of releases 1.0 and 1.1 (run `antenna-strict-1`, record `runs/release-1.1.rst`) nor of release 1.2 (run `antenna-strict-2`, record `runs/release-1.2.rst`) | sign-off; `make antenna-strict` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 and 17 at both levels | sign-off, mutants |
 
@@ -313,7 +313,7 @@ repository.
 | `make signoff` | both levels of both releases to GDS, the whole sign-off of each (lane before top in each release), the project's own checks (`doc/checks.rst`) on both releases and the hand-off of both; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
-| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of both releases (about half an hour) |
+| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of all three releases (about half an hour); `ANTENNA_STRICT_NAMES` picks some, for example `"lane_power jammer_power"` |
 | `make antenna-strict-case` | the same rules on the 1.1 top with its antenna cells removed, where they must fail |
 | `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`), of release 1.1 in `build/eco/handoff/` (`make eco-handoff`) and of release 1.2 in `build/power/handoff/` (`make power-handoff`), read back, each with its manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
@@ -342,8 +342,6 @@ weak, and listed so that they are not lost:
   fills 61.22% of the core. The routed top's own power rose from 29.0 to
   29.6 mW, mostly in its clock tree (3.19 to 3.70 mW), since it was routed
   again.
-* Release 1.2: the kit's antenna rules with a diode counted per layer
-  (`make antenna-strict`) were not run on its GDS.
 
 * Sign-off's bench figure `read_latency_cycles` is not a measurement: it is
   7 when no dword underran at the pins. Sign-off's design check refuses a
