@@ -189,8 +189,8 @@ ECO top
 Release 1.2
 -----------
 
-From the release run at commit 16ab050 (record *Release 1.2 release run*),
-``make signoff`` in a clean checkout::
+From the first release run, at commit 16ab050 (record *Release 1.2 release
+run*), ``make signoff`` in a clean checkout::
 
     [1.2] PASS  frozen       4 of 4 items passed
     [1.2] PASS  equiv        5 of 5 items passed
@@ -204,6 +204,19 @@ From the release run at commit 16ab050 (record *Release 1.2 release run*),
     [1.2] SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults
 
 and ``signoff run --release`` for both configurations in a second checkout::
+
+    SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults
+
+The release run at commit 46dabaf, which declares release 1.2, printed the
+same check lines for both 1.2 configurations; its verdicts, ``make
+signoff`` in a clean checkout::
+
+    [1.2] SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults
+    [1.2] SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults
+    signoff: every part passed
+
+and ``signoff run --release`` in a second checkout::
 
     SIGNOFF PASS lane_power: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS jammer_power: 32 passed; not applicable: rebuilt, faults

@@ -228,22 +228,25 @@ entries and on valid bits set at reset (`make check-delay-ring-case`). The
 ring was reviewed before layout (*Design review*, section "Review of the
 delay ring"), and the three faults found there are fixed in the patch.
 
-The release run of release 1.2 was made at commit 16ab050 (record
-`runs/release-1.2.rst`). From a clean checkout with an empty build folder,
-`make signoff` gave SIGNOFF PASS for all six configurations (`lane`,
-`jammer`, `lane_crc`, `jammer_crc`, `lane_power`, `jammer_power`), the
-project's checks of all three releases passed (15, 15 and 16), the hand-off
-of all three read back, and the GDS of releases 1.0 and 1.1 were rebuilt byte
-for byte. A second checkout gave SIGNOFF PASS for `lane_power` and
-`jammer_power` with the release bars (`signoff run --release`), where
-nothing may be open. The `make signoff` target itself
-then ended with exit 2 at its summary line, a fault of that line alone,
-which commit 09dffc1 fixes. Release 1.2 is therefore not yet declared: its
-release run is to be repeated at 09dffc1 or later, and release 1.1 stays the
-released block until then. Both 1.2 configurations are signed off at
-16ab050.
+Release 1.2 is commit 46dabaf (record `runs/release-1.2.rst`). From a clean
+checkout with an empty build folder, `make signoff` there gave SIGNOFF PASS
+for all six configurations (`lane`, `jammer`, `lane_crc`, `jammer_crc`,
+`lane_power`, `jammer_power`), the project's checks of all three releases
+passed (15, 15 and 16), the hand-off of all three read back, the target
+ended with `signoff: every part passed`, and the GDS of releases 1.0 and 1.1
+were rebuilt byte for byte. A second checkout gave SIGNOFF PASS for
+`lane_power` and `jammer_power` with the release bars (`signoff run
+--release`), where nothing may be open. A first release run at 16ab050 had
+passed every part too, but its target ended with exit 2 at its summary line,
+which commit 09dffc1 mended; both runs gave the same GDS and figures.
 
-Figures of release 1.2 from its release run at commit 16ab050 (records
+Commits after 46dabaf change no RTL, patch, constraint, flow stage or check
+that `make signoff` runs. They add the release 1.2 GDS to `make
+antenna-strict` (commit 390e829), which found no antenna item on either 1.2
+level, and documents and records.
+
+Figures of release 1.2 from its release runs at commits 16ab050 and 46dabaf,
+which gave the same figures (records
 `runs/release-1.2.rst`, `runs/pnr-power-1.rst` and
 `runs/power-breakdown-1.rst`):
 
