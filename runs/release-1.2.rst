@@ -147,6 +147,11 @@ release 1.0's files; no bad input was built from release 1.2's. The
 per-layer antenna rules' bad-input case (``make antenna-strict-case``) is on
 the 1.1 top and was not run again.
 
+CI (``.ci/run`` with an empty HOME, on a clean clone of commit 5375e46, which
+adds this record to 46dabaf and the 1.2 GDS to the per-layer antenna target)
+passed 12 of 12 steps in 13 min 10 s; its four function runs took 602 s side
+by side.
+
 First release run, at 16ab050
 -----------------------------
 
