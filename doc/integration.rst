@@ -409,6 +409,107 @@ count as estimates.
 * Eight cells of the SRAM macro are empty in the kit's own GDS, so the GDS
   shows the banks only as far as the kit's layout goes.
 
+Release 2.0
+===========
+
+Release 2.0 has a 64 KiB store, eight 1024x64 banks in place of the 512x64
+banks, in the outline of release 1.2. It is built on release 1.2. The
+outline, the lane positions, every released pin with its layer, shape and
+place, the south pin order and the port budgets stay as they are. What
+changes for you is one new north pin, ``apb_paddr[16]``, the APB address map
+(*Link jammer interface*, section "Address map of release 2.0"), the power
+and IR drop, and the length of the scan chains. The 2.0 figures below are
+estimates until the layout run measures them, and each row says where its
+figure comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 27 28
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+     - Source of the 2.0 figure
+   * - Outline
+     - 3,461.28 um x 2,305.80 um, orientation R0
+     - the same
+     - fixed in the floorplan
+   * - Lanes
+     - x = 40.32, 890.40, 1,740.48 and 2,590.56 um, y = 34.02 um
+     - the same
+     - fixed in the floorplan
+   * - South pins
+     - 476, in the PHY quad's order
+     - the same pins in the same places
+     - released pins kept by the floorplan
+   * - North pins
+     - 114, from 1,622.40 um to 1,839.36 um
+     - 115 over the same span, ``apb_paddr[16]`` at 1,657.92 um between
+       ``apb_paddr[15]`` (1,656.96 um) and ``apb_pwdata[0]`` (1,658.88 um),
+       Metal2
+     - placed by the floorplan, half a pin pitch beside its neighbour
+   * - Block power
+     - 125.2 mW
+     - about 130.1 mW (estimate)
+     - the 1024x64's typical Liberty at the 1.2 read rate, *Link jammer
+       specification*, section "Power and IR drop of release 2.0"
+   * - Each lane
+     - 23.90 mW
+     - about 23.9 mW (estimate)
+     - as above
+   * - Top's own cells and banks
+     - 29.6 mW
+     - about 34.5 mW (estimate)
+     - as above
+   * - IR drop, ``VDD``, lane + top
+     - 0.079% + 0.051% = 0.130%
+     - 0.079% + 0.060% = 0.139% (estimate)
+     - the top's 1.2 drop scaled by its power, as above
+   * - IR drop, ``VSS``, lane + top
+     - 0.135% + 0.069% = 0.204%
+     - 0.135% + 0.081% = 0.216% (estimate)
+     - as above
+   * - Scan chains
+     - 11
+     - 11, with the same clocks, pins and order
+     - the netlist's chains
+   * - Lane chains 2c and 2c+1
+     - 3,233 and 3,233 flops
+     - about 3,239 and 3,239 (estimate)
+     - 12 more flops a lane, split by location
+   * - Top chains 8 and 9
+     - 2,442 and 2,443 flops
+     - about 2,459 and 2,460 (estimate)
+     - 34 more ``core_clk`` flops
+   * - Top chain 10
+     - 94 flops
+     - about 95 (estimate)
+     - one more ``apb_clk`` flop
+   * - ``ID`` register
+     - 32'h4A4D0001 at 0xB00C
+     - 32'h4A4D0002 at 0x1300C
+     - the RTL
+
+Connect ``apb_paddr[16]`` and give the block 128 KiB of your APB address
+space, where release 1.x needs 64 KiB. Your boot code then polls ``STATUS``
+at 0x13000. A driver written for release 1.x must not be used, since its
+register accesses fall in the upper half of the 2.0 store and complete
+without error.
+
+The clock insertion delays of release 2.0 come from its layout run, and
+those of the table under "Clocks" do not apply to it, because the bank rows,
+the crossbar strip and the SRAM clock pins move. The chains are stitched by
+location as before, so their exact lengths follow the placement. Write your
+test patterns from the 2.0 hand-off netlists, and assert ``core_rst_n``
+after scan.
+
+Take the top and lane views of release 2.0 together. They cannot stand in
+for the views of a 1.x release, since ``apb_paddr`` is one bit wider. At the
+lane, six bits of ``desc_rsp_data`` drive no pin in release 2.0 (bits 4 to 7,
+30 and 31), where release 1.x has seven. The power and IR figures rest on
+the SRAM's typical Liberty power tables and its abstract, as listed under
+"Estimates".
+
 Bringing up a lane
 ==================
 

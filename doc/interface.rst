@@ -287,8 +287,38 @@ is driven (cycle 0).
 While ``rst_n`` is low every valid output of the lane is 0, and every valid
 input is ignored.
 
-South pin order
-===============
+Ports of release 2.0
+====================
+
+Release 2.0 has a 64 KiB store and widens two ports by one bit. Every other
+port of both levels, its timing and its budget are as given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 7 12 12 35
+
+   * - Level
+     - Port
+     - Dir
+     - Width, 1.x
+     - Width, 2.0
+     - Function in release 2.0
+   * - ``jammer``
+     - ``apb_paddr``
+     - in
+     - 16
+     - 17
+     - byte address, north edge, 9.0 ns
+   * - ``lane``
+     - ``st_req_addr``
+     - out
+     - 12
+     - 13
+     - store word address ``addr[12:0]``, north edge, 7.0 ns
+
+The lane has 365 signal pins in release 2.0 (364 in 1.x), and the top 115
+north pins (114) and 476 south pins as before.
+
 
 The die's south pins follow the PHY quad's pin order, with lane 0 at the west,
 so that no two connections between the two orders cross. Each lane has one
@@ -325,8 +355,9 @@ the lane's south pins are in the same order directly above the die pins.
 APB
 ===
 
-The slave is APB3 with PREADY and PSLVERR and a 16-bit byte address. Every
-access is 32 bits wide and ``apb_paddr[1:0]`` is ignored. The number of wait
+The slave is APB3 with PREADY and PSLVERR and a 16-bit byte address, 17 bits
+in release 2.0 (see "Address map of release 2.0"). Every access is 32 bits
+wide and ``apb_paddr[1:0]`` is ignored. The number of wait
 states varies and is at most 30, so every access completes within 32
 ``apb_clk`` cycles of its setup phase. ``apb_prdata`` is defined only in the cycle
 in which ``apb_pready`` completes a read without error.
@@ -357,6 +388,68 @@ writes to read-only registers, without error.
 
 A store write writes only the half that ``paddr[2]`` names, and a store read
 returns that half.
+
+Address map of release 2.0
+--------------------------
+
+In release 2.0 the byte address is ``apb_paddr[16:0]``. The store takes the
+lower 64 KiB, and every register range lies at its 1.x address plus 0x8000.
+The layouts of the top registers, counters and lane registers are those of
+the sections below, at the addresses of this table.
+
+.. list-table:: Address map, release 2.0
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Address
+     - Contents
+   * - 0x00000 to 0x0FFFF
+     - substitution store, word ``paddr[15:3]``, half ``paddr[2]``
+       (0 is data[31:0])
+   * - 0x10000 to 0x100FF
+     - descriptor n at 0x10000 + 8n, low word at +0 (staged), high word at
+       +4 (commits)
+   * - 0x11000 to 0x11FFF
+     - lane registers, lane ``paddr[11:10]``, word index ``paddr[9:2]``,
+       lane l from 0x11000 + 0x400l
+   * - 0x12000 to 0x1207F
+     - counter n at 0x12000 + 4n
+   * - 0x13000 to 0x130FF
+     - top registers
+
+An access to 0x10100 to 0x10FFF, 0x12080 to 0x12FFF or 0x13100 to 0x1FFFF
+ends with PSLVERR and is not performed, and so is every access while the core
+side is not ready. Unused words inside the mapped ranges read 0 and ignore
+writes, as in release 1.x.
+
+.. list-table:: Top registers, release 2.0
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+   * - 0x13000
+     - STATUS
+     - RO
+     - 32'h00000001
+   * - 0x13004
+     - IRQ_STATUS
+     - RW1C
+     - 0
+   * - 0x13008
+     - IRQ_ENABLE
+     - RW
+     - 0
+   * - 0x1300C
+     - ID
+     - RO
+     - 32'h4A4D0002 (32'h4A4D0001 in every 1.x release)
+
+A driver written for release 1.x must not be run on release 2.0. Its
+accesses to 0x8000 to 0xBFFF fall in the upper half of the 2.0 store and
+complete without error.
 
 Top registers
 -------------
@@ -522,6 +615,28 @@ Descriptor format
      - XOR only. XOR mask, which overlaps ``length``.
 
 Bits not listed are ignored. Descriptors are not reset.
+
+.. list-table:: Descriptor fields that differ in release 2.0
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [29], [27:16]
+     - address
+     - BODY and PRIM. Store word address {[29], [27:16]}, 13 bits, with
+       bit 29 as ``address[12]``. In release 1.x bit 29 is ignored.
+   * - [7:4], [31:30]
+     - reserved
+     - Ignored. Write them as 0.
+
+A body reads consecutive words from ``address`` and its address counts
+modulo 8,192 words in release 2.0, so it continues at word 0 after word
+8,191. In release 1.x it counts modulo 4,096 and continues at word 0 after
+word 4,095. A 1.x descriptor, with bit 29 at 0, therefore reads the same
+words in both releases unless its body runs past word 4,095, where release
+2.0 continues at word 4,096.
 
 Events
 ------

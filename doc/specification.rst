@@ -17,6 +17,8 @@ placed four times as ``u_lane0`` to ``u_lane3``. The top (module ``jammer``)
 holds the lanes as macros, the store of eight 512x64 single-port SRAM banks
 (32 KiB), a 4x8 read crossbar, a 32-entry descriptor table, 32 event counters
 and an APB3 slave. The process is IHP SG13G2 and the chip carries one jammer.
+Release 2.0 doubles the store to 64 KiB in the same outlines, and section
+"Release 2.0" gives where it differs from releases 1.0 to 1.2 (1.x below).
 
 Ports, registers, field layouts and the values that the lane recognizes are
 given in *Link jammer interface*. This document gives the behaviour and the
@@ -1171,6 +1173,10 @@ registers kept as written (slow corner, scan flops not yet swapped in).
    * - top's own logic
      - 11,000 planned, 12,500 to 14,000 by this table
      - 20,422 (4,979 flops)
+   * - top's own logic, release 2.0
+     - about 20,700, an estimate before synthesis (see "Cell counts of
+       release 2.0")
+     - not yet synthesized
 
 The default of ``MATCH_RULES`` was set once, after the first synthesis, to
 the value from 2 to 5 that comes nearest 17,000 cells per lane: 2 rules give
@@ -1209,8 +1215,562 @@ lane counts at the top with the power of its own sign-off run.
      - 23.90 mW
      - 125.2 mW
      - the delay line as a gated ring
+   * - 2.0
+     - about 23.9 mW (estimate)
+     - about 130.1 mW (estimate)
+     - the read energy of the 1024x64 banks (see "Power and IR drop of
+       release 2.0")
 
 In release 1.1 flops make 69% of the lane's power, and the 780 flops of the
 delay line, clocked in every cycle, 19%. The ring of release 1.2 clocks 39 of
 them in a cycle, which saves 4.46 mW a lane. Each bank's enable is high only
 in the cycles that carry one of its reads.
+
+Release 2.0
+===========
+
+Release 2.0 doubles the substitution store to 64 KiB. Each of the eight
+banks is an RM_IHPSG13_1P_1024x64_c2_bm_bist of 1,024 words in place of the
+512-word RM_IHPSG13_1P_512x64_c2_bm_bist, and the lane and the top keep the
+outlines of release 1.0 (830.40 um x 1,073.52 um and 3,461.28 um x
+2,305.80 um). The release is built on release 1.2, so it carries the CRC hold
+and the delay ring. Everything in the sections above holds for release 2.0
+except where this section says otherwise. The sizes and risks below are
+derived from the kit's views of both SRAMs and the figures of the routed 1.2
+top. Figures marked as estimates are replaced
+by measured ones once the layout has been run.
+
+Store of release 2.0
+--------------------
+
+The store holds 8,192 words of 64 bits. A store address is the 13-bit word
+address ``addr[12:0]``. The bank is ``addr[2:0]`` as before and the row is
+``addr[12:3]``, 10 bits. Bank b is ``u_bank<b>``, an instance of the wrapper
+``sram_1024x64``, which ties off the SRAM as ``sram_512x64`` does
+(``A_DLY`` high, every BIST input low).
+
+The slot schedule, the holding registers, the read pipeline with its edges
+0, 1, 2+w, 3+w and 4+w, and the residue rule are those of release 1.x. A read
+therefore takes 4 to 7 cycles at the lane pins, and at most 7 for the
+farthest bank without contention. With four lanes substituting the store
+still supplies four dwords per cycle. The pipeline is kept as it stands, for
+the reasons given under "SRAM read budget" below.
+
+An APB store access addresses word ``paddr[15:3]`` and half ``paddr[2]``.
+
+Body addresses count modulo 8,192 words, so a body that runs past word 8,191
+continues at word 0. In release 1.x the lane counts body addresses in 12 bits,
+and a body wraps from word 4,095 to word 0.
+
+Descriptor of release 2.0
+-------------------------
+
+The store address field of a descriptor is {bit 29, bits [27:16]}, a 13-bit
+word address with ``address[12]`` in bit 29. Bit 29 was reserved in release
+1.x, and the reserved bits of release 2.0 are 4 to 7, 30 and 31. The BODY
+length stays in bits [43:32], 0 to 4,095 dwords, and every other field is
+unchanged.
+
+Software writes reserved bits as 0, so a descriptor written for release 1.x
+has bit 29 at 0 and addresses the lower 32 KiB as before. One case differs.
+A body of at most 4,095 dwords spans at most 2,048 words, and one that
+starts near the top of the lower 32 KiB and runs past word 4,095 continues
+at word 4,096 in release 2.0, where release 1.x continued at word 0. If you
+move 1.x content and descriptors to release 2.0 unchanged and a body relies
+on the 1.x wrap, copy words 0 to 2,047 to words 4,096 to 6,143 as well.
+
+Address map of release 2.0
+--------------------------
+
+The APB byte address is 17 bits, ``apb_paddr[16:0]``, and ``paddr[1:0]`` is
+still ignored. Every register range lies at its 1.x address plus 0x8000, so
+the register decode is the 1.x decode of ``paddr[14:0]`` with
+``paddr[16:15]`` at 2'b10, and ``paddr[16]`` at 0 selects the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Contents
+     - Release 1.x
+     - Release 2.0
+   * - store
+     - 0x0000 to 0x7FFF, word ``paddr[14:3]``
+     - 0x00000 to 0x0FFFF, word ``paddr[15:3]``
+   * - descriptor n (low word +0 staged, high word +4 commits)
+     - 0x8000 + 8n
+     - 0x10000 + 8n
+   * - lane registers, lane ``paddr[11:10]``, word ``paddr[9:2]``
+     - 0x9000 to 0x9FFF
+     - 0x11000 to 0x11FFF
+   * - counter n
+     - 0xA000 + 4n
+     - 0x12000 + 4n
+   * - top registers (STATUS, IRQ_STATUS, IRQ_ENABLE, ID at +0x0, +0x4,
+       +0x8, +0xC)
+     - 0xB000 to 0xB0FF
+     - 0x13000 to 0x130FF
+   * - PSLVERR, access not performed
+     - 0x8100 to 0x8FFF, 0xA080 to 0xAFFF, 0xB100 to 0xFFFF
+     - 0x10100 to 0x10FFF, 0x12080 to 0x12FFF, 0x13100 to 0x1FFFF
+
+As in release 1.x, every access ends with PSLVERR and is not performed while
+the core side is not ready. ``ID`` reads 32'h4A4D0002 in release 2.0 and
+32'h4A4D0001 in every 1.x release, so that software can tell the two maps
+apart.
+
+Note that a driver written for release 1.x does not work on release 2.0. Its
+descriptor, lane register, counter and top register accesses fall in the
+upper half of the 2.0 store and complete without error, so it overwrites
+store content instead of configuring the block.
+
+Ports of release 2.0
+--------------------
+
+Two ports grow by one bit. Nothing else changes at the ports of either
+level, and the port budgets of section "Lane port budgets" and of *Link
+jammer interface* apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 16 30
+
+   * - Level
+     - Port
+     - Release 1.x
+     - Release 2.0
+     - Pins
+   * - ``lane``
+     - ``st_req_addr``
+     - 12 bits
+     - 13 bits
+     - 364 to 365
+   * - ``jammer``
+     - ``apb_paddr``
+     - 16 bits
+     - 17 bits
+     - north edge 114 to 115, south edge 476 as before
+
+Every released pin keeps its layer, shape and place at both levels, so the
+south pin order and every released north pin are unchanged. Each new pin is
+placed by the floorplan script on Metal2 with the shape of its neighbours
+(0.20 um x 0.72 um), half the 1.92 um pin pitch east of the bus's highest
+released bit, on the 0.48 um Metal2 track grid:
+
+* ``st_req_addr[12]`` of the lane at x = 382.08 um in the lane, between
+  ``st_req_addr[11]`` (381.12 um) and ``st_req_tag[0]`` (383.04 um),
+* ``apb_paddr[16]`` of the top at x = 1,657.92 um, between
+  ``apb_paddr[15]`` (1,656.96 um) and ``apb_pwdata[0]`` (1,658.88 um).
+
+Floorplan and sizes of release 2.0
+----------------------------------
+
+Bank
+~~~~
+
+The 1024x64 bank is 784.48 um x 336.46 um (Liberty area 263,946 um2), where
+the 512x64 is 784.48 um x 191.34 um (150,102 um2). Its pins lie on one long
+edge as before, and every pin of the 512x64 stands at the same place along
+that edge (``A_DOUT[3]`` at 44.34 um in both, for example). The two new pins
+are ``A_ADDR[9]`` and ``A_BIST_ADDR[9]``. The bank columns, the bank fences
+and the channels between the columns therefore keep their widths, and only
+the height of each bank row grows, by 145.12 um.
+
+Strips
+~~~~~~
+
+The top's floorplan stacks its strips by the released arithmetic. The port
+strip (26.46 um), the lane halo (7.56 um), the lanes (1,073.52 um) and the
+north strip (at least 37.80 um) keep their heights, so the height left for
+the lane-side and crossbar strips is
+
+    2,305.80 - 37.80 - 1,107.54 - 2 x 336.46 = 487.54 um,
+
+against 777.78 um with the 512x64. It is shared evenly in whole rows, and
+then each bank row is moved so that its pin edge lies 1.5 um past a line of
+the router's 7.2 um gcells (1,692.00 um for the lower row, 1,929.60 um for
+the upper). The released top floorplan stage, given the 1024x64 bank, prints
+the same strips and 1,990,625 um2 of rows. The rows of each strip below are
+taken from that run, each row counted in the strip that holds its centre,
+so the halo rows beside a bank row count with the strip next to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Strip
+     - Release 1.x
+     - Release 2.0
+     - Rows, 1.x (um2)
+     - Rows, 2.0 (um2)
+   * - port strip and lane halo
+     - 0 to 34.02 um
+     - 0 to 34.02 um
+     - 92,043
+     - 92,043
+   * - lanes (rows in the margins)
+     - 34.02 to 1,107.54 um
+     - 34.02 to 1,107.54 um
+     - 64,926
+     - 64,926
+   * - lane-side strip
+     - 387.42 um
+     - 249.50 um
+     - 1,284,479
+     - 813,468
+   * - lower bank row (channel rows)
+     - 1,494.96 to 1,686.30 um
+     - 1,357.04 to 1,693.50 um
+     - 46,545
+     - 81,225
+   * - crossbar strip
+     - 385.80 um
+     - 234.60 um
+     - 1,273,676
+     - 750,331
+   * - upper bank row (channel rows)
+     - 2,072.10 to 2,263.44 um
+     - 1,928.10 to 2,264.56 um
+     - 46,545
+     - 81,225
+   * - north strip
+     - 42.36 um
+     - 41.24 um
+     - 119,578
+     - 107,407
+   * - all rows
+     -
+     -
+     - 2,927,792
+     - 1,990,625
+
+The bank fences (16 rows, 60.48 um, from each bank's pin edge) and the
+return-gate fences (16 rows at the top of each lane's channel) stay. In the
+234.60 um crossbar strip the lower bank fences take 1,693.50 to 1,753.98 um,
+the upper ones 1,867.62 to 1,928.10 um, and the return-gate fences 1,704.78
+to 1,765.26 um, which leaves 113.64 um between the two rows of bank fences
+for the arbiters, write muxes and the free part of the return ORs.
+
+Because the two strips shrink by more than the banks grow, the distance from
+a lane's north edge (1,107.54 um) to the pin edge of an upper-row bank falls
+from 964.56 um to 820.56 um, 144.00 um shorter. The lane's request register
+to an upper-row holding register and the bank output register back to the
+lane are shorter by the same amount. The pin edge of a lower-row bank moves
+from 1,686.30 um to 1,693.50 um, so paths to and from the lower row are
+7.20 um longer.
+
+Channel loads
+~~~~~~~~~~~~~
+
+The channels keep the widths given under "Channels" (65.52 um between the
+bank columns, 62.76 um outside them), and their length beside the lower row
+grows from 191.34 um to 336.46 um. Each lane's store buses carry 85
+signals, one more than in release 1.x: request valid, 13 address bits and 3
+tag bits, response valid, 3 tag bits and 64 data bits. The channels beside
+the lower row therefore carry about 424 signals. At 85 signals a lane
+channel still uses about a third of its 136 vertical tracks on each of
+Metal2 and Metal4, as in release 1.x. The part of each of these wires that
+runs in the channel grows by 145 um, while the lane-side strip takes 138 um
+less, so the wires are 7.20 um longer in all. The channel rows (81,225 um2
+per bank row, 46,545 um2 in release 1.x) stay blocked to every cell but the
+buffers that repair places.
+
+The strips lose horizontal tracks in proportion to their height. At the
+0.42 um track pitch the lane-side strip offers about 594 tracks on each
+horizontal layer (922 in release 1.x) and the crossbar strip about 558
+(918). The lane-side strip is the tighter one, since the descriptor table's
+four 64-bit read ports, the counters' event inputs and the lane register
+buses run east to west across it to all four lanes. Its placement must
+spread those units along the strip, and its global route is the first
+figure to check in the layout run.
+
+Density
+~~~~~~~
+
+In release 1.0 the top's own cells, with scan flops counted, filled
+471,773 um2, 16.1% of the 2,927,792 um2 of rows. Release 2.0 adds about
+4,900 um2 (an estimate from 35 scan flops of 63.50 um2 and about 265 other
+cells at the 1.0 netlist's mean of 9.94 um2, see "Cell counts of release
+2.0"),
+which gives about 476,600 um2. That is 23.9% of the 2.0 rows, and 26.1% of
+the 1,828,175 um2 left to logic once the channel rows beside the banks are
+set aside (estimates). The floorplan stops above 60% of the rows.
+
+The table gives the cells that the routed 1.2 top placed in each strip,
+clock tree and repair buffers included and fill left out, over the rows of
+that strip in both releases. The 2.0 column is an estimate that puts the
+same cells in the same strips, with the new cells of the store port in the
+crossbar strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Strip
+     - Placed in 1.2 (um2)
+     - Of the 1.x rows
+     - Of the 2.0 rows (estimate)
+   * - port strip
+     - 10,845
+     - 11.8%
+     - 11.8%
+   * - lane-side strip
+     - 409,354
+     - 31.9%
+     - 50.3%
+   * - lower bank row channels
+     - 1,203
+     - 2.6%
+     - 1.5%
+   * - crossbar strip
+     - 171,488
+     - 13.5%
+     - 23.5% (with about 4,900 um2 added)
+   * - upper bank row channels
+     - 236
+     - 0.5%
+     - 0.3%
+   * - north strip
+     - 1,720
+     - 1.4%
+     - 1.6%
+
+The lane-side strip holds the descriptor table (about 8,600 cells) and the
+counters (about 6,800), about 334,000 um2 with scan flops. That figure is an
+estimate: their named flops and clock gates take 215,000 um2 in the 1.0
+netlist, and their other cells are counted at the netlist's mean of
+9.94 um2. It fills 41% of the 2.0 lane-side rows, against 26% in release
+1.x, and is the reason that this strip, not the crossbar strip, sets the
+risk of the top's placement.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The kit's slow Liberty (1.08 V, 125 C) gives the 1024x64 a clock-to-data
+time of 7.27 to 7.41 ns at the smallest clock slew over the load range, and
+up to 7.58 ns at the largest slew and load. The 512x64 gives 6.42 to 6.56 ns
+and up to 6.73 ns. At every point of the two tables the 1024x64 is 0.855 to
+0.870 ns slower, about 0.86 ns of the 9.411 ns period before the 5% derate
+and the 0.3 ns uncertainty. The setup tables of the two SRAMs' inputs are
+the same, so the paths into the banks keep their 1.x budgets.
+
+The worst SRAM read path of the routed 1.2 top runs from ``u_bank0``
+``A_DOUT[3]`` to ``u_store_port.g_bank[0].data[3]`` with +1.46 ns. The
+budget below keeps every term of that path and takes the 1024x64's largest
+figure at the smallest slew, 7.41 ns, with the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - 1.2, routed (ns)
+     - 2.0, budget (ns)
+   * - period
+     - 9.411
+     - 9.411
+   * - setup uncertainty
+     - -0.30
+     - -0.30
+   * - SRAM clock-to-data with the 5% derate
+     - -6.80
+     - -7.78 (1.05 x 7.41)
+   * - wire and buffer to the bank output register
+     - -0.31
+     - -0.31
+   * - SRAM clock later than the register's (0.24), less 0.11 of clock
+       reconvergence pessimism
+     - -0.13
+     - -0.13
+   * - register setup at a 0.30 ns slew
+     - -0.40
+     - -0.40
+   * - slack
+     - +1.47 (reported +1.46)
+     - +0.49
+
+Taken at the 1.2 path's own slew and load, the 1024x64 adds 1.05 x 0.87 =
+0.91 ns, which leaves +0.55 ns. The expected slack is therefore about
++0.5 ns. It rests on two conditions:
+
+* The bank output register stays within a few tens of microns of the data
+  pins, so that wire and buffer stay near 0.31 ns. The bank fences keep it
+  there.
+* The SRAM clock arrives no later than the register's. The 1.2 layout had
+  it 0.24 ns later (0.13 ns after the reconvergence credit), and the budget
+  carries that figure. A tree that meets the rule gains up to 0.13 ns, and
+  any further lateness comes straight off the slack.
+
+The path closes in the released read pipeline, so the pipeline is kept. The
+7-cycle bound from the lane's request register to its data input register is
+not relaxed. A miss in the layout is mended in the bank slice's placement
+and clock tree, not by moving a pipeline register.
+
+At the fast corner the 1024x64 is 0.32 ns slower than the 512x64 (2.67 to
+2.73 ns against 2.35 to 2.41 ns at the smallest slew), so hold at the bank
+outputs gains. The fast view is still characterized at -55 C (see *Integration
+notes*, section "Estimates").
+
+Return path
+~~~~~~~~~~~
+
+The worst return path of the routed 1.2 top runs from
+``u_store_port.g_bank[0].data[25]`` to ``st_rsp_data[25]`` of ``u_lane3``
+with +1.08 ns. After the register's clock-to-output time of 0.70 ns it
+spends 6.21 ns in buffers and the OR over the banks across about 4.1 mm
+(Manhattan distance from bank 0's data pin through the return-gate fence at
+the top of lane 3's channel to the lane pin), about 1.5 ps per um.
+
+At that rate the 7.20 um that paths from the lower row gain cost about
+0.01 ns, so the 1.2 worst path, which starts in the lower row, is expected
+at about +1.07 ns. A return path from an upper-row bank to lane 0 runs from
+the bank's fence across the crossbar strip to the return-gate fence at the
+top of the west channel, down the channel past the lower row and along the
+lane-side strip to the lane pins. It is 144 um shorter than in release 1.x,
+which gains about 0.22 ns. The request path from the lane to an upper-row
+holding register gains the same distance. These are estimates from the 1.2
+path's average. The lane's 7.0 ns port budgets stay as derived.
+
+Cell counts of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wider address adds 35 flops to the top in the 1.2 RTL: 32 row bits of
+the holding registers (one per bank and lane), the tenth bit of the APB
+access's row and one bit of the core-side bus address, all on
+``core_clk``, and one bit of the APB-side request address on ``apb_clk``.
+At the store port's 1.x ratio of about 3.6 cells per flop (about 4,200
+cells with 1,155 flops) the flops bring about 130 cells. The estimate allows
+as much again for the tenth bit of each bank's address select, the 17-bit
+range decode and the buffers on the wider fan-out, so the top's own logic
+is estimated at 20,371 + 300 = about 20,700 cells before synthesis (5,014
+flops), 1,300 under the locked limit of 22,000. The row for release 2.0 in
+the table under "Cell counts" holds this estimate until synthesis has run.
+
+The lane adds 12 flops: one bit of the registered descriptor response, one
+in each of the 8 entries of the decision table, and one each in the body
+address, the primitive loader's address and the request address. With a
+wider incrementer, entry read mux and request select this is about 40
+cells on the 19,692 of release 1.2 (estimate).
+
+Lane utilization limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.0 lane is laid out again on the released lane floorplan: outline,
+rows, tracks and every released pin as they are, with ``st_req_addr[12]``
+placed by the script as given under "Ports of release 2.0". The floorplan
+stage prints the netlist's cell area with scan flops over the fixed core
+and stops above 62.0%.
+
+The limit rests on the 1.2 netlist. It filled 61.22% of the same core and
+was placed and routed clean with +0.717 ns of setup slack. The 12 flops of
+release 2.0 (63.50 um2 each as scan flops, 762 um2) and their logic come to
+about 0.1 point of the 891,451 um2 core. The limit leaves 0.78 point above
+the 1.2 netlist for that and for the variation of synthesis. A netlist above
+it lies outside what the released floorplan was shown to route, and the
+stage stops rather than lay it out.
+
+Power and IR drop of release 2.0
+--------------------------------
+
+The figures below are the SRAMs' typical Liberty (1.20 V, 25 C). The file
+gives internal power in pJ per event (1e-12 J, taken at the rising clock
+edge for the access) and leakage in nW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 512x64
+     - 1024x64
+   * - read, ``A_MEN & !A_WEN & A_REN``
+     - 68.90 pJ
+     - 91.83 pJ
+   * - write, ``A_MEN & A_WEN & !A_REN``
+     - 80.02 pJ
+     - 110.92 pJ
+   * - clock edge while idle, ``!A_MEN & !A_WEN & A_REN`` (the
+       wrapper holds ``A_REN`` at ``~write``)
+     - 0.354 pJ
+     - 0.436 pJ
+   * - leakage, typical
+     - 396 nW
+     - 792 nW
+   * - leakage, slow (1.08 V, 125 C)
+     - 2,613 nW
+     - 5,226 nW
+
+A read costs 22.93 pJ (33%) more. Each bank's enable is high only in the
+cycles that carry one of its reads, so the bank power follows the read rate.
+In the 1.2 sign-off power run each bank took 1.795 mW of internal power,
+16.89 pJ per cycle at 106.25 MHz. With r reads per bank and cycle and the
+idle edge in the others, r = (16.89 - 0.35) / (68.90 - 0.35) = 0.2413, or
+1.93 reads per cycle over the eight banks. That is the two 64-bit reads per
+cycle that four lanes need at one dword each, less the gaps between bodies.
+
+The same rate on the 1024x64 gives 0.2413 x 91.83 + 0.7587 x 0.436 =
+22.49 pJ per cycle, 2.390 mW, and with the unchanged switching power
+(4.6 uW) and the new leakage about 2.395 mW per bank against 1.800 mW. The
+eight banks rise from 14.40 mW to about 19.16 mW (+4.76 mW). The top's own
+cells took 15.21 mW in release 1.2, and their new flops, behind the hold
+clock gates, add about 0.1 mW. The lane's 12 flops add under 0.05 mW. All
+figures in this paragraph are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Power, typical corner, sustained window
+     - Release 1.2 (sign-off)
+     - Release 2.0 (estimate)
+   * - each lane
+     - 23.90 mW
+     - about 23.9 mW
+   * - eight banks
+     - 14.40 mW
+     - about 19.16 mW
+   * - top's own cells and banks
+     - 29.6 mW
+     - about 34.5 mW
+   * - top with four lanes
+     - 125.2 mW
+     - about 130.1 mW
+
+Note that the 2.0 estimate lies above the 128.0 mW power goal of release
+1.2, and all of the rise is the banks' read energy at the workload's read
+rate.
+
+The static IR drop grows with the current that the top's grid carries. In
+release 1.2 the top's own drop was VDD 0.051% and VSS 0.069% of 1.08 V, and
+the lane's 0.079% and 0.135%. Scaling the top's drop by its power, 34.5 /
+29.6 = 1.17, which scales the banks' share by their power while the own
+cells stay, gives about VDD 0.060% and VSS 0.081% in the top, and about
+0.139% and 0.216% for lane and top together (estimates). The top's limit is
+2% and the total 3%. Scaled from release 1.0's top drop (VDD 0.069%, VSS
+0.063% at 29.0 mW) the top would reach VDD 0.082% and VSS 0.075%, also far
+inside its limit.
+
+Risks of release 2.0
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Risk
+     - Figure
+     - What holds it
+   * - SRAM read path
+     - +0.49 ns by budget, about +0.5 ns expected, from +1.46 ns
+     - bank fences at the pins, SRAM clock no later than the register's
+   * - lane-side strip routing
+     - 594 tracks per horizontal layer (922), placed cells at about 50% of
+       the rows (32%)
+     - placement spread along the strip, global route checked first
+   * - power
+     - about 130.1 mW for the top with four lanes, against 125.2 mW
+     - nothing in the design, since the read rate is the workload's, so the
+       power goal of release 2.0 must allow for it
+   * - lane utilization
+     - about 61.3% of the fixed core
+     - the floorplan stage stops above 62.0%
