@@ -3,7 +3,7 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 file mkdir $out/reports
 puts "synth: $top into $out"
 
