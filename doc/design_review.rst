@@ -589,3 +589,429 @@ The cases that held are covered as follows.
        reset of a valid bit, which the open gates clear in reset, and the
        scan enable of a gate held at 0)
      - The mutant record of ``lane_power``.
+
+Review of the 64 KiB store
+==========================
+
+Release 2.0 replaces the eight 512x64 banks by RM_IHPSG13_1P_1024x64_c2_bm_bist
+banks of 784.48 um x 336.46 um inside the released lane and top outlines,
+and widens the store address to 13 bits and the APB address to 17 bits
+(*Link jammer specification*, section "Release 2.0"). The change was reviewed
+before any 2.0 RTL was written, against the requirements, the release 2.0
+section of the specification, the release 2.0 parts of *Link jammer
+interface* and *Integration notes*, and the plan of the release with its
+trial layout (the 1.2 top netlist with 1024x64 banks, placed and globally
+routed on the 2.0 floorplan). The review read the kit's slow, typical and
+fast Liberty views and the abstracts of both SRAMs and the pins of the routed
+1.2 lane and top, recomputed the derivations of the specification from them,
+and worked each case below through the plan.
+
+Each row gives the case, what the review found, its severity (none where the
+case holds), the resolution or what the design must do, and the run or check
+that covers it. The faults are in the specification's reasoning and in the
+plan's test cases. None of them moves a register of the read pipeline or
+changes the floorplan. M2, M16, M17 and M19 need a change of the
+specification, and the review did not make it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 13 37 7 21 18
+
+   * - No.
+     - Case
+     - Finding
+     - Severity
+     - Resolution or requirement
+     - Cover
+   * - M1
+     - Farthest read, lane 0 to bank 7, at the slow corner with the taller
+       bank rows
+     - The read keeps its five registers (edges 0, 1, 2+w, 3+w and 4+w), so
+       it takes 4+w cycles, at most 7, whatever the length of its wires.
+       Seen from lane 0's north edge at 1,107.54 um, the pin edge of the
+       upper row moves from 2,072.10 um to 1,928.10 um, 144.00 um nearer,
+       and that of the lower row from 1,686.30 um to 1,693.50 um. The
+       request from lane 0's pins (x about 422 um) up the west channel and
+       along the crossbar strip to bank 7's address pins (x about 3,010 um)
+       is about 4.2 mm, against 4.3 mm in release 1.x. At the 1.5 ps per um
+       of the worst 1.2 return path (6.21 ns over 4.1 mm), upper-row paths
+       gain about 0.22 ns and lower-row paths lose 0.01 ns, so the worst 1.2
+       return path (+1.08 ns, bank 0 to lane 3) stays near +1.07 ns. The
+       case holds.
+     - none
+     - The pipeline and the lane's 7.0 ns port budgets stay as derived. The
+       bench's read probe takes ``st_req_addr`` as 12 bits and is widened
+       to 13 in the patch.
+     - ``make bench-latency`` on the 2.0 RTL and the synthesized and routed
+       netlists, every one of the 32 lane and bank pairs read, at most 7
+       cycles. Sign-off timing of ``jammer_store64`` at the slow corner, and
+       ``check-flat-func`` at each corner.
+   * - M2
+     - SRAM read path, ``A_CLK`` to ``A_DOUT`` and into the bank output
+       register, with 5% OCV and 0.3 ns uncertainty
+     - The kit's slow Liberty of the 1024x64 gives 7.274 to 7.414 ns (rise)
+       at the smallest clock slew over the load range and 7.580 ns at the
+       largest slew and load, 0.855 to 0.870 ns above the 512x64 at every
+       point of the table. The budget of the specification checks out, with
+       9.411 - 0.30 - 1.05 x 7.41 - 0.31 - 0.13 - 0.40 = +0.49 ns, and +0.31 ns
+       even with the table's largest figure. In the trial layout at global
+       route the worst such path (``u_bank7`` ``A_DOUT[37]``) had +0.68 ns.
+       There the SRAM took 7.70 ns with the derate, the wire 0.18 ns and the
+       setup 0.34 ns, while the SRAM clock arrived 0.31 ns after the
+       register's, 0.22 ns after 0.09 ns of reconvergence credit. The
+       released clock tree script therefore does not meet the specification's
+       condition that the SRAM clock be no later than the register's, and
+       the slack held on the other terms.
+     - minor
+     - The specification gives the SRAM clock's lateness as a term of the
+       budget with its limit (0.62 ns with every other term at its budget)
+       in place of a rule that the clock tree does not keep. The pipeline
+       stays, and a miss is mended in the bank slice's placement and clock
+       tree.
+     - Sign-off timing of ``jammer_store64`` at the slow corner,
+       ``check-flat-func``.
+   * - M3
+     - Setup into the SRAM inputs (``A_ADDR``, ``A_MEN``, ``A_WEN``,
+       ``A_REN``, ``A_DIN``, ``A_BM``)
+     - The setup and hold tables of the two SRAMs agree within 4 ps at all
+       three corners. At the slow corner, for slews up to 0.107 ns, setup is
+       0.23 to 0.54 ns at ``A_MEN`` and ``A_WEN``, -0.16 to 0.21 ns at
+       ``A_REN``, and negative at ``A_ADDR`` (-0.83 to -0.50 ns) and at
+       ``A_DIN`` and ``A_BM`` (-0.97 to -0.74 ns). The largest figure of any
+       table, 0.97 ns, leaves 9.411 - 0.30 - 0.97 = 8.14 ns for a register,
+       the owner select and about 100 um of wire. An SRAM clock that comes
+       earlier, as M2 allows, takes its lead out of that margin. The case
+       holds.
+     - none
+     - None.
+     - Sign-off timing of ``jammer_store64`` at three corners.
+   * - M4
+     - Hold into the SRAM inputs at the fast corner
+     - The fast view (1.32 V, -55 C) asks for 0.23 to 0.39 ns of hold at
+       ``A_ADDR``, 0.31 to 0.42 ns at ``A_DIN`` and ``A_BM`` and 0.11 to
+       0.24 ns at ``A_MEN``, ``A_WEN`` and ``A_REN`` for slews up to
+       0.107 ns, and at most 0.64 ns anywhere in the tables, as for the
+       512x64. The new pin ``A_ADDR[9]`` (Metal2, 401.19 um along the pin
+       edge) has new paths from the four holding registers and the APB
+       access of its bank. The trial tied it low, so its hold of +0.101 ns
+       says nothing about them. An SRAM clock later than the holding
+       registers' adds to these holds, and an earlier one relaxes them.
+     - none
+     - The paths to ``A_ADDR[9]`` are timed and repaired as those to
+       ``A_ADDR[8]``, with any hold buffers inside the bank fence.
+     - Sign-off timing of ``jammer_store64`` at the fast corner, and the hold
+       of ``check-flat-func`` at the fast corner. Figures at the bank pins
+       stay estimates, since the fast view is at -55 C.
+   * - M5
+     - APB accesses at 0x0FFFC, 0x10000 and every edge of the new ranges,
+       and to unmapped addresses
+     - At 0x0FFF8 and 0x0FFFC lie the two halves of word 8,191 (bank 7,
+       row 1,023). 0x10000 is descriptor 0's staged low word and 0x100FC
+       descriptor 31's high word. 0x10100 and 0x10FFC end with PSLVERR,
+       0x11000 and 0x11FFC are the first word of lane 0 and the last of
+       lane 3, 0x12000 and 0x1207C are counters 0 and 31, 0x12080 and
+       0x12FFC end with PSLVERR, 0x13000 and 0x130FC are the first and last
+       top register words, and 0x13100 to 0x1FFFC end with PSLVERR. The
+       ranges cover 0x10000 to 0x1FFFF without gap or overlap. The 1.x
+       decode of ``paddr[14:0]`` is right only while it also requires
+       ``paddr[15]`` at 0. A decode that leaves it out answers 0x18000 to
+       0x1FFFF as aliases of the registers (0x1B00C as ``ID``), and a store
+       decode that leaves out ``paddr[16]`` writes store word 0 together
+       with descriptor 0. The edges alone show neither.
+     - minor
+     - The ``store`` run accesses every address above, and 0x17FFC,
+       0x18000, 0x1B00C and 0x1FFFC as well. After each write it reads the
+       word at the same offset in the other half of the map, which must not
+       have changed. The ``apb`` run repeats its 1.x cases at the 2.0
+       addresses.
+     - Testbench runs ``store`` and ``apb`` of the 2.0 bench, and sign-off's
+       bench, mutants and coverage of ``jammer_store64``.
+   * - M6
+     - Descriptor with the new address bit set and clear
+     - The lane reads {bit 29, bits 27:16} as a 13-bit address for BODY and
+       PRIM, latches it with the decision (one more bit in each of the 8
+       decision table entries) and keeps it in its body and loader address
+       registers. PRIM takes ``half`` from bit 28, next to the new bit, so a
+       swap of the two passes every case that sets both bits alike. XOR,
+       DROP and PASS ignore the address. The case holds on the
+       specification.
+     - none
+     - The ``store`` run sends BODY descriptors with bit 29 at 0 and at 1 on
+       every lane, and PRIM descriptors with all four values of bits 29 and
+       28. An XOR descriptor with bit 29 set must leave its frame as with
+       the bit clear. The ``desc`` case that rewrites a descriptor in use
+       (R12) also toggles bit 29, and the frame keeps the address latched
+       at its decision.
+     - Testbench runs ``store`` and ``desc`` of the 2.0 bench, sign-off's
+       coverage (every new line and branch) and mutants of ``lane_store64``.
+   * - M7
+     - Substitution body across the 32 KiB boundary, and one at the top of
+       the store
+     - A body that starts at word 4,094 reads banks 6 and 7 at row 511 and
+       then bank 0 at row 512, where ``A_ADDR[9]`` first rises. One that
+       starts at word 8,190 reads row 1,023 of banks 6 and 7 and continues
+       at word 0, bank 0 row 0. Banks stay consecutive across both edges,
+       so the residue rule and the slot timing do not change. The longest
+       body, 4,095 dwords, spans 2,048 words and can wrap only once.
+       Release 1.x wraps the first body to word 0 after word 4,095, and the
+       specification states the difference. The case holds.
+     - none
+     - The ``store`` run sends both bodies on every lane, from an odd and an
+       even start word and at the greatest length, and the model counts
+       addresses modulo 8,192. The content differs between the halves (the
+       1.x bench's pattern of the word address does), so that a read from
+       the wrong half fails.
+     - Testbench run ``store`` of the 2.0 bench, and ``make bench-latency``.
+   * - M8
+     - Four lanes substituting from both halves at once
+     - The bank is ``addr[2:0]`` and the row has no part in the slot
+       schedule, so four lanes meet the banks exactly as in release 1.x
+       whichever half they read, and the store still supplies four dwords
+       per cycle. What is new is that row bit 9 at one bank can change from
+       one cycle to the next as the bank serves another lane. A select of
+       that bit from the wrong lane's holding register shows only when
+       lanes that follow one another at a bank read from different halves.
+     - none
+     - The ``workload`` run places bodies so that, at every bank, lanes next
+       to each other in the slot order read from different halves, and
+       each lane reads from both halves in the run. Its figures stay 4 store
+       dwords and 1 lane dword per cycle, with no lost dword.
+     - Testbench run ``workload`` of the 2.0 bench, sign-off's bench goals
+       of ``lane_store64`` and ``jammer_store64``, and ``make
+       bench-latency``.
+   * - M9
+     - Core reset and APB reset in mid-traffic with the wider address
+     - The resets and their minimum lengths do not change, and every new
+       flop is a data bit behind a valid bit that is reset. The 1.2 netlist
+       holds the APB request address in flops without reset, and the
+       crossing check takes it as data held stable while its toggle
+       crosses. ``paddr[16]`` chooses between the store and the registers.
+       If that one bit were reset, or captured outside the setup phase, an
+       access cut by ``apb_rst_n`` could be performed in the other half of
+       the map (a write to 0x10004 landing in store word 0). The plan's
+       reset runs cut only store accesses above word 4,095 and cannot show
+       it.
+     - minor
+     - The new bit is held in the same register as ``paddr[15:2]``, without
+       reset, on both sides of the crossing. ``reset_apb`` and
+       ``reset_core`` also cut writes to descriptor, lane and top register
+       addresses and to store words 4,096 to 8,191 in every cycle of the
+       transfer, and compare the whole store and descriptor table with the
+       model, which allows the cut write at its own address only.
+     - Testbench runs ``reset_core`` and ``reset_apb`` of the 2.0 bench, and
+       sign-off's clock-domain crossing check of ``jammer_store64``.
+   * - M10
+     - Cell ceilings, top 22,000 and lane 34,000
+     - The top gains 35 flops (32 row bits of the holding registers, the APB
+       access's row bit, one bit of the core-side bus address and one
+       ``apb_clk`` bit) and about 300 cells, about 20,700 in all. Sign-off
+       allows 1.5 times the setting of 22,000 for synthesized cells, so the
+       bar is 33,000. The lane gains 12 flops and about 40 cells on 19,692,
+       against 34,000 and a bar of 51,000. The top's own cells fill about
+       476,600 of 1,990,625 um2 of rows (23.9%), far below the floorplan's
+       stop at 60%. The case holds.
+     - none
+     - None. The first 2.0 synthesis replaces the estimates in the
+       specification's cell count table.
+     - Sign-off's cell count of ``lane_store64`` and ``jammer_store64``.
+   * - M11
+     - Static IR drop with the larger banks
+     - A read costs 91.83 pJ against 68.90 pJ (typical Liberty), so at the
+       1.2 read rate of 0.2413 reads per bank and cycle a bank draws about
+       2.395 mW against 1.800 mW, 1.33 times as much. Its 68 ``VDD``, 64
+       ``VDDARRAY`` and 68 ``VSS`` straps on Metal4 keep their places and
+       run 145.12 um longer. The specification scales the top's drop by the
+       power of its own cells and banks (1.17) to 0.060% on ``VDD`` and
+       0.081% on ``VSS``. That is not a bound. A worst drop at a bank grows
+       with the bank's current (1.33, ``VDD`` 0.068% and ``VSS`` 0.092%),
+       and one over a lane hardly changes, since the lanes draw 95.6 of the
+       130.1 mW. With the larger factor, lane and top reach ``VDD`` 0.147%
+       and ``VSS`` 0.227%, far inside 1% for the lane, 2% for the top and 3%
+       in all.
+     - none
+     - None. The measured figures replace the estimates.
+     - Sign-off's IR check of ``lane_store64`` and ``jammer_store64``, and
+       ``check-ir`` on the sum.
+   * - M12
+     - Lane utilization in its fixed outline
+     - The 1.2 netlist filled 61.22% of the fixed core (891,451 um2) and was
+       routed clean with +0.717 ns. The 12 new flops take 762 um2 as scan
+       flops and their logic about 400 um2, about 0.13 point, so the 2.0
+       netlist should stand near 61.35%, under the floorplan stage's stop
+       at 62.0%. The requirement's 58% belongs to the RTL freeze netlist,
+       which ``check-utilization`` still judges (57.90%), as it did for
+       releases 1.1 and 1.2. No check holds the 2.0 netlist to 58%, and in
+       this outline none can. A netlist between 61.22% and 62.0% lies
+       beyond what was shown to route, although the stage accepts it.
+     - minor
+     - The 2.0 records and the README give the 2.0 netlist's figure beside
+       the freeze figure, call 62.0% the floorplan stage's stop and not a
+       target, and say that a netlist above 61.22% rests on its own routed
+       sign-off.
+     - ``check-utilization`` with the 2.0 figures printed beside it, the
+       stop of the lane floorplan stage, and sign-off of ``lane_store64``.
+   * - M13
+     - Placement of the two new pins
+     - Read back from the routed 1.2 layouts, ``st_req_addr[11]`` stands at
+       x = 381.12 um and ``st_req_tag[0]`` at 383.04 um on the lane's north
+       edge, and ``apb_paddr[15]`` at 1,656.96 um and ``apb_pwdata[0]`` at
+       1,658.88 um on the top's, each a Metal2 shape of 0.20 um x 0.72 um.
+       The new pins at 382.08 um and 1,657.92 um lie on Metal2 tracks 796
+       and 3,454 of the 0.48 um grid, 0.76 um from each neighbour against a
+       Metal2 spacing of 0.21 um, with a free track on each side. The lane
+       keeps its 364 released signal pins and the top its 590 (476 south,
+       114 north). The case holds.
+     - none
+     - Both floorplan scripts place the new pin from its neighbours by
+       query, and the check lists the two new pins.
+     - The project's floorplan check with the released pins on both placed
+       levels, ``check-crossings``, and sign-off's frozen outline of both
+       levels.
+   * - M14
+     - Channel loads beside the taller lower bank row
+     - Each lane's store buses carry 85 signals (request valid, 13 address
+       and 3 tag bits, response valid, 3 tag and 64 data bits), so the
+       channels beside the lower row carry about 424. A 65.52 um channel
+       has 136 tracks on each of Metal2 and Metal4 and an outer 62.76 um
+       channel 130, so a lane's buses take about a third of them as in
+       release 1.x. The part of each wire in the channel grows from
+       191.34 um to 336.46 um and the lane-side strip gives back 137.92 um,
+       so each wire is 7.20 um longer. The new point is the longer run
+       beside the bank, where the channel rows take only repair buffers
+       (1,203 um2 were placed there in 1.2). The case holds.
+     - none
+     - Repair may place buffers in the channel rows as before, and the
+       channel rows stay closed to other cells.
+     - Global-route run of the 2.0 top (overflow at the channel mouths), and
+       sign-off timing of ``jammer_store64`` with its slew and capacitance
+       limits.
+   * - M15
+     - Routing of the lane-side strip, and the router's reserve
+     - The lane-side strip falls from 387.42 um to 249.50 um, 594 horizontal
+       tracks per layer instead of 922, while its placed cells rise from
+       31.9% to about 50.3% of its rows. The plan's trial, with the released
+       placement density of 0.6 and the released global-route adjustments
+       (0.05, 0.1, 0.0 and 0.1 on Metal2 to Metal5), left 534 tracks of
+       horizontal overflow over lane 2's north pins. The plan takes the
+       trial's last variant, every adjustment at 0.0, which gave no overflow
+       and a detailed route without violations. With no reserve, zero
+       overflow at global route no longer means what it meant in release
+       1.x (C7), and the whole margin is left to detailed routing. The
+       trial ran on the 1.2 netlist and has no run record.
+     - moderate
+     - A run record keeps the trial and its variants (worst placed setup
+       -1.79 ns, overflow 534, 16,085 and 4,633 tracks, and the accepted
+       run's +0.682 ns setup and +0.101 ns hold). The 2.0 top's global-route
+       record gives its overflow with the released adjustments beside the
+       figure at 0.0, and the violations of its detailed route. A detailed
+       route with violations sends the work back to the placement of the
+       lane-side strip, not to a smaller reserve.
+     - Placement and global-route runs of the 2.0 top, and sign-off's
+       routing and DRC of ``jammer_store64``.
+   * - M16
+     - Release 1.x software, ``ID`` and the address map
+     - The specification says that ``ID`` reads 32'h4A4D0002 so that
+       software can tell the two maps apart. It cannot, because each
+       release's ``ID`` stands where the other has store. On release 2.0,
+       0xB00C is store word 5,633, which is not reset. On a 1.x block in a
+       128 KiB window, 0x1300C reaches 0x300C, a store word, since the block
+       has no ``apb_paddr[16]``. A 1.x driver on release 2.0 sees no error
+       and writes its descriptors and registers into store words 4,096 to
+       6,143. A map that keeps the 1.x registers at 0x8000 to 0xBFFF and
+       puts the upper store at 0x10000 to 0x17FFF (word ``{paddr[16],
+       paddr[14:3]}``) would let 1.x drivers run unchanged and let ``ID`` at
+       0xB00C tell the releases apart, at the cost of a store in two
+       windows.
+     - moderate
+     - Settled in the specification before the RTL. Either the map above is
+       taken, or the sentence on ``ID`` says that software learns the
+       release from the integration and that ``ID`` only confirms it.
+     - Nothing covers it yet. Once settled, the ``apb`` run reads ``ID`` at
+       its 2.0 address and the ``store`` run checks the chosen map.
+   * - M17
+     - Release 1.x descriptors, and the choice of bit 29
+     - Bit 29 is the best of the free bits. It lies in the low word with the
+       rest of the address, next to ``half``, and so reaches the table in
+       the same staged write. Bits 4 to 7 would do as well but sit among the
+       XOR fields, and a bit of the high word would split the address
+       across the two writes. The fault is in the reason given for
+       compatibility. The specification says that software writes reserved
+       bits as 0, but release 1.x only said that bits not listed are
+       ignored (*Link jammer interface*, section "Descriptor format"). A 1.x
+       descriptor with bit 29 set, which release 1.x accepts, reads 4,096
+       words higher in release 2.0. No other free bit would avoid this.
+     - minor
+     - The specification and the interface state the case, and the advice
+       on moving 1.x content asks for bit 29 of every BODY and PRIM
+       descriptor to be cleared. The 2.0 interface already asks for reserved
+       bits written as 0.
+     - Testbench run ``store`` with bit 29 set and clear (M6). The rest is a
+       change of the documents.
+   * - M18
+     - Reset values
+     - ``ID`` is the constant 32'h4A4D0002 and ``STATUS`` still resets to
+       32'h00000001. The new flops are row and address bits behind valid
+       bits that are reset, and like the data bits beside them they are not
+       reset. The descriptor table stays unreset, and bit 29 of a
+       descriptor never written reads as unknown with the rest of it. The
+       case holds.
+     - none
+     - No control output may be unknown after reset with the new bits
+       unknown.
+     - ``check-unknown-rtl`` and ``check-unknown-netlist`` on release 2.0,
+       the reset reads of the ``apb`` run, and ``check-scan-lane`` and
+       ``check-scan-jammer`` through every chain with the new flops.
+   * - M19
+     - Power of the larger banks
+     - The typical Liberty gives a read of 91.83 pJ against 68.90 pJ, a
+       write of 110.92 pJ against 80.02 pJ, an idle edge of 0.436 pJ against
+       0.354 pJ and 792 nW of leakage against 396 nW, as the specification
+       says. At the 1.2 read rate the eight banks rise from 14.40 mW to
+       about 19.16 mW, and the top with four lanes to about 130.1 mW, above
+       the 128.0 mW goal of release 1.2. The specification says that the
+       goal of release 2.0 must allow for this, but the plan gives
+       ``jammer_store64`` no power goal.
+     - minor
+     - The specification gives a power goal for release 2.0, or says that
+       its power is reported without one.
+     - Sign-off's power figure of ``jammer_store64`` over the sustained
+       window.
+   * - M20
+     - Clock trunk past the taller bank rows
+     - The ``core_clk`` trunk runs from the north edge down the middle
+       channel past the upper bank row to the crossbar strip, and on past
+       the lower row to the lane clock pins. Each passage is now 336.46 um
+       instead of 191.34 um, about 290 um more to the lanes. The lane clock
+       pins must still be driven early by the lane's insertion delay, or the
+       lane's 7.0 ns port budgets lose the difference. The insertion delays
+       of release 1.2 do not apply, as *Integration notes*, section
+       "Release 2.0", says.
+     - none
+     - The 2.0 clock tree balances the lane clock pins against the top's
+       registers as the released tree does.
+     - ``check-flat-func`` and ``check-flat-shift`` at each corner, and
+       sign-off timing of ``jammer_store64`` at three corners.
+
+Resolution of the review of the 64 KiB store
+--------------------------------------------
+
+The specification was changed after the review, before the 2.0 RTL was
+compared with it:
+
+* M2: the SRAM clock's lateness is a term of the read budget, with a limit
+  of 0.62 ns after the reconvergence credit (*Link jammer specification*,
+  section "SRAM read budget").
+* M16: the map keeps one store window from 0x00000 to 0x0FFFF, and the
+  specification no longer says that ``ID`` tells the maps apart. Software
+  learns the release from the chip's integration, and ``ID`` at 0x1300C
+  confirms it (section "Address map of release 2.0").
+* M17: the specification and the interface say that a 1.x descriptor may
+  hold bit 29 at 1, and ask for it to be cleared when 1.x descriptors move
+  to release 2.0.
+* M19: release 2.0 keeps the lane's power goal of 25.5 mW and sets the top's
+  at 133.0 mW, in ``signoff/lane_store64.toml`` and
+  ``signoff/jammer_store64.toml``.
+* M15: the floorplan trial and its rejected variants are recorded in
+  ``runs/pnr-store64-1.rst``.
+* M5, M9 and M12 are taken up by the 2.0 testbench and the release record;
+  what they cover is listed in the README's section "Release 2.0".

@@ -636,7 +636,9 @@ modulo 8,192 words in release 2.0, so it continues at word 0 after word
 8,191. In release 1.x it counts modulo 4,096 and continues at word 0 after
 word 4,095. A 1.x descriptor, with bit 29 at 0, therefore reads the same
 words in both releases unless its body runs past word 4,095, where release
-2.0 continues at word 4,096.
+2.0 continues at word 4,096. Release 1.x ignores bit 29, so a 1.x
+descriptor may hold it at 1; clear it before you use the descriptor on
+release 2.0.
 
 Events
 ------

@@ -1271,8 +1271,12 @@ word address with ``address[12]`` in bit 29. Bit 29 was reserved in release
 length stays in bits [43:32], 0 to 4,095 dwords, and every other field is
 unchanged.
 
-Software writes reserved bits as 0, so a descriptor written for release 1.x
-has bit 29 at 0 and addresses the lower 32 KiB as before. One case differs.
+Release 1.x ignores bits that its descriptor format does not list, so a 1.x
+descriptor may hold bit 29 at 1. Such a descriptor reads 4,096 words higher
+in release 2.0, and no other free bit would have avoided this, so when you
+move 1.x descriptors to release 2.0, clear bit 29 of every BODY and PRIM
+descriptor. A 1.x descriptor with bit 29 at 0 addresses the lower 32 KiB as
+before. One more case differs.
 A body of at most 4,095 dwords spans at most 2,048 words, and one that
 starts near the top of the lower 32 KiB and runs past word 4,095 continues
 at word 4,096 in release 2.0, where release 1.x continued at word 0. If you
@@ -1316,8 +1320,14 @@ the register decode is the 1.x decode of ``paddr[14:0]`` with
 
 As in release 1.x, every access ends with PSLVERR and is not performed while
 the core side is not ready. ``ID`` reads 32'h4A4D0002 in release 2.0 and
-32'h4A4D0001 in every 1.x release, so that software can tell the two maps
-apart.
+32'h4A4D0001 in every 1.x release. It confirms the release but cannot find
+it, because each release's ``ID`` stands where the other release has store:
+0xB00C is a store word of release 2.0, and 0x1300C reaches store word
+0x300C of a 1.x block, which has no ``apb_paddr[16]``. Software must learn
+the release from the chip's integration and then read ``ID`` at its address
+to confirm it. The store is kept in one window from 0x00000 to 0x0FFFF, so
+that a store word's APB address is eight times its word address in both
+halves.
 
 Note that a driver written for release 1.x does not work on release 2.0. Its
 descriptor, lane register, counter and top register accesses fall in the
@@ -1596,10 +1606,12 @@ Taken at the 1.2 path's own slew and load, the 1024x64 adds 1.05 x 0.87 =
 * The bank output register stays within a few tens of microns of the data
   pins, so that wire and buffer stay near 0.31 ns. The bank fences keep it
   there.
-* The SRAM clock arrives no later than the register's. The 1.2 layout had
-  it 0.24 ns later (0.13 ns after the reconvergence credit), and the budget
-  carries that figure. A tree that meets the rule gains up to 0.13 ns, and
-  any further lateness comes straight off the slack.
+* The SRAM clock arrives at most 0.62 ns later than the register's, after
+  the reconvergence credit. The 1.2 layout had it 0.13 ns later, and the
+  budget carries that figure, so the limit is that figure and the +0.49 ns
+  of slack. The released tree does not hold the SRAM clock early, so this
+  lateness is a term of the budget and not a rule of the tree; each
+  picosecond of it comes straight off the slack.
 
 The path closes in the released read pipeline, so the pipeline is kept. The
 7-cycle bound from the lane's request register to its data input register is
@@ -1738,7 +1750,9 @@ figures in this paragraph are estimates.
 
 Note that the 2.0 estimate lies above the 128.0 mW power goal of release
 1.2, and all of the rise is the banks' read energy at the workload's read
-rate.
+rate. Release 2.0 therefore keeps the lane's goal of 25.5 mW and sets the
+top's goal at 133.0 mW, release 1.2's goal and 5.0 mW for the larger banks
+(4.76 mW by the estimate above).
 
 The static IR drop grows with the current that the top's grid carries. In
 release 1.2 the top's own drop was VDD 0.051% and VSS 0.069% of 1.08 V, and
@@ -1770,7 +1784,7 @@ Risks of release 2.0
    * - power
      - about 130.1 mW for the top with four lanes, against 125.2 mW
      - nothing in the design, since the read rate is the workload's, so the
-       power goal of release 2.0 must allow for it
+       top's power goal of release 2.0 is 133.0 mW
    * - lane utilization
      - about 61.3% of the fixed core
      - the floorplan stage stops above 62.0%
