@@ -48,6 +48,9 @@ include flow/eco_jammer.mk
 # Release 1.2, the lane's delay ring
 include flow/power.mk
 
+# Release 2.0, the 64 KiB store
+include flow/store64.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 
@@ -135,21 +138,29 @@ lane-crc-function: eco-source
 lane-power-function: power-source
 	$(SIGNOFF) signoff/lane_power.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-power-function
 
+lane-store64-function: store64-source
+	$(SIGNOFF) signoff/lane_store64.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-store64-function
+
+jammer-store64-function: store64-source
+	$(SIGNOFF) signoff/jammer_store64.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-store64-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
-# The three releases run side by side, each on its own cores, and every part
+# The four releases run side by side, each on its own cores, and every part
 # runs even where one before it failed. Within a release the lane runs before
 # its top, whose levels check reads the lane's report, and the release's
-# checks follow. The hand-off of all three runs last. Each part prints its
+# checks follow. The hand-off of all four runs last. Each part prints its
 # time, and each line carries its release.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks
+SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks \
+    2.0:lane_store64,jammer_store64,store64-checks
 
-signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth
+signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth store64-final store64-lane-synth \
+    store64-jammer-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.failed
 	@for release in $(SIGNOFF_RELEASES); do \
@@ -206,15 +217,21 @@ eco-bench-sim: eco-source
 power-bench-sim: power-source
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(POWER)/bench-sim BENCH_SOURCE=$(POWER_SOURCE)
 
+# Testbench runs of release 2.0's bench on its patched copy, with its banks
+store64-bench-sim: store64-source
+	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(STORE64)/bench-sim BENCH_SOURCE=$(STORE64_SOURCE) \
+	    SRAM=$(STORE64_SRAM) BENCH_TESTS="$(BENCH_TESTS) store"
+
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
-# four function runs of sign-off (lock, design, bench, mutants and coverage)
-# go side by side, one for each level of release 1.0 and one for the lane of
-# each later release.
-FUNCTION_RUNS := lane-function jammer-function lane-crc-function lane-power-function
+# six function runs of sign-off (lock, design, bench, mutants and coverage)
+# go side by side, one for each level of releases 1.0 and 2.0 and one for the
+# lane of releases 1.1 and 1.2.
+FUNCTION_RUNS := lane-function jammer-function lane-crc-function lane-power-function lane-store64-function \
+    jammer-store64-function
 
-functions: eco-source power-source
+functions: eco-source power-source store64-source
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.function-failed
 	@for run in $(FUNCTION_RUNS); do \
@@ -229,7 +246,7 @@ functions: eco-source power-source
 	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim power-bench-sim
+    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -249,7 +266,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source power-source
+designs: eco-source power-source store64-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -263,5 +280,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions store64-bench-sim lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

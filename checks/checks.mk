@@ -135,7 +135,7 @@ FLAT_SPEFS = $(CHECK_LANE_SPEF_SLOW) $(CHECK_LANE_SPEF_FAST) $(CHECK_JAMMER_SPEF
 FLAT_ENV = TOP_NETLIST=$(CHECK_JAMMER_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_VIEWS=$(CHECK_LANE_VIEWS) \
     TOP_SPEF_SLOW=$(CHECK_JAMMER_SPEF_SLOW) TOP_SPEF_FAST=$(CHECK_JAMMER_SPEF_FAST) \
     LANE_SPEF_SLOW=$(CHECK_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(CHECK_LANE_SPEF_FAST) \
-    WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat
+    WIRES=$(CHECK_WIRES) CLOCKS=$(CHECK_CLOCKS) OUT_DIR=$(CHECKS)/flat SRAM=$(SRAM)
 
 ifeq ($(CHECK_STAGE),placed)
 FLAT_WIRES = $(filter $(CHECKS)/flat/%,$(FLAT_SPEFS))
@@ -409,6 +409,65 @@ power-checks: power-source power-final power-lane-synth
 	@echo "checks: release 1.2, in $(POWER)/checks"
 	@$(MAKE) --no-print-directory checks $(POWER_CHECK_VARS)
 
+# The floorplan check on both placed levels against released layouts
+#
+# Every pin of the released lane and top must keep its layer, shape and place,
+# the south pins their order, and the new pins are listed. The check judges
+# placed levels, whose cells it counts against the rows.
+CHECK_RELEASED_LANE_DEF ?= $(POWER_LANE)/final.def
+CHECK_RELEASED_JAMMER_DEF ?= $(POWER_JAMMER)/final.def
+CHECK_JAMMER_FLOORPLAN ?= flow/jammer/floorplan.tcl
+CHECK_PLACED_LANE_DEF ?= $(LANE_PLACED_DEF)
+CHECK_PLACED_JAMMER_DEF ?= $(JAMMER_PLACED_DEF)
+
+check-floorplan-released:
+	$(call run_check,( LEVEL=lane DEF=$(CHECK_PLACED_LANE_DEF) RELEASED_DEF=$(CHECK_RELEASED_LANE_DEF) \
+	    $(ROUTER) scripts/check_floorplan.tcl && \
+	    LEVEL=jammer DEF=$(CHECK_PLACED_JAMMER_DEF) RELEASED_DEF=$(CHECK_RELEASED_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" \
+	    FLOORPLAN_SCRIPT=$(CHECK_JAMMER_FLOORPLAN) $(ROUTER) scripts/check_floorplan.tcl ) && echo "check: floorplan PASS",check)
+
+# The released-pin comparison on the placed 1.2 lane with one pin moved,
+# which it must fail
+check-floorplan-released-case: power-lane-final
+	@mkdir -p $(CASES)
+	@$(BAD_INPUTS) shifted-pin $(POWER_LAYOUT)/repair.def $(CASES)/lane_shifted_pin.def
+	@if LEVEL=lane DEF=$(CASES)/lane_shifted_pin.def RELEASED_DEF=$(POWER_LANE)/final.def \
+	    $(ROUTER) scripts/check_floorplan.tcl > $(CASES)/lane_shifted_pin.log 2>&1; then \
+	    echo "cases: FAIL the floorplan check passed a lane with a released pin moved"; exit 1; \
+	elif grep -q "released pins differ" $(CASES)/lane_shifted_pin.log; then \
+	    grep -E "^check: (FAIL|.* released )" $(CASES)/lane_shifted_pin.log | sed 's/^/    /'; \
+	    echo "cases: PASS, the floorplan check failed on the moved pin"; \
+	else \
+	    tail -5 $(CASES)/lane_shifted_pin.log; echo "cases: FAIL the floorplan check failed without naming the pin"; exit 1; \
+	fi
+
+# The same checks on release 2.0
+#
+# The 58% target belongs to the RTL freeze netlist, so check-utilization
+# judges that netlist and prints the 2.0 lane's figures beside it; the 2.0
+# floorplan stage holds the 2.0 netlist to its own limit. The floorplan check
+# compares both levels with the released 1.2 layouts.
+STORE64_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(STORE64)/checks SRAM=$(STORE64_SRAM) \
+    CHECK_LANE_DEF=$(STORE64_LANE)/final.def CHECK_LANE_NETLIST=$(STORE64_LANE)/final.v \
+    CHECK_JAMMER_DEF=$(STORE64_JAMMER)/final.def CHECK_JAMMER_NETLIST=$(STORE64_JAMMER)/final.v \
+    CHECK_LANE_SPEF_SLOW=$(STORE64_LANE)/final_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(STORE64_LANE)/final_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(STORE64_JAMMER)/final_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(STORE64_JAMMER)/final_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_store64/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_store64/report.json \
+    CHECK_LANE_VIEWS=$(STORE64_VIEWS) CHECK_JAMMER_LEFS="$(STORE64_JAMMER_MACRO_LEFS)" \
+    CHECK_JAMMER_LIBS="$(STORE64_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(STORE64_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(STORE64_SOURCE))" LATENCY=$(STORE64)/bench-latency LATENCY_BENCH_DIR=$(STORE64_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(STORE64_SOURCE))" LATENCY_SYNTH="$(STORE64_NETLIST) $(STORE64_JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(STORE64_LANE)/final.v $(STORE64_JAMMER)/final.v" \
+    CHECK_JAMMER_FLOORPLAN=flow/store64/jammer_floorplan.tcl CHECK_PLACED_LANE_DEF=$(STORE64_LAYOUT)/repair.def \
+    CHECK_PLACED_JAMMER_DEF=$(STORE64_JAMMER_LAYOUT)/repair.def \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released"
+
+store64-checks: store64-source store64-final store64-lane-synth store64-jammer-synth
+	@echo "checks: release 2.0, in $(STORE64)/checks"
+	@$(MAKE) --no-print-directory checks $(STORE64_CHECK_VARS)
+
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
@@ -457,5 +516,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

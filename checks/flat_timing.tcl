@@ -3,7 +3,7 @@
 set view $::env(VIEW)
 set mode $::env(MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram [expr {[info exists ::env(SRAM)] ? $::env(SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # The kit characterizes the SRAM's fast corner at -55 C, not -40 C
 set sram_names {slow slow_1p08V_125C fast fast_1p32V_m55C}

@@ -10,38 +10,51 @@ corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*) $(sort $(wildcard flow/common/*.tcl))
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-HANDOFF_SRAM_LIB := $(HANDOFF_PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
-HANDOFF_SRAM_LEF := $(HANDOFF_PLATFORM)/lef/$(SRAM).lef
-HANDOFF_KIT_GDS := $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)/gds/$(SRAM).gds
+
+# Bank views of one release
+# $(1) release
+handoff_sram_lib = $(HANDOFF_PLATFORM)/lib/$(HANDOFF_SRAM_$(1))_slow_1p08V_125C.lib
+handoff_sram_lef = $(HANDOFF_PLATFORM)/lef/$(HANDOFF_SRAM_$(1)).lef
+handoff_kit_gds = $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)/gds/$(HANDOFF_SRAM_$(1)).gds
 
 # Releases
 #
 # Release 1.0 is built in $(BUILD), release 1.1, the lane's CRC hold ECO,
 # in $(BUILD)/eco, and release 1.2, the lane's delay ring, in $(BUILD)/power.
-# Each writes its views to a folder of its own, with the manifest naming its
-# own sign-off runs.
-HANDOFF_RELEASES := base eco power
+# Release 2.0, the 64 KiB store, is built in $(BUILD)/store64 with its own
+# banks. Each writes its views to a folder of its own, with the manifest
+# naming its own sign-off runs.
+HANDOFF_RELEASES := base eco power store64
 HANDOFF_base := $(HANDOFF)
 HANDOFF_WORK_base := $(HANDOFF_WORK)
 HANDOFF_BUILD_base := $(BUILD)
 HANDOFF_LANE_LEF_base := $(LANE_LEF)
 HANDOFF_RUNS_base := lane:lane:$(BUILD)/lane jammer:jammer:$(BUILD)/jammer
+HANDOFF_SRAM_base := $(SRAM)
 HANDOFF_eco := $(BUILD)/eco/handoff
 HANDOFF_WORK_eco := $(BUILD)/eco/handoff-work
 HANDOFF_BUILD_eco := $(BUILD)/eco
 HANDOFF_LANE_LEF_eco := $(ECO_LANE_LEF)
 HANDOFF_RUNS_eco := lane:lane_crc:$(BUILD)/eco/lane jammer:jammer_crc:$(BUILD)/eco/jammer
+HANDOFF_SRAM_eco := $(SRAM)
 HANDOFF_power := $(BUILD)/power/handoff
 HANDOFF_WORK_power := $(BUILD)/power/handoff-work
 HANDOFF_BUILD_power := $(BUILD)/power
 HANDOFF_LANE_LEF_power := $(POWER_LANE_LEF)
 HANDOFF_RUNS_power := lane:lane_power:$(BUILD)/power/lane jammer:jammer_power:$(BUILD)/power/jammer
+HANDOFF_SRAM_power := $(SRAM)
+HANDOFF_store64 := $(BUILD)/store64/handoff
+HANDOFF_WORK_store64 := $(BUILD)/store64/handoff-work
+HANDOFF_BUILD_store64 := $(BUILD)/store64
+HANDOFF_LANE_LEF_store64 := $(STORE64_LANE_LEF)
+HANDOFF_RUNS_store64 := lane:lane_store64:$(BUILD)/store64/lane jammer:jammer_store64:$(BUILD)/store64/jammer
+HANDOFF_SRAM_store64 := $(STORE64_SRAM)
 
 # Macros that each level is timed with; the top takes the lane's hand-off view
 # $(1) level, $(2) release
-handoff_macro_libs = $(if $(filter jammer,$(1)),$(HANDOFF_SRAM_LIB) $(HANDOFF_$(2))/lane/lane_slow_1p08V_125C.lib)
+handoff_macro_libs = $(if $(filter jammer,$(1)),$(call handoff_sram_lib,$(2)) $(HANDOFF_$(2))/lane/lane_slow_1p08V_125C.lib)
 handoff_lib_deps = $(if $(filter jammer,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(2))/lane/lane_$(corner_$(corner)).lib))
-handoff_macro_lefs = $(if $(filter jammer,$(1)),$(HANDOFF_SRAM_LEF) $(HANDOFF_$(2))/lane/lane.lef)
+handoff_macro_lefs = $(if $(filter jammer,$(1)),$(call handoff_sram_lef,$(2)) $(HANDOFF_$(2))/lane/lane.lef)
 
 # Layers of each level's abstract
 HANDOFF_SUPPLY_lane := Metal5
@@ -51,8 +64,8 @@ HANDOFF_SUPPLY_jammer := TopMetal2
 HANDOFF_SUPPLY_ONLY_jammer := 1
 HANDOFF_OBS_jammer := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 HANDOFF_CELLS_lane :=
-HANDOFF_CELLS_jammer := lane $(SRAM)
-handoff_source_gds = $(HANDOFF_KIT_GDS) $(if $(filter jammer,$(1)),$(HANDOFF_BUILD_$(2))/lane/final.gds)
+HANDOFF_CELLS_jammer := lane
+handoff_source_gds = $(call handoff_kit_gds,$(2)) $(if $(filter jammer,$(1)),$(HANDOFF_BUILD_$(2))/lane/final.gds)
 
 # Run one hand-off step, show its own lines and keep its log
 #
@@ -77,7 +90,7 @@ handoff_check_lef = LEVEL=$(1) LEF=$(2) PINS=$(HANDOFF_$(or $(4),base))/$(1)/$(1
     SUPPLY_ONLY=$(HANDOFF_SUPPLY_ONLY_$(1)) OBS_LAYERS="$(HANDOFF_OBS_$(1))" $(3) $(ROUTER) scripts/handoff/check_lef.tcl
 handoff_check_gds = LEVEL=$(1) GDS=$(2) DEF=$(HANDOFF_BUILD_$(or $(4),base))/$(1)/final.def \
     SOURCE_GDS="$(call handoff_source_gds,$(1),$(or $(4),base))" \
-    REQUIRED_CELLS="$(HANDOFF_CELLS_$(1))" $(3) python3 scripts/handoff/check_gds.py
+    REQUIRED_CELLS="$(HANDOFF_CELLS_$(1)) $(if $(filter jammer,$(1)),$(HANDOFF_SRAM_$(or $(4),base)))" $(3) python3 scripts/handoff/check_gds.py
 handoff_check_liberty = LEVEL=$(1) CORNER=$(2) VIEW=$(3) NETLIST=$(HANDOFF_$(or $(5),base))/$(1)/$(1).v \
     WORK_DIR=$(HANDOFF_WORK_$(or $(5),base))/$(1) SDC=$(HANDOFF_WORK_$(or $(5),base))/$(1)/$(1)_views_$(2).sdc \
     SLACKS=$(HANDOFF_WORK_$(or $(5),base))/$(1)/$(1)_views_$(2).slacks SHARE=$(HANDOFF_SHARE) \
@@ -191,7 +204,7 @@ endef
 define handoff_boundary
 $(HANDOFF_WORK_$(3))/boundary_$(2)_$(1).txt: $(HANDOFF_$(3))/lane/lane.v $(HANDOFF_$(3))/jammer/jammer.v \
     $(HANDOFF_FLAT_SPEFS_$(3)) constraints/jammer_$(2).sdc constraints/jammer.sdc $(HANDOFF_SCRIPTS)
-	$$(call handoff_run,CORNER=$(1) MODE=$(2) MACRO_LIBS="$(HANDOFF_SRAM_LIB)" TOP_NETLIST=$(HANDOFF_$(3))/jammer/jammer.v \
+	$$(call handoff_run,CORNER=$(1) MODE=$(2) MACRO_LIBS="$(call handoff_sram_lib,$(3))" TOP_NETLIST=$(HANDOFF_$(3))/jammer/jammer.v \
 	    LANE_NETLIST=$(HANDOFF_$(3))/lane/lane.v TOP_SPEF=$(HANDOFF_$(3))/jammer/jammer_$(corner_$(1)).spef \
 	    LANE_SPEF=$(HANDOFF_$(3))/lane/lane_$(corner_$(1)).spef SDC=constraints/jammer_$(2).sdc OUTPUT=$$@ \
 	    THREADS=$$(THREADS) $$(ROUTER) scripts/handoff/boundary.tcl)
@@ -234,11 +247,16 @@ power-handoff: $(HANDOFF_FILES_power) $(HANDOFF_CHECKED_power)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_power) $(HANDOFF_RUNS_power)
 	@echo "handoff: PASS, views and checks of release 1.2 in $(HANDOFF_power)"
 
+store64-handoff: $(HANDOFF_FILES_store64) $(HANDOFF_CHECKED_store64)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_store64) $(HANDOFF_RUNS_store64)
+	@echo "handoff: PASS, views and checks of release 2.0 in $(HANDOFF_store64)"
+
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	$(MAKE) --no-print-directory power-handoff || status=1; \
+	$(MAKE) --no-print-directory store64-handoff || status=1; \
 	exit $$status
 
 # Each hand-off check on a bad input, which it must fail
@@ -268,4 +286,4 @@ handoff-cases: handoff-base
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-base eco-handoff power-handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff handoff-cases

@@ -214,11 +214,12 @@ proc check_scan_chains {chains} {
 
 # Check the signal layers that the flow sets, and the layers of the pins
 proc check_layers {top_signal supply} {
-    set script [open flow/$::level/floorplan.tcl]
+    set path [expr {[info exists ::env(FLOORPLAN_SCRIPT)] ? $::env(FLOORPLAN_SCRIPT) : "flow/$::level/floorplan.tcl"}]
+    set script [open $path]
     set text [read $script]
     close $script
     if {![regexp -line {^set_routing_layers -signal (\S+)-(\S+)$} $text -> bottom top]} {
-        fail "flow/$::level/floorplan.tcl sets no signal layers"
+        fail "$path sets no signal layers"
     } elseif {$top ne $top_signal || $bottom ni {Metal1 Metal2}} {
         fail "signals route on $bottom-$top, not up to $top_signal"
     } else {
@@ -322,7 +323,7 @@ if {$level eq "lane"} {
         if {$name eq "lane"} {
             regexp {lane\D*(\d+)} [$inst getName] -> index
             lappend lanes [list $index $inst]
-        } elseif {$name eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        } elseif {[[$inst getMaster] isBlock]} {
             regexp {bank\D*(\d+)} [$inst getName] -> index
             lappend banks [list $index $inst]
         }
@@ -434,6 +435,74 @@ if {$level eq "lane"} {
     }
 
     check_layers Metal5 TopMetal2
+}
+
+# Check every pin of a released layout in its place, with its layer and shape
+#
+# RELEASED_DEF names the released level. Each of its signal pins must stand
+# in this layout on the same layer with the same box, and every other signal
+# pin here is listed as new.
+proc released_pins {def} {
+    set in [open $def r]
+    set pins {}
+    set inside 0
+    set name ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^PINS\s} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^END PINS} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$} $line -> name rest]} {
+            set use [expr {[regexp {USE (POWER|GROUND)} $rest] ? "supply" : "signal"}]
+            set shape ""
+        } elseif {$inside && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        } elseif {$inside && [regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+            if {$use eq "signal" && $name ni {VDD VSS}} {
+                lassign $shape layer x1 y1 x2 y2
+                if {$orient ni {N S}} {
+                    error "pin $name in $def has orientation $orient"
+                }
+                if {$orient eq "S"} {
+                    lassign [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] x1 y1 x2 y2
+                }
+                dict set pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+        }
+    }
+    close $in
+    if {[dict size $pins] == 0} {
+        error "no signal pins found in $def"
+    }
+    return $pins
+}
+
+if {[info exists ::env(RELEASED_DEF)]} {
+    set released [released_pins $::env(RELEASED_DEF)]
+    set moved 0
+    dict for {name expected} $released {
+        set bterm [$block findBTerm $name]
+        set found ""
+        if {$bterm ne "NULL"} {
+            set box [port_box $name]
+            if {$box ne ""} {
+                set found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$found ne $expected} {
+            if {$moved < 5} {
+                puts "check: $name is $found, released $expected"
+            }
+            incr moved
+        }
+    }
+    if {$moved} {
+        fail "$moved of [dict size $released] released pins differ from $::env(RELEASED_DEF)"
+    } else {
+        pass "all [dict size $released] released pins keep their layer, shape and place"
+    }
+    set new_pins [lmap name [signal_ports_except [dict keys $released]] {set name}]
+    pass "[llength $new_pins] new pins: [join $new_pins {, }]"
 }
 
 if {[llength $failures]} {

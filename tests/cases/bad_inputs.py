@@ -106,6 +106,20 @@ def swapped_pins(def_file, output):
     write(output, text)
 
 
+def shifted_pin(def_file, output):
+    """Move the first signal pin of a layout's DEF 0.48 um east, as a floorplan that placed its pins anew might."""
+    text = read(def_file)
+    for match in re.finditer(r"- (\S+) \+ NET .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \) [NS] ;", text, re.S):
+        if match.group(1) in ("VDD", "VSS"):
+            continue
+        moved = str(int(match.group(2)) + 480)
+        text = text[:match.start(2)] + moved + text[match.end(2):]
+        print(f"cases: {match.group(1)} moved 0.48 um east")
+        write(output, text)
+        return
+    sys.exit("cases: no signal pin in " + def_file)
+
+
 def ir_reports(folder):
     """Sign-off reports whose drops add to more than 3% on VDD, a top that lacks VSS and one without IR figures."""
     def report(name, drops):
@@ -242,6 +256,7 @@ COMMANDS = {
     "wider-outline": wider_outline,
     "crowded-channel": crowded_channel,
     "swapped-pins": swapped_pins,
+    "shifted-pin": shifted_pin,
     "ir-reports": ir_reports,
     "early-clock": early_clock,
     "plain-flop": plain_flop,
