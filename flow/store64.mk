@@ -177,7 +177,7 @@ $(eval $(call store64_stage,jammer,floorplan,flow/store64/jammer_floorplan.tcl,,
 $(eval $(call store64_stage,jammer,scan_swap,flow/jammer/scan_swap.tcl,$(STORE64_JAMMER_LAYOUT)/floorplan.odb,$(STORE64_JAMMER_VIEWS),$(STORE64_JAMMER_ENV)))
 $(eval $(call store64_stage,jammer,pdn,flow/store64/jammer_pdn.tcl,$(STORE64_JAMMER_LAYOUT)/scan_swap.odb,$(STORE64_JAMMER_VIEWS),$(STORE64_JAMMER_ENV)))
 $(eval $(call store64_stage,jammer,place,flow/jammer/place.tcl,$(STORE64_JAMMER_LAYOUT)/pdn.odb,$(STORE64_JAMMER_INPUTS),$(STORE64_JAMMER_ENV)))
-$(eval $(call store64_stage,jammer,scan_stitch,flow/jammer/scan_stitch.tcl,$(STORE64_JAMMER_LAYOUT)/place.odb,$(STORE64_JAMMER_VIEWS),$(STORE64_JAMMER_ENV)))
+$(eval $(call store64_stage,jammer,scan_stitch,flow/store64/jammer_scan_stitch.tcl,$(STORE64_JAMMER_LAYOUT)/place.odb,$(STORE64_JAMMER_VIEWS),$(STORE64_JAMMER_ENV)))
 $(eval $(call store64_stage,jammer,repair,flow/jammer/repair.tcl,$(STORE64_JAMMER_LAYOUT)/scan_stitch.odb,$(STORE64_JAMMER_INPUTS),$(STORE64_JAMMER_ENV)))
 $(eval $(call store64_stage,jammer,cts,flow/jammer/cts.tcl,$(STORE64_JAMMER_LAYOUT)/repair.odb,$(STORE64_JAMMER_INPUTS),$(STORE64_JAMMER_ROUTE_ENV)))
 $(eval $(call store64_stage,jammer,groute,flow/store64/jammer_groute.tcl,$(STORE64_JAMMER_LAYOUT)/cts.odb,$(STORE64_JAMMER_INPUTS),$(STORE64_JAMMER_ROUTE_ENV)))
