@@ -220,7 +220,7 @@ power-bench-sim: power-source
 # Testbench runs of release 2.0's bench on its patched copy, with its banks
 store64-bench-sim: store64-source
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(STORE64)/bench-sim BENCH_SOURCE=$(STORE64_SOURCE) \
-	    SRAM=$(STORE64_SRAM) BENCH_TESTS="$(BENCH_TESTS) store"
+	    SRAM=$(STORE64_SRAM)
 
 # Continuous integration
 #

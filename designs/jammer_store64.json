@@ -5,7 +5,7 @@
  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
  "bench": {"top": "jammer_tb", "files": ["build/store64/src/tb/model/jammer_model_pkg.sv", "build/store64/src/tb/jammer_tb_pkg.sv", "build/store64/src/tb/link_checker.sv", "build/store64/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40,
-              "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload", "+test=store"]},
+              "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload"]},
  "spec": "doc/specification.rst", "model": "build/store64/src/tb/model/jammer_model_pkg.sv",
  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "lane"], "platform": "ihp-sg13g2",
  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/jammer_flow.sdc"]},

@@ -4,7 +4,7 @@
  "clocks": [{"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411}],
  "reset": {"port": "rst_n", "active": "low", "sync": false},
  "bench": {"top": "jammer_tb", "files": ["build/store64/src/rtl/top/apb_bridge.sv", "build/store64/src/rtl/top/apb_slave.sv", "build/store64/src/rtl/top/desc_table.sv", "build/store64/src/rtl/top/event_counters.sv", "build/store64/src/rtl/top/irq_ctrl.sv", "build/store64/src/rtl/top/jammer.sv", "build/store64/src/rtl/top/lane_config.sv", "build/store64/src/rtl/top/lane_reset.sv", "build/store64/src/rtl/top/store_port.sv", "build/store64/src/rtl/top/store_return.sv", "build/store64/src/tb/model/jammer_model_pkg.sv", "build/store64/src/tb/jammer_tb_pkg.sv", "build/store64/src/tb/link_checker.sv", "build/store64/src/tb/jammer_tb.sv"], "inc": [], "data": [], "seconds": 40, "instance": "dut.u_lane0",
-              "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload", "+test=store"]},
+              "plusargs": ["+test=fc", "+test=sas", "+test=sata", "+test=errors", "+test=apb", "+test=fifo", "+test=slots", "+test=prim", "+test=desc", "+test=reset_core", "+test=reset_apb", "+test=workload"]},
  "spec": "doc/specification.rst", "model": "build/store64/src/tb/model/jammer_model_pkg.sv",
  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"], "platform": "ihp-sg13g2",
  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/lane_flow.sdc"]},

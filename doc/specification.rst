@@ -1176,7 +1176,7 @@ registers kept as written (slow corner, scan flops not yet swapped in).
    * - top's own logic, release 2.0
      - about 20,700, an estimate before synthesis (see "Cell counts of
        release 2.0")
-     - not yet synthesized
+     - 20,654 (5,047 flops)
 
 The default of ``MATCH_RULES`` was set once, after the first synthesis, to
 the value from 2 to 5 that comes nearest 17,000 cells per lane: 2 rules give
@@ -1655,14 +1655,21 @@ cells with 1,155 flops) the flops bring about 130 cells. The estimate allows
 as much again for the tenth bit of each bank's address select, the 17-bit
 range decode and the buffers on the wider fan-out, so the top's own logic
 is estimated at 20,371 + 300 = about 20,700 cells before synthesis (5,014
-flops), 1,300 under the locked limit of 22,000. The row for release 2.0 in
-the table under "Cell counts" holds this estimate until synthesis has run.
+flops), 1,300 under the locked limit of 22,000.
+
+The first synthesis of the 2.0 top gave 20,654 cells and 5,047 flops, 1,346
+under the limit, against 20,383 cells and 4,979 flops for the released top's
+netlist by the same script. The count has 33 more flops than the estimate,
+because the 1.x descriptor table does not store bit 29, which it ignored,
+and the 2.0 table stores it in its staging register and in each of its 32
+entries.
 
 The lane adds 12 flops: one bit of the registered descriptor response, one
 in each of the 8 entries of the decision table, and one each in the body
 address, the primitive loader's address and the request address. With a
 wider incrementer, entry read mux and request select this is about 40
-cells on the 19,692 of release 1.2 (estimate).
+cells on the 19,692 of release 1.2 (estimate). The first synthesis of the
+2.0 lane gave 19,745 cells and 6,478 flops.
 
 Lane utilization limit
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -224,8 +224,18 @@ $(STORE64_JAMMER_FINAL).gds: $(STORE64_JAMMER_FINAL).def $(STORE64_FINAL).gds sc
 	    $(GDS_MERGE) > $(STORE64_JAMMER)/gds.log 2>&1 || { tail -20 $(STORE64_JAMMER)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(STORE64_JAMMER)/gds.log
 
+# Outline of the released 1.2 top for sign-off's frozen check
+#
+# The released top names the 512x64 banks, which the 2.0 run does not load,
+# so the check starts from a copy of it without cells, nets and wires.
+STORE64_RELEASED_OUTLINE := $(STORE64_JAMMER)/released_outline.def
+
+$(STORE64_RELEASED_OUTLINE): $(POWER_JAMMER_FINAL).def scripts/outline_def.py
+	@mkdir -p $(dir $@)
+	python3 scripts/outline_def.py $< $@
+
 store64-jammer-final: $(STORE64_JAMMER_FINAL).gds $(STORE64_JAMMER_FINAL).v $(STORE64_JAMMER_SPEFS) \
-    $(STORE64_JAMMER_LAYOUT)/final_timing.rpt
+    $(STORE64_JAMMER_LAYOUT)/final_timing.rpt $(STORE64_RELEASED_OUTLINE)
 	@cat $(STORE64_JAMMER_LAYOUT)/final_timing.rpt
 
 # Both levels of release 2.0

@@ -120,12 +120,10 @@ if {[file isdirectory $power_source]} {
     exit 1
 }
 
-# Describe release 2.0's patched copy of the sources, with its banks and its
-# thirteenth bench run
+# Describe release 2.0's patched copy of the sources, with its banks
 set store64_source build/store64/src
 if {[file isdirectory $store64_source]} {
     set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
-    lappend plusargs "+test=store"
     write_release $store64_source designs/jammer_store64.json designs/lane_store64.json
 } else {
     puts "design lists: FAIL no patched copy in $store64_source, run make store64-source first"

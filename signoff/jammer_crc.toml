@@ -115,7 +115,7 @@ start = "build/eco/jammer/start.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO lane's views can leave hold to repair at the lane boundary, which adds buffers and sizes cells on the top's own nets"
 
-# Size of the ECO, provisional until the patch is recorded
+# Size of the ECO, a bound on what the lane's views may leave to repair
 [[goal]]
 figure = "cells_added"
 max = 100

@@ -106,11 +106,13 @@ to_ns = "sustained_end_ns"
 # New layout in the released outline
 #
 # The banks are taller and the top has one more port, so the top is laid out
-# again and only its outline is kept against the released 1.2 top. The
-# project's floorplan check shows that every released pin keeps its shape
-# and place, and the south pins their order.
+# again and only its outline is kept against the released 1.2 top. That top
+# names the 512x64 banks, which this run does not load, so the start is its
+# DEF without cells, nets and wires (scripts/outline_def.py). The project's
+# floorplan check shows that every released pin keeps its shape and place,
+# and the south pins their order.
 [frozen]
-start = "build/power/jammer/final.def"
+start = "build/store64/jammer/released_outline.def"
 keep = ["outline"]
 reason = "eight 1024x64 banks and the seventeenth APB address bit need a new floorplan inside the released outline"
 

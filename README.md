@@ -92,9 +92,7 @@ output, and the cases that close the three verification holes listed at 1.0.
 | Patched lane, synthesized as the 1.0 lane | `build/eco/lane/synth.v` | `make eco-lane-synth` |
 | ECO lane on the 1.0 routed lane, with its views | `build/eco/lane/` | `make eco-lane-final eco-lane-views` |
 | ECO top on the 1.0 routed top, with the ECO lane's views | `build/eco/jammer/` | `make eco-jammer-final` |
-| Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` | both levels of all three releases to GDS, then the three releases side by side, each with the whole sign-off of its lane and then its top and then its project checks, and last the hand-off of all three; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
-| `make power-final power-checks power-breakdown` | release 1.2 to GDS, its project checks and the delay ring proof, and its power by unit and class beside release 1.1's |
-| `make check-delay-ring-case power-breakdown-case` | the delay ring proof and the power breakdown on bad inputs, where they must fail |
+| Sign-off | `signoff/lane_crc.toml`, `signoff/jammer_crc.toml` | `make signoff` |
 | Project checks | `build/eco/checks/` | `make eco-checks` |
 | Hand-off views | `build/eco/handoff/` | `make eco-handoff` |
 
@@ -205,9 +203,9 @@ runs that decided this.
 | Patched copy of the sources | `build/power/src/` | `make power-source` |
 | Lane, synthesized, laid out, with its views | `build/power/lane/` | `make power-lane-final power-lane-views` |
 | Top, routed again | `build/power/jammer/` | `make power-jammer-final` |
-| Sign-off | `signoff/lane_power.toml`, `signoff/jammer_power.toml` | `make signoff` | both levels of all three releases to GDS, then the three releases side by side, each with the whole sign-off of its lane and then its top and then its project checks, and last the hand-off of all three; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
-| `make power-final power-checks power-breakdown` | release 1.2 to GDS, its project checks and the delay ring proof, and its power by unit and class beside release 1.1's |
-| `make check-delay-ring-case power-breakdown-case` | the delay ring proof and the power breakdown on bad inputs, where they must fail |
+| Sign-off | `signoff/lane_power.toml`, `signoff/jammer_power.toml` | `make signoff` |
+| Release 1.2 to GDS, with its project checks, the delay ring proof and its power by unit and class beside release 1.1's | `build/power/` | `make power-final power-checks power-breakdown` |
+| The delay ring proof and the power breakdown on bad inputs, where they must fail | `build/checks/cases/delay_ring/`, `build/power/breakdown/cases/` | `make check-delay-ring-case power-breakdown-case` |
 | Project checks, the delay ring proof included | `build/power/checks/` | `make power-checks` |
 | Power by unit and class | `build/power/breakdown/` | `make power-breakdown` |
 | Hand-off views | `build/power/handoff/` | `make power-handoff` |
