@@ -222,6 +222,11 @@ store64-bench-sim: store64-source
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(STORE64)/bench-sim BENCH_SOURCE=$(STORE64_SOURCE) \
 	    SRAM=$(STORE64_SRAM)
 
+# Store read latency of release 2.0 on its RTL, with its banks
+store64-bench-latency-rtl: store64-source
+	@$(MAKE) --no-print-directory bench-latency LATENCY_LEVELS=rtl SRAM=$(STORE64_SRAM) LATENCY=$(STORE64)/bench-latency-rtl \
+	    LATENCY_BENCH_DIR=$(STORE64_SOURCE)/tb LATENCY_RTL="$(call source_rtl,$(STORE64_SOURCE))"
+
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
@@ -246,7 +251,7 @@ functions: eco-source power-source store64-source
 	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim
+    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -280,5 +285,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions store64-bench-sim lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

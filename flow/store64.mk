@@ -227,12 +227,12 @@ $(STORE64_JAMMER_FINAL).gds: $(STORE64_JAMMER_FINAL).def $(STORE64_FINAL).gds sc
 # Outline of the released 1.2 top for sign-off's frozen check
 #
 # The released top names the 512x64 banks, which the 2.0 run does not load,
-# so the check starts from a copy of it without cells, nets and wires.
+# so the check starts from a copy of it without the banks, nets and wires.
 STORE64_RELEASED_OUTLINE := $(STORE64_JAMMER)/released_outline.def
 
 $(STORE64_RELEASED_OUTLINE): $(POWER_JAMMER_FINAL).def scripts/outline_def.py
 	@mkdir -p $(dir $@)
-	python3 scripts/outline_def.py $< $@
+	python3 scripts/outline_def.py $< $@ $(SRAM)
 
 store64-jammer-final: $(STORE64_JAMMER_FINAL).gds $(STORE64_JAMMER_FINAL).v $(STORE64_JAMMER_SPEFS) \
     $(STORE64_JAMMER_LAYOUT)/final_timing.rpt $(STORE64_RELEASED_OUTLINE)
@@ -247,3 +247,10 @@ store64-lane-equiv: $(STORE64_FINAL).v $(STORE64_NETLIST)
 
 .PHONY: store64-source store64-lane-synth store64-lane-place store64-lane-final store64-lane-views store64-jammer-synth \
     store64-jammer-place store64-jammer-groute store64-jammer-final store64-final store64-lane-equiv
+
+# Picture of the routed 2.0 top
+store64-jammer-picture: $(STORE64_JAMMER_FINAL).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(STORE64_JAMMER)/final.png MACRO_LEFS="$(STORE64_JAMMER_MACRO_LEFS)" \
+	    openroad -exit scripts/layout_picture.tcl
+
+.PHONY: store64-jammer-picture

@@ -108,7 +108,7 @@ to_ns = "sustained_end_ns"
 # The banks are taller and the top has one more port, so the top is laid out
 # again and only its outline is kept against the released 1.2 top. That top
 # names the 512x64 banks, which this run does not load, so the start is its
-# DEF without cells, nets and wires (scripts/outline_def.py). The project's
+# DEF without the banks, nets and wires (scripts/outline_def.py). The project's
 # floorplan check shows that every released pin keeps its shape and place,
 # and the south pins their order.
 [frozen]
