@@ -73,6 +73,22 @@ patched on its routed database and has no placed stage, so its routed layout
 gives both figures (``ECO_LANE_PLACED_DEF``). The patched synthesized
 netlist would stand at 60.19% of the core.
 
+Release 2.0
+-----------
+
+``make store64-checks`` runs the same checks on release 2.0, the 64 KiB
+store, with its banks' models and views, and keeps their logs in
+``build/store64/checks/``. It adds one check, ``check-floorplan-released``,
+which runs the floorplan check on both placed 2.0 levels with the released
+1.2 lane and top as ``RELEASED_DEF``. Every signal pin of the released level
+must stand in the new one on the same layer with the same box, the south
+pins keep the PHY quad order, and the new pins are listed. The check fails
+where a released pin moved, changed its layer or shape, or is missing:
+``make check-floorplan-released-case`` moves one pin of the placed 1.2 lane
+by 0.48 um, where it must fail. The 58% of the utilization check still
+judges the RTL freeze netlist; the 2.0 lane netlist is held to 62.0% of the
+core by its own floorplan stage.
+
 Checks and limits
 =================
 

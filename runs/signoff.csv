@@ -59,6 +59,26 @@ jammer_power,setup_slack_ns,1.07987
 jammer_power,synth_cells,20371
 jammer_power,timed_endpoints,26221
 jammer_power,wire_length_um,5.23063e+06
+jammer_store64,bench_cycles,20656
+jammer_store64,bench_lane_dwords_per_cycle,1
+jammer_store64,bench_lost_dwords,0
+jammer_store64,bench_read_latency_cycles,7
+jammer_store64,bench_store_dwords_per_cycle,4
+jammer_store64,bench_sustained_end_ns,457081
+jammer_store64,bench_sustained_start_ns,262676
+jammer_store64,cell_area_um2,598899
+jammer_store64,core_area_um2,7.98102e+06
+jammer_store64,die_area_um2,7.98102e+06
+jammer_store64,excepted_endpoints,354
+jammer_store64,exceptions,7
+jammer_store64,hold_slack_ns,0.01559
+jammer_store64,max_delays_ns,9
+jammer_store64,period_ns,9.411
+jammer_store64,power_mw,131.108
+jammer_store64,setup_slack_ns,0.722237
+jammer_store64,synth_cells,20642
+jammer_store64,timed_endpoints,26525
+jammer_store64,wire_length_um,5.53304e+06
 lane,bench_cycles,20619
 lane,bench_lane_dwords_per_cycle,1
 lane,bench_lost_dwords,0
@@ -116,3 +136,22 @@ lane_power,setup_slack_ns,0.717323
 lane_power,synth_cells,19692
 lane_power,timed_endpoints,27114
 lane_power,wire_length_um,1.6257e+06
+lane_store64,bench_cycles,20656
+lane_store64,bench_lane_dwords_per_cycle,1
+lane_store64,bench_lost_dwords,0
+lane_store64,bench_read_latency_cycles,7
+lane_store64,bench_store_dwords_per_cycle,4
+lane_store64,bench_sustained_end_ns,457081
+lane_store64,bench_sustained_start_ns,262676
+lane_store64,cell_area_um2,601136
+lane_store64,core_area_um2,891451
+lane_store64,die_area_um2,891451
+lane_store64,excepted_endpoints,0
+lane_store64,exceptions,1
+lane_store64,hold_slack_ns,0.071084
+lane_store64,period_ns,9.411
+lane_store64,power_mw,23.7846
+lane_store64,setup_slack_ns,0.974772
+lane_store64,synth_cells,19745
+lane_store64,timed_endpoints,27164
+lane_store64,wire_length_um,1.60959e+06

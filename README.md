@@ -9,7 +9,9 @@ substitution store. The lane then recomputes the CRC, rescrambles, re-encodes
 and returns one word per cycle. The top holds the store (eight 512x64 SRAM
 banks), the 4x8 read crossbar, a 32-entry descriptor table, event counters and
 an APB3 slave. The design is built for IHP SG13G2 at 106.25 MHz, as a `lane`
-partition placed four times and the top `jammer`.
+partition placed four times and the top `jammer`. Release 2.0 is a derivative
+with a 64 KiB store in eight 1024x64 banks, in the same outlines (section
+"Release 2.0").
 
 ![Routed top level, lanes at the south, banks in two rows above](doc/images/jammer_layout.png)
 
@@ -264,6 +266,112 @@ which gave the same figures (records
 | Flat timing, func (setup slow, hold fast) | +0.885 / +0.078 ns | +1.075 / +0.064 ns | `make power-checks` |
 | GDS, lane / top | `fdb93afd99ce80a4...` / `96551d12ebfdbeca...` | `d2f39dead4fa88b3...` / `1c487e57ef3cfe5c...` | release run |
 
+## Release 2.0
+
+Release 2.0 is a derivative for analyzers that keep longer substitution
+content. Its store holds 64 KiB in eight `RM_IHPSG13_1P_1024x64_c2_bm_bist`
+banks, in the lane and top outlines of release 1.x, so that a chip floorplan
+made for 1.x takes it in the same footprint with the same south pin order.
+The lane's `st_req_addr` grows to 13 bits, with descriptor bit 29 as the
+store address's top bit, and `apb_paddr` to 17 bits: the store takes 0x00000
+to 0x0FFFF and every register range moves to its 1.x address plus 0x8000.
+Function, throughput, the read latency (at most 7 cycles), clocks, modes,
+port budgets, layers and IR shares are those of release 1.2, from which it
+starts (CRC hold and delay ring). The specification derives the sizes and
+risks first (*Link jammer specification*, section "Release 2.0"), and the
+plan was reviewed before its RTL (*Design review*, section "Review of the
+64 KiB store"); `doc/interface.rst` and `doc/integration.rst` give the 2.0
+ports, map, descriptor, outline, pins, power and chains beside 1.x.
+
+The change is the patch `eco/store64/store64.patch`, applied after the CRC
+hold and delay ring patches to a copy in `build/store64/src/`. It holds the
+RTL and the 2.0 bench; `rtl/`, `tb/` and both earlier patches stay as
+released. The lane is laid out again on the released lane floorplan, with
+`st_req_addr[12]` placed by script 0.96 um east of `st_req_addr[11]`; its
+floorplan stage stops above 62.0% of the fixed core. The top has its own
+floorplan, power grid, scan stitching and global route scripts in
+`flow/store64/`: the banks are found by query, the strips and fences follow
+from the bank's height, every released pin is placed from the released 1.2
+top, and `apb_paddr[16]` goes 0.96 um east of `apb_paddr[15]`. The trial
+that chose these settings, on the 1.2 netlist with 1024x64 banks, is in
+`runs/pnr-store64-1.rst`, rejected runs included.
+
+![Routed top of release 2.0, lanes at the south, 1024x64 banks in two rows above](doc/images/jammer_2.0_layout.png)
+
+| Part | Where | Target |
+|---|---|---|
+| Patched copy of the sources | `build/store64/src/` | `make store64-source` |
+| Lane, synthesized, laid out, with its views | `build/store64/lane/` | `make store64-lane-final store64-lane-views` |
+| Top, synthesized and laid out | `build/store64/jammer/` | `make store64-jammer-final` |
+| Sign-off | `signoff/lane_store64.toml`, `signoff/jammer_store64.toml` | `make signoff` |
+| Project checks, with the floorplan check against the 1.2 pins | `build/store64/checks/` | `make store64-checks` |
+| The released-pin comparison on a moved pin, where it must fail | `build/checks/cases/` | `make check-floorplan-released-case` |
+| Bench in the simulator, and the read probe on the RTL | `build/store64/bench-sim/`, `build/store64/bench-latency-rtl/` | `make store64-bench-sim store64-bench-latency-rtl` |
+| Hand-off views | `build/store64/handoff/` | `make store64-handoff` |
+
+Both configurations include the locked limits of their level unchanged.
+Their `[frozen]` tables keep the outline against the released 1.2 lane and
+top. The top's start is the 1.2 top's DEF without its 512x64 banks, nets and
+wires (`scripts/outline_def.py`), since the 2.0 run does not load those
+banks. Ports and pins grow by one at each level, so `make store64-checks`
+runs the floorplan check against the 1.2 layouts: every released pin keeps
+its layer, shape and place, and the new pin is listed. The lane adds the
+bench goals and keeps release 1.2's power goal of 25.5 mW; the top's power
+goal is 133.0 mW, release 1.2's 128.0 mW and 5.0 mW for the larger banks.
+
+The 2.0 bench lives in the patch. Its `apb` run writes and reads back the
+first and last word of every bank, both halves, reads every range's and
+hole's edges (PSLVERR in the holes, and no change to any word that a wrong
+decode could reach), sends descriptors with bit 29 set and clear, and bodies
+across word 4,095 and from word 8,191 round to 0. The `workload` run
+substitutes from both halves on all four lanes at once, and the reset runs
+cut traffic above word 4,095. The read probe covers all 32 lane and bank
+pairs and checks that each lane read both halves.
+
+Release 2.0 is not yet released, and so not yet signed off as a release.
+Both 2.0 configurations gave SIGNOFF PASS in whole runs with `--record`:
+`lane_store64` at commit 0adc911 (29 checks) and `jammer_store64` at commit
+1af2b68 (31 checks), which changes nothing that the lane's run read. The
+project's checks of release 2.0 passed 16 of 16 on those layouts, and the
+2.0 hand-off read back with a manifest naming both runs (record
+`runs/signoff-store64-1.rst`). Not yet run: `make signoff` of all eight
+configurations at one commit from a clean checkout with an empty build
+folder, with the GDS of releases 1.0, 1.1 and 1.2 rebuilt byte for byte,
+and `signoff run --release` for both 2.0 configurations. Until then the
+1.x releases are the released ones, and the figures below come from the
+whole runs named above.
+
+| Target | Specification | Release 1.2 | Release 2.0 | From |
+|---|---|---|---|---|
+| Setup slack, slow corner (func) | met | lane +0.717, top +1.080 ns | lane +0.975, top +0.722 ns | sign-off, slack |
+| Hold slack, fast corner | met | lane +0.063, top +0.064 ns | lane +0.071, top +0.016 ns | sign-off, slack |
+| Worst SRAM read path, slow corner | met (budget +0.49 ns) | +1.46 ns | +0.799 ns | router's timer, record |
+| Longest return path (bank 7 to lane 0), slow corner | met | +1.08 ns (worst, lane 3) | +0.899 ns (also the worst) | router's timer, record |
+| Flat timing, func (setup slow, hold fast) | met | +1.075 / +0.064 ns | +0.721 / +0.016 ns | `make store64-checks` |
+| Store read latency, all 32 lane and bank pairs | at most 7 cycles | 7 | 7, on the RTL, synthesized and routed netlists | `make store64-checks` |
+| Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | sign-off, bench |
+| Lane cells synthesized / flops | limit 34,000 | 19,692 / 6,466 | 19,745 / 6,478 | synthesis |
+| Top's own cells synthesized / flops | limit 22,000 | 20,383 / 4,979 | 20,654 / 5,047 | synthesis |
+| Lane netlist with scan flops, of the fixed core | at most 62.0% (2.0 floorplan stage) | 61.22% | 61.38% | floorplan stage |
+| Top's own cells in its rows, with scan flops, at the floorplan / placed | at most 60% at the floorplan | 16.1% (1.0 netlist) / not read | 24.0% / 29.4% | floorplan stage, floorplan check |
+| Outlines | 830.40 x 1,073.52 um, 3,461.28 x 2,305.80 um | as specified | as specified, frozen against 1.2 | sign-off, frozen |
+| Released pins in their place, south pin order | unchanged | | 364 of 364 lane, 590 of 590 top; 0 crossings | `make store64-checks` |
+| Power, typical corner, sustained window | lane 25.5, top 133.0 mW | lane 23.90, top 125.2 mW | lane 23.78, top 131.1 mW (banks about 19.2 mW: macro power 114.4 mW less four lanes of 23.78 mW) | sign-off, power |
+| Static IR drop, lane + top | 3% per rail | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | `check-ir` |
+| Mutants (all, control) | 85%, 70% | lane 28/30, 18/20 | lane 28/30, 18/20; top 28/30, 19/20 | sign-off, mutants |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% at both levels | sign-off, coverage |
+| Global route overflow, detailed route violations | 0 | 0, 0 | 0, 0 at both levels | layout flow |
+| DRC, LVS, antennas | clean | clean | clean at both levels | sign-off |
+| GDS, lane / top | | `d2f39dead4fa88b3...` / `1c487e57ef3cfe5c...` | `28dd18866769e7e9...` / `03fe059f83d2d13d...` | record |
+
+Closed for release 2.0: the specification of the store, map, descriptor,
+ports, sizes and risks; the review of the plan before the RTL and the
+changes it asked for (*Design review*, section "Resolution of the review of
+the 64 KiB store"); the patch with its RTL and bench; both levels laid out
+and signed off in whole runs; the project's checks and the hand-off of 2.0;
+CI with the 2.0 bench and function runs. Open for release 2.0: the release
+run named above, and the points under "Open items and known weaknesses".
+
 ## Targets and results
 
 Every figure comes from the release run `release-1.0` (commit be53270,
@@ -309,14 +417,14 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check, for release 1.1 and for release 1.2 the bench in the simulator on each patched copy and lock, design, bench, mutants and coverage of `lane_crc` and of `lane_power`; the four sign-off function runs go side by side |
+| `make test` | what CI runs (`.ci/run` calls it). Release 1.0: the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check. Releases 1.1 and 1.2: the bench in the simulator on each patched copy, and lock, design, bench, mutants and coverage of `lane_crc` and of `lane_power`. Release 2.0: the bench in the simulator on its patched copy, the store read latency on its RTL, and lock, design, bench, mutants and coverage of `lane_store64` and `jammer_store64`. The six sign-off function runs go side by side |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
-| `make signoff` | both levels of both releases to GDS, the whole sign-off of each (lane before top in each release), the project's own checks (`doc/checks.rst`) on both releases and the hand-off of both; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
+| `make signoff` | both levels of all four releases (1.0, 1.1, 1.2 and 2.0) to GDS, then the four releases side by side, each with the whole sign-off of its lane and then its top and then its project checks (`doc/checks.rst`), and last the hand-off of all four; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
 | `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of all three releases (about half an hour); `ANTENNA_STRICT_NAMES` picks some, for example `"lane_power jammer_power"` |
 | `make antenna-strict-case` | the same rules on the 1.1 top with its antenna cells removed, where they must fail |
-| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`), of release 1.1 in `build/eco/handoff/` (`make eco-handoff`) and of release 1.2 in `build/power/handoff/` (`make power-handoff`), read back, each with its manifest |
+| `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`), of release 1.1 in `build/eco/handoff/` (`make eco-handoff`), of release 1.2 in `build/power/handoff/` (`make power-handoff`) and of release 2.0 in `build/store64/handoff/` (`make store64-handoff`), read back, each with its pin-order file and manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
 | `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists |
@@ -328,6 +436,36 @@ inputs changes.
 
 Nothing is in `signoff/pending` or `tb/pending`. These points are open or
 weak, and listed so that they are not lost:
+
+* Release 2.0 has no release run yet: `make signoff` of all eight
+  configurations at one commit from a clean checkout, the 1.x GDS rebuilt
+  byte for byte, and `signoff run --release` of `lane_store64` and
+  `jammer_store64`. Its figures come from the whole runs of
+  `runs/signoff-store64-1.rst`.
+* Release 2.0: the top's hold slack at the fast corner is +0.016 ns, on a
+  scan hop inside the descriptor table, against +0.064 ns in release 1.2.
+  It passes, with little margin for a chip-level clock.
+* Release 2.0: the reset runs cut store writes above and below word 4,095,
+  but no cut register write (review finding M9), so a lost `apb_paddr[16]`
+  in a write cut by a reset is covered only by the decode cases of the `apb`
+  run.
+* Release 2.0: the 58% target belongs to the RTL freeze netlist
+  (`check-utilization`, 57.90%). The 2.0 lane netlist fills 61.38% of the
+  core and is held only by its floorplan stage's 62.0% limit (review
+  finding M12).
+* Release 2.0: its global route keeps no track in reserve on any layer
+  (`flow/store64/jammer_groute.tcl`), where the 1.x top held 5% to 10% back
+  on three layers. Detailed routing finished with no violation.
+* Release 2.0: a 1.x driver does not work on it, since the register ranges
+  moved, and `ID` cannot tell the two maps apart from software alone
+  (*Link jammer specification*, section "Address map of release 2.0").
+* Release 2.0: the hole checks of the bench compare a fixed list of words
+  that a wrong decode of `apb_paddr[16:15]` could reach; a stray write
+  elsewhere would show only later. No mutant of sign-off's draw landed on a
+  line that 2.0 changed, so the new cases rest on faults put in by hand on
+  a scratch copy (store row bits, descriptor bit 29, decode of 0x10100 and
+  of the top registers, a performed hole write, a 12-bit body wrap), each of
+  which failed the runs.
 
 * Release 1.2: the locked testbench does not see the length of the lane's
   delay line. With rings of 19 and 21 entries in place of 20, all twelve runs
