@@ -168,3 +168,11 @@ a rule's use before its load, a frame without EOF and the reader's clock
 gate enable; at the top the APB ready term under a
 minimum APB reset, the APB reset synchronizer's first stage and the decision
 table's response check (``runs/mutants-3.rst``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 5eaea50 passed
+14 of 14 steps in 931 s. The six sign-off function runs, release 2.0's
+``lane_store64`` and ``jammer_store64`` among them, go side by side within
+that time.
