@@ -471,22 +471,23 @@ store64-checks: store64-source store64-final store64-lane-synth store64-jammer-s
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
-# which the net reaches it, on the GDS of both levels of the three releases,
+# which the net reaches it, on the GDS of both levels of the four releases,
 # all runs side by side. It takes about half an hour at the top, so neither
-# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the six, for
-# example ANTENNA_STRICT_NAMES="lane_power jammer_power" for release 1.2; a
+# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the eight, for
+# example ANTENNA_STRICT_NAMES="lane_store64 jammer_store64" for release 2.0; a
 # name that is not among them stops the target.
 ANTENNA_STRICT := $(BUILD)/checks/antenna
 ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jammer \
     lane_crc:$(ECO_LANE)/final.gds:lane jammer_crc:$(ECO_JAMMER)/final.gds:jammer \
-    lane_power:$(POWER_LANE)/final.gds:lane jammer_power:$(POWER_JAMMER)/final.gds:jammer
-ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power
+    lane_power:$(POWER_LANE)/final.gds:lane jammer_power:$(POWER_JAMMER)/final.gds:jammer \
+    lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer
+ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64
 ANTENNA_STRICT_GDS = $(foreach entry,$(ANTENNA_STRICT_ALL),$(if $(filter $(firstword $(subst :, ,$(entry))),$(ANTENNA_STRICT_NAMES)),$(entry)))
-ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,power-final))))
+ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,power-final)))))
 
 antenna-strict: $(ANTENNA_STRICT_FINALS)
 	@mkdir -p $(ANTENNA_STRICT)
-	@unknown="$(filter-out lane jammer lane_crc jammer_crc lane_power jammer_power,$(ANTENNA_STRICT_NAMES))"; \
+	@unknown="$(filter-out lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64,$(ANTENNA_STRICT_NAMES))"; \
 	if [ -n "$$unknown" ]; then echo "antenna: FAIL no GDS is named $$unknown"; exit 1; fi; \
 	if [ -z "$(strip $(ANTENNA_STRICT_GDS))" ]; then echo "antenna: FAIL no GDS was named"; exit 1; fi; \
 	pids=""; \
