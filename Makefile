@@ -155,7 +155,14 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 # its top, whose levels check reads the lane's report, and the release's
 # checks follow. The hand-off of all four runs last. Each part prints its
 # time, and each line carries its release.
+#
+# A top's sign-off run holds about 14 GB at its peak, so four at once do not
+# fit in 47 GB: in the first release run of 2.0 the kernel killed one of five.
+# The tops and the checks, which time the top flat with its four lanes, take
+# one of SIGNOFF_HEAVY slots (scripts/slot_run.sh) and wait for a free one;
+# the lanes run side by side without a slot.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_HEAVY ?= 2
 SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks \
     2.0:lane_store64,jammer_store64,store64-checks
 
@@ -167,7 +174,8 @@ signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane
 	    name=$${release%%:*}; \
 	    ( for part in $$(echo $${release#*:} | tr , ' '); do \
 	        case $$part in \
-	            *checks) command="$(MAKE) --no-print-directory $$part" ;; \
+	            *checks) command="scripts/slot_run.sh $(SIGNOFF_HEAVY) $(SIGNOFF_LOGS)/slots $(MAKE) --no-print-directory $$part" ;; \
+	            jammer*) command="scripts/slot_run.sh $(SIGNOFF_HEAVY) $(SIGNOFF_LOGS)/slots $(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$$part.toml" ;; \
 	            *) command="$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$$part.toml" ;; \
 	        esac; \
 	        echo "signoff: $$part: $$command, started $$(date -u +%H:%M:%S)"; \

@@ -419,7 +419,7 @@ repository.
 |---|---|
 | `make test` | what CI runs (`.ci/run` calls it). Release 1.0: the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check. Releases 1.1 and 1.2: the bench in the simulator on each patched copy, and lock, design, bench, mutants and coverage of `lane_crc` and of `lane_power`. Release 2.0: the bench in the simulator on its patched copy, the store read latency on its RTL, and lock, design, bench, mutants and coverage of `lane_store64` and `jammer_store64`. The six sign-off function runs go side by side |
 | `make lane-final jammer-final` | both levels from the RTL to GDS |
-| `make signoff` | both levels of all four releases (1.0, 1.1, 1.2 and 2.0) to GDS, then the four releases side by side, each with the whole sign-off of its lane and then its top and then its project checks (`doc/checks.rst`), and last the hand-off of all four; `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
+| `make signoff` | both levels of all four releases (1.0, 1.1, 1.2 and 2.0) to GDS, then the four releases side by side, each with the whole sign-off of its lane and then its top and then its project checks (`doc/checks.rst`), and last the hand-off of all four; the tops and checks take one of `SIGNOFF_HEAVY` slots (2 by default, since a top's run holds about 14 GB); `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
 | `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of all three releases (about half an hour); `ANTENNA_STRICT_NAMES` picks some, for example `"lane_power jammer_power"` |
