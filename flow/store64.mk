@@ -254,3 +254,15 @@ store64-jammer-picture: $(STORE64_JAMMER_FINAL).def
 	    openroad -exit scripts/layout_picture.tcl
 
 .PHONY: store64-jammer-picture
+
+# Store paths of the routed 2.0 top at the slow corner (flow/store64/paths.tcl)
+store64-paths: $(STORE64_JAMMER_LAYOUT)/final_timing.rpt
+	@INPUT=$(STORE64_JAMMER_LAYOUT)/final.odb SPEF_PREFIX=$(STORE64_JAMMER_LAYOUT)/final THREADS=$(THREADS) CORNERS=slow \
+	    SDC=constraints/jammer_func.sdc MACRO_LIBS="$(STORE64_JAMMER_MACRO_LIBS)" \
+	    $(ROUTER) flow/store64/paths.tcl > $(STORE64_JAMMER)/paths.log 2>&1 \
+	    || { tail -20 $(STORE64_JAMMER)/paths.log; exit 1; }
+	@n=$$(grep -c "^paths: " $(STORE64_JAMMER)/paths.log); \
+	if [ "$$n" -ne 4 ]; then tail -20 $(STORE64_JAMMER)/paths.log; echo "paths: FAIL $$n of 4 path classes reported"; exit 1; fi
+	@grep "^paths: " $(STORE64_JAMMER)/paths.log
+
+.PHONY: store64-paths
