@@ -156,8 +156,8 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 # checks follow. The hand-off of all four runs last. Each part prints its
 # time, and each line carries its release.
 #
-# A top's sign-off run holds about 14 GB at its peak, so four at once do not
-# fit in 47 GB: in the first release run of 2.0 the kernel killed one of five.
+# A top's sign-off run holds up to about 14 GB, so four at once do not fit in
+# 47 GB: in the first release run of 2.0 the kernel killed one of four.
 # The tops and the checks, which time the top flat with its four lanes, take
 # one of SIGNOFF_HEAVY slots (scripts/slot_run.sh) and wait for a free one;
 # the lanes run side by side without a slot.

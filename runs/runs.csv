@@ -45,3 +45,6 @@ release-1.1-first,2026-12-24,948979d,both,make signoff: four sign-off runs PASS;
 antenna-strict-1,2026-12-24,94d266d,both,kit antenna rules with a diode counted per layer: 0 items on both levels of both releases; 2016 on the bad input,,,,,,,
 release-1.1,2026-12-24,950a4eb,lane_crc,sign-off (make signoff whole run and --release: PASS),0.886,0.000,0.069,0,0,591338,24800
 release-1.1,2026-12-24,950a4eb,jammer_crc,sign-off (make signoff whole run and --release: PASS),1.526,0.000,0.090,0,0,590320,34090
+antenna-strict-3,2026-12-25,8ac951e,both,kit antenna rules with a diode counted per layer: 0 items on both levels of release 2.0,,,,,,,
+release-2.0,2026-12-25,45a0333,lane_store64,sign-off (make signoff whole run and --release: PASS),0.975,0.000,0.071,0,0,601136,
+release-2.0,2026-12-25,45a0333,jammer_store64,sign-off (make signoff whole run and --release: PASS),0.722,0.000,0.016,0,0,598899,

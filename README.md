@@ -328,25 +328,29 @@ substitutes from both halves on all four lanes at once, and the reset runs
 cut traffic above word 4,095. The read probe covers all 32 lane and bank
 pairs and checks that each lane read both halves.
 
-Release 2.0 is not yet released, and so not yet signed off as a release.
-Both 2.0 configurations gave SIGNOFF PASS in whole runs with `--record`:
-`lane_store64` at commit 0adc911 (29 checks) and `jammer_store64` at commit
-1af2b68 (31 checks), which changes nothing that the lane's run read. The
-project's checks of release 2.0 passed 16 of 16 on those layouts, and the
-2.0 hand-off read back with a manifest naming both runs (record
-`runs/signoff-store64-1.rst`). Not yet run: `make signoff` of all eight
-configurations at one commit from a clean checkout with an empty build
-folder, with the GDS of releases 1.0, 1.1 and 1.2 rebuilt byte for byte,
-and `signoff run --release` for both 2.0 configurations. Until then the
-1.x releases are the released ones, and the figures below come from the
-whole runs named above.
+Release 2.0 is commit 45a0333. The figures below come from its release
+run, recorded in `runs/release-2.0.rst`: at that commit, from clean
+checkouts with empty build folders, `make signoff` gave SIGNOFF PASS for all
+eight configurations (30 checks for `lane_store64`, 32 for
+`jammer_store64`), the project's checks of all four releases passed (16 of
+16 for 2.0), the hand-off of all four read back with manifests naming the
+commit and the sign-off runs, and the GDS of releases 1.0, 1.1 and 1.2 were
+rebuilt byte for byte; `signoff run --release` then passed for
+`lane_store64` (30) and `jammer_store64` (32). The 2.0 GDS are those of the
+whole runs with `--record` before it (`runs/signoff-store64-1.rst`). A first
+release run at commit c3ad0ff lost its 2.0 top's run when four top runs at
+once ran out of memory; commit 45a0333 runs at most two tops or checks at
+once. Commits after 45a0333 add records and documents, the store path
+report `make store64-paths`, the 2.0 levels of `make antenna-strict`, and a
+comment in the Makefile; none changes the RTL, the constraints, a flow
+stage, a sign-off configuration or a check that `make signoff` runs.
 
 | Target | Specification | Release 1.2 | Release 2.0 | From |
 |---|---|---|---|---|
 | Setup slack, slow corner (func) | met | lane +0.717, top +1.080 ns | lane +0.975, top +0.722 ns | sign-off, slack |
 | Hold slack, fast corner | met | lane +0.063, top +0.064 ns | lane +0.071, top +0.016 ns | sign-off, slack |
-| Worst SRAM read path, slow corner | met (budget +0.49 ns) | +1.46 ns | +0.799 ns | router's timer, record |
-| Longest return path (bank 7 to lane 0), slow corner | met | +1.08 ns (worst, lane 3) | +0.899 ns (also the worst) | router's timer, record |
+| Worst SRAM read path, slow corner | met (budget +0.49 ns) | +1.46 ns | +0.796 ns | `make store64-paths` |
+| Longest return path (bank 7 to lane 0), slow corner | met | +1.08 ns (worst, lane 3) | +0.898 ns (also the worst) | `make store64-paths` |
 | Flat timing, func (setup slow, hold fast) | met | +1.075 / +0.064 ns | +0.721 / +0.016 ns | `make store64-checks` |
 | Store read latency, all 32 lane and bank pairs | at most 7 cycles | 7 | 7, on the RTL, synthesized and routed netlists | `make store64-checks` |
 | Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | sign-off, bench |
@@ -361,16 +365,16 @@ whole runs named above.
 | Mutants (all, control) | 85%, 70% | lane 28/30, 18/20 | lane 28/30, 18/20; top 28/30, 19/20 | sign-off, mutants |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% at both levels | sign-off, coverage |
 | Global route overflow, detailed route violations | 0 | 0, 0 | 0, 0 at both levels | layout flow |
-| DRC, LVS, antennas | clean | clean | clean at both levels | sign-off |
+| DRC, LVS, antennas | clean | clean | clean at both levels; with a diode counted per layer, no antenna item at either level (run `antenna-strict-3`) | sign-off; `make antenna-strict` |
 | GDS, lane / top | | `d2f39dead4fa88b3...` / `1c487e57ef3cfe5c...` | `28dd18866769e7e9...` / `03fe059f83d2d13d...` | record |
 
 Closed for release 2.0: the specification of the store, map, descriptor,
 ports, sizes and risks; the review of the plan before the RTL and the
 changes it asked for (*Design review*, section "Resolution of the review of
 the 64 KiB store"); the patch with its RTL and bench; both levels laid out
-and signed off in whole runs; the project's checks and the hand-off of 2.0;
-CI with the 2.0 bench and function runs. Open for release 2.0: the release
-run named above, and the points under "Open items and known weaknesses".
+and signed off; the project's checks and the hand-off of 2.0; CI with the
+2.0 bench and function runs; the release run at 45a0333. Open for release
+2.0: the points under "Open items and known weaknesses".
 
 ## Targets and results
 
@@ -422,7 +426,8 @@ repository.
 | `make signoff` | both levels of all four releases (1.0, 1.1, 1.2 and 2.0) to GDS, then the four releases side by side, each with the whole sign-off of its lane and then its top and then its project checks (`doc/checks.rst`), and last the hand-off of all four; the tops and checks take one of `SIGNOFF_HEAVY` slots (2 by default, since a top's run holds about 14 GB); `SIGNOFF_FLAGS=--record` or `--release` passes options to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
-| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of all three releases (about half an hour); `ANTENNA_STRICT_NAMES` picks some, for example `"lane_power jammer_power"` |
+| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of all four releases (about half an hour); `ANTENNA_STRICT_NAMES` picks some, for example `"lane_store64 jammer_store64"` |
+| `make store64-paths` | the 2.0 top's worst SRAM read, return and request paths at the slow corner, with the router's timer on the routed top |
 | `make antenna-strict-case` | the same rules on the 1.1 top with its antenna cells removed, where they must fail |
 | `make handoff` | the hand-off views of both levels of release 1.0 in `build/handoff/` (`make handoff-base`), of release 1.1 in `build/eco/handoff/` (`make eco-handoff`), of release 1.2 in `build/power/handoff/` (`make power-handoff`) and of release 2.0 in `build/store64/handoff/` (`make store64-handoff`), read back, each with its pin-order file and manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
@@ -437,11 +442,6 @@ inputs changes.
 Nothing is in `signoff/pending` or `tb/pending`. These points are open or
 weak, and listed so that they are not lost:
 
-* Release 2.0 has no release run yet: `make signoff` of all eight
-  configurations at one commit from a clean checkout, the 1.x GDS rebuilt
-  byte for byte, and `signoff run --release` of `lane_store64` and
-  `jammer_store64`. Its figures come from the whole runs of
-  `runs/signoff-store64-1.rst`.
 * Release 2.0: the top's hold slack at the fast corner is +0.016 ns, on a
   scan hop inside the descriptor table, against +0.064 ns in release 1.2.
   It passes, with little margin for a chip-level clock.
