@@ -114,7 +114,7 @@ views, and the top with four routed 2.0 lanes flat, on per-corner SPEF
     [2.0] flat: shift fast setup    32.236     8.185     8.185
     [2.0] flat: shift fast hold      0.071     0.016     0.016
 
-The lane's timing views are written in one session a corner, each with only
+The lane's timing views are written in one timer run a corner, each with only
 that corner's cells and SPEF loaded, so the fast view carries the fast
 corner's clock to output: 0.907 ns in the first entry of its first
 rising-edge table against 2.221 ns in the slow view. The flat figures agree
@@ -144,7 +144,7 @@ setup uncertainty)::
     paths: return, any bank to any lane             +0.898 ns  u_store_port.g_bank[7].data[42]$_DFF_P_/Q -> u_lane0/st_rsp_data[42]
     paths: request, lane 0 to bank 7                +1.759 ns  u_lane0/st_req_addr[2] -> u_store_port.g_bank[7].g_lane[0].u_hold_gate.u_cg/GATE
 
-The session typed by hand for ``runs/signoff-store64-1.rst``, which read the
+The timer commands typed by hand for ``runs/signoff-store64-1.rst``, which read the
 DEF in place of the database, gave +0.799, +0.899 and +1.758 ns for the same
 paths. The specification's budget for the SRAM read is +0.49 ns.
 
@@ -196,16 +196,28 @@ Under the release bars, sign-off ran no metal density check ("density was
 not checked") and not the kit's extra DRC rules ("this is a release of over
 10,000 cells"); the whole runs with ``--record`` ran those rules and passed.
 Flat timing was not run at the typical corner. ``make check-cases`` and
-``make handoff-cases`` build their bad inputs from release 1.0's files; no
-bad input was built from release 2.0's, apart from the released-pin
-comparison's (``make check-floorplan-released-case``), which was not run
-again in this session. The per-layer antenna rules' bad-input case (``make
-antenna-strict-case``, on the 1.1 top) was not run again.
+``make handoff-cases`` build their bad inputs from release 1.0's files and
+were not run again for this record; no bad input was built from release
+2.0's, apart from the released-pin comparison's.
+
+Two bad-input cases were run again in the working checkout at commit
+9258068, on the same build, and failed as they must:
+``make check-floorplan-released-case`` (one lane pin moved 0.48 um)::
+
+    check: FAIL 1 of 364 released pins differ from build/power/lane/final.def
+    cases: PASS, the floorplan check failed on the moved pin
+
+and ``make antenna-strict-case`` (the 1.1 top without its 1,470 antenna
+cells, with the rules of run ``antenna-strict-3``, 1,420 s)::
+
+    antenna: FAIL 2016 items in build/checks/cases/antenna/antenna.lyrdb
+    cases: PASS, the antenna rules failed on their bad input
 
 CI (``.ci/run`` with an empty HOME, on a clean clone of commit f4ac313,
 which adds ``make store64-paths`` to 45a0333 and the 2.0 levels to the
 per-layer antenna target) passed 14 of 14 steps in 1,194 s, beside the
-release run.
+release run; on a clean clone of commit 9258068, which adds this record and
+the README's release 2.0 section, in 948 s.
 
 First release run, at c3ad0ff
 -----------------------------
