@@ -65,6 +65,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the tie cells of the metal revision code
+#
+# A metal fix moves one bit from its tie-low cell to a tie-high cell beside
+# it, so every bit must keep its own cell and net up to the read logic.
+set ties [get_cells -hierarchical -filter "ref_name == sg13g2_tielo" *.u_revision.*]
+puts "synth: [llength $ties] revision tie cells kept"
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 # Build
 synthesize -stages $out/stages
 report_results
