@@ -451,6 +451,36 @@ A driver written for release 1.x must not be run on release 2.0. Its
 accesses to 0x8000 to 0xBFFF fall in the upper half of the 2.0 store and
 complete without error.
 
+Revision register of release 2.1
+--------------------------------
+
+Release 2.1 has the address map and top registers of release 2.0, and adds
+REVISION in the word after ID. Release 2.0 reads this word as 0 because it
+is unused there. ID keeps its 2.0 value, so software written for release 2.0
+runs unchanged on release 2.1.
+
+.. list-table:: Revision register, release 2.1
+   :header-rows: 1
+   :widths: 10 12 9 53 16
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x13010
+     - REVISION
+     - RO
+     - [7:0] METAL, the metal revision, reads 0 on the 2.1 base. [15:8]
+       BASE, the base-layer revision, reads 8'h01. [31:16] read 0.
+     - 32'h00000100
+
+Each METAL bit is driven by a separate tie-low cell in the top
+(``u_irq_ctrl.u_revision.g_bit[i].u_low`` for bit i). A metal-only fix sets
+a bit by moving its net from the tie-low cell to a tie-high cell placed
+beside it, with Metal1 and via edits alone, so METAL can count up to 8'hFF
+while the base layers stay as they are.
+
 Top registers
 -------------
 
