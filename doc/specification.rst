@@ -1795,3 +1795,316 @@ Risks of release 2.0
    * - lane utilization
      - about 61.3% of the fixed core
      - the floorplan stage stops above 62.0%
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 laid out again at both levels as a base for
+metal-only fixes. Function, ports, pins and pin order, outlines, clocks,
+modes, port budgets, layers, IR shares and the store are those of release
+2.0. Four things are added: islands of spare cells at both levels, a
+revision code in the top that a fix can change in metal alone, a hold
+margin that a fix can spend, and free routing tracks beside every island.
+Everything in the sections above holds for release 2.1 except where this
+section says otherwise. The sizes below are derived from the units' sizes,
+the clocks and the routed 2.0 layouts.
+
+Spare cells
+-----------
+
+Island
+~~~~~~
+
+Every island holds the same 20 cells in two rows, 41.28 um x 7.56 um
+(288.5 um2). The flops are ``sg13g2_sdfrbpq_1``, the scan flop with
+asynchronous reset that every register of the design becomes after the scan
+swap. A fix that needs a register without reset ties the spare's reset to a
+high tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register on either clock, with or without reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input logic, also as inverters
+   * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - AND-OR, with and without inversion
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND with inversion
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold-on-enable loop
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a polarity change
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion
+   * - ``sg13g2_buf_4``
+     - 1
+     - the drive for a long fix wire
+   * - ``sg13g2_tielo``
+     - 5
+     - the base's tie of every spare input, at most 8 inputs each
+   * - ``sg13g2_tiehi``
+     - 1
+     - a high level for a fix, output open in the base
+
+Every input of a spare cell is tied low and every output is open. The
+islands are placed by the floorplan stage before global placement, FIXED and
+marked so that repair never resizes, buffers or removes them. Their cells are
+named ``spare_<island>_<index>_<cell>`` (``spare_r0c0_14_tielo``), so they
+are found and counted by query. The floorplan stage prints every island and
+stops when one lands more than a row or ten sites from its grid point, or
+on a cell, a macro's halo, a hard blockage or a fence.
+
+The longest fix wire runs from an island to the farthest register that it
+serves, at most 300 um in a straight line at the top (below), about 420 um
+routed. At about 0.2 fF/um (estimate) that is under 0.1 pF, far inside the
+1.2 pF that ``sg13g2_buf_4`` may drive at the slow corner.
+
+Spare flops and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock, reset, data, scan data and scan enable are tied low in
+the base, so it sits in reset with Q low and draws no clock power. A fix
+connects its clock to the nearest leaf net of its domain's clock tree and
+its reset to that domain's synchronized reset net (or to the island's high
+tie). In the lane every spare flop is for ``core_clk``. In the top the eight
+islands of the north strip serve ``apb_clk`` (the APB slave, its half of the
+crossing and the interrupt register), and every other island serves
+``core_clk``.
+
+Spare flops stand outside the scan chains. The chains are stitched by
+location among the flops whose clock reaches a clock port, and a spare
+flop's clock reaches a tie cell, so the stitcher leaves it out. The chain
+lengths, scan ports and the scan shift simulation are those of a design
+without spares. A spare flop taken into use by a fix keeps its scan enable
+tied low and stays off the chains, so it is not tested by scan. Putting it on
+a chain would need a scan connection in metal at both neighbours and a new
+shift simulation, which a metal fix is not meant to carry.
+
+Islands of the lane
+~~~~~~~~~~~~~~~~~~~
+
+The lane has 16 islands on a grid of four by four. Island r<row>c<column>
+stands at the middle of one sixteenth of the core, at
+x = 830.40 x (2c + 1) / 8 and y = 1,073.52 x (2r + 1) / 8 um, so that no point
+of the core lies more than half that part's diagonal from an island's
+middle, 169.7 um. Every register of the lane therefore has an island within
+170 um. In the routed 2.0 lane the tracker, the action unit and the output
+path (``u_rx.u_tracker``, ``u_tx.u_output``, ``u_tx.u_encoder``) lie within
+80 um of an island's grid point, so the grid serves them without islands of
+their own. The lane's 16 islands hold 320 cells and 4,615.8 um2, 0.52 point
+of the core.
+
+Islands of the top
+~~~~~~~~~~~~~~~~~~
+
+Registers stand in three strips of the top, the lane-side strip (3,582 in
+the routed 2.0 top), the crossbar strip (1,279) and the north strip (133).
+The port strip holds none and the channels beside the banks hold one. The
+top has 26 islands in those strips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Strip
+     - Islands
+     - Places
+     - Farthest register
+   * - lane-side
+     - 10
+     - x = 3,461.28 x (2i + 1) / 20 um, middle row of the strip
+     - 173 um along, 125 um across, 213 um
+   * - crossbar
+     - 8
+     - x = 3,461.28 x (2i + 1) / 16 um, between the bank fences
+     - 216 um along, 117 um across, 246 um
+   * - north
+     - 8
+     - x = 3,461.28 x (2i + 1) / 16 um, middle row of the strip
+     - 216 um along, 20 um across, 217 um
+
+The lane-side islands serve the descriptor table, the event counters, the
+lane register fan-out, the lane reset retiming and the register file
+(``u_irq_ctrl``). The crossbar islands stand one beside each bank slice's
+fence, so every bank slice has one island within its fence's width. The north
+islands serve the APB slave and the crossing. Every register of the top has
+an island within 300 um, which also covers the one register in a channel
+beside the banks. The top's islands hold 520 cells and 7,500.7 um2, with 8
+more high ties for the revision code (below), 528 cells and 7,558.8 um2.
+
+Leakage
+~~~~~~~
+
+An island leaks 3.41 nW at the typical corner and 13.90 nW at the slow one
+(the kit's figures, spare flops held in reset). The lane's 16 islands leak
+0.055 uW typical, under 1% of the lane's 7.4 uW, and the top's 0.089 uW, so
+the power goals of release 2.0 stand.
+
+Revision code
+-------------
+
+The top gets a read-only register ``REVISION`` at 0x13010, the word after
+``ID``, decoded in the register file like the other top registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 50 24
+
+   * - Bits
+     - Name
+     - Meaning
+     - Base value
+   * - [7:0]
+     - METAL
+     - metal revision code, set by tie cells
+     - 0
+   * - [15:8]
+     - BASE
+     - base-layer revision, 1 in release 2.1
+     - 8'h01
+   * - [31:16]
+     -
+     - read 0
+     - 0
+
+The word reads 32'h00000100 on the 2.1 base and 0 on release 2.0, where it
+is unused. ``ID`` keeps its 2.0 value, 32'h4A4D0002, since the function is
+that of release 2.0. The wrapper ``revision_code`` (``u_irq_ctrl.u_revision``)
+drives each bit of METAL from its own ``sg13g2_tielo``, which synthesis
+keeps. The floorplan stage fixes the eight low ties in one row of the
+lane-side strip beside the register file and abuts each with a spare
+``sg13g2_tiehi`` (``spare_rev_<bit>_tiehi``) whose output is open. A fix
+sets bit b by moving its net from the low tie's output to the high tie's
+output beside it, an edit in Metal1 and Via1 alone, and METAL reaches its
+largest value, 8'hFF, with all eight moved.
+
+Hold margin
+-----------
+
+A metal-only fix cannot add a delay cell, so every hold path must keep the
+slack that a fix may spend. The largest hold cost of a usual fix is a new
+load on a clock tree leaf: a spare flop wired to a leaf net with 100 to 200
+um of wire adds about 20 to 40 fF to a leaf that drives 30 to 70 fF, which
+delays that leaf's sinks by about 20 to 30 ps at the fast corner (estimate).
+Every path captured there loses that much hold slack. The base therefore
+keeps at least +0.05 ns of hold slack at the fast corner, on top of the 0.05
+ns hold uncertainty of the constraints, at each level and in the flat timing
+of the top with its four lanes. Sign-off holds each level to it as a goal on
+``hold_slack_ns``.
+
+Release 2.0 kept +0.071 ns in the lane and +0.016 ns in the top. At both
+levels the 2.1 flow adds an ECO stage after detailed routing that times the
+routed level with the final extraction's SPEF and repairs hold to a floor:
+0.1 ns in the top and 0.07 ns in the lane. Release 2.0 timed its top's ECO on
+the router's own extraction, which gave +0.097 ns where the final extraction
+and sign-off gave +0.016 ns, so its repair never ran. The lane's floor is
+lower because its worst hold paths are port paths (the PHY inputs into
+``u_rx.input_word`` and the store response inputs), and each hold buffer on
+a store response input adds to the top's return path into that pin.
+
+Routing room
+------------
+
+A fix near an island wires a few spare pins to logic within a few gcells
+(7.2 um). Each connection needs a track on a vertical and a horizontal fix
+layer through the island's surroundings. The base keeps at least 4 free
+tracks per gcell, about a quarter of a layer, on each fix layer in the box
+of every island widened by 20 um: Metal2 to Metal4 in the lane, and Metal2
+to Metal5 in the top. The figure is measured on the routed layout as the
+layer's tracks across a gcell less the signal wire that runs along the
+layer in the box (``scripts/island_room.py``), since the global route's own
+usage counts its reserved tracks as used.
+
+The lane's global route holds back 0.65 of Metal2 and 0.15 of Metal3 and
+Metal4 everywhere, as in release 1.0. Holding back more beside the islands
+(0.3 of Metal3 and Metal4) overflowed the route in 163 gcells where release
+2.0 had none, so the lane keeps the released adjustments. Measured in the
+routed 2.0 lane at the places of the 2.1 islands, the least free tracks per
+gcell were 10.1 on Metal2, 7.6 on Metal3 and 7.5 on Metal4.
+
+The 2.0 top's global route held back no track on any layer, because the
+strips' east-west tracks carry the store buses in two thirds of the released
+room and the five channels beside the banks carry about 420 signals.
+The channels cannot give room to a fix, so no island stands there. The
+islands stand in the strips, whose rows hold cells at about a quarter of
+their area, and the 2.1 global route holds back 0.4 of Metal2 to Metal4
+within 20 um of every island and of the revision code's ties.
+
+.. list-table:: Least free tracks per gcell beside an island, routed layouts
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - 2.0 lane, at the 2.1 islands' places
+     - 10.1 of 15
+     - 7.6 of 17
+     - 6.0 of 15
+     -
+   * - 2.1 lane
+     - 10.2 of 15
+     - 7.8 of 17
+     - 6.2 of 15
+     -
+   * - 2.0 top, at the 2.1 islands' places
+     - 10.1 of 15
+     - 4.2 of 17
+     - 10.0 of 15
+     - 4.1 of 17
+   * - 2.1 top
+     - 10.7 of 15
+     - 4.8 of 17
+     - 9.8 of 15
+     - 5.5 of 17
+
+The least figures of the top stand beside the crossbar islands x2 to x5,
+where the store buses cross the middle of the strip on Metal3 and Metal5.
+Every figure counts the power grid's straps by their width. The held-back
+tracks gave the 2.1 top 0.6 to 1.4 more free tracks on Metal3 and Metal5
+beside those islands than the 2.0 route left at the same places, and every
+island keeps at least 4.8.
+
+Placement of the top
+--------------------
+
+The 2.1 top is placed for wire length alone, where releases 1.0 to 2.0
+placed it for timing. With timing-driven placement the 2.1 netlist, which
+differs from the 2.0 netlist only in the revision code and in how synthesis
+mapped the logic against the 2.1 lane's view, put a quarter of the event
+counters and their read logic in the crossbar strip. Its wire length rose
+from 4.71 m (2.0) to 5.32 m and its global route overflowed across the lower
+bank row (1,588 nets against 1,278 tracks). Placed for wire length alone,
+the same netlist gave 4.36 m and a placed worst slack of +0.25 ns, and its
+global route used 19.0% of the resources against 20.0% in release 2.0.
+
+Lane utilization limit
+----------------------
+
+The 2.1 lane netlist is the 2.0 netlist (19,745 cells, 6,478 flops), which
+fills 61.38% of the fixed core with scan flops. The floorplan stage keeps
+its stop at 62.0% and now counts the spares with the netlist, so 0.62 point
+(5,527 um2) is left for them. That holds 19 islands. Sixteen are used, on
+the grid above, and bring the lane to 61.90%.
+
+The limit stands on the routed 2.0 lane. At 61.38% its global route had no
+overflow, used 44.4% of the routing resources, and its tightest gcell
+region held 111% of what detailed routing can fill, with 0.4% of the die
+above 100%. Detailed routing finished with no violation. The spares add
+0.52 point of cells but almost no wire, since every tie net stays inside its
+41 um island, so the routing demand of the 2.1 lane is that of the 2.0 lane.
