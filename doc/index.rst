@@ -18,3 +18,5 @@ These documents are written for the design team and for chip integration.
   boundary clocks and resets, pin order, power hookup and scan chains.
 * `Design review <design_review.rst>`_ keeps the review findings with their
   fixes and the tests that cover them.
+* `Releases <releases.rst>`_ gives each release with its changes, targets,
+  figures and release run, and lists the open items and known weaknesses.
