@@ -129,3 +129,13 @@ if {[file isdirectory $store64_source]} {
     puts "design lists: FAIL no patched copy in $store64_source, run make store64-source first"
     exit 1
 }
+
+# Describe release 2.1's patched copy of the sources, with the banks of 2.0
+set spares_source build/spares/src
+if {[file isdirectory $spares_source]} {
+    set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+    write_release $spares_source designs/jammer_spares.json designs/lane_spares.json
+} else {
+    puts "design lists: FAIL no patched copy in $spares_source, run make spares-source first"
+    exit 1
+}
