@@ -510,6 +510,98 @@ lane, six bits of ``desc_rsp_data`` drive no pin in release 2.0 (bits 4 to 7,
 the SRAM's typical Liberty power tables and its abstract, as listed under
 "Estimates".
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 laid out again at both levels as a base for fixes
+in metal alone. Its outline, pins, pin order, clocks, port budgets, layers,
+power grid and function are those of release 2.0, so everything in
+"Release 2.0" above holds for it. What it adds for you is spare cells at
+both levels, the ``REVISION`` register at 0x13010 (*Link jammer interface*,
+section "Revision register of release 2.1"), at least 0.05 ns of hold slack
+at the fast corner above the 0.05 ns hold uncertainty, and free tracks
+beside every island of spares. Take the top and lane views of release 2.1
+together.
+
+Spare cell islands
+------------------
+
+Every island holds 20 cells in two rows, 41.28 um x 7.56 um: two
+``sg13g2_sdfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+each of ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, two
+``sg13g2_inv_1``, five ``sg13g2_tielo`` that tie every input low, and one
+``sg13g2_tiehi`` with its output open. Cell ``k`` of island ``I`` is named
+``spare_I_kk_CELL`` (``spare_s4_11_buf_4``), so you find the spares by name.
+Each island's lower left corner is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Islands
+     - Lower left corners (um)
+   * - lane
+     - 16
+     - r<row>c<column>, x = 83.04, 290.88, 498.24 and 706.08 for columns 0 to
+       3, y = 132.30, 400.68, 669.06 and 937.44 for rows 0 to 3
+   * - top, lane-side strip
+     - 10
+     - s0 to s9 at y = 1,228.50, x = 152.64, 498.72, 844.80, 1,190.88,
+       1,536.96, 1,883.04, 2,229.12, 2,575.20, 2,921.28 and 3,267.36
+   * - top, crossbar strip
+     - 8
+     - x0 to x7 at y = 1,806.84, x = 195.84, 628.32, 1,060.80, 1,493.76,
+       1,926.24, 2,359.20, 2,791.68 and 3,224.16
+   * - top, north strip
+     - 8
+     - n0 to n7 at y = 2,283.12, the same x as the crossbar islands
+
+The spare flops of the north strip are meant for ``apb_clk`` and all others
+for ``core_clk``. Every register of the lane has an island within 170 um and
+every register of the top one within 300 um, measured from the island's
+middle. The spares of both levels leak 0.055 uW per lane and 0.089 uW in
+the top at the typical corner.
+
+Spare flops are on no scan chain, and a flop taken into use by a fix stays
+off the chains, so your scan patterns of the 2.1 base still apply after a
+fix and do not test the new flop.
+
+Running a metal fix
+-------------------
+
+A fix on the 2.1 base changes wires and vias only. Every cell, fill
+included, keeps its master, place and orientation.
+
+1. Choose spares from the island nearest the logic that you change, and for
+   a flop take the island of its clock domain.
+2. Disconnect the spare inputs that you use from their island's low ties,
+   and connect them and the outputs to the nets of the fix. Connect a spare
+   flop's clock to the nearest leaf net of its domain's clock tree, and its
+   reset to that domain's synchronized reset or to the island's high tie.
+3. Change the metal revision code: for each bit to set, move the bit's net
+   from ``u_irq_ctrl.u_revision.g_bit[b].u_low`` to
+   ``spare_rev_0b_tiehi``, which abuts it.
+4. Remove the wires of every changed net, route them again incrementally,
+   and extract and time the fixed level at every corner.
+5. Check the result against the base with a sign-off configuration whose
+   ``[frozen]`` table keeps ``base_layers`` (``signoff/jammer_spares_fix.toml``
+   is the one that the project's trial uses).
+
+``make spares-metal-fix`` runs steps 3 to 5 as a trial on a copy of the
+routed 2.1 top: it sets bit 0 of METAL, puts the spare buffer of the nearest
+island into a net of the register file, and runs sign-off's frozen and
+layout checks on the result. The trial is not a release, and its result is
+recorded with the release of 2.1.
+
+A fix inside the lane changes all four lanes, since they share one abstract.
+Write the lane's views again from the fixed lane, time the top with them,
+and run the sign-off of both levels. A fix needs at most 0.05 ns of hold
+slack at the fast corner, the base's margin. A new clock load of more than
+about 40 fF on one leaf of the tree can spend more than that, so time every
+fix before you release it.
+
 Bringing up a lane
 ==================
 
