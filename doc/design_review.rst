@@ -1015,3 +1015,177 @@ compared with it:
   ``runs/pnr-store64-1.rst``.
 * M5, M9 and M12 are taken up by the 2.0 testbench and the release record;
   what they cover is listed in the README's section "Release 2.0".
+
+Review of the metal-fix base
+============================
+
+Release 2.1 lays out release 2.0 again as a base for metal-only fixes, with
+spare cell islands, the revision code, a hold margin and room beside the
+islands (*Link jammer specification*, section "Release 2.1"). The plan was
+reviewed against the requirements, that section, the revision register of
+*Link jammer interface*, the 2.1 flow and sign-off configurations, and the
+first routed 2.1 layouts of both levels (``runs/pnr-spares-1.rst``). The
+review timed the routed layouts with their final SPEFs, measured the
+islands, leaves, pins and wires in their DEFs, recomputed the
+specification's figures, and worked each case below through the plan. The
+routed layouts were made before the review, and nothing that it found
+required a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 13 37 7 21 18
+
+   * - No.
+     - Case
+     - Finding
+     - Severity
+     - Resolution or requirement
+     - Cover
+   * - S1
+     - A new flop in the core domain (lane island r2c3)
+     - The plan clocked a spare flop from the nearest leaf net of its
+       domain, but most leaves lie behind a clock gate: 666 of 889
+       ``core_clk`` leaf nets of the lane and 801 of 899 of the top. At
+       r2c3 the nearest leaf (``clknet_leaf_1__00114_``, 15.8 um) is gated,
+       and the nearest ungated one (``clkbuf_leaf_9_core_clk``) is 153 um
+       from the island's middle. A flop on a gated leaf is clocked only
+       while that gate is enabled. The rest of the fix (clock, reset, D and
+       Q cut from the island's tie and routed) is metal and vias only, and
+       100 to 200 um of clock wire delays the leaf by 6 to 18 ps.
+     - major
+     - The specification and the integration notes say the nearest ungated
+       leaf, a ``clkbuf_leaf_<n>_<clock>`` buffer, and ``make spares-room``
+       lists it for every island.
+     - ``make spares-room`` on the routed 2.1 levels: an ungated
+       ``core_clk`` leaf within 153 um of every lane island.
+   * - S2
+     - A new flop in the APB domain
+     - The plan gave the north islands to ``apb_clk`` and every other
+       island to ``core_clk``. The 2.1 placement puts 11 ``apb_clk``
+       registers (``u_apb_slave.request_addr[*]``, ``request_wdata[*]``,
+       ``request_write``) in the crossbar strip and 16 ``core_clk``
+       registers in the north strip, so 28 registers would lie beyond
+       300 um of an island of their domain. ``apb_clk`` has ungated leaves
+       only at ``clkbuf_leaf_0_apb_clk`` to ``clkbuf_leaf_3_apb_clk``, 44 to
+       86 um from n4 and 324 um from n3.
+     - major
+     - No island is given to a domain. A flop for ``apb_clk`` comes from n4
+       or n3, clocked from ``clkbuf_leaf_3_apb_clk`` (63 um from n4) with
+       its reset behind ``u_apb_reset.stage2``, which adds about 3 ps.
+     - ``make spares-room``: ``apb_clk`` leaf 63 um from n4 and 324 um
+       from n3.
+   * - S3
+     - A fix at the farthest register of each level
+     - Lane: ``u_tx.u_delay.g_entry[10].payload[17]`` at (618.96, 1.89) is
+       167.4 um from r0c2's middle. Its paths keep +8.147 ns (setup into
+       D) and +0.208 ns (hold), and +4.529 and +0.136 ns from Q, so a gate
+       inserted with 470 um of wire (about 0.7 ns) passes. Top:
+       ``u_apb_bridge.bus_wdata[12]`` in the middle channel is 256.0 um
+       from n3, with +4.594 ns setup and +0.343 ns hold from Q. The plan's
+       wire bound counted one leg, where an inserted gate needs two, and
+       its 169.7 um ignored the islands' snap to rows (171.1 um). The top's
+       worst setup path (+0.28 ns, ``u_desc_table.g_port[0].index[3]``)
+       cannot take a fix.
+     - minor
+     - The specification gives 840 um routed for an inserted gate, 171.1 um
+       and a 172 um bound for the lane, and the top's setup slack is
+       listed.
+     - The spare check's register distances on the routed 2.1 levels, and
+       sign-off timing of ``lane_spares`` and ``jammer_spares``.
+   * - S4
+     - A fix inside the lane, changing all four instances
+     - The plan gives no flow for it. The 2.1 top's synthesis stamp holds
+       the lane's slow view, so views written from a fixed lane into the
+       2.1 build would synthesize and lay out the top anew, which is not
+       metal-only. No lane fix configuration with ``base_layers`` exists.
+     - major
+     - The integration notes give the steps (new lane views, the top timed
+       with them and not synthesized again, flat timing, sign-off of both
+       levels) and say that the project has no target for it. Open.
+     - None. Listed as open.
+   * - S5
+     - The revision code changed to 1 and to 8'hFF
+     - Every bit's net leaves ``L_LO`` through a Via1 at 1.44 um into the
+       cell and runs north on Metal2. ``L_HI`` of the abutting high tie lies
+       1.92 um east and lower, and the 0.265 um between the Via1's landing
+       and the VSS rail cannot take a Metal1 wire (0.52 um with spacing).
+       Each bit needs a Via1 moved and a Metal2 jog, not Metal1 and vias
+       alone. The trial (``make spares-metal-fix``) rerouted the whole bit
+       net on five layers. Software reads 32'h00000101 for 1 and
+       32'h000001FF for 8'hFF, ``ID`` stays 32'h4A4D0002. The base's spare
+       check and the 2.1 bench expect METAL = 0 and fail on a changed code.
+     - major
+     - The specification and the interface say that a bit takes a Via1 and
+       a Metal2 jog. A code settable by one via needs a via stack on each
+       tie output in the base, which 2.1 does not have. Open.
+     - ``make spares-metal-fix``: bit 0 set, sign-off's ``base_layers``
+       unchanged. Listed as open.
+   * - S6
+     - A long fix wire with no room for a diode
+     - The kit's ratio is 200 on Metal1 to Metal5. The smallest spare input
+       gate (0.2262 um2) allows about 226 um of one layer joined to it
+       before the wire reaches a driver, and fix wires reach 420 um, 840 um
+       for an inserted gate. The plan gave no rule, and no island holds a
+       diode.
+     - major
+     - The specification and the integration notes give the rule (reach
+       the driver on the lowest layer of the run, or hop one layer up near
+       the input), and the trial checks antennas and stops on a violation.
+     - ``make spares-metal-fix`` (0 nets over a ratio) and sign-off's
+       antenna check of the trial.
+   * - S7
+     - Spare flops and the scan chains
+     - The base passes: 6,478 of 6,478 lane flops on 2 chains of 3,239 and
+       every top flop on its 11 chains, with the spare flops left out by
+       their tied clocks. The project's scan count leaves out every cell
+       named ``spare_``, so a spare flop taken into use would leave full
+       scan without a message.
+     - minor
+     - A used spare flop stays off the chains, as the specification says,
+       and a fix must be listed with it. The count's exclusion is listed as
+       a weakness.
+     - ``check-scan-lane`` and ``check-scan-jammer`` through every chain on
+       the routed 2.1 netlists.
+   * - S8
+     - Sign-off's equivalence and ``[frozen]`` checks with spare cells
+     - In the lane's whole run, equiv and rtl proved 6,478 of 6,478
+       registers and 142 of 142 outputs, and the 32 spare flops with tied
+       inputs and open outputs were not counted. ``[frozen]`` against the
+       2.0 lane kept ports, pins, pin order and outline. In the trial,
+       ``base_layers`` against the 2.1 top reported 0 changes, with one
+       cell counted added and one removed from their connections.
+     - none
+     - None.
+     - Whole runs of ``lane_spares`` and ``jammer_spares``, and the trial.
+   * - S9
+     - The lane's utilization with its islands
+     - 547,216 um2 of netlist and 4,616 um2 of spares fill 61.90% of the
+       891,451 um2 core. The room under 62.0% is 5,484 um2 (0.615 point,
+       not 5,527 um2), enough for 19 islands. The 2.1 lane routed with no
+       overflow and no violation (usage 44.64% against 44.42%, 0.8% of the
+       die above 100% against 0.4%).
+     - none
+     - The specification's figure is corrected.
+     - The lane floorplan stage's stop, and sign-off's utilization and
+       routing of ``lane_spares``.
+   * - S10
+     - Leakage of the spares
+     - An island leaks 3,411 pW typical and 13.90 nW slow. The lane's 16
+       leak 54.6 nW, 0.72% of the lane's cell leakage, and the top's 26
+       islands and 8 high ties 89.2 nW.
+     - none
+     - None.
+     - Sign-off's power figures of both levels against the 2.0 goals.
+   * - S11
+     - Other findings
+     - Eight top islands (n0, n1, n2, n5, n6, n7, x0, x7) serve no register
+       within 300 um. The top's global route ends with 3 overflowing edges
+       at the boxes held back beside x3, x4 and s6, which detailed routing
+       clears. The top's ECO reroutes 3,084 nets with the released layer
+       shares and without the islands' boxes. The room measure counts wire
+       along a layer's direction only, so its Metal2 figure overstates the
+       room where pin access uses Metal2.
+     - minor
+     - Each is listed as a weakness of release 2.1.
+     - ``make spares-room`` on the routed top (at least 4.8 free tracks per
+       gcell on every fix layer beside every island after the ECO).
