@@ -558,10 +558,12 @@ Each island's lower left corner is given below.
      - 8
      - n0 to n7 at y = 2,283.12, the same x as the crossbar islands
 
-The spare flops of the north strip are meant for ``apb_clk`` and all others
-for ``core_clk``. Every register of the lane has an island within 170 um and
-every register of the top one within 300 um, measured from the island's
-middle. The spares of both levels leak 0.055 uW per lane and 0.089 uW in
+Every register of the lane has an island within 172 um and every register
+of the top one within 300 um, measured from the island's middle. A spare
+flop can serve either clock. ``make spares-room`` lists, for each island, the
+nearest leaf buffer of each clock tree that no clock gate follows. The
+``apb_clk`` tree has such leaves only beside the APB slave, so take a new
+``apb_clk`` flop from island n4 (63 um) or n3 (324 um). The spares of both levels leak 0.055 uW per lane and 0.089 uW in
 the top at the typical corner.
 
 Spare flops are on no scan chain, and a flop taken into use by a fix stays
@@ -578,11 +580,15 @@ included, keeps its master, place and orientation.
    a flop take the island of its clock domain.
 2. Disconnect the spare inputs that you use from their island's low ties,
    and connect them and the outputs to the nets of the fix. Connect a spare
-   flop's clock to the nearest leaf net of its domain's clock tree, and its
-   reset to that domain's synchronized reset or to the island's high tie.
+   flop's clock to the nearest ungated leaf of its domain's clock tree, never
+   to a leaf behind a clock gate, and its reset to that domain's
+   synchronized reset or to the island's high tie. Keep every run of one
+   layer that reaches a spare input before its driver under about 226 um,
+   or hop one layer up near the input, since no diode can be added.
 3. Change the metal revision code: for each bit to set, move the bit's net
    from ``u_irq_ctrl.u_revision.g_bit[b].u_low`` to
-   ``spare_rev_0b_tiehi``, which abuts it.
+   ``spare_rev_0b_tiehi``, which abuts it. This takes a Via1 moved onto the
+   high tie's output and a 1.92 um Metal2 jog.
 4. Remove the wires of every changed net, route them again incrementally,
    and extract and time the fixed level at every corner.
 5. Check the result against the base with a sign-off configuration whose
@@ -596,11 +602,12 @@ layout checks on the result. The trial is not a release, and its result is
 recorded with the release of 2.1.
 
 A fix inside the lane changes all four lanes, since they share one abstract.
-Write the lane's views again from the fixed lane, time the top with them,
-and run the sign-off of both levels. A fix needs at most 0.05 ns of hold
-slack at the fast corner, the base's margin. A new clock load of more than
-about 40 fF on one leaf of the tree can spend more than that, so time every
-fix before you release it.
+Write the lane's views again from the fixed lane, time the top with them
+without synthesizing the top again, run the flat timing, and run the
+sign-off of both levels. The project has no target for a lane fix: its trial
+changes the top alone. A fix may spend up to 0.05 ns of hold slack at the
+fast corner, the base's margin. About 90 fF of new load on a leaf driven by
+``sg13g2_buf_4`` spends that much, so time every fix before you release it.
 
 Bringing up a lane
 ==================

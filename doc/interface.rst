@@ -477,9 +477,10 @@ runs unchanged on release 2.1.
 
 Each METAL bit is driven by a separate tie-low cell in the top
 (``u_irq_ctrl.u_revision.g_bit[i].u_low`` for bit i). A metal-only fix sets
-a bit by moving its net from the tie-low cell to a tie-high cell placed
-beside it, with Metal1 and via edits alone, so METAL can count up to 8'hFF
-while the base layers stay as they are.
+a bit by moving its net from the tie-low cell to the tie-high cell placed
+beside it, so METAL can count up to 8'hFF while the base layers stay as they
+are. The move takes a Via1 and a short Metal2 jog (*Link jammer
+specification*, section "Revision code").
 
 Top registers
 -------------

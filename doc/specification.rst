@@ -1869,20 +1869,32 @@ on a cell, a macro's halo, a hard blockage or a fence.
 
 The longest fix wire runs from an island to the farthest register that it
 serves, at most 300 um in a straight line at the top (below), about 420 um
-routed. At about 0.2 fF/um (estimate) that is under 0.1 pF, far inside the
-1.2 pF that ``sg13g2_buf_4`` may drive at the slow corner.
+routed, and a gate inserted into an existing path needs the way there and
+back, about 840 um. At 0.14 to 0.2 fF/um that is under 0.17 pF, far inside
+the 1.2 pF that ``sg13g2_buf_4`` may drive at the slow corner. A wire that
+long must also keep to the kit's antenna ratio of 200 on Metal1 to Metal5:
+the smallest spare input gate (0.2262 um2, a flop's D) allows about 226 um
+of one layer joined to it before the wire reaches its driver. A metal fix
+cannot add a diode, so a longer run must reach the driver on the lowest
+layer of the run or hop one layer up within about 10 um of the receiving
+gate, and the fix flow stops on any antenna violation.
 
 Spare flops and their clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare flop's clock, reset, data, scan data and scan enable are tied low in
 the base, so it sits in reset with Q low and draws no clock power. A fix
-connects its clock to the nearest leaf net of its domain's clock tree and
-its reset to that domain's synchronized reset net (or to the island's high
-tie). In the lane every spare flop is for ``core_clk``. In the top the eight
-islands of the north strip serve ``apb_clk`` (the APB slave, its half of the
-crossing and the interrupt register), and every other island serves
-``core_clk``.
+connects its reset to its domain's synchronized reset net (or to the
+island's high tie) and its clock to the nearest ungated leaf of its domain's
+tree, a leaf buffer ``clkbuf_leaf_<n>_<clock>`` that no clock gate follows.
+Most leaves lie behind a clock gate (666 of 889 ``core_clk`` leaf nets in
+the lane), and a flop on such a leaf is clocked only while that gate's
+enable is high. ``make spares-room`` lists the nearest ungated leaf of each
+island. In the lane every island has one within 153 um (57 um at the
+median). In the top ``core_clk`` has one within 137 um of half of the
+islands and within 673 um of all, and ``apb_clk`` has ungated leaves only
+beside the APB slave, 63 um from island n4 and 324 um from n3, so a fix that
+needs a new flop on ``apb_clk`` takes it from n4 or n3.
 
 Spare flops stand outside the scan chains. The chains are stitched by
 location among the flops whose clock reaches a clock port, and a spare
@@ -1899,9 +1911,10 @@ Islands of the lane
 The lane has 16 islands on a grid of four by four. Island r<row>c<column>
 stands at the middle of one sixteenth of the core, at
 x = 830.40 x (2c + 1) / 8 and y = 1,073.52 x (2r + 1) / 8 um, so that no point
-of the core lies more than half that part's diagonal from an island's
-middle, 169.7 um. Every register of the lane therefore has an island within
-170 um. In the routed 2.0 lane the tracker, the action unit and the output
+of the core lies more than half that part's diagonal, 169.7 um, from a grid
+point. The islands stand on rows, up to 1.89 um above their grid points, so
+the farthest core point (a corner) is 171.1 um from an island's middle, and
+every register of the lane has an island within 172 um. In the routed 2.0 lane the tracker, the action unit and the output
 path (``u_rx.u_tracker``, ``u_tx.u_output``, ``u_tx.u_encoder``) lie within
 80 um of an island's grid point, so the grid serves them without islands of
 their own. The lane's 16 islands hold 320 cells and 4,615.8 um2, 0.52 point
@@ -1942,7 +1955,10 @@ lane register fan-out, the lane reset retiming and the register file
 fence, so every bank slice has one island within its fence's width. The north
 islands serve the APB slave and the crossing. Every register of the top has
 an island within 300 um, which also covers the one register in a channel
-beside the banks. The top's islands hold 520 cells and 7,500.7 um2, with 8
+beside the banks. The grid was laid out before placement, and in the routed
+2.1 top islands n0, n1, n2, n5, n6, n7, x0 and x7 have no register within
+300 um and are the nearest island of none. They stay as reserve for a fix
+that adds logic there. The top's islands hold 520 cells and 7,500.7 um2, with 8
 more high ties for the revision code (below), 528 cells and 7,558.8 um2.
 
 Leakage
@@ -1988,8 +2004,19 @@ keeps. The floorplan stage fixes the eight low ties in one row of the
 lane-side strip beside the register file and abuts each with a spare
 ``sg13g2_tiehi`` (``spare_rev_<bit>_tiehi``) whose output is open. A fix
 sets bit b by moving its net from the low tie's output to the high tie's
-output beside it, an edit in Metal1 and Via1 alone, and METAL reaches its
-largest value, 8'hFF, with all eight moved.
+output beside it, and METAL reaches its largest value, 8'hFF, with all eight
+moved.
+
+The move is not an edit in Metal1 and vias alone. In the routed 2.1 top each
+bit's net leaves the low tie's output (``L_LO``) through a Via1 and runs north
+on Metal2 at 1.44 um into the cell. The high tie's output (``L_HI``) lies
+1.92 um east and 1.5 um lower in the same row, and between the Via1's
+landing and the row's VSS rail there is 0.265 um of Metal1 where a new
+Metal1 wire and its spacing need 0.52 um. The least edit is therefore one
+Via1 removed, one Via1 added on ``L_HI`` and a 1.92 um Metal2 jog to it, on
+two via layers and Metal2. A code that a single via can set would need the
+tie outputs carried up a via stack in the base, which the 2.1 layout does
+not have.
 
 Hold margin
 -----------
@@ -1998,7 +2025,9 @@ A metal-only fix cannot add a delay cell, so every hold path must keep the
 slack that a fix may spend. The largest hold cost of a usual fix is a new
 load on a clock tree leaf: a spare flop wired to a leaf net with 100 to 200
 um of wire adds about 20 to 40 fF to a leaf that drives 30 to 70 fF, which
-delays that leaf's sinks by about 20 to 30 ps at the fast corner (estimate).
+delays that leaf's sinks by about 11 to 22 ps behind ``sg13g2_buf_4`` and 5
+to 10 ps behind ``sg13g2_buf_8`` at the fast corner (0.54 and 0.26 ps/fF in
+the kit's tables).
 Every path captured there loses that much hold slack. The base therefore
 keeps at least +0.05 ns of hold slack at the fast corner, on top of the 0.05
 ns hold uncertainty of the constraints, at each level and in the flat timing
@@ -2098,8 +2127,8 @@ Lane utilization limit
 
 The 2.1 lane netlist is the 2.0 netlist (19,745 cells, 6,478 flops), which
 fills 61.38% of the fixed core with scan flops. The floorplan stage keeps
-its stop at 62.0% and now counts the spares with the netlist, so 0.62 point
-(5,527 um2) is left for them. That holds 19 islands. Sixteen are used, on
+its stop at 62.0% and now counts the spares with the netlist, so 0.615 point
+(5,484 um2) is left for them. That holds 19 islands. Sixteen are used, on
 the grid above, and bring the lane to 61.90%.
 
 The limit stands on the routed 2.0 lane. At 61.38% its global route had no

@@ -316,3 +316,12 @@ spares-metal-fix: $(SPARES_FIX)/final.gds $(SPARES_JAMMER_FINAL).def
 	$(SIGNOFF) signoff/jammer_spares_fix.toml --only frozen,routing,antenna,slack,electrical --out $(SPARES_FIX)/signoff
 
 .PHONY: spares-metal-fix
+
+# Free tracks and ungated clock leaves beside the islands of the routed 2.1 levels
+spares-room: $(SPARES_FINAL).def $(SPARES_JAMMER_FINAL).def scripts/island_room.py
+	@python3 scripts/island_room.py $(SPARES_FINAL).def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --layers Metal2 Metal3 Metal4 --clocks core_clk
+	@python3 scripts/island_room.py $(SPARES_JAMMER_FINAL).def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --layers Metal2 Metal3 Metal4 Metal5 --clocks core_clk apb_clk
+
+.PHONY: spares-room

@@ -8,7 +8,9 @@ signal wire that runs along the layer's direction in that box, special nets
 (the power grid) by their width. Wire against a layer's direction (jogs) is
 left out. With --islands-from,
 the islands of another DEF are measured in this one (a layout without
-spares, for comparison).
+spares, for comparison). With --clocks, each island also gets the nearest
+buffer of each clock's tree that no clock gate follows (an ungated leaf,
+clkbuf_leaf_N_<clock>), which a spare flop taken into use is clocked from.
 """
 
 import argparse
@@ -138,6 +140,7 @@ def main():
     parser.add_argument("--margin", type=float, default=20.0)
     parser.add_argument("--gcell", type=float, default=7.2)
     parser.add_argument("--islands-from")
+    parser.add_argument("--clocks", nargs="*", default=[])
     args = parser.parse_args()
 
     tech = read_tech(args.tech)
@@ -158,6 +161,7 @@ def main():
 
     margin = round(args.margin * units)
     worst = {}
+    nearest = {}
     for island in sorted(boxes):
         x0, y0, x1, y1 = boxes[island]
         x0, y0, x1, y1 = x0 - margin, y0 - margin, x1 + margin, y1 + margin
@@ -186,9 +190,26 @@ def main():
             if layer not in worst or free < worst[layer][0]:
                 worst[layer] = (free, island)
         print(f"island room: island {island}: " + ", ".join(figures))
+        if args.clocks:
+            middle_x = (boxes[island][0] + boxes[island][2]) / 2
+            middle_y = (boxes[island][1] + boxes[island][3]) / 2
+            leaves = []
+            for clock in args.clocks:
+                found = [(abs(x - middle_x) + abs(y - middle_y), name)
+                         for name, master, x, y, orient in components
+                         if re.fullmatch(rf"clkbuf_leaf_\d+_{clock}", name)]
+                if not found:
+                    fail(f"no ungated leaf buffer of {clock}")
+                distance, name = min(found)
+                leaves.append(f"{clock} {name} {distance / units:.0f} um")
+                nearest.setdefault(clock, []).append(distance / units)
+            print(f"island room: island {island}: nearest ungated leaf " + ", ".join(leaves))
     for layer in args.layers:
         free, island = worst[layer]
         print(f"island room: {layer} least {free:.1f} free tracks per gcell, at island {island}")
+    for clock, distances in nearest.items():
+        print(f"island room: ungated {clock} leaf within {max(distances):.0f} um of every island's middle, "
+              f"{sorted(distances)[len(distances) // 2]:.0f} um at the median")
 
 
 if __name__ == "__main__":

@@ -116,6 +116,13 @@ set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "metal fix: detailed route, $violations violations"
 
+# Check the antennas of the new wires, since a metal fix cannot add a diode
+check_antennas -report_file [file rootname $::env(OUTPUT)]_antenna.rpt
+set report [open [file rootname $::env(OUTPUT)]_antenna.rpt]
+set antennas [regexp -all -line {^\s*Net:} [read $report]]
+close $report
+puts "metal fix: $antennas nets over an antenna ratio"
+
 # Stop on any cell that was added, removed, resized or moved
 set differences 0
 foreach inst [$block getInsts] {
@@ -140,6 +147,6 @@ set reports [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 write_def ${reports}.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} ${reports}.v
-if {$differences > 0 || $violations > 0} {
+if {$differences > 0 || $violations > 0 || $antennas > 0} {
     error "the fix is not metal-only and clean"
 }
