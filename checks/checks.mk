@@ -58,7 +58,10 @@ define run_check
 endef
 
 # Count the scan flops of a netlist, and the flops outside every chain
-scan_flops = $$(grep -cE '^ *sg13g2_sdfrbp' $(1))
+#
+# The spare flops of release 2.1 are tied off and stay off the chains, so
+# they are not counted.
+scan_flops = $$(grep -E '^ *sg13g2_sdfrbp' $(1) | grep -cvE '^ *\S+ spare_')
 plain_flops = $$(cat $(1) | grep -cE '^ *sg13g2_df' || true)
 no_plain_flops = plain=$$(( $(foreach netlist,$(1),$(call plain_flops,$(netlist)) +) 0 )); \
     if [ $$plain -gt 0 ]; then echo "scan: FAIL $$plain flops of $(1) are not scan flops, so no chain reaches them"; exit 1; fi
@@ -424,7 +427,7 @@ check-floorplan-released:
 	$(call run_check,( LEVEL=lane DEF=$(CHECK_PLACED_LANE_DEF) RELEASED_DEF=$(CHECK_RELEASED_LANE_DEF) \
 	    $(ROUTER) scripts/check_floorplan.tcl && \
 	    LEVEL=jammer DEF=$(CHECK_PLACED_JAMMER_DEF) RELEASED_DEF=$(CHECK_RELEASED_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" \
-	    FLOORPLAN_SCRIPT=$(CHECK_JAMMER_FLOORPLAN) $(ROUTER) scripts/check_floorplan.tcl ) && echo "check: floorplan PASS",check)
+	    FLOORPLAN_SCRIPT="$(CHECK_JAMMER_FLOORPLAN)" $(ROUTER) scripts/check_floorplan.tcl ) && echo "check: floorplan PASS",check)
 
 # The released-pin comparison on the placed 1.2 lane with one pin moved,
 # which it must fail
@@ -468,26 +471,93 @@ store64-checks: store64-source store64-final store64-lane-synth store64-jammer-s
 	@echo "checks: release 2.0, in $(STORE64)/checks"
 	@$(MAKE) --no-print-directory checks $(STORE64_CHECK_VARS)
 
+# Spare cells of release 2.1 on each routed level
+check-spares-lane:
+	$(call run_check,LEVEL=lane DEF=$(CHECK_LANE_DEF) THREADS=$(THREADS) $(ROUTER) checks/spares.tcl,spares)
+
+check-spares-jammer:
+	$(call run_check,LEVEL=jammer DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" THREADS=$(THREADS) \
+	    $(ROUTER) checks/spares.tcl,spares)
+
+# The same checks on release 2.1, with the spare cell check at both levels
+#
+# The released pins are those of release 2.0, which kept every pin of 1.2.
+# The 2.1 top's floorplan script takes the 2.0 one, which sets the layers,
+# so the floorplan check reads both.
+SPARES_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(SPARES)/checks SRAM=$(SPARES_SRAM) \
+    CHECK_LANE_DEF=$(SPARES_FINAL).def CHECK_LANE_NETLIST=$(SPARES_FINAL).v \
+    CHECK_JAMMER_DEF=$(SPARES_JAMMER_FINAL).def CHECK_JAMMER_NETLIST=$(SPARES_JAMMER_FINAL).v \
+    CHECK_LANE_SPEF_SLOW=$(SPARES_FINAL)_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(SPARES_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(SPARES_JAMMER_FINAL)_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(SPARES_JAMMER_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_spares/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_spares/report.json \
+    CHECK_LANE_VIEWS=$(SPARES_VIEWS) CHECK_JAMMER_LEFS="$(SPARES_JAMMER_MACRO_LEFS)" \
+    CHECK_JAMMER_LIBS="$(SPARES_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(SPARES_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(SPARES_SOURCE))" LATENCY=$(SPARES)/bench-latency LATENCY_BENCH_DIR=$(SPARES_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(SPARES_SOURCE))" LATENCY_SYNTH="$(SPARES_NETLIST) $(SPARES_JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(SPARES_FINAL).v $(SPARES_JAMMER_FINAL).v" \
+    CHECK_JAMMER_FLOORPLAN="flow/spares/jammer_floorplan.tcl flow/store64/jammer_floorplan.tcl" \
+    CHECK_PLACED_LANE_DEF=$(SPARES_LAYOUT)/repair.def CHECK_PLACED_JAMMER_DEF=$(SPARES_JAMMER_LAYOUT)/repair.def \
+    CHECK_RELEASED_LANE_DEF=$(STORE64_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(STORE64_JAMMER_FINAL).def \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released check-spares-lane check-spares-jammer"
+
+spares-checks: spares-source spares-final spares-lane-synth spares-jammer-synth
+	@echo "checks: release 2.1, in $(SPARES)/checks"
+	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_VARS)
+
+# The spare cell check on the routed 2.1 lane with one spare input left
+# floating and with one island cell taken out, and on the routed 2.1 top with
+# one revision high tie moved off its low tie, where it must fail each time
+SPARES_CASES := lane:floating-spare-input:spare_r0c0_01_mux2_1/S\ floats lane:missing-spare-cell:island\ r0c0\ has\ 19\ cells \
+    jammer:detached-revision-tie:spare_rev_03_tiehi\ at\ .*\ does\ not\ abut
+
+check-spares-case: spares-lane-final spares-jammer-final
+	@mkdir -p $(CASES)
+	@unexpected=0; \
+	for entry in $(SPARES_CASES); do \
+	    level=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; message=$${rest#*:}; \
+	    def=$(CASES)/$${level}_$$name.def; \
+	    if [ $$level = lane ]; then source=$(SPARES_FINAL).def; lefs=""; \
+	    else source=$(SPARES_JAMMER_FINAL).def; lefs="$(SPARES_JAMMER_MACRO_LEFS)"; fi; \
+	    $(BAD_INPUTS) $$name $$source $$def || exit 1; \
+	    echo "cases: spare cell check with $$def"; \
+	    if LEVEL=$$level DEF=$$def MACRO_LEFS="$$lefs" THREADS=$(THREADS) $(ROUTER) checks/spares.tcl \
+	        > $${def%.def}.log 2>&1; then \
+	        echo "cases: FAIL the spare cell check passed $$name"; unexpected=$$((unexpected + 1)); \
+	    elif grep -qE "^spares: FAIL $$message" $${def%.def}.log; then \
+	        grep -E "^spares: (FAIL|$$level )" $${def%.def}.log | sed 's/^/    /'; \
+	    else \
+	        tail -5 $${def%.def}.log; echo "cases: FAIL the spare cell check failed on $$name without its message"; \
+	        unexpected=$$((unexpected + 1)); \
+	    fi; \
+	done; \
+	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected spare cell cases"; exit 1; fi; \
+	echo "cases: PASS, the spare cell check failed on all three bad layouts"
+
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
-# which the net reaches it, on the GDS of both levels of the four releases,
+# which the net reaches it, on the GDS of both levels of the five releases,
 # all runs side by side. It takes about half an hour at the top, so neither
-# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the eight, for
+# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the ten, for
 # example ANTENNA_STRICT_NAMES="lane_store64 jammer_store64" for release 2.0; a
 # name that is not among them stops the target.
 ANTENNA_STRICT := $(BUILD)/checks/antenna
 ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jammer \
     lane_crc:$(ECO_LANE)/final.gds:lane jammer_crc:$(ECO_JAMMER)/final.gds:jammer \
     lane_power:$(POWER_LANE)/final.gds:lane jammer_power:$(POWER_JAMMER)/final.gds:jammer \
-    lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer
-ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64
+    lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer \
+    lane_spares:$(SPARES_FINAL).gds:lane jammer_spares:$(SPARES_JAMMER_FINAL).gds:jammer
+ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64 lane_spares \
+    jammer_spares
+ANTENNA_STRICT_KNOWN = $(foreach entry,$(ANTENNA_STRICT_ALL),$(firstword $(subst :, ,$(entry))))
 ANTENNA_STRICT_GDS = $(foreach entry,$(ANTENNA_STRICT_ALL),$(if $(filter $(firstword $(subst :, ,$(entry))),$(ANTENNA_STRICT_NAMES)),$(entry)))
-ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,power-final)))))
+ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,power-final))))))
 
 antenna-strict: $(ANTENNA_STRICT_FINALS)
 	@mkdir -p $(ANTENNA_STRICT)
-	@unknown="$(filter-out lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64,$(ANTENNA_STRICT_NAMES))"; \
+	@unknown="$(filter-out $(ANTENNA_STRICT_KNOWN),$(ANTENNA_STRICT_NAMES))"; \
 	if [ -n "$$unknown" ]; then echo "antenna: FAIL no GDS is named $$unknown"; exit 1; fi; \
 	if [ -z "$(strip $(ANTENNA_STRICT_GDS))" ]; then echo "antenna: FAIL no GDS was named"; exit 1; fi; \
 	pids=""; \
@@ -517,5 +587,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: check-spares-lane check-spares-jammer check-spares-case spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

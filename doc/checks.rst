@@ -89,6 +89,23 @@ by 0.48 um, where it must fail. The 58% of the utilization check still
 judges the RTL freeze netlist; the 2.0 lane netlist is held to 62.0% of the
 core by its own floorplan stage.
 
+Release 2.1
+-----------
+
+``make spares-checks`` runs the checks of release 2.0 on release 2.1, whose
+levels carry spare cell islands and, at the top, the metal revision code. It
+keeps their logs in ``build/spares/checks/`` and adds the spare cell check
+of both levels, ``check-spares-lane`` and ``check-spares-jammer``. The
+released-pin comparison takes the routed 2.0 lane and top as
+``RELEASED_DEF``, since release 2.0 kept every pin of 1.2 in its place. The
+2.1 top's floorplan script builds on the 2.0 one, which sets the routing
+layers, so the floorplan check reads both scripts.
+
+The spare flops are tied off and kept off the scan chains on purpose. The
+scan shift check and the floorplan check therefore leave every cell whose
+name starts with ``spare_`` out of their counts of scan flops, and the spare
+cell check judges those flops.
+
 Checks and limits
 =================
 
@@ -133,6 +150,13 @@ Checks and limits
        ``slots`` runs, on the RTL and on the synthesized and routed
        netlists
      - at most 7 cycles, and every lane and bank read in each run
+   * - ``check-spares-lane``, ``check-spares-jammer`` (release 2.1)
+     - spare cell islands with their ties, open outputs and placement, the
+       revision code's ties at the top, and the distance from each register
+       to the middle of the nearest island
+     - every island complete, tied, open and fixed, and every register
+       within 172 um of an island's middle in the lane and 300 um at the
+       top
 
 Scan shift
 ----------
@@ -302,6 +326,52 @@ prints no table or lacks a netlist. ``make checks`` runs all three levels.
 CI runs ``rtl`` and ``synth`` only, because it does not route the top. You
 can change the bound with ``LATENCY_BOUND``.
 
+Spare cells
+-----------
+
+The script reads a routed level's DEF with the kit's LEFs and finds the
+spare cells by their names, ``spare_ISLAND_NN_CELL`` (for example
+``spare_r0c0_14_tielo``). It prints their number and area by master and
+checks the islands of the level: 16 in the lane (``r0c0`` to ``r3c3``) and
+26 at the top (``s0`` to ``s9``, ``x0`` to ``x7`` and ``n0`` to ``n7``).
+Each island must hold exactly the 20 cells that *Link jammer
+specification*, section "Island", lists.
+
+The check fails where an island is missing or not expected at the level, or
+where its cells differ from that list. It also fails where:
+
+* an input of a spare cell floats or lies on a net other than that of a low
+  tie of its own island,
+* a low tie drives a pin outside its island, or more than 8 inputs,
+* an output other than a low tie's drives anything,
+* a spare cell is not ``FIXED`` in the DEF,
+* the ``SCD`` or ``SCE`` pin of a spare flop is not tied. With its ``Q``
+  open as well, no scan chain can enter or leave the flop.
+
+At the top, the check then finds the eight low ties of the metal revision
+code, ``u_irq_ctrl.u_revision.g_bit[i].u_low`` for bits 0 to 7. Each must be
+``FIXED`` and drive a net of its own, which must lead through logic to the
+register ``u_irq_ctrl.control_rdata[i]`` and to no other register, block or
+port. The spare high tie ``spare_rev_NN_tiehi`` of the same bit must abut
+the low tie in its row, be ``FIXED``, and leave its output open.
+
+Last, every register of the level (a cell that the kit's timing view calls
+sequential, spares aside) is measured from its middle to the middle of the
+nearest island. The check prints the worst register, its distance and its
+island, and fails where any register lies farther than the bound of its
+level in *Link jammer specification*, sections "Islands of the lane" and
+"Islands of the top".
+
+``make check-spares-case`` runs the check on three bad copies of the routed
+2.1 levels, which ``tests/cases/bad_inputs.py`` writes. The check must fail
+on each with its own message:
+
+* the lane with the last input of the first spare tie net taken off it,
+  which leaves ``spare_r0c0_01_mux2_1/S`` floating,
+* the lane without ``spare_r0c0_02_xor2_1``,
+* the top with ``spare_rev_03_tiehi`` moved 4.8 um east, away from the low
+  tie of bit 3.
+
 Antenna rules with a per-layer diode
 ====================================
 
@@ -310,8 +380,8 @@ any diode lies on its net, even one that only a higher metal joins. The top
 places an antenna diode beside each lane input and each gate that a lane
 drives, and its nets climb across the lane's edge, so a net could break the
 rule on the way up while that deck passes. ``make antenna-strict`` runs
-``scripts/antenna_strict.py`` on the GDS of both levels of the three
-releases, six runs side by side; ``ANTENNA_STRICT_NAMES`` picks some of them
+``scripts/antenna_strict.py`` on the GDS of both levels of the five
+releases, ten runs side by side; ``ANTENNA_STRICT_NAMES`` picks some of them
 by configuration name, and a name that matches no GDS stops the target. The script writes a run-time copy of the kit's deck
 into the build folder in which a diode protects a layer's ratio only where
 the net up to that layer already reaches it, runs it with KLayout, and fails

@@ -199,27 +199,48 @@ proc check_scan_chains {chains} {
         pass "chain $scan_in -> $scan_out, [llength $flops] flops on $clock"
         incr chained [llength $flops]
     }
+    # Leave out the spare flops of release 2.1. They are tied off and kept off
+    # every chain on purpose, and the spare cell check judges them.
     set total 0
+    set spares 0
     foreach inst [$::block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } else {
             incr total
         }
     }
     if {$chained != $total} {
         fail "[expr {$total - $chained}] of $total scan flops are on no chain"
     } else {
-        pass "every one of $total scan flops is on a chain"
+        pass "every one of $total scan flops is on a chain, $spares spare flops left out"
     }
 }
 
 # Check the signal layers that the flow sets, and the layers of the pins
+#
+# FLOORPLAN_SCRIPT may list a floorplan script with the scripts that it
+# sources, since a derivative's floorplan can take its layers from the one
+# that it builds on.
 proc check_layers {top_signal supply} {
-    set path [expr {[info exists ::env(FLOORPLAN_SCRIPT)] ? $::env(FLOORPLAN_SCRIPT) : "flow/$::level/floorplan.tcl"}]
-    set script [open $path]
-    set text [read $script]
-    close $script
-    if {![regexp -line {^set_routing_layers -signal (\S+)-(\S+)$} $text -> bottom top]} {
-        fail "$path sets no signal layers"
+    set paths [expr {[info exists ::env(FLOORPLAN_SCRIPT)] ? $::env(FLOORPLAN_SCRIPT) : "flow/$::level/floorplan.tcl"}]
+    set settings {}
+    foreach path $paths {
+        set script [open $path]
+        set text [read $script]
+        close $script
+        foreach {- bottom top} [regexp -all -inline -line {^set_routing_layers -signal (\S+)-(\S+)$} $text] {
+            lappend settings [list $bottom $top]
+        }
+    }
+    lassign [lindex $settings 0] bottom top
+    if {![llength $settings]} {
+        fail "[join $paths {, }] set no signal layers"
+    } elseif {[llength [lsort -unique $settings]] > 1} {
+        fail "[join $paths {, }] set signal layers [join [lsort -unique $settings] {, }]"
     } elseif {$top ne $top_signal || $bottom ni {Metal1 Metal2}} {
         fail "signals route on $bottom-$top, not up to $top_signal"
     } else {
@@ -263,16 +284,27 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set core_area [expr {$core_area + [um [$box dx]] * [um [$box dy]]}]
 }
+# Count spare cells apart, since they add cells but almost no wire
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "check: %.2f x %.2f um, cells %.0f um2 over rows of %.0f um2, utilization %.1f%%" \
     $die_width $die_height $cell_area $core_area $utilization]
+if {$spare_area > 0} {
+    puts [format "check: spare cells %.0f um2 besides, %.2f%% of the rows" $spare_area [expr {100.0 * $spare_area / $core_area}]]
+}
 
 if {$level eq "lane"} {
 

@@ -14,9 +14,11 @@ proc need {path} {
 
 # Count the drivers left without parasitics, and fail on any
 #
-# An input port that drives no pin has no wire, so the extraction writes no
-# net for it and the timer counts it as an unannotated driver. Those are named
-# and set apart; any other driver without full parasitics fails.
+# An input port or a cell output that drives no pin has no wire, so the
+# extraction writes no net for it and the timer counts it as an unannotated
+# driver. The open outputs of the spare cells of release 2.1 are such
+# drivers. Those are named and set apart, and any other driver without full
+# parasitics fails.
 proc check_annotation {label} {
     with_output_to_variable annotation {report_parasitic_annotation}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
@@ -29,6 +31,7 @@ proc check_annotation {label} {
     }
     with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
     set unloaded {}
+    set open_outputs {}
     set others {}
     set section ""
     foreach line [split $listing "\n"] {
@@ -41,25 +44,40 @@ proc check_annotation {label} {
             continue
         }
         set port [get_ports -quiet $name]
+        set pin [expr {$port eq "" ? [get_pins -quiet $name] : ""}]
         set loads {}
         set input [expr {$port ne "" && [get_property $port direction] eq "input"}]
+        set output [expr {$pin ne "" && [get_property $pin direction] eq "output"}]
         if {$input} {
             set net [get_nets -quiet $name]
             if {$net ne ""} {
                 set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
             }
+        } elseif {$output} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+            }
         }
         if {$section eq "none" && $input && [llength $loads] == 0} {
             lappend unloaded $name
+        } elseif {$section eq "none" && $output && [llength $loads] == 0} {
+            lappend open_outputs $name
         } else {
             lappend others $name
         }
     }
-    if {[llength $unloaded] + [llength $others] != $unannotated + $partial} {
-        fail "read [expr {[llength $unloaded] + [llength $others]}] names from the annotation report of [expr {$unannotated + $partial}] drivers"
+    set read [expr {[llength $unloaded] + [llength $open_outputs] + [llength $others]}]
+    if {$read != $unannotated + $partial} {
+        fail "read $read names from the annotation report of [expr {$unannotated + $partial}] drivers"
     }
     if {[llength $unloaded]} {
         puts "handoff: $label: [llength $unloaded] input ports drive no pin and have no wire: [lsort -dictionary $unloaded]"
+    }
+    if {[llength $open_outputs]} {
+        puts "handoff: $label: [llength $open_outputs] cell outputs drive no pin and have no wire, such as\
+            [lrange [lsort -dictionary $open_outputs] 0 3]"
     }
     if {[llength $others]} {
         puts "handoff: $label: not fully annotated: [lrange $others 0 9]"

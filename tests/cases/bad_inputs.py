@@ -248,6 +248,48 @@ def raised_instance(instances, output):
     sys.exit("cases: no flop in " + instances)
 
 
+def floating_spare_input(def_file, output):
+    """Take the last input off the first spare tie net, which leaves that spare input floating."""
+    text = read(def_file)
+    start = text.index("\nNETS ")
+    net = re.compile(r"\n    - (spare_\S+_tielo_low) ((?:\( \S+ \S+ \)\s*)+)\+").search(text, start)
+    if not net:
+        sys.exit("cases: no spare tie net in " + def_file)
+    pins = re.findall(r"\( \S+ \S+ \)", net.group(2))
+    if len(pins) < 2:
+        sys.exit(f"cases: {net.group(1)} ties no input in {def_file}")
+    loads = net.group(2).replace(" " + pins[-1], "", 1)
+    print(f"cases: {pins[-1]} taken off {net.group(1)}")
+    write(output, text[:net.start(2)] + loads + text[net.end(2):])
+
+
+def missing_spare_cell(def_file, output):
+    """Take the first spare xor2 cell out of its island, with its pins on the tie net."""
+    text = read(def_file)
+    cell = re.search(r"^    - (spare_\S+_xor2_1) \S+ .*;\n", text, flags=re.M)
+    if not cell:
+        sys.exit("cases: no spare xor2 cell in " + def_file)
+    name = cell.group(1)
+    text = text[:cell.start()] + text[cell.end():]
+    text, count = re.subn(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) - 1} ;", text,
+                          count=1, flags=re.M)
+    if count != 1:
+        sys.exit("cases: no COMPONENTS count in " + def_file)
+    text, pins = re.subn(r" \( " + re.escape(name) + r" \S+ \)", "", text)
+    print(f"cases: {name} taken out with {pins} pins")
+    write(output, text)
+
+
+def detached_revision_tie(def_file, output):
+    """Move the spare high tie of revision bit 3 4.8 um east, away from the low tie that it must abut."""
+    text = read(def_file)
+    tie = re.search(r"^    - spare_rev_03_tiehi \S+ \+ FIXED \( (\d+) (\d+) \)", text, flags=re.M)
+    if not tie:
+        sys.exit("cases: no fixed spare_rev_03_tiehi in " + def_file)
+    print("cases: spare_rev_03_tiehi moved 4.8 um east")
+    write(output, text[:tie.start(1)] + str(int(tie.group(1)) + 4800) + text[tie.end(1):])
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -267,6 +309,9 @@ COMMANDS = {
     "no-antenna-cells": no_antenna_cells,
     "short-activity": short_activity,
     "raised-instance": raised_instance,
+    "floating-spare-input": floating_spare_input,
+    "missing-spare-cell": missing_spare_cell,
+    "detached-revision-tie": detached_revision_tie,
 }
 
 if __name__ == "__main__":
