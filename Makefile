@@ -51,6 +51,9 @@ include flow/power.mk
 # Release 2.0, the 64 KiB store
 include flow/store64.mk
 
+# Release 2.1, the metal-fix base with spare cells
+include flow/spares.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 
@@ -144,16 +147,22 @@ lane-store64-function: store64-source
 jammer-store64-function: store64-source
 	$(SIGNOFF) signoff/jammer_store64.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-store64-function
 
+lane-spares-function: spares-source
+	$(SIGNOFF) signoff/lane_spares.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-spares-function
+
+jammer-spares-function: spares-source
+	$(SIGNOFF) signoff/jammer_spares.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-spares-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
-# The four releases run side by side, each on its own cores, and every part
+# The five releases run side by side, each on its own cores, and every part
 # runs even where one before it failed. Within a release the lane runs before
 # its top, whose levels check reads the lane's report, and the release's
-# checks follow. The hand-off of all four runs last. Each part prints its
+# checks follow. The hand-off of all five runs last. Each part prints its
 # time, and each line carries its release.
 #
 # A top's sign-off run holds up to about 14 GB, so four at once do not fit in
@@ -164,10 +173,10 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_HEAVY ?= 2
 SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks \
-    2.0:lane_store64,jammer_store64,store64-checks
+    2.0:lane_store64,jammer_store64,store64-checks 2.1:lane_spares,jammer_spares,spares-checks
 
 signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth store64-final store64-lane-synth \
-    store64-jammer-synth
+    store64-jammer-synth spares-final spares-lane-synth spares-jammer-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.failed
 	@for release in $(SIGNOFF_RELEASES); do \
@@ -230,6 +239,11 @@ store64-bench-sim: store64-source
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(STORE64)/bench-sim BENCH_SOURCE=$(STORE64_SOURCE) \
 	    SRAM=$(STORE64_SRAM)
 
+# Testbench runs of release 2.1's bench on its patched copy, with its banks
+spares-bench-sim: spares-source
+	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=$(SPARES)/bench-sim BENCH_SOURCE=$(SPARES_SOURCE) \
+	    SRAM=$(SPARES_SRAM)
+
 # Store read latency of release 2.0 on its RTL, with its banks
 store64-bench-latency-rtl: store64-source
 	@$(MAKE) --no-print-directory bench-latency LATENCY_LEVELS=rtl SRAM=$(STORE64_SRAM) LATENCY=$(STORE64)/bench-latency-rtl \
@@ -238,13 +252,13 @@ store64-bench-latency-rtl: store64-source
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
-# six function runs of sign-off (lock, design, bench, mutants and coverage)
-# go side by side, one for each level of releases 1.0 and 2.0 and one for the
-# lane of releases 1.1 and 1.2.
+# eight function runs of sign-off (lock, design, bench, mutants and coverage)
+# go side by side, one for each level of releases 1.0, 2.0 and 2.1 and one
+# for the lane of releases 1.1 and 1.2.
 FUNCTION_RUNS := lane-function jammer-function lane-crc-function lane-power-function lane-store64-function \
-    jammer-store64-function
+    jammer-store64-function lane-spares-function jammer-spares-function
 
-functions: eco-source power-source store64-source
+functions: eco-source power-source store64-source spares-source
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.function-failed
 	@for run in $(FUNCTION_RUNS); do \
@@ -259,7 +273,7 @@ functions: eco-source power-source store64-source
 	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl
+    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl spares-bench-sim
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -279,7 +293,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source power-source store64-source
+designs: eco-source power-source store64-source spares-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -293,5 +307,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE
