@@ -1141,11 +1141,12 @@ required a new layout.
        named ``spare_``, so a spare flop taken into use would leave full
        scan without a message.
      - minor
-     - A used spare flop stays off the chains, as the specification says,
-       and a fix must be listed with it. The count's exclusion is listed as
-       a weakness.
+     - A used spare flop stays off the chains, as the specification says.
+       The spare check fails on a spare flop whose Q drives a net, so a
+       flop taken into use is reported there and not by the scan count.
      - ``check-scan-lane`` and ``check-scan-jammer`` through every chain on
-       the routed 2.1 netlists.
+       the routed 2.1 netlists, and ``check-spares-lane`` and
+       ``check-spares-jammer`` (32 and 52 spare flops with Q open).
    * - S8
      - Sign-off's equivalence and ``[frozen]`` checks with spare cells
      - In the lane's whole run, equiv and rtl proved 6,478 of 6,478

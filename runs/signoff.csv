@@ -59,6 +59,26 @@ jammer_power,setup_slack_ns,1.07987
 jammer_power,synth_cells,20371
 jammer_power,timed_endpoints,26221
 jammer_power,wire_length_um,5.23063e+06
+jammer_spares,bench_cycles,20656
+jammer_spares,bench_lane_dwords_per_cycle,1
+jammer_spares,bench_lost_dwords,0
+jammer_spares,bench_read_latency_cycles,7
+jammer_spares,bench_store_dwords_per_cycle,4
+jammer_spares,bench_sustained_end_ns,457081
+jammer_spares,bench_sustained_start_ns,262676
+jammer_spares,cell_area_um2,614982
+jammer_spares,core_area_um2,7.98102e+06
+jammer_spares,die_area_um2,7.98102e+06
+jammer_spares,excepted_endpoints,354
+jammer_spares,exceptions,7
+jammer_spares,hold_slack_ns,0.106253
+jammer_spares,max_delays_ns,9
+jammer_spares,period_ns,9.411
+jammer_spares,power_mw,132.547
+jammer_spares,setup_slack_ns,0.28203
+jammer_spares,synth_cells,20665
+jammer_spares,timed_endpoints,26525
+jammer_spares,wire_length_um,5.2183e+06
 jammer_store64,bench_cycles,20656
 jammer_store64,bench_lane_dwords_per_cycle,1
 jammer_store64,bench_lost_dwords,0
@@ -136,6 +156,25 @@ lane_power,setup_slack_ns,0.717323
 lane_power,synth_cells,19692
 lane_power,timed_endpoints,27114
 lane_power,wire_length_um,1.6257e+06
+lane_spares,bench_cycles,20656
+lane_spares,bench_lane_dwords_per_cycle,1
+lane_spares,bench_lost_dwords,0
+lane_spares,bench_read_latency_cycles,7
+lane_spares,bench_store_dwords_per_cycle,4
+lane_spares,bench_sustained_end_ns,457081
+lane_spares,bench_sustained_start_ns,262676
+lane_spares,cell_area_um2,610092
+lane_spares,core_area_um2,891451
+lane_spares,die_area_um2,891451
+lane_spares,excepted_endpoints,0
+lane_spares,exceptions,1
+lane_spares,hold_slack_ns,0.104678
+lane_spares,period_ns,9.411
+lane_spares,power_mw,24.0423
+lane_spares,setup_slack_ns,0.971873
+lane_spares,synth_cells,19745
+lane_spares,timed_endpoints,27164
+lane_spares,wire_length_um,1.62482e+06
 lane_store64,bench_cycles,20656
 lane_store64,bench_lane_dwords_per_cycle,1
 lane_store64,bench_lost_dwords,0
