@@ -37,9 +37,9 @@ rebuild byte for byte.
        APB map, in the 1.x outlines
      - signed off
    * - 2.1
-     - not given yet
-     - release 2.0 with spare cells and a metal revision code
-     - in progress, not signed off
+     - 972974c
+     - release 2.0 laid out again as a base for metal-only fixes
+     - signed off
 
 
 Release 1.0
@@ -815,13 +815,175 @@ weaknesses`_.
 Release 2.1
 ===========
 
-Release 2.1 is release 2.0 prepared for metal-only fixes, with spare cells at
-both levels and a metal revision code in the top. It is built from the
+Release 2.1 is release 2.0 laid out again at both levels as a base for
+metal-only fixes (*Link jammer specification*, section "Release 2.1"). It
+adds 16 islands of 20 spare cells to the lane and 26 to the top, the
+``REVISION`` register at 0x13010 whose metal code is set by tie cells, a
+hold floor of 0.07 ns in the lane and 0.1 ns in the top, repaired on the
+final extraction, and tracks held back beside the top's islands. The top is
+placed for wire length (``runs/pnr-spares-1.rst``). It is built from the
 patches in ``eco/spares/``, which make applies after the store64 patch to a
-copy in ``build/spares/src/``, and it is signed off with
-``signoff/lane_spares.toml`` and ``signoff/jammer_spares.toml``. The release
-is in progress and not signed off. No figure of it has been measured yet,
-and its commit will be given when it is released.
+copy in ``build/spares/src/``, and signed off with
+``signoff/lane_spares.toml`` and ``signoff/jammer_spares.toml``, whose
+``[frozen]`` tables keep the ports, pins, pin order and outline of the
+routed 2.0 levels.
+
+Release 2.1 is commit 972974c, signed off. Its release run
+(`runs/release-2.1.rst <../runs/release-2.1.rst>`__) gave SIGNOFF PASS for all
+ten configurations in ``make signoff`` from a clean checkout, with every check
+and hand-off of the five releases and the GDS of 1.0 to 2.0 rebuilt byte for
+byte, and ``signoff run --release`` passed for ``lane_spares`` and
+``jammer_spares``. Commits after 972974c add documents and records and the
+tools' notes, and change nothing that ``make signoff`` runs.
+
+.. figure:: images/jammer_2.1_layout.png
+   :width: 90%
+
+   Routed 2.1 top of the working build, whose GDS equals that of the release
+   run at 972974c (``make spares-jammer-picture``). The islands are too
+   small to show at this scale.
+
+Its own targets beside those of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make spares-final``
+     - both 2.1 levels to GDS, with the lane's views
+   * - ``make spares-checks``
+     - the project's checks on 2.1, the spare check at both levels included
+   * - ``make spares-room``
+     - free tracks and the nearest ungated clock leaves beside every island
+   * - ``make spares-paths``
+     - the 2.1 top's store paths at the slow corner
+   * - ``make spares-metal-fix``
+     - the metal-fix trial on a copy of the routed top, with sign-off's
+       frozen and layout checks
+   * - ``make check-spares-case``
+     - the spare check on three bad layouts, where it must fail
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 28 14
+
+   * - Target
+     - Specification
+     - Release 2.0
+     - Release 2.1
+     - From
+   * - Setup slack, slow corner (func)
+     - met
+     - lane +0.975, top +0.722 ns
+     - lane +0.972, top +0.282 ns
+     - sign-off, slack
+   * - Hold slack, fast corner
+     - at least +0.05 ns (2.1 goal)
+     - lane +0.071, top +0.016 ns
+     - lane +0.105, top +0.106 ns
+     - sign-off, slack and goals
+   * - Flat timing, func (setup slow, hold fast)
+     - met, hold at least +0.05 ns
+     - +0.721 / +0.016 ns
+     - +0.280 / +0.107 ns
+     - ``make spares-checks``
+   * - Worst SRAM read path, slow corner
+     - met (budget +0.49 ns)
+     - +0.796 ns
+     - +0.467 ns
+     - ``make spares-paths``
+   * - Longest return path (bank 7 to lane 0), worst return, slow corner
+     - met
+     - +0.898 ns, +0.898 ns
+     - +1.118 ns, +0.805 ns (bank 3 to lane 1)
+     - ``make spares-paths``
+   * - Store read latency, all 32 lane and bank pairs
+     - at most 7 cycles
+     - 7
+     - 7, on the RTL, synthesized and routed netlists
+     - ``make spares-checks``
+   * - Store and lane throughput, lost dwords
+     - 4, 1, 0
+     - 4, 1, 0
+     - 4, 1, 0
+     - sign-off, bench
+   * - Spare cells, lane / top
+     - an island within 172 / 300 um of every register
+     - none
+     - 16 islands, 320 cells, 4,615.8 um2 / 26 islands and 8 high ties,
+       528 cells, 7,558.8 um2; worst register 167.4 / 256.0 um
+     - ``check-spares-lane``, ``check-spares-jammer``
+   * - Lane netlist and spares with scan flops, of the fixed core
+     - at most 62.0%
+     - 61.38%
+     - 61.90% (61.38% netlist, 0.52 point spares)
+     - floorplan stage
+   * - Free tracks per gcell beside the islands, least
+     - at least 4 on every fix layer
+     - lane 10.1, 7.6, 6.0; top 10.1, 4.2, 10.0, 4.1 at the 2.1 places
+       (Metal2 to Metal4 or Metal5)
+     - lane 10.2, 7.8, 6.2; top 10.7, 4.8, 9.8, 5.5
+     - ``make spares-room``
+   * - Outlines, ports, pins, pin order
+     - as release 2.0
+     -
+     - unchanged against the routed 2.0 levels
+     - sign-off, frozen
+   * - Power, typical corner, sustained window
+     - lane 25.5, top 133.0 mW
+     - lane 23.78, top 131.1 mW
+     - lane 24.04, top 132.55 mW
+     - sign-off, power
+   * - Static IR drop, lane + top
+     - 3% per rail
+     - VDD 0.111%, VSS 0.209%
+     - VDD 0.127%, VSS 0.277%
+     - ``check-ir``
+   * - Mutants (all, control)
+     - 85%, 70%
+     - lane 28/30, 18/20, top 28/30, 19/20
+     - lane 28/30, 18/20, top 28/30, 19/20
+     - sign-off, mutants
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100% at both levels
+     - 100%, 100% at both levels
+     - sign-off, coverage
+   * - Global route overflow, detailed route violations
+     - 0
+     - 0, 0 at both levels
+     - lane 0, 0; top 3 overflowing gcell edges, 0 violations
+     - layout flow
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean at both levels
+     - sign-off
+
+The metal-fix trial (``make spares-metal-fix``) set bit 0 of the revision
+code and put a spare buffer into a net of the routed top. Sign-off's frozen,
+routing, antenna, slack and electrical checks passed on it, ``base_layers``
+with no change (``runs/pnr-spares-1.rst``).
+
+Closed for release 2.1:
+
+* the specification of the spare islands, the revision code, the hold
+  margin, the routing room and the lane's utilization limit
+* the review of the plan (*Design review*, section "Review of the
+  metal-fix base") and the changes it asked for in the documents
+* the revision patch and the 2.1 bench, with mutants and coverage at both
+  levels
+* both levels laid out and signed off, with their islands found and checked
+  by the spare check
+* the project's checks, the hand-off and CI of 2.1
+* the metal-fix trial on the routed top
+* the release run at 972974c, and ``make antenna-strict`` on the 2.1 GDS
+  (run ``antenna-strict-4``, no item)
+
+What stays open for release 2.1 is listed under `Open items and known
+weaknesses`_.
 
 
 Open items and known weaknesses
@@ -830,6 +992,38 @@ Open items and known weaknesses
 Nothing is in ``signoff/pending`` or ``tb/pending``. These points are open or
 weak, and listed so that they are not lost:
 
+* Release 2.1: a revision bit changes with a Via1 moved and a 1.92 um
+  Metal2 jog, not with Metal1 and vias alone, since the rail spacing leaves
+  no Metal1 path from the high tie's output to the bit's Via1 (review finding
+  S5). The trial rerouted the bit's whole net.
+* Release 2.1: the project has no flow for a fix inside the lane, which
+  must write new lane views and time the top with them without synthesizing
+  the top again (review finding S4). The trial fixed the top alone and used
+  no spare flop.
+* Release 2.1: ``apb_clk`` has ungated leaves only beside the APB slave, so a
+  new ``apb_clk`` flop comes from island n4 (63 um) or n3 (324 um).
+* Release 2.1: eight of the top's islands (n0, n1, n2, n5, n6, n7, x0, x7)
+  have no register within 300 um, since the grid was laid out before
+  placement.
+* Release 2.1: the top's setup slack fell from +0.722 to +0.282 ns (the
+  descriptor table's read port 0) and its SRAM read path from +0.796 to
+  +0.467 ns, when the top was placed for wire length. A fix on those paths
+  has little room. Timing-driven placement of the 2.1 netlist overflowed
+  the route, and why synthesis against the 2.1 lane's view led it there is
+  not understood beyond ``runs/pnr-spares-1.rst``.
+* Release 2.1: the top's power is 132.55 mW against its 133.0 mW goal,
+  with 1,538 hold buffers from its ECO.
+* Release 2.1: the top's global route ends with 3 overflowing gcell edges
+  beside islands x3, x4 and s6, which detailed routing clears, and its ECO
+  reroutes 3,084 nets without the islands' held-back boxes.
+* Release 2.1: the room measure counts wire along a layer's direction only,
+  so its Metal2 figure overstates the room where pins are reached on
+  Metal2.
+* Release 2.1: a spare flop taken into use stays off the scan chains and is
+  not tested by scan. The base's spare check and the 2.1 bench expect METAL
+  at 0, so a fix that sets the code must change both.
+* Release 2.1: not run for the release: metal density, the kit's extra DRC
+  rules under the release bars, flat timing at the typical corner.
 * Release 2.0: the top's hold slack at the fast corner is +0.016 ns, on a
   scan hop inside the descriptor table, against +0.064 ns in release 1.2.
   It passes, with little margin for a chip-level clock.

@@ -48,3 +48,13 @@ release-1.1,2026-12-24,950a4eb,jammer_crc,sign-off (make signoff whole run and -
 antenna-strict-3,2026-12-25,8ac951e,both,kit antenna rules with a diode counted per layer: 0 items on both levels of release 2.0,,,,,,,
 release-2.0,2026-12-25,45a0333,lane_store64,sign-off (make signoff whole run and --release: PASS),0.975,0.000,0.071,0,0,601136,
 release-2.0,2026-12-25,45a0333,jammer_store64,sign-off (make signoff whole run and --release: PASS),0.722,0.000,0.016,0,0,598899,
+pnr-spares-1,2026-12-25,66c55f5,lane_spares,final (released hold margin; 0.8/0.4/0.4 held back beside islands),0.972,0.000,0.047,237,0,,
+pnr-spares-1,2026-12-25,66c55f5,lane_spares,final (hold margin 0.1; 0.3 of Metal3 and Metal4 held back),0.908,0.000,0.079,163,0,,
+pnr-spares-1,2026-12-25,66c55f5,lane_spares,final (hold margin 0.1; nothing held back),0.905,0.000,0.076,0,0,,
+pnr-spares-1,2026-12-25,66c55f5,lane_spares,final (released margins; ECO on final extraction; floor 0.07),0.960,0.000,0.105,0,0,610092,
+pnr-spares-1,2026-12-25,66c55f5,jammer_spares,global route failed (timing-driven placement; HPWL 5.81 m),-0.964,-14.415,,14641,,,
+pnr-spares-1,2026-12-25,66c55f5,jammer_spares,final (placed for wire length; ECO on final extraction; floor 0.1),0.280,0.000,0.107,3,0,614982,
+release-2.1,2026-12-25,972974c,lane_spares,sign-off (make signoff whole run and --release: PASS),0.972,0.000,0.105,0,0,610092,
+release-2.1,2026-12-25,972974c,jammer_spares,sign-off (make signoff whole run and --release: PASS),0.282,0.000,0.106,3,0,614982,
+antenna-strict-4,2026-12-25,972974c,both,kit antenna rules with a diode counted per layer: 0 items on both levels of release 2.1,,,,,,,
+ci-2.1,2026-12-25,972974c,both,.ci/run with an empty HOME on a clean clone: 15 of 15 passed in 1305 s beside the release run,,,,,,,

@@ -10,7 +10,8 @@ and returns one word per cycle. The top holds the store (eight 512x64 SRAM
 banks), the 4x8 read crossbar, a 32-entry descriptor table, event counters and
 an APB3 slave. The design is built for IHP SG13G2 at 106.25 MHz, as a `lane`
 partition placed four times and the top `jammer`. Release 2.0 is a derivative
-with a 64 KiB store in eight 1024x64 banks, in the same outlines.
+with a 64 KiB store in eight 1024x64 banks, in the same outlines, and
+release 2.1 lays it out again as a base for metal-only fixes.
 
 ![Routed top of release 1.0](doc/images/jammer_layout.png)
 
@@ -28,20 +29,22 @@ Slack is in ns at the slow corner for setup and the fast corner for hold.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
 |---|---|---|---|---|---|---|
-| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | not yet run |
-| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | not yet run |
-| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | not yet run |
-| Store read latency, 32 lane and bank pairs | at most 7 cycles | 7 | 7 | 7 | 7 | not yet run |
-| Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | not yet run |
-| Lane cells synthesized | limit 34,000 | 17,535 | 18,963 | 19,692 | 19,745 | not yet run |
-| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | not yet run |
-| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | not yet run |
-| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | not yet run |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | not yet run |
-| Mutants killed, all and control, lane | 85%, 70% | 28/30, 17/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | not yet run |
-| Outlines, lane and top (um) | 830.40 x 1,073.52, 3,461.28 x 2,305.80 | as specified | as specified | as specified | as specified | not yet run |
-| South pin order, crossings | 0 | 0 of 476 pins | as 1.0, frozen | as 1.0, frozen | 0 | not yet run |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | not yet run |
+| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | +0.972 / +0.282 |
+| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | +0.105 / +0.106 |
+| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | +0.280 / +0.107 |
+| Store read latency, 32 lane and bank pairs | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
+| Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 |
+| Lane cells synthesized | limit 34,000 | 17,535 | 18,963 | 19,692 | 19,745 | 19,745 |
+| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | 61.38%, 61.90% with spares (stop 62.0%) |
+| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | VDD 0.127%, VSS 0.277% |
+| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | 24.04 / 132.55 mW (goals 25.5 / 133.0) |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants killed, all and control, lane | 85%, 70% | 28/30, 17/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
+| Outlines, lane and top (um) | 830.40 x 1,073.52, 3,461.28 x 2,305.80 | as specified | as specified | as specified | as specified | as specified |
+| South pin order, crossings | 0 | 0 of 476 pins | as 1.0, frozen | as 1.0, frozen | 0 | 0, frozen against 2.0 |
+| Spare cells, lane / top | an island within 172 / 300 um of every register | none | none | none | none | 320 cells in 16 islands / 528 in 26 islands and 8 revision ties, worst 167 / 256 um |
+| Free tracks per gcell beside an island, least | 4 | | | | | 6.2 lane, 4.8 top |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 
 Each column comes from that release's release run, where sign-off's whole runs
 and `signoff run --release` passed at both levels:
@@ -50,9 +53,9 @@ and `signoff run --release` passed at both levels:
 1.2 at 16ab050 and 46dabaf with the same figures
 ([runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/pnr-power-1.rst](runs/pnr-power-1.rst)), and
-2.0 at 45a0333 ([runs/release-2.0.rst](runs/release-2.0.rst)).
-The 1.1 utilization is the one that the 1.2 records give for it. Release 2.1
-has no run yet.
+2.0 at 45a0333 ([runs/release-2.0.rst](runs/release-2.0.rst)), and
+2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)).
+The 1.1 utilization is the one that the 1.2 records give for it.
 
 ## Releases
 
@@ -62,10 +65,10 @@ has no run yet.
 | 1.1 | 950a4eb | CRC recomputed behind a SATA run of primitives, as an ECO (`eco/crc_hold/`) | signed off |
 | 1.2 | 46dabaf | lane delay line as a clock-gated ring, for power (`eco/delay_ring/`) | signed off |
 | 2.0 | 45a0333 | 64 KiB store in eight 1024x64 banks, 17-bit APB map (`eco/store64/`) | signed off |
-| 2.1 | not given yet | 2.0 with spare cells and a metal revision code (`eco/spares/`) | in progress, being built, not signed off |
+| 2.1 | 972974c | 2.0 laid out again as a metal-fix base: spare cell islands, a metal revision code, hold margin, room beside the islands (`eco/spares/`) | signed off |
 
 Every release builds and signs off from one checkout, and the releases before
-2.0 rebuild their GDS byte for byte.
+2.1 rebuild their GDS byte for byte.
 
 ## Building
 
@@ -97,9 +100,12 @@ Nothing is in `signoff/pending` or `tb/pending`. The main open points are
 below, and the full list of open items and known weaknesses is in
 [Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
-* Release 2.1 is being built and is not signed off.
+* Release 2.1: a revision bit takes a Via1 and a Metal2 jog, not Metal1 and
+  vias alone, and there is no flow for a fix inside the lane.
+* Release 2.1: the top's setup slack is +0.282 ns and its power 132.55 mW
+  against a 133.0 mW goal.
 * Release 2.0: the top's hold slack at the fast corner is +0.016 ns, which
-  leaves little margin for a chip-level clock.
+  leaves little margin for a chip-level clock (2.1: +0.106 ns).
 * Release 2.0: the lane netlist fills 61.38% of the core against the 57.90%
   of the RTL freeze netlist, and is held only by the floorplan stage's 62.0%
   stop.
