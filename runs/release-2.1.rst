@@ -256,7 +256,8 @@ CI
 ``.ci/run`` with an empty HOME on a clean clone of 972974c, beside the
 release run, passed 15 of 15 in 1,305 s, with the 2.1 bench and the function
 runs of both 2.1 levels (``lane-spares-function`` 605 s, run side by side
-with the other seven).
+with the other seven). At e75ae2d, which adds records and documents, it
+passed 15 of 15 in 1,054 s on an otherwise idle machine.
 
 Not run
 -------

@@ -58,3 +58,4 @@ release-2.1,2026-12-25,972974c,lane_spares,sign-off (make signoff whole run and 
 release-2.1,2026-12-25,972974c,jammer_spares,sign-off (make signoff whole run and --release: PASS),0.282,0.000,0.106,3,0,614982,
 antenna-strict-4,2026-12-25,972974c,both,kit antenna rules with a diode counted per layer: 0 items on both levels of release 2.1,,,,,,,
 ci-2.1,2026-12-25,972974c,both,.ci/run with an empty HOME on a clean clone: 15 of 15 passed in 1305 s beside the release run,,,,,,,
+ci-2.1,2026-12-25,e75ae2d,both,.ci/run with an empty HOME on a clean clone: 15 of 15 passed in 1054 s on an idle machine,,,,,,,
