@@ -54,6 +54,9 @@ include flow/store64.mk
 # Release 2.1, the metal-fix base with spare cells
 include flow/spares.mk
 
+# Release 2.2, a metal-only fix of the lane's delimiter decode on 2.1
+include flow/delimiters.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 

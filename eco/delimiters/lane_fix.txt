@@ -1,66 +1,24 @@
 # Lane metal fix of release 2.2 on the routed 2.1 lane
 
-unit classifier
+unit encoder
 
-# SOF codes: D22.0 out, SOFi1 (8'h57) and SOFf (8'h58) in
-gate rx_sof_1 nor2 A=u_rx.u_decoder.dword_data[16] B=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_1
-gate rx_sof_2 inv A=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_2
-gate rx_sof_3 nand2 A=u_rx.u_decoder.dword_data[16] B=new_rx_sof_2 Y=new_rx_sof_3
-gate rx_sof_4 mux2 A0=new_rx_sof_1 A1=new_rx_sof_3 S=u_rx.u_decoder.dword_data[22] X=new_rx_sof_4
-gate rx_sof_5 nor2 A=u_rx.u_decoder.dword_data[23] B=new_rx_sof_4 Y=new_rx_sof_5
-cut _17608_/A2 new_rx_sof_5
-gate rx_sof_6 nor2 A=_04467_ B=_04509_ Y=new_rx_sof_6
-gate rx_sof_7 nand2 A=_04454_ B=_04466_ Y=new_rx_sof_7
-gate rx_sof_8 inv A=new_rx_sof_7 Y=new_rx_sof_8
-gate rx_sof_9 a21o A1=new_rx_sof_6 A2=new_rx_sof_8 B1=_04468_ X=new_rx_sof_9
-cut _17608_/C1 new_rx_sof_9
-
-# EOF codes: EOFdt in, EOFni and EOFdti with D10.4 or D10.5 in byte 1
-gate rx_eof_1 nor2 A=u_rx.u_decoder.dword_data[12] B=u_rx.u_decoder.dword_data[10] Y=new_rx_eof_1
-gate rx_eof_2 nor2 A=u_rx.u_decoder.dword_data[8] B=_04446_ Y=new_rx_eof_2
-gate rx_eof_3 nand2 A=u_rx.u_decoder.dword_data[11] B=u_rx.u_decoder.dword_data[9] Y=new_rx_eof_3
-gate rx_eof_4 nand2 A=new_rx_eof_1 B=new_rx_eof_2 Y=new_rx_eof_4
-gate rx_eof_5 nor2 A=new_rx_eof_4 B=new_rx_eof_3 Y=new_rx_eof_5
-gate rx_eof_6 nor2 A=_04450_ B=_04519_ Y=new_rx_eof_6
-gate rx_eof_7 inv A=new_rx_eof_6 Y=new_rx_eof_7
-gate rx_eof_8 nand2 A=new_rx_eof_7 B=u_rx.u_decoder.dword_data[22] Y=new_rx_eof_8
-gate rx_eof_9 o21ai A1=new_rx_eof_7 A2=new_rx_eof_5 B1=u_rx.u_decoder.dword_data[23] Y=new_rx_eof_9
-gate rx_eof_10 mux2 A0=new_rx_eof_9 A1=new_rx_eof_8 S=u_rx.u_decoder.dword_data[21] X=new_rx_eof_10
-gate rx_eof_11 inv A=new_rx_eof_10 Y=new_rx_eof_11
-gate rx_eof_12 nand2 A=_04465_ B=u_rx.u_decoder.dword_data[20] Y=new_rx_eof_12
-cut _17659_/B new_rx_eof_12
-cut _17660_/A1 new_rx_eof_11
-cut _17660_/A2 new_rx_eof_11
-
-unit fifo_in
-
-# SOF codes of the word entering the fill-word FIFO
-gate in_sof_1 mux2 A0=net2736 A1=net2708 S=net2713 X=new_in_sof_1
-gate in_sof_2 nor2 A=net2703 B=new_in_sof_1 Y=new_in_sof_2
-gate in_sof_3 nor2 A=_10112_ B=_10104_ Y=new_in_sof_3
-gate in_sof_4 nor2 A=new_in_sof_2 B=new_in_sof_3 Y=new_in_sof_4
-gate in_sof_5 nand2 A=net2733 B=net2735 Y=new_in_sof_5
-gate in_sof_6 nor2 A=new_in_sof_5 B=_10103_ Y=new_in_sof_6
-gate in_sof_7 nand2 A=net2741 B=net2728 Y=new_in_sof_7
-gate in_sof_8 nand2 A=_09516_ B=net2705 Y=new_in_sof_8
-gate in_sof_9 nor2 A=new_in_sof_7 B=new_in_sof_8 Y=new_in_sof_9
-gate in_sof_10 a21oi A1=new_in_sof_6 A2=new_in_sof_9 B1=new_in_sof_4 Y=new_in_sof_10
-cut _23253_/C new_in_sof_10
-
-# EOF codes of the word entering the fill-word FIFO
-gate in_eof_1 nor2 A=_09985_ B=_10090_ Y=new_in_eof_1
-gate in_eof_2 nor2 A=net2854 B=net2752 Y=new_in_eof_2
-gate in_eof_3 nor2 A=_10027_ B=_10041_ Y=new_in_eof_3
-gate in_eof_4 nand2 A=new_in_eof_1 B=_10126_ Y=new_in_eof_4
-gate in_eof_5 nand2 A=new_in_eof_2 B=new_in_eof_3 Y=new_in_eof_5
-gate in_eof_6 o21ai A1=new_in_eof_4 A2=new_in_eof_5 B1=_10101_ Y=new_in_eof_6
-gate in_eof_7 inv A=_10101_ Y=new_in_eof_7
-gate in_eof_8 nand2 A=new_in_eof_7 B=net2713 Y=new_in_eof_8
-gate in_eof_9 nand2 A=new_in_eof_6 B=_09603_ Y=new_in_eof_9
-gate in_eof_10 mux2 A0=new_in_eof_9 A1=new_in_eof_8 S=net2736 X=new_in_eof_10
-gate in_eof_11 nand2 A=_10108_ B=net2733 Y=new_in_eof_11
-gate in_eof_12 nor2 A=new_in_eof_11 B=new_in_eof_10 Y=new_in_eof_12
-cut _23304_/A2 new_in_eof_12
+# Keep the six-bit code of an invalid EOF's D10 in symbol 1
+gate enc_1 nand2 A=u_tx.u_output.out_fc_eof B=u_tx.u_output.out_data[8] Y=new_enc_1
+gate enc_2 inv A=new_enc_1 Y=new_enc_2
+gate enc_3 nand2 A=_05801_ B=new_enc_1 Y=new_enc_3
+gate enc_4 inv A=new_enc_3 Y=new_enc_4
+cut _18959_/B1 new_enc_2
+cut _19363_/B1 new_enc_2
+cut _19368_/B1 new_enc_2
+cut _18966_/B1 new_enc_1
+cut _18988_/B1 new_enc_1
+cut _19351_/B1 new_enc_1
+cut _18982_/A new_enc_3
+cut _18994_/B new_enc_3
+cut _19357_/B new_enc_3
+cut _18944_/B new_enc_4
+cut _19361_/B new_enc_4
+cut _19365_/A new_enc_4
 
 unit fifo_next
 
@@ -99,22 +57,64 @@ gate nx_eof_14 nor2 A=new_nx_eof_13 B=_11534_ Y=new_nx_eof_14
 cut _24735_/A1 new_nx_eof_11
 cut _24735_/A2 new_nx_eof_14
 
-unit encoder
+unit fifo_in
 
-# Keep the six-bit code of an invalid EOF's D10 in symbol 1
-gate enc_1 nand2 A=u_tx.u_output.out_fc_eof B=u_tx.u_output.out_data[8] Y=new_enc_1
-gate enc_2 inv A=new_enc_1 Y=new_enc_2
-gate enc_3 nand2 A=_05801_ B=new_enc_1 Y=new_enc_3
-gate enc_4 inv A=new_enc_3 Y=new_enc_4
-cut _18959_/B1 new_enc_2
-cut _19363_/B1 new_enc_2
-cut _19368_/B1 new_enc_2
-cut _18966_/B1 new_enc_1
-cut _18988_/B1 new_enc_1
-cut _19351_/B1 new_enc_1
-cut _18982_/A new_enc_3
-cut _18994_/B new_enc_3
-cut _19357_/B new_enc_3
-cut _18944_/B new_enc_4
-cut _19361_/B new_enc_4
-cut _19365_/A new_enc_4
+# SOF codes of the word entering the fill-word FIFO
+gate in_sof_1 mux2 A0=net2736 A1=net2708 S=net2713 X=new_in_sof_1
+gate in_sof_2 nor2 A=net2703 B=new_in_sof_1 Y=new_in_sof_2
+gate in_sof_3 nor2 A=_10112_ B=_10104_ Y=new_in_sof_3
+gate in_sof_4 nor2 A=new_in_sof_2 B=new_in_sof_3 Y=new_in_sof_4
+gate in_sof_5 nand2 A=net2733 B=net2735 Y=new_in_sof_5
+gate in_sof_6 nor2 A=new_in_sof_5 B=_10103_ Y=new_in_sof_6
+gate in_sof_7 nand2 A=net2741 B=net2728 Y=new_in_sof_7
+gate in_sof_8 nand2 A=_09516_ B=net2705 Y=new_in_sof_8
+gate in_sof_9 nor2 A=new_in_sof_7 B=new_in_sof_8 Y=new_in_sof_9
+gate in_sof_10 a21oi A1=new_in_sof_6 A2=new_in_sof_9 B1=new_in_sof_4 Y=new_in_sof_10
+cut _23253_/C new_in_sof_10
+
+# EOF codes of the word entering the fill-word FIFO
+gate in_eof_1 nor2 A=_09985_ B=_10090_ Y=new_in_eof_1
+gate in_eof_2 nor2 A=net2854 B=net2752 Y=new_in_eof_2
+gate in_eof_3 nor2 A=_10027_ B=_10041_ Y=new_in_eof_3
+gate in_eof_4 nand2 A=new_in_eof_1 B=_10126_ Y=new_in_eof_4
+gate in_eof_5 nand2 A=new_in_eof_2 B=new_in_eof_3 Y=new_in_eof_5
+gate in_eof_6 o21ai A1=new_in_eof_4 A2=new_in_eof_5 B1=_10101_ Y=new_in_eof_6
+gate in_eof_7 inv A=_10101_ Y=new_in_eof_7
+gate in_eof_8 nand2 A=new_in_eof_7 B=net2713 Y=new_in_eof_8
+gate in_eof_9 nand2 A=new_in_eof_6 B=_09603_ Y=new_in_eof_9
+gate in_eof_10 mux2 A0=new_in_eof_9 A1=new_in_eof_8 S=net2736 X=new_in_eof_10
+gate in_eof_11 nand2 A=_10108_ B=net2733 Y=new_in_eof_11
+gate in_eof_12 nor2 A=new_in_eof_11 B=new_in_eof_10 Y=new_in_eof_12
+cut _23304_/A2 new_in_eof_12
+
+unit classifier
+
+# SOF codes: D22.0 out, SOFi1 (8'h57) and SOFf (8'h58) in
+gate rx_sof_1 nor2 A=u_rx.u_decoder.dword_data[16] B=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_1
+gate rx_sof_2 inv A=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_2
+gate rx_sof_3 nand2 A=u_rx.u_decoder.dword_data[16] B=new_rx_sof_2 Y=new_rx_sof_3
+gate rx_sof_4 mux2 A0=new_rx_sof_1 A1=new_rx_sof_3 S=u_rx.u_decoder.dword_data[22] X=new_rx_sof_4
+gate rx_sof_5 nor2 A=u_rx.u_decoder.dword_data[23] B=new_rx_sof_4 Y=new_rx_sof_5
+cut _17608_/A2 new_rx_sof_5
+gate rx_sof_6 nor2 A=_04467_ B=_04509_ Y=new_rx_sof_6
+gate rx_sof_7 nand2 A=_04454_ B=_04466_ Y=new_rx_sof_7
+gate rx_sof_8 inv A=new_rx_sof_7 Y=new_rx_sof_8
+gate rx_sof_9 a21o A1=new_rx_sof_6 A2=new_rx_sof_8 B1=_04468_ X=new_rx_sof_9
+cut _17608_/C1 new_rx_sof_9
+
+# EOF codes: EOFdt in, EOFni and EOFdti with D10.4 or D10.5 in byte 1
+gate rx_eof_1 nor2 A=u_rx.u_decoder.dword_data[12] B=u_rx.u_decoder.dword_data[10] Y=new_rx_eof_1
+gate rx_eof_2 nor2 A=u_rx.u_decoder.dword_data[8] B=_04446_ Y=new_rx_eof_2
+gate rx_eof_3 nand2 A=u_rx.u_decoder.dword_data[11] B=u_rx.u_decoder.dword_data[9] Y=new_rx_eof_3
+gate rx_eof_4 nand2 A=new_rx_eof_1 B=new_rx_eof_2 Y=new_rx_eof_4
+gate rx_eof_5 nor2 A=new_rx_eof_4 B=new_rx_eof_3 Y=new_rx_eof_5
+gate rx_eof_6 nor2 A=_04450_ B=_04519_ Y=new_rx_eof_6
+gate rx_eof_7 inv A=new_rx_eof_6 Y=new_rx_eof_7
+gate rx_eof_8 nand2 A=new_rx_eof_7 B=u_rx.u_decoder.dword_data[22] Y=new_rx_eof_8
+gate rx_eof_9 o21ai A1=new_rx_eof_7 A2=new_rx_eof_5 B1=u_rx.u_decoder.dword_data[23] Y=new_rx_eof_9
+gate rx_eof_10 mux2 A0=new_rx_eof_9 A1=new_rx_eof_8 S=u_rx.u_decoder.dword_data[21] X=new_rx_eof_10
+gate rx_eof_11 inv A=new_rx_eof_10 Y=new_rx_eof_11
+gate rx_eof_12 nand2 A=_04465_ B=u_rx.u_decoder.dword_data[20] Y=new_rx_eof_12
+cut _17659_/B new_rx_eof_12
+cut _17660_/A1 new_rx_eof_11
+cut _17660_/A2 new_rx_eof_11
