@@ -89,14 +89,14 @@ delimiters-fix-check: $(DELIMITERS_NETLIST) $(SPARES_FINAL).v
 .PHONY: delimiters-lane-synth delimiters-fix-check
 
 # Lane fix on a copy of the routed 2.1 lane
-$(DELIMITERS_LAYOUT)/fix.inputs: $(SPARES_LAYOUT)/final.odb $(DELIMITERS_FIX) flow/delimiters/lane_eco.tcl FORCE
-	$(call stamp,$(ROUTER) flow/delimiters/lane_eco.tcl,flow/delimiters/lane_eco.tcl $(LAYOUT_COMMON) $(SPARES_LAYOUT)/final.odb $(DELIMITERS_FIX))
+$(DELIMITERS_LAYOUT)/fix.inputs: $(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT_SPEFS) $(DELIMITERS_FIX) flow/delimiters/lane_eco.tcl FORCE
+	$(call stamp,$(ROUTER) flow/delimiters/lane_eco.tcl,flow/delimiters/lane_eco.tcl $(LAYOUT_COMMON) $(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT_SPEFS) $(SPARES_STAGE_INPUTS) $(DELIMITERS_FIX))
 
 $(DELIMITERS_LAYOUT)/fix.odb: $(DELIMITERS_LAYOUT)/fix.inputs
 	@echo "layout: delimiters lane fix"
 	@start=$$(date +%s); \
-	INPUT=$(SPARES_LAYOUT)/final.odb OUTPUT=$@ FIX=$(DELIMITERS_FIX) USED=$(DELIMITERS_LAYOUT)/spares_used.txt \
-	    THREADS=$(THREADS) $(SPARES_ROUTE_ENV) \
+	INPUT=$(SPARES_LAYOUT)/final.odb SPEF_PREFIX=$(SPARES_LAYOUT)/final OUTPUT=$@ FIX=$(DELIMITERS_FIX) \
+	    USED=$(DELIMITERS_LAYOUT)/spares_used.txt THREADS=$(THREADS) $(SPARES_ROUTE_ENV) \
 	    $(ROUTER) flow/delimiters/lane_eco.tcl > $(DELIMITERS_LAYOUT)/fix.log 2>&1 \
 	    || { grep "^lane fix:" $(DELIMITERS_LAYOUT)/fix.log | tail -20; tail -5 $(DELIMITERS_LAYOUT)/fix.log; rm -f $@; exit 1; }; \
 	grep -E "^lane fix: [0-9]|^lane fix: detailed" $(DELIMITERS_LAYOUT)/fix.log; \

@@ -7,7 +7,7 @@ A fix file holds one statement a line:
     cut CELL/PIN NET               reconnect an input pin of a placed cell
     unit NAME                      the unit that the following lines serve
 
-TYPE is one of nand2, nor2, inv, a21o, a21oi, o21ai, mux2, xor2, buf4, tiehi
+TYPE is one of nand2, nor2, inv, and2, a21o, a21oi, o21ai, mux2, xor2, buf4, tiehi
 and tielo. Nets named new_* are created by the fix; every other net must exist.
 The comparison simulates the fixed netlist and a netlist synthesized from the
 new RTL on the same random patterns and lists every flop whose data input
@@ -26,6 +26,7 @@ MASTERS = {
     "nand2": ("sg13g2_nand2_1", ["A", "B"], "Y"),
     "nor2": ("sg13g2_nor2_1", ["A", "B"], "Y"),
     "inv": ("sg13g2_inv_1", ["A"], "Y"),
+    "and2": ("sg13g2_and2_1", ["A", "B"], "X"),
     "a21o": ("sg13g2_a21o_1", ["A1", "A2", "B1"], "X"),
     "a21oi": ("sg13g2_a21oi_1", ["A1", "A2", "B1"], "Y"),
     "o21ai": ("sg13g2_o21ai_1", ["A1", "A2", "B1"], "Y"),

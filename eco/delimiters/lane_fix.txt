@@ -20,7 +20,7 @@ cut _18944_/B new_enc_4
 cut _19361_/B new_enc_4
 cut _19365_/A new_enc_4
 
-unit fifo_next
+unit fifo_next_sof
 
 # SOF codes of the entry behind the FIFO's head
 gate nx_sof_1 nor2 A=net3170 B=net3178 Y=new_nx_sof_1
@@ -37,6 +37,7 @@ gate nx_sof_10 inv A=_10902_ Y=new_nx_sof_10
 gate nx_sof_11 a21oi A1=new_nx_sof_6 A2=new_nx_sof_9 B1=new_nx_sof_10 Y=new_nx_sof_11
 cut _24669_/A1 new_nx_sof_11
 
+unit fifo_next_eof
 # EOF codes of the entry behind the FIFO's head
 gate nx_eof_1 nor2 A=_11396_ B=_11617_ Y=new_nx_eof_1
 gate nx_eof_2 nor2 A=_11538_ B=_11205_ Y=new_nx_eof_2
@@ -57,21 +58,23 @@ gate nx_eof_14 nor2 A=new_nx_eof_13 B=_11534_ Y=new_nx_eof_14
 cut _24735_/A1 new_nx_eof_11
 cut _24735_/A2 new_nx_eof_14
 
-unit fifo_in
+unit fifo_in_sof
 
 # SOF codes of the word entering the fill-word FIFO
-gate in_sof_1 mux2 A0=net2736 A1=net2708 S=net2713 X=new_in_sof_1
-gate in_sof_2 nor2 A=net2703 B=new_in_sof_1 Y=new_in_sof_2
-gate in_sof_3 nor2 A=_10112_ B=_10104_ Y=new_in_sof_3
-gate in_sof_4 nor2 A=new_in_sof_2 B=new_in_sof_3 Y=new_in_sof_4
-gate in_sof_5 nand2 A=net2733 B=net2735 Y=new_in_sof_5
-gate in_sof_6 nor2 A=new_in_sof_5 B=_10103_ Y=new_in_sof_6
-gate in_sof_7 nand2 A=net2741 B=net2728 Y=new_in_sof_7
-gate in_sof_8 nand2 A=_09516_ B=net2705 Y=new_in_sof_8
-gate in_sof_9 nor2 A=new_in_sof_7 B=new_in_sof_8 Y=new_in_sof_9
-gate in_sof_10 a21oi A1=new_in_sof_6 A2=new_in_sof_9 B1=new_in_sof_4 Y=new_in_sof_10
-cut _23253_/C new_in_sof_10
+#
+# The late SOF term of byte 2 in 8'h54 to 8'h57 (_10104_) passes one spare.
+gate in_sof_1 nand2 A=net2705 B=_09516_ Y=new_in_sof_1
+gate in_sof_2 nand2 A=net2705 B=net2735 Y=new_in_sof_2
+gate in_sof_3 and2 A=_10112_ B=new_in_sof_2 X=new_in_sof_3
+gate in_sof_4 nand2 A=net2733 B=net2735 Y=new_in_sof_4
+gate in_sof_5 nor2 A=new_in_sof_4 B=_10103_ Y=new_in_sof_5
+gate in_sof_6 nand2 A=net2741 B=net2728 Y=new_in_sof_6
+gate in_sof_7 nor2 A=new_in_sof_6 B=new_in_sof_1 Y=new_in_sof_7
+gate in_sof_8 a21o A1=new_in_sof_5 A2=new_in_sof_7 B1=new_in_sof_3 X=new_in_sof_8
+gate in_sof_9 a21oi A1=_10104_ A2=new_in_sof_1 B1=new_in_sof_8 Y=new_in_sof_9
+cut _23253_/C new_in_sof_9
 
+unit fifo_in_eof
 # EOF codes of the word entering the fill-word FIFO
 gate in_eof_1 nor2 A=_09985_ B=_10090_ Y=new_in_eof_1
 gate in_eof_2 nor2 A=net2854 B=net2752 Y=new_in_eof_2
@@ -87,7 +90,7 @@ gate in_eof_11 nand2 A=_10108_ B=net2733 Y=new_in_eof_11
 gate in_eof_12 nor2 A=new_in_eof_11 B=new_in_eof_10 Y=new_in_eof_12
 cut _23304_/A2 new_in_eof_12
 
-unit classifier
+unit classifier_sof
 
 # SOF codes: D22.0 out, SOFi1 (8'h57) and SOFf (8'h58) in
 gate rx_sof_1 nor2 A=u_rx.u_decoder.dword_data[16] B=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_1
@@ -102,6 +105,7 @@ gate rx_sof_8 inv A=new_rx_sof_7 Y=new_rx_sof_8
 gate rx_sof_9 a21o A1=new_rx_sof_6 A2=new_rx_sof_8 B1=_04468_ X=new_rx_sof_9
 cut _17608_/C1 new_rx_sof_9
 
+unit classifier_eof
 # EOF codes: EOFdt in, EOFni and EOFdti with D10.4 or D10.5 in byte 1
 gate rx_eof_1 nor2 A=u_rx.u_decoder.dword_data[12] B=u_rx.u_decoder.dword_data[10] Y=new_rx_eof_1
 gate rx_eof_2 nor2 A=u_rx.u_decoder.dword_data[8] B=_04446_ Y=new_rx_eof_2

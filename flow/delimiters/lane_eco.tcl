@@ -7,6 +7,13 @@ source $flow_dir/common/report.tcl
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
+
+# Time the routed base with its final extraction, for the arrival and
+# required times that the choice of spares works from
+source $flow_dir/common/parasitics.tcl
+read_corner_spefs $::env(SPEF_PREFIX)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set dbu [$block getDbUnitsPerMicron]
 
 # Record every cell's master and place, to show that none changes
@@ -33,12 +40,16 @@ proc find_net {name} {
 
 # Gate types of the fix, with the spare masters that can stand in for each
 #
-# A two-input NOR or NAND can also be made from a spare AND-OR-invert or
-# OR-AND-invert cell with its first two inputs joined.
+# Each map gives the spare's input pins for each input of the gate, and HI
+# the pins tied to the island's high tie. Inputs that a map leaves out stay
+# on their low tie: an a21oi with B1 low is a NAND2, an o21ai with B1 high a
+# NOR2, an a21o with B1 low or a mux with A0 low an AND2, and an xor2 with
+# one input high an inverter.
 set stand_ins {
-    nand2 {{sg13g2_nand2_1 {A A B B}} {sg13g2_o21ai_1 {A {A1 A2} B B1}}}
-    nor2  {{sg13g2_nor2_1 {A A B B}} {sg13g2_a21oi_1 {A {A1 A2} B B1}}}
-    inv   {{sg13g2_inv_1 {A A}}}
+    nand2 {{sg13g2_nand2_1 {A A B B}} {sg13g2_o21ai_1 {A {A1 A2} B B1}} {sg13g2_a21oi_1 {A A1 B A2}}}
+    nor2  {{sg13g2_nor2_1 {A A B B}} {sg13g2_a21oi_1 {A {A1 A2} B B1}} {sg13g2_o21ai_1 {A A1 B A2 HI B1}}}
+    inv   {{sg13g2_inv_1 {A A}} {sg13g2_xor2_1 {A A HI B}} {sg13g2_nand2_1 {A {A B}}} {sg13g2_nor2_1 {A {A B}}}}
+    and2  {{sg13g2_a21o_1 {A A1 B A2}} {sg13g2_mux2_1 {A S B A1}}}
     a21o  {{sg13g2_a21o_1 {A1 A1 A2 A2 B1 B1}}}
     a21oi {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1}}}
     o21ai {{sg13g2_o21ai_1 {A1 A1 A2 A2 B1 B1}}}
@@ -46,7 +57,7 @@ set stand_ins {
     xor2  {{sg13g2_xor2_1 {A A B B}}}
     buf4  {{sg13g2_buf_4 {A A}}}
 }
-set outputs {nand2 Y nor2 Y inv Y a21o X a21oi Y o21ai Y mux2 X xor2 X buf4 X}
+set outputs {nand2 Y nor2 Y inv Y and2 X a21o X a21oi Y o21ai Y mux2 X xor2 X buf4 X}
 set master_outputs {sg13g2_nand2_1 Y sg13g2_o21ai_1 Y sg13g2_nor2_1 Y sg13g2_a21oi_1 Y sg13g2_inv_1 Y
     sg13g2_a21o_1 X sg13g2_mux2_1 X sg13g2_xor2_1 X sg13g2_buf_4 X}
 
@@ -182,6 +193,7 @@ proc unit_anchor {unit} {
 # Keeping a unit's gates together keeps the chains of the fix inside one or
 # two islands, so that only the unit's inputs and outputs cross the lane.
 set used {}
+set high_ties {}
 set placed {}
 set assigned {}
 set changed_nets {}
@@ -191,9 +203,12 @@ foreach gate $gates {
         lappend units [lindex $gate 0]
     }
 }
-set island_order {}
+# Distance from each unit to each island
+set pairs {}
+set unit_xy {}
 foreach unit $units {
     lassign [unit_anchor $unit] ux uy
+    dict set unit_xy $unit [list $ux $uy]
     set ranked {}
     foreach inst $free {
         set island [dict get $island_of [$inst getName]]
@@ -203,11 +218,312 @@ foreach unit $units {
             dict set ranked $island $distance
         }
     }
-    set order [lmap pair [lsort -integer -index 1 [lmap {island distance} $ranked {list $island $distance}]] {lindex $pair 0}]
-    dict set island_order $unit $order
-    puts [format "lane fix: unit %s at (%.1f, %.1f) um, islands by distance %s" $unit \
-        [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}] [join [lrange $order 0 5] " "]]
+    dict for {island distance} $ranked {
+        lappend pairs [list $unit $island $distance]
+    }
+    puts [format "lane fix: unit %s at (%.1f, %.1f) um" $unit [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]]
 }
+
+# Choose the spares, the closest unit and island first
+#
+# Taking the pairs of unit and island in order of distance gives each unit
+# the islands nearest to it that no nearer unit has filled, and keeps a
+# unit's chains together.
+set choice {}
+set taken {}
+foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair unit island distance
+    foreach gate $gates {
+        set name [lindex $gate 1]
+        if {[lindex $gate 0] ne $unit || [dict exists $choice $name]} {
+            continue
+        }
+        set kind [lindex $gate 2]
+        if {![dict exists $stand_ins $kind]} {
+            error "gate $name: no spare serves $kind"
+        }
+        set pins {}
+        foreach word [lrange $gate 3 end] {
+            lassign [split $word =] pin net
+            lappend pins $pin $net
+        }
+        if {[catch {anchor $pins $placed} point]} {
+            set point [dict get $unit_xy $unit]
+        }
+        lassign $point ax ay
+        set best ""
+        foreach option [dict get $stand_ins $kind] {
+            lassign $option option_master map
+            foreach inst $free {
+                if {[dict exists $taken [$inst getName]] || [dict get $island_of [$inst getName]] ne $island
+                    || [[$inst getMaster] getName] ne $option_master} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set gap [expr {abs($x - $ax) + abs($y - $ay)}]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $inst
+                    set best_map $map
+                    set best_gap $gap
+                }
+            }
+            if {$best ne ""} {
+                break
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        dict set taken [$best getName] $name
+        dict set choice $name [list $best $best_map $best_gap]
+        lassign [$best getLocation] x y
+        dict set placed [dict get $pins [dict get $outputs $kind]] [list $x $y]
+    }
+}
+
+# Improve the choice by moves and swaps, for timing and then wire
+#
+# Each gate's delay is estimated as 0.25 ns plus its drive resistance times
+# the wire and pin load of its output, the wire taken as 0.2 fF per um of
+# half-perimeter. An existing net keeps its arrival time on the base and
+# gains its driver's resistance times the wire that the fix adds to it. A
+# moved pin keeps its required time. The cost counts every nanosecond by
+# which a moved pin's estimated slack falls below 1 ns a thousand times over
+# its micrometres of half-perimeter, so wire decides only among choices of
+# equal timing.
+set wire_pf_per_um 0.0002
+set pin_pf 0.004
+set margin_ns 1.0
+proc drive_kohm {master} {
+    if {[regexp {_(\d+)$} $master -> strength]} {
+        return [expr {15.0 / $strength}]
+    }
+    return 15.0
+}
+
+# Gates, their pins and the nets that they share
+set gate_pins {}
+set gate_kind {}
+set gate_output {}
+set net_gates {}
+foreach gate $gates {
+    set name [lindex $gate 1]
+    set kind [lindex $gate 2]
+    dict set gate_kind $name $kind
+    set pins {}
+    foreach word [lrange $gate 3 end] {
+        lassign [split $word =] pin net
+        lappend pins $pin $net
+        dict lappend net_gates $net $name
+    }
+    dict set gate_pins $name $pins
+    dict set gate_output $name [dict get $pins [dict get $outputs $kind]]
+}
+
+# Fixed cells of each net, and the base's timing of existing nets and moved pins
+set net_fixed {}
+set net_arrival {}
+set net_drive {}
+set net_base_hpwl {}
+proc box_hpwl {points} {
+    if {[llength $points] < 4} {
+        return 0
+    }
+    set xs {}
+    set ys {}
+    foreach {x y} $points {
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+dict for {net names} $net_gates {
+    set box {}
+    if {![string match "new_*" $net]} {
+        set db_net [find_net $net]
+        foreach iterm [$db_net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend box $x $y
+            if {[$iterm isOutputSignal]} {
+                set driver_pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                set arrival [get_property $driver_pin arrival_max]
+                if {$arrival eq "" || ![string is double $arrival]} {
+                    error "no arrival time at the driver of $net"
+                }
+                dict set net_arrival $net $arrival
+                dict set net_drive $net [drive_kohm [[[$iterm getInst] getMaster] getName]]
+            }
+        }
+        if {![dict exists $net_arrival $net]} {
+            error "net $net has no driver in the base"
+        }
+        dict set net_base_hpwl $net [box_hpwl $box]
+    }
+    dict set net_fixed $net $box
+}
+set cut_required {}
+foreach cut $cuts {
+    lassign $cut unit target net
+    lassign [split $target /] cell pin
+    lassign [[dict get $cells $cell] getLocation] x y
+    dict set net_fixed $net [concat [dict get $net_fixed $net] [list $x $y]]
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $target]]
+    set arrival [get_property $sta_pin arrival_max]
+    set slack [get_property $sta_pin slack_max]
+    if {$arrival eq "" || $slack eq "" || ![string is double $slack]} {
+        error "no timing at the moved pin $target"
+    }
+    dict set cut_required $target [list $net [expr {$arrival + $slack}]]
+}
+
+# Estimated slack of every moved pin, and the wire, for one placement of the gates
+proc evaluate {location} {
+    global gates gate_pins gate_kind gate_output net_fixed net_gates net_arrival net_drive net_base_hpwl
+    global cut_required wire_pf_per_um pin_pf margin_ns outputs choice_master
+    set hpwl {}
+    set total 0
+    dict for {net names} $net_gates {
+        set points [dict get $net_fixed $net]
+        foreach name [lsort -unique $names] {
+            lappend points {*}[dict get $location $name]
+        }
+        dict set hpwl $net [box_hpwl $points]
+        incr total [dict get $hpwl $net]
+    }
+    set arrival {}
+    dict for {net value} $net_arrival {
+        set added [expr {max(0, [dict get $hpwl $net] - [dict get $net_base_hpwl $net])}]
+        dict set arrival $net [expr {$value + [dict get $net_drive $net] * $wire_pf_per_um * $added / 1000.0}]
+    }
+    foreach gate $gates {
+        set name [lindex $gate 1]
+        set out [dict get $gate_output $name]
+        set latest 0.0
+        foreach {pin net} [dict get $gate_pins $name] {
+            if {$net ne $out && [dict exists $arrival $net]} {
+                set latest [expr {max($latest, [dict get $arrival $net])}]
+            }
+        }
+        set loads [expr {[llength [lsort -unique [dict get $net_gates $out]]] - 1}]
+        set load [expr {$wire_pf_per_um * [dict get $hpwl $out] / 1000.0 + $pin_pf * ($loads + 1)}]
+        dict set arrival $out [expr {$latest + 0.25 + [drive_kohm [dict get $choice_master $name]] * $load}]
+    }
+    set penalty 0.0
+    set worst 1e9
+    dict for {target record} $cut_required {
+        lassign $record net required
+        set slack [expr {$required - [dict get $arrival $net]}]
+        set worst [expr {min($worst, $slack)}]
+        set penalty [expr {$penalty + max(0.0, $margin_ns - $slack)}]
+    }
+    return [list [expr {$penalty * 1e3 * 1000 + $total}] $worst $total]
+}
+proc option_for {kind master} {
+    foreach option [dict get $::stand_ins $kind] {
+        if {[lindex $option 0] eq $master} {
+            return [lindex $option 1]
+        }
+    }
+    return ""
+}
+set location {}
+set choice_master {}
+dict for {name record} $choice {
+    set inst [lindex $record 0]
+    dict set location $name [$inst getLocation]
+    dict set choice_master $name [[$inst getMaster] getName]
+}
+lassign [evaluate $location] cost worst wire
+puts [format "lane fix: first choice, worst estimated slack %+.3f ns, %.1f um of half-perimeter" $worst [expr {$wire / double($dbu)}]]
+set radius [expr {400 * $dbu}]
+for {set pass 1} {$pass <= 8} {incr pass} {
+    set improved 0
+    foreach gate $gates {
+        set name [lindex $gate 1]
+        set kind [dict get $gate_kind $name]
+        lassign [dict get $choice $name] current
+        lassign [$current getLocation] cx cy
+
+        # Move to a free spare nearby
+        foreach inst $free {
+            if {[dict exists $taken [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {abs($x - $cx) + abs($y - $cy) > $radius} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set map [option_for $kind $master]
+            if {$map eq ""} {
+                continue
+            }
+            set trial [dict replace $location $name [list $x $y]]
+            set saved [dict get $choice_master $name]
+            dict set choice_master $name $master
+            lassign [evaluate $trial] trial_cost
+            if {$trial_cost < $cost} {
+                dict unset taken [$current getName]
+                dict set taken [$inst getName] $name
+                dict set choice $name [list $inst $map 0]
+                set location $trial
+                set cost $trial_cost
+                set current $inst
+                lassign [$inst getLocation] cx cy
+                incr improved
+            } else {
+                dict set choice_master $name $saved
+            }
+        }
+
+        # Swap with a gate nearby whose spare can serve each
+        foreach other $gates {
+            set other_name [lindex $other 1]
+            if {$other_name eq $name} {
+                continue
+            }
+            lassign [dict get $choice $other_name] other_inst
+            lassign [$other_inst getLocation] x y
+            if {abs($x - $cx) + abs($y - $cy) > $radius} {
+                continue
+            }
+            set master [[$other_inst getMaster] getName]
+            set other_master [[$current getMaster] getName]
+            set map [option_for $kind $master]
+            set other_map [option_for [dict get $gate_kind $other_name] $other_master]
+            if {$map eq "" || $other_map eq ""} {
+                continue
+            }
+            set trial [dict replace $location $name [list $x $y] $other_name [$current getLocation]]
+            set saved [list [dict get $choice_master $name] [dict get $choice_master $other_name]]
+            dict set choice_master $name $master
+            dict set choice_master $other_name $other_master
+            lassign [evaluate $trial] trial_cost
+            if {$trial_cost < $cost} {
+                dict set taken [$other_inst getName] $name
+                dict set taken [$current getName] $other_name
+                dict set choice $other_name [list $current $other_map 0]
+                dict set choice $name [list $other_inst $map 0]
+                set location $trial
+                set cost $trial_cost
+                set current $other_inst
+                lassign [$other_inst getLocation] cx cy
+                incr improved
+            } else {
+                dict set choice_master $name [lindex $saved 0]
+                dict set choice_master $other_name [lindex $saved 1]
+            }
+        }
+    }
+    lassign [evaluate $location] cost worst wire
+    puts [format "lane fix: pass %d, %d changes, worst estimated slack %+.3f ns, %.1f um of half-perimeter" \
+        $pass $improved $worst [expr {$wire / double($dbu)}]]
+    if {$improved == 0} {
+        break
+    }
+}
+
+# Connect each gate's spare
 foreach gate $gates {
     set unit [lindex $gate 0]
     set name [lindex $gate 1]
@@ -217,38 +533,10 @@ foreach gate $gates {
         lassign [split $word =] pin net
         lappend pins $pin $net
     }
-    if {![dict exists $stand_ins $kind]} {
-        error "gate $name: no spare serves $kind"
-    }
-    lassign [anchor $pins $placed] ax ay
-    set best ""
-    foreach island [dict get $island_order $unit] {
-        foreach option [dict get $stand_ins $kind] {
-            lassign $option option_master map
-            foreach inst $free {
-                if {[dict exists $used [$inst getName]] || [dict get $island_of [$inst getName]] ne $island
-                    || [[$inst getMaster] getName] ne $option_master} {
-                    continue
-                }
-                lassign [$inst getLocation] x y
-                set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $inst
-                    set best_map $map
-                    set best_distance $distance
-                }
-            }
-            if {$best ne ""} {
-                break
-            }
-        }
-        if {$best ne ""} {
-            break
-        }
-    }
-    if {$best eq ""} {
+    if {![dict exists $choice $name]} {
         error "gate $name: no free spare left for $kind"
     }
+    lassign [dict get $choice $name] best best_map best_distance
     set spare_name [$best getName]
     if {[dict exists $used $spare_name]} {
         error "spare $spare_name used twice"
@@ -256,13 +544,10 @@ foreach gate $gates {
     dict set used $spare_name $name
     $best setDoNotTouch 0
 
-    # Take every input off its tie net and put it on the fix's net
+    # Take every mapped input off its tie net
     set output_pin [dict get $outputs $kind]
-    foreach {pin net} $pins {
-        if {$pin eq $output_pin} {
-            continue
-        }
-        foreach spare_pin [dict get $best_map $pin] {
+    foreach {pin spare_pins} $best_map {
+        foreach spare_pin $spare_pins {
             set iterm [$best findITerm $spare_pin]
             set tie [$iterm getNet]
             if {$tie ne "NULL"} {
@@ -270,6 +555,26 @@ foreach gate $gates {
                 $iterm disconnect
                 lappend changed_nets $tie
             }
+        }
+    }
+
+    # Tie the stand-in's HI pins to the island's high tie
+    if {[dict exists $best_map HI]} {
+        set island [dict get $island_of $spare_name]
+        if {![dict exists $high_ties $island]} {
+            set tie_cell [dict get $cells [format "spare_%s_19_tiehi" $island]]
+            set tie_net [odb::dbNet_create $block [format "spare_%s_19_tiehi_high" $island]]
+            $tie_cell setDoNotTouch 0
+            [$tie_cell findITerm L_HI] connect $tie_net
+            dict set high_ties $island $tie_net
+        }
+        set tie_net [dict get $high_ties $island]
+        foreach spare_pin [dict get $best_map HI] {
+            [$best findITerm $spare_pin] connect $tie_net
+        }
+        lappend changed_nets $tie_net
+        if {[llength [$tie_net getITerms]] > 9} {
+            error "high tie of island $island drives more than 8 inputs"
         }
     }
     set out_net [dict get $pins $output_pin]
