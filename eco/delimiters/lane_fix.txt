@@ -5,8 +5,8 @@ unit encoder
 # Keep the six-bit code of an invalid EOF's D10 in symbol 1
 gate enc_1 nand2 A=u_tx.u_output.out_fc_eof B=u_tx.u_output.out_data[8] Y=new_enc_1
 gate enc_2 inv A=new_enc_1 Y=new_enc_2
-gate enc_3 nand2 A=_05801_ B=new_enc_1 Y=new_enc_3
-gate enc_4 inv A=new_enc_3 Y=new_enc_4
+gate enc_4 nor2 A=_05800_ B=new_enc_2 Y=new_enc_4
+gate enc_3 inv A=new_enc_4 Y=new_enc_3
 cut _18959_/B1 new_enc_2
 cut _19363_/B1 new_enc_2
 cut _19368_/B1 new_enc_2
@@ -64,7 +64,7 @@ unit fifo_in_sof
 #
 # The late SOF term of byte 2 in 8'h54 to 8'h57 (_10104_) passes one spare.
 gate in_sof_1 nand2 A=net2705 B=_09516_ Y=new_in_sof_1
-gate in_sof_2 nand2 A=net2705 B=net2735 Y=new_in_sof_2
+gate in_sof_2 nand2 A=net2704 B=net2735 Y=new_in_sof_2
 gate in_sof_3 and2 A=_10112_ B=new_in_sof_2 X=new_in_sof_3
 gate in_sof_4 nand2 A=net2733 B=net2735 Y=new_in_sof_4
 gate in_sof_5 nor2 A=new_in_sof_4 B=_10103_ Y=new_in_sof_5
@@ -97,7 +97,8 @@ gate rx_sof_1 nor2 A=u_rx.u_decoder.dword_data[16] B=u_rx.u_decoder.dword_data[2
 gate rx_sof_2 inv A=u_rx.u_decoder.dword_data[21] Y=new_rx_sof_2
 gate rx_sof_3 nand2 A=u_rx.u_decoder.dword_data[16] B=new_rx_sof_2 Y=new_rx_sof_3
 gate rx_sof_4 mux2 A0=new_rx_sof_1 A1=new_rx_sof_3 S=u_rx.u_decoder.dword_data[22] X=new_rx_sof_4
-gate rx_sof_5 nor2 A=u_rx.u_decoder.dword_data[23] B=new_rx_sof_4 Y=new_rx_sof_5
+gate rx_b7 buf4 A=u_rx.u_decoder.dword_data[23] X=new_rx_b7
+gate rx_sof_5 nor2 A=new_rx_b7 B=new_rx_sof_4 Y=new_rx_sof_5
 cut _17608_/A2 new_rx_sof_5
 gate rx_sof_6 nor2 A=_04467_ B=_04509_ Y=new_rx_sof_6
 gate rx_sof_7 nand2 A=_04454_ B=_04466_ Y=new_rx_sof_7
@@ -115,7 +116,7 @@ gate rx_eof_5 nor2 A=new_rx_eof_4 B=new_rx_eof_3 Y=new_rx_eof_5
 gate rx_eof_6 nor2 A=_04450_ B=_04519_ Y=new_rx_eof_6
 gate rx_eof_7 inv A=new_rx_eof_6 Y=new_rx_eof_7
 gate rx_eof_8 nand2 A=new_rx_eof_7 B=u_rx.u_decoder.dword_data[22] Y=new_rx_eof_8
-gate rx_eof_9 o21ai A1=new_rx_eof_7 A2=new_rx_eof_5 B1=u_rx.u_decoder.dword_data[23] Y=new_rx_eof_9
+gate rx_eof_9 o21ai A1=new_rx_eof_7 A2=new_rx_eof_5 B1=new_rx_b7 Y=new_rx_eof_9
 gate rx_eof_10 mux2 A0=new_rx_eof_9 A1=new_rx_eof_8 S=u_rx.u_decoder.dword_data[21] X=new_rx_eof_10
 gate rx_eof_11 inv A=new_rx_eof_10 Y=new_rx_eof_11
 gate rx_eof_12 nand2 A=_04465_ B=u_rx.u_decoder.dword_data[20] Y=new_rx_eof_12

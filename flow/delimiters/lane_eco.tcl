@@ -61,6 +61,41 @@ set outputs {nand2 Y nor2 Y inv Y and2 X a21o X a21oi Y o21ai Y mux2 X xor2 X bu
 set master_outputs {sg13g2_nand2_1 Y sg13g2_o21ai_1 Y sg13g2_nor2_1 Y sg13g2_a21oi_1 Y sg13g2_inv_1 Y
     sg13g2_a21o_1 X sg13g2_mux2_1 X sg13g2_xor2_1 X sg13g2_buf_4 X}
 
+# Loads of each existing net on the base and from the fix's own inputs
+#
+# A stand-in that joins two inputs puts one more load on its net, which the
+# kit's fanout limit of 8 may not allow.
+proc base_loads {net_name} {
+    set loads 0
+    foreach iterm [[find_net $net_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc option_fits {gate map} {
+    global gates
+    foreach word [lrange $gate 3 end] {
+        lassign [split $word =] pin net
+        if {![dict exists $map $pin] || [llength [dict get $map $pin]] < 2 || [string match "new_*" $net]} {
+            continue
+        }
+        set fix_loads 0
+        foreach other $gates {
+            foreach other_word [lrange $other 3 end] {
+                if {[lindex [split $other_word =] 1] eq $net} {
+                    incr fix_loads
+                }
+            }
+        }
+        if {[base_loads $net] + $fix_loads + [llength [dict get $map $pin]] - 1 > 8} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Find the free spare cells
 #
 # A spare is free while its output drives no net and every input sits on a
@@ -224,13 +259,75 @@ foreach unit $units {
     puts [format "lane fix: unit %s at (%.1f, %.1f) um" $unit [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]]
 }
 
-# Choose the spares, the closest unit and island first
+# Place the gates that drive moved pins first, the tightest pin first
+#
+# Such a gate sits between a decoder's late nets and the register behind the
+# moved pin, so it takes the free spare nearest to the cells that it
+# connects before the rest of its unit, and keeps that spare.
+set choice {}
+set taken {}
+set finals {}
+foreach cut $cuts {
+    lassign $cut unit target net
+    set slack [get_property [get_pins [string map {[ \\[ ] \\]} $target]] slack_max]
+    if {$slack eq "" || ![string is double $slack]} {
+        error "no slack at the moved pin $target"
+    }
+    foreach gate $gates {
+        foreach word [lrange $gate 3 end] {
+            if {$word eq "[dict get $outputs [lindex $gate 2]]=$net"} {
+                set name [lindex $gate 1]
+                if {![dict exists $finals $name] || $slack < [dict get $finals $name]} {
+                    dict set finals $name $slack
+                }
+            }
+        }
+    }
+}
+foreach pair [lsort -real -index 1 [lmap {name slack} $finals {list $name $slack}]] {
+    set name [lindex $pair 0]
+    set gate [lsearch -inline -index 1 $gates $name]
+    set kind [lindex $gate 2]
+    set pins {}
+    foreach word [lrange $gate 3 end] {
+        lassign [split $word =] pin net
+        lappend pins $pin $net
+    }
+    lassign [anchor $pins $placed] ax ay
+    set best ""
+    foreach option [dict get $stand_ins $kind] {
+        lassign $option option_master map
+        if {![option_fits $gate $map]} {
+            continue
+        }
+        foreach inst $free {
+            if {[dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ne $option_master} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set gap [expr {abs($x - $ax) + abs($y - $ay)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $inst
+                set best_map $map
+                set best_gap $gap
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "gate $name: no free spare left for $kind"
+    }
+    dict set taken [$best getName] $name
+    dict set choice $name [list $best $best_map $best_gap]
+    lassign [$best getLocation] x y
+    dict set placed [dict get $pins [dict get $outputs $kind]] [list $x $y]
+    puts [format "lane fix: %s drives a moved pin with %+.3f ns on the base, first on %s" $name [lindex $pair 1] [$best getName]]
+}
+
+# Choose the spares for the other gates, the closest unit and island first
 #
 # Taking the pairs of unit and island in order of distance gives each unit
 # the islands nearest to it that no nearer unit has filled, and keeps a
 # unit's chains together.
-set choice {}
-set taken {}
 foreach pair [lsort -integer -index 2 $pairs] {
     lassign $pair unit island distance
     foreach gate $gates {
@@ -254,6 +351,9 @@ foreach pair [lsort -integer -index 2 $pairs] {
         set best ""
         foreach option [dict get $stand_ins $kind] {
             lassign $option option_master map
+            if {![option_fits $gate $map]} {
+                continue
+            }
             foreach inst $free {
                 if {[dict exists $taken [$inst getName]] || [dict get $island_of [$inst getName]] ne $island
                     || [[$inst getMaster] getName] ne $option_master} {
@@ -440,6 +540,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set improved 0
     foreach gate $gates {
         set name [lindex $gate 1]
+        if {[dict exists $finals $name]} {
+            continue
+        }
         set kind [dict get $gate_kind $name]
         lassign [dict get $choice $name] current
         lassign [$current getLocation] cx cy
@@ -455,7 +558,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             }
             set master [[$inst getMaster] getName]
             set map [option_for $kind $master]
-            if {$map eq ""} {
+            if {$map eq "" || ![option_fits $gate $map]} {
                 continue
             }
             set trial [dict replace $location $name [list $x $y]]
@@ -479,7 +582,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         # Swap with a gate nearby whose spare can serve each
         foreach other $gates {
             set other_name [lindex $other 1]
-            if {$other_name eq $name} {
+            if {$other_name eq $name || [dict exists $finals $other_name]} {
                 continue
             }
             lassign [dict get $choice $other_name] other_inst
@@ -491,7 +594,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             set other_master [[$current getMaster] getName]
             set map [option_for $kind $master]
             set other_map [option_for [dict get $gate_kind $other_name] $other_master]
-            if {$map eq "" || $other_map eq ""} {
+            if {$map eq "" || $other_map eq "" || ![option_fits $gate $map] || ![option_fits $other $other_map]} {
                 continue
             }
             set trial [dict replace $location $name [list $x $y] $other_name [$current getLocation]]
@@ -567,6 +670,7 @@ foreach gate $gates {
             $tie_cell setDoNotTouch 0
             [$tie_cell findITerm L_HI] connect $tie_net
             dict set high_ties $island $tie_net
+            dict set used [$tie_cell getName] "high tie"
         }
         set tie_net [dict get $high_ties $island]
         foreach spare_pin [dict get $best_map HI] {
@@ -609,6 +713,21 @@ dict for {name record} $assigned {
         [[$inst getMaster] getName] [expr {$distance / double($dbu)}]]
 }
 
+# Keep every net that the fix touches within the kit's fanout limit of 8
+proc check_fanout {nets} {
+    foreach net [lsort -unique $nets] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            error "net [$net getName] drives $loads inputs after the fix, more than 8"
+        }
+    }
+}
+
 # Move the cut pins onto their new nets
 foreach cut $cuts {
     lassign $cut unit target net
@@ -628,6 +747,9 @@ foreach cut $cuts {
     puts [format "lane fix: %s cut %s from %s to %s" $unit $target [$old getName] $net]
 }
 
+check_fanout $changed_nets
+puts "lane fix: every changed net drives 8 inputs or fewer"
+
 # List the spares taken into use, for the spare check
 set handle [open $::env(USED) w]
 foreach spare [lsort [dict keys $used]] {
@@ -645,10 +767,10 @@ foreach net $changed_nets {
     }
 }
 puts [format "lane fix: %d nets routed again" [llength $changed_nets]]
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal2-Metal4
 global_route -start_incremental
 global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc [file rootname $::env(OUTPUT)]_drc.rpt
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc [file rootname $::env(OUTPUT)]_drc.rpt
 set report [open [file rootname $::env(OUTPUT)]_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
