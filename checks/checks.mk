@@ -472,12 +472,20 @@ store64-checks: store64-source store64-final store64-lane-synth store64-jammer-s
 	@$(MAKE) --no-print-directory checks $(STORE64_CHECK_VARS)
 
 # Spare cells of release 2.1 on each routed level
+#
+# A fixed level names the spares that its fix took into use, from the list
+# that the fix's stage wrote, and the revision code that it set.
+CHECK_LANE_USED ?=
+CHECK_JAMMER_USED ?=
+CHECK_REVISION_METAL ?= 0
+
 check-spares-lane:
-	$(call run_check,LEVEL=lane DEF=$(CHECK_LANE_DEF) THREADS=$(THREADS) $(ROUTER) checks/spares.tcl,spares)
+	$(call run_check,LEVEL=lane DEF=$(CHECK_LANE_DEF) USED=$(CHECK_LANE_USED) THREADS=$(THREADS) \
+	    $(ROUTER) checks/spares.tcl,spares)
 
 check-spares-jammer:
-	$(call run_check,LEVEL=jammer DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" THREADS=$(THREADS) \
-	    $(ROUTER) checks/spares.tcl,spares)
+	$(call run_check,LEVEL=jammer DEF=$(CHECK_JAMMER_DEF) MACRO_LEFS="$(CHECK_JAMMER_LEFS)" USED=$(CHECK_JAMMER_USED) \
+	    REVISION_METAL=$(CHECK_REVISION_METAL) THREADS=$(THREADS) $(ROUTER) checks/spares.tcl,spares)
 
 # The same checks on release 2.1, with the spare cell check at both levels
 #
@@ -505,6 +513,54 @@ SPARES_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(SPARES)/checks SRAM=$(SPARES_SRA
 spares-checks: spares-source spares-final spares-lane-synth spares-jammer-synth
 	@echo "checks: release 2.1, in $(SPARES)/checks"
 	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_VARS)
+
+# The same checks on release 2.2, on the fixed levels
+#
+# Release 2.2 has no placement of its own, so the utilization and placed
+# floorplan inputs are those of 2.1, and the floorplan check compares the
+# fixed levels' pins with the routed 2.1 levels.
+DELIMITERS_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(DELIMITERS)/checks SRAM=$(SPARES_SRAM) \
+    CHECK_LANE_DEF=$(DELIMITERS_FINAL).def CHECK_LANE_NETLIST=$(DELIMITERS_FINAL).v \
+    CHECK_JAMMER_DEF=$(DELIMITERS_JAMMER_FINAL).def CHECK_JAMMER_NETLIST=$(DELIMITERS_JAMMER_FINAL).v \
+    CHECK_LANE_SPEF_SLOW=$(DELIMITERS_FINAL)_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(DELIMITERS_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(DELIMITERS_JAMMER_FINAL)_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(DELIMITERS_JAMMER_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_delimiters/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_delimiters/report.json \
+    CHECK_LANE_VIEWS=$(DELIMITERS_VIEWS) CHECK_JAMMER_LEFS="$(DELIMITERS_JAMMER_MACRO_LEFS)" \
+    CHECK_JAMMER_LIBS="$(DELIMITERS_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(SPARES_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(DELIMITERS_SOURCE))" LATENCY=$(DELIMITERS)/bench-latency LATENCY_BENCH_DIR=$(DELIMITERS_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(DELIMITERS_SOURCE))" LATENCY_SYNTH="$(DELIMITERS_NETLIST) $(DELIMITERS_JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(DELIMITERS_FINAL).v $(DELIMITERS_JAMMER_FINAL).v" \
+    CHECK_JAMMER_FLOORPLAN="flow/spares/jammer_floorplan.tcl flow/store64/jammer_floorplan.tcl" \
+    CHECK_PLACED_LANE_DEF=$(DELIMITERS_FINAL).def CHECK_PLACED_JAMMER_DEF=$(DELIMITERS_JAMMER_FINAL).def \
+    CHECK_RELEASED_LANE_DEF=$(SPARES_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(SPARES_JAMMER_FINAL).def \
+    CHECK_LANE_USED=$(DELIMITERS_LAYOUT)/spares_used.txt CHECK_JAMMER_USED=$(DELIMITERS_JAMMER_LAYOUT)/spares_used.txt \
+    CHECK_REVISION_METAL=1 \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released check-spares-lane check-spares-jammer check-spares-used-case \
+        delimiters-bench-on-2.1 delimiters-masks delimiters-jammer-masks check-mask-diff-case delimiters-wires \
+        delimiters-changed-paths"
+
+delimiters-checks: delimiters-source delimiters-final delimiters-lane-synth delimiters-jammer-synth
+	@echo "checks: release 2.2, in $(DELIMITERS)/checks"
+	@$(MAKE) --no-print-directory checks $(DELIMITERS_CHECK_VARS)
+
+# The spare cell check on the fixed 2.2 lane with one spare in use left off
+# the fix's list, where it must fail
+check-spares-used-case: delimiters-lane-final
+	@mkdir -p $(CASES)
+	@head -n -1 $(DELIMITERS_LAYOUT)/spares_used.txt > $(CASES)/spares_used_short.txt
+	@left=$$(tail -1 $(DELIMITERS_LAYOUT)/spares_used.txt); \
+	echo "cases: spare cell check on the fixed lane with $$left left off the list"; \
+	if LEVEL=lane DEF=$(DELIMITERS_FINAL).def USED=$(CASES)/spares_used_short.txt THREADS=$(THREADS) $(ROUTER) checks/spares.tcl \
+	    > $(CASES)/spares_used_short.log 2>&1; then \
+	    echo "cases: FAIL the spare cell check passed a spare in use that the list leaves out"; exit 1; \
+	elif grep -qE "^spares: FAIL $$left(/[A-Z0-9_]+)? (drives|is on)" $(CASES)/spares_used_short.log; then \
+	    grep -E "^spares: FAIL" $(CASES)/spares_used_short.log | head -3 | sed 's/^/    /'; \
+	    echo "cases: PASS, the spare cell check failed on the spare left off the list"; \
+	else \
+	    tail -5 $(CASES)/spares_used_short.log; echo "cases: FAIL the spare cell check failed without naming $$left"; exit 1; \
+	fi
 
 # The spare cell check on the routed 2.1 lane with one spare input left
 # floating and with one island cell taken out, and on the routed 2.1 top with
@@ -538,9 +594,9 @@ check-spares-case: spares-lane-final spares-jammer-final
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
-# which the net reaches it, on the GDS of both levels of the five releases,
+# which the net reaches it, on the GDS of both levels of the six releases,
 # all runs side by side. It takes about half an hour at the top, so neither
-# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the ten, for
+# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the twelve, for
 # example ANTENNA_STRICT_NAMES="lane_store64 jammer_store64" for release 2.0; a
 # name that is not among them stops the target.
 ANTENNA_STRICT := $(BUILD)/checks/antenna
@@ -548,12 +604,13 @@ ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jamm
     lane_crc:$(ECO_LANE)/final.gds:lane jammer_crc:$(ECO_JAMMER)/final.gds:jammer \
     lane_power:$(POWER_LANE)/final.gds:lane jammer_power:$(POWER_JAMMER)/final.gds:jammer \
     lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer \
-    lane_spares:$(SPARES_FINAL).gds:lane jammer_spares:$(SPARES_JAMMER_FINAL).gds:jammer
+    lane_spares:$(SPARES_FINAL).gds:lane jammer_spares:$(SPARES_JAMMER_FINAL).gds:jammer \
+    lane_delimiters:$(DELIMITERS_FINAL).gds:lane jammer_delimiters:$(DELIMITERS_JAMMER_FINAL).gds:jammer
 ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64 lane_spares \
-    jammer_spares
+    jammer_spares lane_delimiters jammer_delimiters
 ANTENNA_STRICT_KNOWN = $(foreach entry,$(ANTENNA_STRICT_ALL),$(firstword $(subst :, ,$(entry))))
 ANTENNA_STRICT_GDS = $(foreach entry,$(ANTENNA_STRICT_ALL),$(if $(filter $(firstword $(subst :, ,$(entry))),$(ANTENNA_STRICT_NAMES)),$(entry)))
-ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,power-final))))))
+ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,$(if $(filter %_delimiters,$(name)),delimiters-final,power-final)))))))
 
 antenna-strict: $(ANTENNA_STRICT_FINALS)
 	@mkdir -p $(ANTENNA_STRICT)
@@ -587,5 +644,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: check-spares-lane check-spares-jammer check-spares-case spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

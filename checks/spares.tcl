@@ -98,6 +98,24 @@ proc loads_of {net except} {
     return $loads
 }
 
+# Spares that a metal fix took into use, as its own stage listed them
+set used_spares {}
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    if {![file readable $::env(USED)]} {
+        puts "spares: FAIL cannot read the list of spares in use $::env(USED)"
+        exit 1
+    }
+    set handle [open $::env(USED)]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] ne ""} {
+            dict set used_spares [string trim $line] 1
+        }
+    }
+    close $handle
+    puts "spares: [dict size $used_spares] spares in use by a fix, from $::env(USED)"
+}
+set revision_metal [expr {[info exists ::env(REVISION_METAL)] ? $::env(REVISION_METAL) : 0}]
+
 # Find the spare cells by name
 set found {}
 set revision_highs {}
@@ -232,12 +250,33 @@ foreach island [lsort -dictionary [dict keys $found]] {
     }
 
     # Check every input on a tie of its own island and every other output open
+    #
+    # A spare that a fix took into use must drive a load and have no input
+    # floating instead.
     set tied 0
+    set in_use 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         set name [plain_name $inst]
         if {[placement $inst] ne "FIXED"} {
             fail "$name is [placement $inst], not FIXED"
+        }
+        if {[dict exists $used_spares $name]} {
+            dict set used_spares $name found
+            incr in_use
+            set loads {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net eq "NULL"} {
+                    fail "$name/[[$iterm getMTerm] getName] floats"
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    lappend loads {*}[loads_of $net $iterm]
+                }
+            }
+            if {![llength $loads]} {
+                fail "$name is listed as in use but drives nothing"
+            }
+            continue
         }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
@@ -270,8 +309,8 @@ foreach island [lsort -dictionary [dict keys $found]] {
         }
     }
     if {$failures == $faults} {
-        ok [format "island %s: %d cells, %d inputs tied, outputs open, fixed, middle %.2f, %.2f um" \
-            $island [llength $cells] $tied {*}[dict get $middles $island]]
+        ok [format "island %s: %d cells, %d in use by a fix, %d inputs tied, other outputs open, fixed, middle %.2f, %.2f um" \
+            $island [llength $cells] $in_use $tied {*}[dict get $middles $island]]
     }
 }
 if {$flops} {
@@ -349,11 +388,20 @@ if {$revision_bits} {
             fail "$name is [placement $low], not FIXED"
         }
 
-        # Follow the bit into the read register
+        # Follow the bit into the read register, from the high tie where METAL sets it
         set output [$low findITerm L_LO]
+        if {($revision_metal >> $bit) & 1} {
+            if {[$output getNet] ne "NULL" && [llength [loads_of [$output getNet] $output]]} {
+                fail "$name still drives bit $bit, which METAL sets"
+            }
+            if {![dict exists $revision_highs $bit]} {
+                continue
+            }
+            set output [[dict get $revision_highs $bit] findITerm L_HI]
+        }
         set net [$output getNet]
         if {$net eq "NULL" || ![llength [loads_of $net $output]]} {
-            fail "$name drives nothing"
+            fail "[plain_name [$output getInst]] drives nothing"
             continue
         }
         set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] && $iterm ne $output ? [plain_name [$iterm getInst]] : [continue]}}]
@@ -380,19 +428,32 @@ if {$revision_bits} {
                 [um [$high_box xMin]] [um [$high_box yMin]] $name [um [$low_box xMin]] [um [$low_box yMin]]]
         }
         set high_output [$high findITerm L_HI]
-        if {[$high_output getNet] ne "NULL" && [llength [loads_of [$high_output getNet] $high_output]]} {
+        if {!(($revision_metal >> $bit) & 1) && [$high_output getNet] ne "NULL"
+            && [llength [loads_of [$high_output getNet] $high_output]]} {
             fail "[plain_name $high] drives [join [lrange [loads_of [$high_output getNet] $high_output] 0 3] {, }]"
         }
         if {[placement $high] ne "FIXED"} {
             fail "[plain_name $high] is [placement $high], not FIXED"
         }
         if {$failures == $faults} {
-            ok [format "revision bit %d: %s into %s, beside %s with its output open, at %.2f, %.2f um" $bit $name \
-                [join $reached {, }] [plain_name $high] [um [$low_box xMin]] [um [$low_box yMin]]]
+            set driver [plain_name [$output getInst]]
+            set other [expr {$driver eq $name ? [plain_name $high] : $name}]
+            ok [format "revision bit %d: %s into %s, beside %s with its output open, at %.2f, %.2f um" $bit $driver \
+                [join $reached {, }] $other [um [$low_box xMin]] [um [$low_box yMin]]]
         }
     }
 } elseif {[dict size $revision_highs]} {
     fail "the $level holds [dict size $revision_highs] revision ties"
+}
+
+# Check that every spare listed as in use exists
+dict for {name state} $used_spares {
+    if {$state ne "found"} {
+        if {[string match spare_rev_* $name] && $revision_bits} {
+            continue
+        }
+        fail "$name is listed as in use but is no spare of an island"
+    }
 }
 
 # Measure each register's distance to the nearest island's middle
