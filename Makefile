@@ -156,6 +156,12 @@ lane-spares-function: spares-source
 jammer-spares-function: spares-source
 	$(SIGNOFF) signoff/jammer_spares.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-spares-function
 
+lane-delimiters-function: delimiters-source
+	$(SIGNOFF) signoff/lane_delimiters.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-delimiters-function
+
+jammer-delimiters-function: delimiters-source
+	$(SIGNOFF) signoff/jammer_delimiters.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-delimiters-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
@@ -176,10 +182,12 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_HEAVY ?= 2
 SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks \
-    2.0:lane_store64,jammer_store64,store64-checks 2.1:lane_spares,jammer_spares,spares-checks
+    2.0:lane_store64,jammer_store64,store64-checks 2.1:lane_spares,jammer_spares,spares-checks \
+    2.2:lane_delimiters,jammer_delimiters,delimiters-checks
 
 signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth store64-final store64-lane-synth \
-    store64-jammer-synth spares-final spares-lane-synth spares-jammer-synth
+    store64-jammer-synth spares-final spares-lane-synth spares-jammer-synth delimiters-final delimiters-lane-synth \
+    delimiters-jammer-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.failed
 	@for release in $(SIGNOFF_RELEASES); do \
@@ -255,13 +263,14 @@ store64-bench-latency-rtl: store64-source
 # Continuous integration
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
-# eight function runs of sign-off (lock, design, bench, mutants and coverage)
-# go side by side, one for each level of releases 1.0, 2.0 and 2.1 and one
-# for the lane of releases 1.1 and 1.2.
-FUNCTION_RUNS := lane-function jammer-function lane-crc-function lane-power-function lane-store64-function \
-    jammer-store64-function lane-spares-function jammer-spares-function
+# function runs of sign-off (lock, design, bench, mutants and coverage) go
+# side by side, one for each level of releases 1.0 and 2.2. Releases 1.1 to
+# 2.1, whose patches are locked, keep their bench runs in CI, and make signoff
+# runs their function checks whole; with all ten function runs CI would take
+# more than its 20 minutes.
+FUNCTION_RUNS := lane-function jammer-function lane-delimiters-function jammer-delimiters-function
 
-functions: eco-source power-source store64-source spares-source
+functions: eco-source power-source store64-source spares-source delimiters-source
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.function-failed
 	@for run in $(FUNCTION_RUNS); do \
@@ -276,7 +285,8 @@ functions: eco-source power-source store64-source spares-source
 	if [ -n "$$failed" ]; then echo "functions: failed: $$failed, logs in $(BUILD)/ci"; exit 1; fi
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
-    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl spares-bench-sim
+    floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl spares-bench-sim \
+    delimiters-bench-sim
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -296,7 +306,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source power-source store64-source spares-source
+designs: eco-source power-source store64-source spares-source delimiters-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -310,5 +320,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions lane-delimiters-function jammer-delimiters-function lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

@@ -22,10 +22,10 @@ handoff_kit_gds = $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)
 # Release 1.0 is built in $(BUILD), release 1.1, the lane's CRC hold ECO,
 # in $(BUILD)/eco, and release 1.2, the lane's delay ring, in $(BUILD)/power.
 # Release 2.0, the 64 KiB store, is built in $(BUILD)/store64 with its own
-# banks, and release 2.1, with spare cells, in $(BUILD)/spares with the same
-# banks. Each writes its views to a folder of its own, with the manifest
+# banks, release 2.1, with spare cells, in $(BUILD)/spares with the same
+# banks, and release 2.2, its metal fix, in $(BUILD)/delimiters. Each writes its views to a folder of its own, with the manifest
 # naming its own sign-off runs.
-HANDOFF_RELEASES := base eco power store64 spares
+HANDOFF_RELEASES := base eco power store64 spares delimiters
 HANDOFF_base := $(HANDOFF)
 HANDOFF_WORK_base := $(HANDOFF_WORK)
 HANDOFF_BUILD_base := $(BUILD)
@@ -56,6 +56,12 @@ HANDOFF_BUILD_spares := $(BUILD)/spares
 HANDOFF_LANE_LEF_spares := $(SPARES_LANE_LEF)
 HANDOFF_RUNS_spares := lane:lane_spares:$(BUILD)/spares/lane jammer:jammer_spares:$(BUILD)/spares/jammer
 HANDOFF_SRAM_spares := $(SPARES_SRAM)
+HANDOFF_delimiters := $(BUILD)/delimiters/handoff
+HANDOFF_WORK_delimiters := $(BUILD)/delimiters/handoff-work
+HANDOFF_BUILD_delimiters := $(BUILD)/delimiters
+HANDOFF_LANE_LEF_delimiters := $(DELIMITERS_LANE_LEF)
+HANDOFF_RUNS_delimiters := lane:lane_delimiters:$(BUILD)/delimiters/lane jammer:jammer_delimiters:$(BUILD)/delimiters/jammer
+HANDOFF_SRAM_delimiters := $(SPARES_SRAM)
 
 # Macros that each level is timed with; the top takes the lane's hand-off view
 # $(1) level, $(2) release
@@ -241,7 +247,7 @@ HANDOFF_FILES_$(1) += $(HANDOFF_$(1))/partition_slack.txt
 endef
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release))))
 
-# Release 1.0, then releases 1.1, 1.2, 2.0 and 2.1
+# Release 1.0, then releases 1.1, 1.2, 2.0, 2.1 and 2.2
 handoff-base: $(HANDOFF_FILES_base) $(HANDOFF_CHECKED_base)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_base) $(HANDOFF_RUNS_base)
 	@echo "handoff: PASS, views and checks of release 1.0 in $(HANDOFF_base)"
@@ -262,6 +268,10 @@ spares-handoff: $(HANDOFF_FILES_spares) $(HANDOFF_CHECKED_spares)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_spares) $(HANDOFF_RUNS_spares)
 	@echo "handoff: PASS, views and checks of release 2.1 in $(HANDOFF_spares)"
 
+delimiters-handoff: $(HANDOFF_FILES_delimiters) $(HANDOFF_CHECKED_delimiters)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_delimiters) $(HANDOFF_RUNS_delimiters)
+	@echo "handoff: PASS, views and checks of release 2.2 in $(HANDOFF_delimiters)"
+
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-base || status=1; \
@@ -269,6 +279,7 @@ handoff:
 	$(MAKE) --no-print-directory power-handoff || status=1; \
 	$(MAKE) --no-print-directory store64-handoff || status=1; \
 	$(MAKE) --no-print-directory spares-handoff || status=1; \
+	$(MAKE) --no-print-directory delimiters-handoff || status=1; \
 	exit $$status
 
 # Each hand-off check on a bad input, which it must fail
@@ -298,4 +309,4 @@ handoff-cases: handoff-base
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff delimiters-handoff handoff-cases

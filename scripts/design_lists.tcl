@@ -139,3 +139,13 @@ if {[file isdirectory $spares_source]} {
     puts "design lists: FAIL no patched copy in $spares_source, run make spares-source first"
     exit 1
 }
+
+# Describe release 2.2's patched copy of the sources, whose fc run adds the delimiter case
+set delimiters_source build/delimiters/src
+if {[file isdirectory $delimiters_source]} {
+    set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+    write_release $delimiters_source designs/jammer_delimiters.json designs/lane_delimiters.json
+} else {
+    puts "design lists: FAIL no patched copy in $delimiters_source, run make delimiters-source first"
+    exit 1
+}
