@@ -1190,3 +1190,186 @@ required a new layout.
      - Each is listed as a weakness of release 2.1.
      - ``make spares-room`` on the routed top (at least 4.8 free tracks per
        gcell on every fix layer beside every island after the ECO).
+
+Review of the 2.2 metal fix
+===========================
+
+Release 2.2 corrects the lane's Fibre Channel delimiters as a metal-only fix
+of the routed 2.1 databases (*Link jammer specification*, section
+"Release 2.2"). The plan was reviewed against the requirements, the
+specification, the patches in ``eco/delimiters/``, the fix file and its
+stage, and the first fixed lane (``runs/delimiters-eco-1.rst``, run C at
+commit 7f08937). The review read the RTL and the bench, worked each case
+below through them with bytes and cycles, timed the changed paths from the
+stage's reports, measured the new wires and their antenna ratios on the
+fixed lane, and compared its views with those of 2.1. Its first finding
+required the lane's fix to be laid again, which run F did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 13 37 7 21 18
+
+   * - No.
+     - Case
+     - Finding
+     - Severity
+     - Resolution or requirement
+     - Cover
+   * - D1
+     - Layers of the fixed lane
+     - The stage routed the fix on Metal2 to Metal5, and 77 nets took
+       Metal5 (10,569 um), where the lane routes signals on Metal1 to Metal4
+       alone. The lane's abstract drops Metal5 obstructions, so the top
+       cannot see such wires, and the top's DRC treats each lane as a box.
+     - critical
+     - The stage routes on Metal2 to Metal4 with Metal1 for pins. The lane
+       changes Metal1 to Metal4 and Via1 to Via3.
+     - Sign-off's routing check (top layer) on ``lane_delimiters``, ``make
+       delimiters-masks``
+   * - D2
+     - The plan against the build
+     - Gate counts, the FIFO input word's table row and the timing figures
+       of the documents lagged behind the fix.
+     - minor
+     - The specification and the releases document give the laid fix (run
+       F): 74 gates and 7 high ties.
+     - ``runs/delimiters-eco-1.rst``
+   * - D3
+     - Slack of every changed path, at both corners
+     - Every changed path met setup and hold, the tightest being the FIFO
+       decoders, whose data come late from the delay ring and the FIFO
+       entries. The hold rule of the metal-fix base holds.
+     - none
+     - None.
+     - ``make delimiters-changed-paths``, sign-off slack
+   * - D4
+     - Stand-in cells with joined inputs
+     - Three nets drove 9 inputs against the kit's limit of 8, since a
+       stand-in with two inputs joined loads its net twice.
+     - major
+     - The stage refuses a stand-in that would put a net over 8 inputs and
+       stops when any changed net drives more. The three nets are relieved
+       by an island's buf_4, an equal buffered copy and an inverted form of
+       the encoder's gate.
+     - Sign-off's fanout check, the stage's own stop
+   * - D5
+     - The spare check with spares in use
+     - The list of spares in use lacked the islands' high ties that the
+       stand-ins use, and the check tests a listed cell only for a load and
+       for floating inputs, not for the value of each tie.
+     - major
+     - The stage lists the high ties. A wrong tie on a listed cell is left
+       to equivalence.
+     - ``check-spares-lane`` with the list, ``make check-spares-used-case``
+   * - D6
+     - The longest new wire and its antenna ratio
+     - With Metal5 gone, the longest new net, ``new_in_sof_1`` (521 um),
+       reaches a cumulative ratio of 41.4 of 200 on Metal3. No net is over a
+       ratio in the router's check.
+     - none
+     - None.
+     - ``make delimiters-wires``, sign-off antenna
+   * - D7
+     - Each delimiter of FC-FS and each wrong code of the old table, in FC,
+       SAS and SATA mode
+     - All eight SOFs, the four valid and two invalid EOFs match the
+       standard's table in all three decoders. Class 4 delimiters, D22.0 and
+       the old EOFni form pass as ordinary primitives, and in SAS and SATA
+       mode every FC ordered set does. Protocol code 3, which acts as FC, is
+       not sent.
+     - minor
+     - None.
+     - The ``delimiters`` case inside the ``fc`` run, equivalence
+   * - D8
+     - An EOFni frame passed and one changed, with the disparity after it
+     - Symbol 1 leaves as D10.4 or D10.5 from the disparity before the EOF,
+       and the line is negative after it. The specification mixed "after
+       the K28.5" with "before the EOF".
+     - minor
+     - The specification states the rule once, from the disparity before
+       the EOF.
+     - The ``delimiters`` case
+   * - D9
+     - A shorter store body in a frame closed by EOFdt, EOFni or EOFdti
+     - A store body that ends a frame early is closed with EOFn, as in
+       every release, so a class 1 teardown (EOFdt) or an invalid frame
+       leaves as a valid frame.
+     - major
+     - Kept, since a substituted frame is the store's frame. Listed as a
+       weakness. No bench case sends it.
+     - None, listed
+   * - D10
+     - A fill word inserted or deleted next to each new delimiter
+     - The bench keeps the fill-word FIFO empty, so the word class of the
+       entry behind the head (27 gates of the fix) is never simulated.
+     - major
+     - Equivalence proves that part equal to the 2.2 RTL. The missing bench
+       case is listed.
+     - Equivalence, listed
+   * - D11
+     - A class 4 frame after a lengthened body
+     - The lane does not open a class 4 frame, so it does not count that
+       frame's EOF, and the fill-word FIFO may delete the idles after it
+       below the minimum of six. The reference model restarts its count at
+       that EOF. The behaviour is that of every release since 1.0.
+     - major
+     - Listed as a weakness of leaving class 4 unrecognized.
+     - None, listed
+   * - D12
+     - A lane reset in the middle of a SOFf frame
+     - The rest of the frame passes as dwords outside a frame, the line
+       ends negative, and the FIFO is empty after reset.
+     - minor
+     - No bench case, listed.
+     - None, listed
+   * - D13
+     - A SOFf frame matched by a rule, with XOR, DROP and substitution
+     - All three actions work on SOFf and SOFi1 frames. A primitive rule
+       that matched 8'h58 or 8'h57 ordered sets in 2.1 no longer matches,
+       since those are now SOFs.
+     - minor
+     - The errata of releases 1.0 to 2.1 say so.
+     - The ``delimiters`` case
+   * - D14
+     - Four lanes through one abstract, the top timed with the new views
+     - The fixed lane's LEF equals that of 2.1. Its timing arcs move by
+       about 1 ps. The top reads the LEF and the three timing views.
+     - none
+     - The top is not synthesized or placed again. Its revision fix is
+       timed with the new views.
+     - Sign-off of ``jammer_delimiters``, ``check-flat-func``
+   * - D15
+     - Equivalence of the fixed lane with the 2.2 RTL
+     - The project's check compares with the 2.2 synthesis, registers free,
+       with ``scan_en`` at 0. It says nothing of reset values or the scan
+       path.
+     - minor
+     - Sign-off compares the fixed netlist with the 2.2 RTL as well.
+     - Sign-off equivalence and RTL checks
+   * - D16
+     - Scan with spares in use
+     - The fix uses no spare flop and changes no chain.
+     - minor
+     - None.
+     - ``check-scan-lane`` on the fixed netlist
+   * - D17
+     - Power and leakage
+     - About 23 mm of new wire in each lane, and the old decode gates still
+       switch. The estimate is 0.1 to 0.2 mW a lane against a top margin of
+       0.45 mW. Leakage is unchanged.
+     - major
+     - Judged by the power goals.
+     - Sign-off power of both levels
+   * - D18
+     - Spares left for a later fix
+     - The fix takes 74 of the lane's 192 logic spares and 7 of its 16
+       high ties. Island r0c1 beside the classifier is nearly full.
+     - minor
+     - Listed for the next fix.
+     - None, listed
+   * - D19
+     - The interface document
+     - It still gave the 2.1 table and ``REVISION`` of 2.1.
+     - major
+     - *Link jammer interface* has a section "Release 2.2".
+     - None

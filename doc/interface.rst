@@ -482,6 +482,42 @@ beside it, so METAL can count up to 8'hFF while the base layers stay as they
 are. The move takes a Via1 and a short Metal2 jog (*Link jammer
 specification*, section "Revision code").
 
+Release 2.2
+-----------
+
+Release 2.2 corrects the Fibre Channel delimiters of section "Recognized
+dwords" below, which releases 1.0 to 2.1 got wrong. In FC mode the lane
+recognizes these ordered sets, with k = 4'b0001 and byte 0 K28.5
+(8'hBC). Bytes 2 and 3 are equal.
+
+.. list-table:: Fibre Channel delimiters, release 2.2
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Kind
+     - Byte 1
+     - Bytes 2 and 3
+   * - SOF
+     - 8'hB5
+     - SOFc1 8'h17, SOFi1 8'h57, SOFn1 8'h37, SOFi2 8'h55, SOFn2 8'h35,
+       SOFi3 8'h56, SOFn3 8'h36, SOFf 8'h58
+   * - Valid EOF
+     - 8'h95 or 8'hB5
+     - EOFt 8'h75, EOFdt 8'h95, EOFa 8'hF5, EOFn 8'hD5
+   * - Invalid EOF
+     - 8'h8A or 8'hAA
+     - EOFni 8'hD5, EOFdti 8'h95
+
+The class 4 delimiters, 8'h16 and every other ordered set are ordinary
+primitives. On the output, byte 1 of each EOF is written again from the
+running disparity: 8'h95 or 8'h8A after negative disparity, 8'hB5 or 8'hAA
+after positive, so that an invalid EOF stays invalid and the line is
+negative after every EOF.
+
+``REVISION`` reads 32'h00000101 (BASE 8'h01, METAL 8'h01) in release 2.2.
+``ID`` is unchanged, and the address map and registers are those of release
+2.1.
+
 Top registers
 -------------
 
@@ -749,6 +785,9 @@ SOF codes x are SOFi3 8'h56, SOFn3 8'h36, SOFi2 8'h55, SOFn2 8'h35, SOFf 8'h17,
 SOFi1 8'h16 and SOFn1 8'h37. EOF codes x are EOFt 8'h75, EOFn 8'hD5, EOFa 8'hF5
 and EOFni 8'h8A. An EOF's second byte is D21.4 after negative running
 disparity and D21.5 after positive, and the lane accepts either.
+These are the codes of releases 1.0 to 2.1, where SOFf, SOFi1 and EOFni are
+wrong and EOFdt is missing. Release 2.2 has the table of section
+"Release 2.2".
 
 .. list-table:: SATA (K28.3 first except ALIGN)
    :header-rows: 1

@@ -986,11 +986,116 @@ What stays open for release 2.1 is listed under `Open items and known
 weaknesses`_.
 
 
+Release 2.2
+===========
+
+Release 2.2 corrects the lane's table of Fibre Channel delimiters as a
+metal-only fix of the routed 2.1 databases (*Link jammer specification*,
+section "Release 2.2"), with ``REVISION`` at 32'h00000101. It is built from
+the patches in ``eco/delimiters/``, which make applies after the 2.1 patches
+to a copy in ``build/delimiters/src/``, and from the fix
+``eco/delimiters/lane_fix.txt`` that ``flow/delimiters/lane_eco.tcl`` lays
+into a copy of the routed 2.1 lane.
+
+Release 2.2 is in work and not signed off. These steps have run on the fix
+as it stands (``runs/delimiters-eco-1.rst``, run F):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make delimiters-bench-on-2.1``: the new case on the 2.1 RTL
+     - BENCH FAIL, as it must, with 40 mismatch lines printed, among them
+       the 2.1 lane closing a frame at the old EOFni form and rewriting its
+       symbol 1, and the line left at positive disparity after an EOFdt
+   * - ``make delimiters-bench-sim``: the 2.2 bench on the 2.2 RTL
+     - every run passes, the delimiter case included
+   * - The delimiter case on the fixed lane's netlist and on the fixed top
+     - BENCH PASS on both
+   * - ``make delimiters-fix-check``: the fix on the 2.1 netlist against the
+       2.2 synthesis, by simulation
+     - 0 of 6,478 flops differ
+   * - ``make delimiters-lane-equiv``: the routed, fixed lane against the 2.2
+       synthesis
+     - EQUIVALENT
+   * - Lane fix on the routed 2.1 lane
+     - 74 gates on spares and 7 high ties, 0 route violations, 0 nets over
+       an antenna ratio, 0 cells added, removed, resized or moved, no net
+       over 8 inputs
+   * - Timing of the fixed lane at the final extraction
+     - setup +0.520 ns at the slow corner (2.1: +0.960), hold +0.105 ns at
+       the fast corner (2.1: +0.105)
+   * - Top revision fix on the routed 2.1 top, timed with the fixed lane's
+       views
+     - 0 route violations, 0 cells changed, setup +0.280 ns, hold +0.107 ns
+       (flow timing)
+   * - ``make delimiters-masks`` and ``delimiters-jammer-masks``
+     - Metal1 to Metal4 and Via1 to Via3 differ at both levels, no other
+       layer
+
+The sign-off runs of both levels, the project's checks on 2.2, the
+hand-off and the release run have not run yet.
+
+Errata of releases 1.0 to 2.1
+-----------------------------
+
+Every release from 1.0 to 2.1 has the wrong delimiter table of section
+"Delimiter table" of the specification's 2.2 section. In FC mode:
+
+* A SOFf frame (class F) and a SOFi1 frame are not seen as frames. Rules
+  never match them and the lane passes them unchanged.
+* An ordered set K28.5 D21.5 D22.0 D22.0 opens a frame. The dwords after it
+  are taken as frame dwords until the next recognized EOF.
+* A frame closed with EOFni (K28.5 D10.4 or D10.5, D21.6, D21.6) stays open,
+  the frame tracker counts a frame error at the next SOF, and the idles
+  after it are taken as frame dwords, where an XOR, DROP or substitution of
+  that frame can land.
+* A frame closed with EOFdt or EOFdti stays open in the same way. An EOFdt
+  passes with its symbol 1 as received, which can leave the line at
+  positive disparity.
+* An ordered set {8'h8A, 8'h8A, D21.4 or D21.5, K28.5} closes a frame, and
+  its symbol 1 is rewritten.
+* A primitive rule that matches the ordered sets with 8'h58 or 8'h57 in
+  bytes 2 and 3 and 8'hB5 in byte 1 matches them there. In release 2.2
+  these are SOFf and SOFi1, which no primitive rule matches.
+
+SAS and SATA modes are not affected.
+
 Open items and known weaknesses
 ===============================
 
 Nothing is in ``signoff/pending`` or ``tb/pending``. These points are open or
 weak, and listed so that they are not lost:
+
+* Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
+  away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
+  +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island
+  r0c1 beside the classifier has one left, so a later fix near the decoders
+  has little room (review finding D18).
+* Release 2.2: a store body that ends a frame early is closed with EOFn, so
+  a frame received with EOFdt, EOFni or EOFdti leaves with a valid EOFn when
+  its body is replaced by a shorter one (review finding D9). No bench case
+  sends it.
+* Release 2.2: class 4 frames are not opened, so their EOF does not count as
+  the end of a frame, and the fill-word FIFO may delete the idles after one
+  below the minimum of six (review finding D11), as in every release.
+* Release 2.2: the bench case keeps the fill-word FIFO empty, so no fill
+  word is inserted or deleted next to a new delimiter and the word class of
+  the entry behind the FIFO's head is not simulated with the new codes
+  (review finding D10, equivalence covers it). It has no lane reset in the
+  middle of a SOFf frame and no primitive rule aimed at a new delimiter.
+  Class 4 EOFs at random disparity are sent only inside frames.
+* Release 2.2: the spare check tests a spare in use for a load and for
+  floating inputs, not for the value of each tie on it (review finding
+  D5). The revision bit's net is routed again whole in the top, not moved
+  by a Via1 and a Metal2 jog alone.
+* Release 2.2: the reference model restarts its count of six ordered sets
+  after a recognized EOF outside a frame, where the lane counts only EOFs
+  inside a frame. The bench does not reach the difference.
+* Release 2.2: ``lane_fix.txt`` names nets of the routed 2.1 netlist, which
+  synthesis named, so the fix holds for this base alone.
 
 * Release 2.1: a revision bit changes with a Via1 moved and a 1.92 um
   Metal2 jog, not with Metal1 and vias alone, since the rail spacing leaves

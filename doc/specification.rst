@@ -2137,3 +2137,275 @@ region held 111% of what detailed routing can fill, with 0.4% of the die
 above 100%. Detailed routing finished with no violation. The spares add
 0.52 point of cells but almost no wire, since every tie net stays inside its
 41 um island, so the routing demand of the 2.1 lane is that of the 2.0 lane.
+
+Release 2.2
+===========
+
+Release 2.2 corrects the lane's table of Fibre Channel delimiters, checked
+against the table of frame delimiters in *Fibre Channel Framing and
+Signaling* (FC-FS), as a metal-only fix of the routed 2.1 databases. Only
+spare cells and wires change. The top changes in its revision code alone.
+Everything in the sections above holds for release 2.2 except the table
+below and what this section says.
+
+Delimiter table
+---------------
+
+Releases 1.0 to 2.1 took 8'h17 for SOFf and 8'h16 (D22.0, no delimiter) for
+SOFi1, wrote EOFni as {8'h8A, 8'h8A, D21.4 or D21.5, K28.5}, and had no
+EOFdt. A class F frame (SOFf) and a SOFi1 frame were therefore not seen as
+frames, an ordered set with D22.0 opened one, and a frame that a switch
+closed with EOFni stayed open, so that the idles after it were taken as
+frame dwords until the next SOF. Release 2.2 recognizes the following, in
+FC mode only. Dx.y is the byte {y, x} and every ordered set starts with
+K28.5 (k = 4'b0001).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Kind
+     - Symbol 1
+     - Symbols 2 and 3
+     - What the lane does
+   * - SOF
+     - D21.5 (8'hB5)
+     - SOFc1 D23.0 (8'h17), SOFi1 D23.2 (8'h57), SOFn1 D23.1 (8'h37),
+       SOFi2 D21.2 (8'h55), SOFn2 D21.1 (8'h35), SOFi3 D22.2 (8'h56),
+       SOFn3 D22.1 (8'h36), SOFf D24.2 (8'h58)
+     - opens a frame, whose header the rules match
+   * - Valid EOF
+     - D21.4 (8'h95) or D21.5 (8'hB5)
+     - EOFt D21.3 (8'h75), EOFdt D21.4 (8'h95), EOFa D21.7 (8'hF5),
+       EOFn D21.6 (8'hD5)
+     - closes the frame; symbol 1 is written again as D21.4 or D21.5
+   * - Invalid EOF
+     - D10.4 (8'h8A) or D10.5 (8'hAA)
+     - EOFni D21.6 (8'hD5), EOFdti D21.4 (8'h95)
+     - closes the frame; symbol 1 is written again as D10.4 or D10.5
+
+As before, the receiver takes either form of symbol 1, whatever the running
+disparity. The transmitter writes symbol 1 of every EOF that it recognizes
+from the running disparity before the EOF: the .4 form when it is negative
+and the .5 form when it is positive, so that the line is negative after
+every EOF. An invalid EOF stays invalid, since its D10 is never turned into
+D21.
+
+The class 4 delimiters (SOFc4 D25.0, SOFi4 D25.2, SOFn4 D25.1, EOFrt and
+EOFrti with D25.4) are not recognized and pass as ordinary primitives, with
+the frames between them, as in every earlier release. The lane matches and
+changes frames of the classes that a protocol analyzer's links carry, and
+a class 4 frame that the lane does not open is passed whole, which keeps it
+intact. Recognizing them would take more spare gates in each of the three
+decoders (below), whose fix without them already needs more than the
+islands beside the decoders hold. D22.0, the 2.1 form of EOFni and every other combination are ordinary
+primitives, which a primitive rule can match.
+
+A store body that ends a frame before its received end is closed with
+EOFn, as in earlier releases (section "Substitution"). A substituted frame
+is a frame of the store, so an EOFni frame whose body is replaced by a
+shorter one leaves as a valid frame. A body of equal length keeps the
+received EOF, EOFni included.
+
+Logic change
+------------
+
+The change is the patch ``eco/delimiters/delimiters.patch`` of the 2.1
+sources, applied after the crc_hold, delay_ring, store64 and spares patches.
+It changes the FC table in ``lane_classifier`` and ``lane_word_class`` and
+the EOF rule of ``lane_encoder``, and sets the revision code's METAL field
+to 1. The bench case of 2.2 is ``eco/delimiters/bench.patch``.
+
+The decoders appear three times in the lane: the classifier of the receive
+side, and the word class of the fill-word FIFO at its input and for the
+entry behind its head. Each decoder's SOF and EOF codes are changed where
+synthesis formed them, on the routed 2.1 netlist. The encoder keeps the six
+bits of symbol 1 (abcdei) as they come from the encoding of byte 1 when
+byte 1 is D10.x, which is exactly D10's code, and forces the four bits of
+the .4 or .5 form as before. Its twelve flops of bits 10 to 15 then take a
+force signal qualified with bit 8 of the dword, which is 1 for D21.x and 0
+for D10.x.
+
+The fix itself is ``eco/delimiters/lane_fix.txt``: 74 gates and 23 input
+pins moved from their old nets onto new ones. It was found by simulating
+the 2.1 netlist and a netlist synthesized from the 2.2 RTL on the same
+random patterns (``scripts/eco_cut.py`` lists the nets that one new function
+can replace), and is proved equal to the 2.2 synthesis by the equivalence
+check. Where a decoder forms a code late, the fix passes that term through
+one spare only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 8 8 10 10 8 16
+
+   * - Unit
+     - NAND2
+     - NOR2
+     - INV
+     - MUX2
+     - AND-OR
+     - OR-AND
+     - Other
+     - Moved pins
+   * - Classifier
+     - 6
+     - 7
+     - 4
+     - 2
+     - 1
+     - 1
+     - 1 buffer
+     - 5
+   * - FIFO input word
+     - 9
+     - 6
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1 AND2
+     - 2
+   * - FIFO next word
+     - 9
+     - 10
+     - 4
+     - 2
+     - 1
+     - 1
+     -
+     - 4
+   * - Encoder
+     - 1
+     - 1
+     - 2
+     -
+     -
+     -
+     -
+     - 12
+   * - Lane
+     - 25
+     - 24
+     - 11
+     - 5
+     - 4
+     - 3
+     - 2
+     - 23
+
+AND-OR counts a21o and a21oi gates, OR-AND o21ai gates. The fix's stage maps
+each gate onto a spare of the island mix. A NAND2 can also be an o21ai with
+two inputs joined or an a21oi with B1 low, a NOR2 an a21oi with two inputs
+joined or an o21ai with B1 high, an AND2 an a21o with B1 low or a mux with
+A0 low, and an inverter an xor2 with one input high. An island therefore
+serves up to 12 gates. Seven islands lend their high tie to such stand-ins.
+The stage places the gates that drive moved pins first, each on the free
+spare nearest to the cells that it connects, the tightest pin first, then
+the rest of each unit on the islands nearest to the unit, and then moves
+and swaps gates to improve the moved pins' slack, estimated from the routed
+2.1 lane's arrival and required times. It stops on a cell added, moved or
+resized, a spare used twice, a net over the kit's fanout limit of 8, and a
+route or antenna violation, and routes on Metal2 to Metal4 as the lane
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Unit
+     - Islands, gates and distance from the unit's cells
+     - New wire
+   * - Classifier
+     - r0c1 11 (77 um), r0c2 6 (280 um), r0c0 5 (285 um)
+     - 1,939 um in 22 nets, longest 463 um
+   * - FIFO input word
+     - r1c2 8 (122 um), r1c1 1 (163 um), r0c2 1 (312 um), r1c3 6 (330 um),
+       r2c2 2 (391 um), r0c3 3 (520 um)
+     - 3,291 um in 21 nets, longest 521 um
+   * - FIFO next word
+     - r1c1 8 (77 um), r1c2 2 (154 um), r1c0 6 (285 um), r2c1 7 (322 um),
+       r2c2 4 (399 um)
+     - 3,105 um in 27 nets, longest 480 um
+   * - Encoder
+     - r0c0 3 (137 um), r1c0 1 (247 um)
+     - 648 um in 4 nets, longest 351 um
+
+The distance is from the middle of the island to the centre of the cells
+that the unit's gates and moved pins connect to. The wire of each new net,
+by layer, is listed in the release record. The two FIFO decoders need more
+gates than the islands beside them hold, so each reaches islands 300 to
+520 um away, and their chains carry the fix's longest wires.
+
+Timing of the changed paths
+---------------------------
+
+Slack through the moved pins and new nets, on the routed lane with the
+final extraction (``flow/delimiters/changed_paths.tcl``), setup at the slow
+corner and hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Setup on 2.1 (ns)
+     - Hold on 2.1 (ns)
+     - Setup fixed (ns)
+     - Hold fixed (ns)
+   * - Classifier, SOF codes
+     - +4.366
+     - +0.569
+     - +2.986
+     - +0.702
+   * - Classifier, EOF codes
+     - +4.242
+     - +0.450
+     - +2.130
+     - +0.538
+   * - FIFO input word, SOF codes
+     - +2.862
+     - +0.698
+     - +0.531
+     - +0.847
+   * - FIFO input word, EOF codes
+     - +3.161
+     - +0.579
+     - +0.535
+     - +0.922
+   * - FIFO next word, SOF codes
+     - +2.519
+     - +0.764
+     - +0.520
+     - +0.815
+   * - FIFO next word, EOF codes
+     - +2.152
+     - +0.600
+     - +0.624
+     - +0.694
+   * - Encoder
+     - +4.909
+     - +0.333
+     - +4.478
+     - +0.582
+
+The fixed lane's worst setup slack is +0.520 ns at the slow corner (2.1:
++0.960), on the FIFO next word's SOF fix, and its hold slack +0.105 ns at
+the fast corner as in 2.1, so the base's hold margin stands. Every changed
+path gains delay, so hold only improves on it.
+
+Revision code
+-------------
+
+``REVISION`` reads 32'h00000101 (BASE 8'h01, METAL 8'h01), and ``ID`` stays
+32'h4A4D0002. Bit 0 of METAL moves from its low tie to the spare high tie
+beside it. The least edit is a Via1 moved and a 1.92 um Metal2 jog (design
+review, sixth table, S5), but the router routes the bit's whole net again,
+which changes Metal1, Via1, Metal2, Via2 and Metal3 in the top cell.
+
+Masks
+-----
+
+The lane's fix changes Metal1 to Metal4 and Via1 to Via3. The top changes
+the same layers, in its own cell for the revision bit and inside each lane
+instance. No layer below Metal1 and no layer above Metal4 changes at either
+level (``make delimiters-masks`` and ``make delimiters-jammer-masks``).

@@ -1,0 +1,163 @@
+=============================
+Lane fix of release 2.2, runs
+=============================
+
+The lane fix of release 2.2 was laid on 2026-12-25 into copies of the routed
+2.1 lane (``build/spares/lane/layout/final.odb``, the database of the 2.1
+release run's commit 972974c), with eight threads, in six runs A to F. All
+laid the same logic: the gates and moved pins of
+``eco/delimiters/lane_fix.txt``. They differ in how the stage chose spares
+for the gates, in three small changes of the fix file, and in the routing
+layers.
+
+Finding the fix
+===============
+
+The 2.2 RTL was synthesized with the 2.1 script (19,789 cells, 6,478 flops)
+and simulated against the routed 2.1 netlist on the same 16,384 random
+patterns, biased towards ordered sets in every dword register. 36 flops
+differed: the classifier's frame state, SOF, EOF, unclosed and
+within-frame flags and its 16 scrambler bits (reset at an FC SOF), the FIFO
+flags of both word classes, and twelve encoder stage bits.
+``scripts/eco_cut.py`` then listed, per unit, the nets that one new function
+puts right::
+
+    eco_cut: u_tx.u_fifo.offer_flags[0]$_DFF_P_ differs on 94 patterns
+    eco_cut: candidate _10113_ from sg13g2_a21oi_1 _23252_, fan-out 1
+    eco_cut: u_tx.u_fifo.stored_flags[1]$_DFFE_PP_ differs on 113 patterns
+    eco_cut: candidate _11603_ from sg13g2_a22oi_1 _24742_, fan-out 1
+
+Each decoder's old SOF-code and EOF-code nets were taken apart with the
+decoder's own partial decodes (for example ``_10104_``, byte 2 in 8'h54 to
+8'h57), tabled over all 256 byte values. Two first drafts were wrong and
+were found the same way: the FIFO input word's high-nibble term used the
+low-nibble net ``_10102_``, and the FIFO next word's invalid EOF lacked the
+FC-mode term, so that D10 EOFs counted in SAS and SATA mode. With both
+mended, 0 of 6,478 flops differed on two seeds, and the equivalence check
+proved the fixed netlist equal to the 2.2 synthesis, in every run below.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 14 14 16
+
+   * - Run
+     - Choice of spares and routing
+     - Lane setup, slow (ns)
+     - Lane hold, fast (ns)
+     - Worst unit
+   * - 2.1
+     - the base, before the fix
+     - +0.960
+     - +0.105
+     -
+   * - A
+     - each gate on the nearest free spare of its own type, Metal2 to Metal5
+     - -2.101
+     - +0.105
+     - FIFO next word
+   * - B
+     - each unit on the islands nearest to it, nearest first
+     - -3.592
+     - +0.104
+     - classifier
+   * - C
+     - stand-ins from the island mix, units and islands paired by distance,
+       moves and swaps scored by estimated slack (commit 7f08937)
+     - +0.359
+     - +0.105
+     - FIFO next word
+   * - E
+     - as C, routed on Metal2 to Metal4, three nets kept within 8 inputs
+     - -0.215
+     - +0.105
+     - FIFO input word
+   * - F
+     - as E, with the gates that drive moved pins placed first, the
+       tightest pin first
+     - +0.520
+     - +0.105
+     - FIFO next word
+
+Setup is at the slow corner and hold at the fast corner, both at the final
+extraction. Every run routed with 0 violations and 0 nets over an antenna
+ratio, and changed no cell.
+
+Run A chained gates across islands: the worst path of the FIFO next word
+ran through ``spare_r2c2_05``, ``spare_r1c3_06``, ``spare_r2c2_01`` and
+``spare_r1c3_09``, each stage driving 0.05 to 0.09 pF of wire with a
+single-strength cell::
+
+    3  0.093  1.276  1.136   7.734 v _24537_/Y (sg13g2_nand3b_1)
+    1  0.067  1.081  1.052   8.786 ^ spare_r2c2_05_o21ai_1/Y (sg13g2_o21ai_1)
+    1  0.088  0.980  1.236  10.022 v spare_r1c3_06_nand2_1/Y (sg13g2_nand2_1)
+    1  0.078  0.424  0.798  10.820 v spare_r2c2_01_mux2_1/X (sg13g2_mux2_1)
+    1  0.047  0.643  0.719  11.539 ^ spare_r1c3_09_nor2_1/Y (sg13g2_nor2_1)
+                                   -2.101   slack (VIOLATED)
+
+Run B kept units together, but the units placed last found their nearest
+islands full and reached islands up to 800 um away. The fix needs 28
+NOR-type and 28 NAND-type gates, and an island has three of each if only
+its NAND2, NOR2, a21oi and o21ai cells serve. Run C let every cell of an
+island serve (NAND2 from an a21oi with B1 low, NOR2 from an o21ai with B1
+high, inverters from xor2, AND2 from an a21o or a mux), which makes 12
+gates an island, paired units and islands by distance, and then moved and
+swapped gates while an estimate of every moved pin's slack, from the base's
+arrival and required times, improved. The FIFO input word's SOF fix was
+rewritten in C so that its late term (``_10104_``, a NOR4 that drove one
+load) passes one spare only.
+
+Run C was reviewed (design review, seventh table). It routed 77 nets on
+Metal5, where the lane routes signals on Metal1 to Metal4 (finding D1),
+and three nets drove 9 inputs against the kit's limit of 8, since a
+stand-in with two inputs joined loads its net twice (finding D4). Run E
+routed on Metal2 to Metal4, refused such stand-ins where a net would pass 8
+inputs, and relieved the three nets with a spare buf_4, an equal buffered
+copy of one net and an inverted form of the encoder's second gate. Its
+FIFO decoders missed by up to 0.215 ns, with the gate before the moved pin
+of the FIFO input word on a distant island. Run F places the gates that
+drive moved pins first, each on the free spare nearest to the cells that it
+connects, the tightest pin first, and keeps them there.
+
+Result
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Changed paths, run F
+     - Setup on 2.1
+     - Setup fixed
+     - Hold on 2.1
+     - Hold fixed
+   * - Classifier, SOF / EOF
+     - +4.366 / +4.242
+     - +2.986 / +2.130
+     - +0.569 / +0.450
+     - +0.702 / +0.538
+   * - FIFO input word, SOF / EOF
+     - +2.862 / +3.161
+     - +0.531 / +0.535
+     - +0.698 / +0.579
+     - +0.847 / +0.922
+   * - FIFO next word, SOF / EOF
+     - +2.519 / +2.152
+     - +0.520 / +0.624
+     - +0.764 / +0.600
+     - +0.815 / +0.694
+   * - Encoder
+     - +4.909
+     - +4.478
+     - +0.333
+     - +0.582
+
+The fix takes 74 spares and 7 high ties, and adds 8,983 um of wire on Metal1
+to Metal4. Its longest net (``new_in_sof_1``, 521 um) reaches a cumulative
+antenna ratio of 41.4 of 200 on Metal3. The lane's GDS differs from 2.1 in
+Metal1 to Metal4 and Via1 to Via3 alone.
+
+Not run with these layouts: sign-off of either level, the project's checks
+on 2.2, the hand-off.
