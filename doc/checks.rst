@@ -372,6 +372,38 @@ on each with its own message:
 * the top with ``spare_rev_03_tiehi`` moved 4.8 um east, away from the low
   tie of bit 3.
 
+A level that a metal fix changed is checked with the list of spares that
+the fix's stage took into use (``USED``) and with the revision code that
+the fix set (``REVISION_METAL``). A listed spare must drive at least one
+load and have no input floating, and is exempt from the tie and open-output
+rules above. Every other spare is held to them, so a spare in use that the
+list leaves out fails the check. For each METAL bit that is set, the low
+tie's output must be open and the high tie must drive the bit's net into
+its read register. Release 2.2 runs the check this way.
+``make check-spares-used-case`` runs it on the fixed 2.2 lane with the last
+spare of the list left out, and the check must fail naming that spare.
+
+Masks of a metal fix
+====================
+
+``scripts/mask_diff.py`` compares the GDS of a level before and after a fix,
+cell by cell and layer by layer without flattening, and lists every layer
+that differs, a changed or added instance counting every layer that its
+cell draws. The layers listed are the masks to be made again. It fails when
+any layer below Metal1 differs, since a metal-only fix must leave those
+masks as they are. ``make delimiters-masks`` and ``make
+delimiters-jammer-masks`` run it on both 2.2 levels against 2.1.
+``make check-mask-diff-case`` runs it on the 2.0 and 2.1 lanes, which differ
+in every layer since 2.1 was placed again, and it must fail there.
+
+The delimiter case on the base
+==============================
+
+``make delimiters-bench-on-2.1`` runs the 2.2 bench's delimiter case on the
+2.1 RTL, where it must fail. The target passes when the case ends in BENCH
+FAIL with at least one mismatch printed, and fails when the case passes or
+gives no verdict.
+
 Antenna rules with a per-layer diode
 ====================================
 

@@ -604,10 +604,45 @@ recorded with the release of 2.1.
 A fix inside the lane changes all four lanes, since they share one abstract.
 Write the lane's views again from the fixed lane, time the top with them
 without synthesizing the top again, run the flat timing, and run the
-sign-off of both levels. The project has no target for a lane fix: its trial
-changes the top alone. A fix may spend up to 0.05 ns of hold slack at the
+sign-off of both levels. A fix may spend up to 0.05 ns of hold slack at the
 fast corner, the base's margin. About 90 fF of new load on a leaf driven by
 ``sg13g2_buf_4`` spends that much, so time every fix before you release it.
+
+Release 2.2 as an example of a lane fix
+---------------------------------------
+
+Release 2.2 corrects the lane's Fibre Channel delimiters in metal
+(*Link jammer specification*, section "Release 2.2"). Its steps serve as a
+pattern for the next fix inside the lane.
+
+1. Write the change as a patch of the released sources in a folder of its
+   own under ``eco/``, with a bench case that fails on the base and passes
+   on the patch (``make delimiters-bench-on-2.1``, ``make
+   delimiters-bench-sim``).
+2. Synthesize the patched RTL with the base's script, and find where the
+   base netlist must change: ``scripts/eco_cut.py`` lists the nets that one
+   new function puts right.
+3. Write the fix as gates of the island mix and moved pins on the base
+   netlist (``eco/delimiters/lane_fix.txt``), and compare it with the
+   synthesis by simulation (``make delimiters-fix-check``) before any layout.
+4. Lay it into a copy of the routed base with
+   ``flow/delimiters/lane_eco.tcl``. The stage chooses free spares by name and
+   timing, routes the changed nets again on Metal2 to Metal4, lists the
+   spares that it took, and stops on any cell added, moved or resized, a
+   spare used twice, a net over 8 inputs, or a route or antenna violation.
+5. Extract the fixed lane, write its views one corner a run, prove it equal
+   to the synthesis (``make delimiters-lane-equiv``), and time the changed
+   paths before and after (``make delimiters-changed-paths``).
+6. Set the revision code in the top with ``flow/delimiters/jammer_eco.tcl``
+   and time the top with the new lane views.
+7. Compare each level's GDS with the base (``make delimiters-masks`` and
+   ``make delimiters-jammer-masks``). The list of layers that differ is the
+   list of masks to be made again, and no layer below Metal1 may be in it.
+
+For release 2.2 the masks made again are Metal1 to Metal4 and Via1 to Via3,
+at both levels. The lane's abstract and pins are those of 2.1, so the top
+takes the fixed lane without a change to its floorplan or netlist other
+than the revision bit.
 
 Bringing up a lane
 ==================
