@@ -1,6 +1,5 @@
-diff -ruN a/tb/jammer_tb.sv b/tb/jammer_tb.sv
---- a/tb/jammer_tb.sv	2026-12-25 04:36:13.868848616 +0000
-+++ b/tb/jammer_tb.sv	2026-12-25 09:50:51.095946599 +0000
+--- a/tb/jammer_tb.sv
++++ b/tb/jammer_tb.sv
 @@ -423,7 +423,7 @@
      localparam logic [16:0] REVISION        = 17'h13010;
      localparam logic [31:0] DESIGN_ID       = 32'h4A4D0002;
@@ -10,7 +9,26 @@ diff -ruN a/tb/jammer_tb.sv b/tb/jammer_tb.sv
      localparam logic [31:0] REVISION_CODE   = {16'h0, REVISION_BASE, REVISION_METAL};
  
      // Wait until the core side answers without PSLVERR
-@@ -2224,6 +2224,199 @@
+@@ -669,6 +669,18 @@
+         wait_ready();
+     endtask
+ 
++    // Start a second case in one run as a run starts. Sources and checkers are
++    // made anew, because their frame and EOF tallies survive a line reset.
++    task automatic restart_run();
++        note("both resets, new lane sources and output checkers");
++        for (int l = 0; l < 4; l++) begin
++            source[l] = new(l);
++            sink[l] = new(l, model.lanes[l]);
++        end
++        reset_all();
++        note("out of reset");
++    endtask
++
+     // Action traffic for the protocol runs
+     task automatic setup_actions(input int proto);
+         set_descriptor(0, descriptor(ACTION_XOR, 0, 3, 0, 0, 0, 32'h0F0F0F0F));
+@@ -2224,6 +2236,202 @@
          apb_expect(17'h10028, 32'h12345608);
      endtask
  
@@ -43,19 +61,22 @@ diff -ruN a/tb/jammer_tb.sv b/tb/jammer_tb.sv
 +        return FC_OTHER_SETS[n - 32] ^ 32'h2000;
 +    endfunction
 +
-+    // Event counters of one lane against the counts that its traffic gives
-+    task automatic expect_events(input int l, input int frames, input int hits, input int applied, input string label);
++    // Event counters of one lane against the counts that its traffic gives.
++    // The model's counters are compared here and the chip's are read only by
++    // the check_counters that follows every call, which saves 32 APB reads.
++    function automatic void expect_events(input int l, input int frames, input int hits, input int applied,
++                                          input string label);
 +        logic [31:0] data [8];
 +        int expected [8];
 +        expected = '{frames, hits, applied, 0, 0, 0, 0, 0};
 +        for (int e = 0; e < 8; e++)
-+            apb_read(counter_address(l, e), data[e]);
++            data[e] = model.counter[l * 8 + e];
 +        note($sformatf("lane %0d %s: %0d frames, %0d hits, %0d actions, %0d frame errors counted (%0d, %0d, %0d and 0 expected)",
 +                       l, label, data[0], data[1], data[2], data[4], frames, hits, applied));
 +        for (int e = 0; e < 8; e++)
 +            if (data[e] !== expected[e])
 +                fail($sformatf("lane %0d %s: event %0d counter %0d, %0d expected", l, label, e, data[e], expected[e]));
-+    endtask
++    endfunction
 +
 +    // Output frames and EOF forms of one lane against the counts that its traffic gives
 +    function automatic void expect_outputs(input int l, input int frames, input int valid_eofs, input int invalid_eofs,
@@ -210,7 +231,21 @@ diff -ruN a/tb/jammer_tb.sv b/tb/jammer_tb.sv
      // One reset during a transfer, at a given delay from its setup edge
      bit  target_is_store;
  
-@@ -2724,6 +2917,7 @@
+@@ -2704,7 +2912,12 @@
+         note("out of reset");
+ 
+         case (test_name)
+-            "fc":         test_protocol(PROTO_FC);
++            // Run the delimiter case inside fc, because sign-off takes at most twelve runs
++            "fc": begin
++                test_protocol(PROTO_FC);
++                restart_run();
++                test_delimiters();
++            end
+             "sas": begin
+                 test_protocol(PROTO_SAS);
+                 test_sas_crc_kept();
+@@ -2724,6 +2937,7 @@
              "slots":      test_slots();
              "prim":       test_prim();
              "desc":       test_desc();
@@ -218,9 +253,8 @@ diff -ruN a/tb/jammer_tb.sv b/tb/jammer_tb.sv
              "reset_core": test_reset_core();
              "reset_apb":  test_reset_apb();
              "workload":   test_workload();
-diff -ruN a/tb/jammer_tb_pkg.sv b/tb/jammer_tb_pkg.sv
---- a/tb/jammer_tb_pkg.sv	2026-12-25 04:36:13.862569072 +0000
-+++ b/tb/jammer_tb_pkg.sv	2026-12-25 09:46:37.721892361 +0000
+--- a/tb/jammer_tb_pkg.sv
++++ b/tb/jammer_tb_pkg.sv
 @@ -60,6 +60,9 @@
      // Queued cycle in which the driver holds phy_rx_valid low
      localparam int INJECT_PAUSE = 3;
@@ -362,9 +396,8 @@ diff -ruN a/tb/jammer_tb_pkg.sv b/tb/jammer_tb_pkg.sv
                      eof_form[data[15:8] == 8'hB5]++;
                  seen_eof = 1;
                  os_since_eof = 0;
-diff -ruN a/tb/model/jammer_model_pkg.sv b/tb/model/jammer_model_pkg.sv
---- a/tb/model/jammer_model_pkg.sv	2026-12-25 04:36:13.869997437 +0000
-+++ b/tb/model/jammer_model_pkg.sv	2026-12-25 09:46:22.889498362 +0000
+--- a/tb/model/jammer_model_pkg.sv
++++ b/tb/model/jammer_model_pkg.sv
 @@ -69,6 +69,8 @@
    localparam bit [7:0] K28_5 = 8'hBC;
    localparam bit [7:0] D21_4 = 8'h95;
