@@ -516,9 +516,10 @@ spares-checks: spares-source spares-final spares-lane-synth spares-jammer-synth
 
 # The same checks on release 2.2, on the fixed levels
 #
-# Release 2.2 has no placement of its own, so the utilization and placed
-# floorplan inputs are those of 2.1, and the floorplan check compares the
-# fixed levels' pins with the routed 2.1 levels.
+# Release 2.2 has no placement of its own: its cells stand where the 2.1
+# placement put them. The utilization and floorplan checks therefore judge
+# the placed 2.1 levels as for 2.1, and sign-off's frozen check compares the
+# fixed levels' cells, pins and outline with the routed 2.1 levels.
 DELIMITERS_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(DELIMITERS)/checks SRAM=$(SPARES_SRAM) \
     CHECK_LANE_DEF=$(DELIMITERS_FINAL).def CHECK_LANE_NETLIST=$(DELIMITERS_FINAL).v \
     CHECK_JAMMER_DEF=$(DELIMITERS_JAMMER_FINAL).def CHECK_JAMMER_NETLIST=$(DELIMITERS_JAMMER_FINAL).v \
@@ -533,8 +534,8 @@ DELIMITERS_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(DELIMITERS)/checks SRAM=$(SP
     LATENCY_RTL="$(call source_rtl,$(DELIMITERS_SOURCE))" LATENCY_SYNTH="$(DELIMITERS_NETLIST) $(DELIMITERS_JAMMER_NETLIST)" \
     LATENCY_FINAL="$(DELIMITERS_FINAL).v $(DELIMITERS_JAMMER_FINAL).v" \
     CHECK_JAMMER_FLOORPLAN="flow/spares/jammer_floorplan.tcl flow/store64/jammer_floorplan.tcl" \
-    CHECK_PLACED_LANE_DEF=$(DELIMITERS_FINAL).def CHECK_PLACED_JAMMER_DEF=$(DELIMITERS_JAMMER_FINAL).def \
-    CHECK_RELEASED_LANE_DEF=$(SPARES_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(SPARES_JAMMER_FINAL).def \
+    CHECK_PLACED_LANE_DEF=$(SPARES_LAYOUT)/repair.def CHECK_PLACED_JAMMER_DEF=$(SPARES_JAMMER_LAYOUT)/repair.def \
+    CHECK_RELEASED_LANE_DEF=$(STORE64_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(STORE64_JAMMER_FINAL).def \
     CHECK_LANE_USED=$(DELIMITERS_LAYOUT)/spares_used.txt CHECK_JAMMER_USED=$(DELIMITERS_JAMMER_LAYOUT)/spares_used.txt \
     CHECK_REVISION_METAL=1 \
     CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released check-spares-lane check-spares-jammer check-spares-used-case \
@@ -543,6 +544,10 @@ DELIMITERS_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(DELIMITERS)/checks SRAM=$(SP
 
 delimiters-checks: delimiters-source delimiters-final delimiters-lane-synth delimiters-jammer-synth
 	@echo "checks: release 2.2, in $(DELIMITERS)/checks"
+	@$(MAKE) --no-print-directory checks $(DELIMITERS_CHECK_VARS)
+
+# The same checks on what the build folder holds, without rebuilding it
+delimiters-checks-only:
 	@$(MAKE) --no-print-directory checks $(DELIMITERS_CHECK_VARS)
 
 # The spare cell check on the fixed 2.2 lane with one spare in use left off
@@ -644,5 +649,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks delimiters-checks-only spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks
