@@ -28,7 +28,7 @@
      // Action traffic for the protocol runs
      task automatic setup_actions(input int proto);
          set_descriptor(0, descriptor(ACTION_XOR, 0, 3, 0, 0, 0, 32'h0F0F0F0F));
-@@ -2224,6 +2236,202 @@
+@@ -2224,6 +2236,302 @@
          apb_expect(17'h10028, 32'h12345608);
      endtask
  
@@ -60,6 +60,42 @@
 +            return FC_OTHER_SETS[n - 24];
 +        return FC_OTHER_SETS[n - 32] ^ 32'h2000;
 +    endfunction
++
++    // SOFf, SOFi1, then the six EOF of FC_EOF_SETS, as bits 0 to 7
++    function automatic int new_delimiter(input logic [31:0] data, input logic [3:0] k);
++        if (k != 4'b0001)
++            return -1;
++        if (data == FC_SOF_SETS[7])
++            return 0;
++        if (data == FC_SOF_SETS[1])
++            return 1;
++        for (int e = 0; e < 6; e++)
++            if ((data | 32'h2000) == (FC_EOF_SETS[e] | 32'h2000))
++                return 2 + e;
++        return -1;
++    endfunction
++
++    // Note which new delimiters the model holds right behind its FIFO head.
++    // The chip classifies that entry on a path of its own, so each code must
++    // be seen there. The deleted IDLE count is taken as the source queue runs
++    // out, before the idle line drains the FIFO.
++    bit         watch_behind;
++    logic [7:0] behind_head [4];
++    int         deleted_at_end [4];
++
++    always @(posedge core_clk) begin
++        int code;
++        if (watch_behind)
++            for (int l = 0; l < 4; l++) begin
++                if (model.lanes[l].fifo.size() > 1) begin
++                    code = new_delimiter(model.lanes[l].fifo[1].dword.data, model.lanes[l].fifo[1].dword.k);
++                    if (code >= 0)
++                        behind_head[l][code] = 1'b1;
++                end
++                if (source[l].queue.size() != 0)
++                    deleted_at_end[l] = model.lanes[l].dropped_count;
++            end
++    end
 +
 +    // Event counters of one lane against the counts that its traffic gives.
 +    // The model's counters are compared here and the chip's are read only by
@@ -101,6 +137,7 @@
 +        int valid_eofs [4];
 +        int invalid_eofs [4];
 +        int out_frames [4];
++        int deleted [4];
 +        int eof;
 +        int form;
 +        logic [31:0] inner;
@@ -172,6 +209,69 @@
 +        end
 +        check_counters();
 +
++        // Three bodies of 6 dwords on frames without a received body leave
++        // 18 words in each FIFO, well short of the cut level. Every second
++        // frame after them has a seventh IDLE, which is deleted just ahead of
++        // its SOF, and the lengthened bodies among them refill the FIFO.
++        note("SOFf and SOFi1 frames with each new EOF and every action, through a FIFO holding several words");
++        for (int l = 0; l < 4; l++) begin
++            deleted[l] = model.lanes[l].dropped_count;
++            behind_head[l] = 0;
++            for (int g = 0; g < 3; g++) begin
++                eof = (g + l) % 6;
++                source[l].frame(TAG + 32'h42, 6, 2500 + 20 * l + g, 6, .sof_value(FC_SOF_SETS[(g % 2) ? 1 : 7]),
++                                .eof_value(FC_EOF_SETS[eof]));
++                frames[l]++;
++                hits[l]++;
++                out_frames[l]++;
++                if (eof >= 4)
++                    invalid_eofs[l]++;
++                else
++                    valid_eofs[l]++;
++            end
++            for (int n = 0; n < 12; n++) begin
++                int a;
++                int length;
++                a = (n + l) % 5;
++                eof = (n / 2 + l) % 6;
++                form = ((n + l) % 3 == 1) ? INJECT_EOF_FORM : INJECT_NONE;
++                length = (a != 2) ? 10 : (n % 2) ? 8 : 14;
++                source[l].frame(TAG + 32'h40 + a, length, 2600 + 20 * l + n, 6 + n % 2,
++                                .sof_value(FC_SOF_SETS[(n % 2) ? 1 : 7]), .eof_value(FC_EOF_SETS[eof]),
++                                .eof_inject(form));
++                frames[l]++;
++                if (a < 4)
++                    hits[l]++;
++                if (a == 1)
++                    continue;
++                out_frames[l]++;
++
++                // A body shorter than the received one ends on an EOFn of its own
++                if (eof >= 4 && length <= 12)
++                    invalid_eofs[l]++;
++                else
++                    valid_eofs[l]++;
++            end
++            source[l].frame(TAG + 32'h44, 10, 2700 + l, 8, .sof_value(FC_SOF_SETS[7]), .eof_value(FC_EOF_SETS[0]));
++            frames[l]++;
++            out_frames[l]++;
++            valid_eofs[l]++;
++        end
++        watch_behind = 1;
++        start_lanes();
++        drain();
++        watch_behind = 0;
++        for (int l = 0; l < 4; l++) begin
++            deleted[l] = deleted_at_end[l] - deleted[l];
++            note($sformatf("lane %0d: new delimiters behind the FIFO head %b, %0d IDLE deleted between frames", l, behind_head[l], deleted[l]));
++            if (behind_head[l] != 8'hFF)
++                fail($sformatf("lane %0d: a new delimiter never sat behind the FIFO head (%b)", l, behind_head[l]));
++            if (deleted[l] < 6)
++                fail($sformatf("lane %0d: %0d IDLE deleted between the frames, 6 or more expected", l, deleted[l]));
++            expect_events(l, frames[l], hits[l], hits[l], "after the FIFO part");
++            expect_outputs(l, out_frames[l], valid_eofs[l], invalid_eofs[l], "after the FIFO part");
++        end
++
 +        // Data dwords follow each set, so the fill-word check is off. Each
 +        // ends on a recognized EOF, which leaves the line negative again.
 +        note("class 4 SOF and D22.0 with a frame behind them, each rule's tag in dword 0");
@@ -231,7 +331,7 @@
      // One reset during a transfer, at a given delay from its setup edge
      bit  target_is_store;
  
-@@ -2704,7 +2912,12 @@
+@@ -2704,7 +3012,12 @@
          note("out of reset");
  
          case (test_name)
@@ -245,7 +345,7 @@
              "sas": begin
                  test_protocol(PROTO_SAS);
                  test_sas_crc_kept();
-@@ -2724,6 +2937,7 @@
+@@ -2724,6 +3037,7 @@
              "slots":      test_slots();
              "prim":       test_prim();
              "desc":       test_desc();
