@@ -137,6 +137,25 @@ lane_crc,setup_slack_ns,0.88616
 lane_crc,synth_cells,18963
 lane_crc,timed_endpoints,26954
 lane_crc,wire_length_um,1.62931e+06
+lane_delimiters,bench_cycles,20656
+lane_delimiters,bench_lane_dwords_per_cycle,1
+lane_delimiters,bench_lost_dwords,0
+lane_delimiters,bench_read_latency_cycles,7
+lane_delimiters,bench_store_dwords_per_cycle,4
+lane_delimiters,bench_sustained_end_ns,457081
+lane_delimiters,bench_sustained_start_ns,262676
+lane_delimiters,cell_area_um2,610092
+lane_delimiters,core_area_um2,891451
+lane_delimiters,die_area_um2,891451
+lane_delimiters,excepted_endpoints,0
+lane_delimiters,exceptions,1
+lane_delimiters,hold_slack_ns,0.104691
+lane_delimiters,period_ns,9.411
+lane_delimiters,power_mw,24.1725
+lane_delimiters,setup_slack_ns,0.520672
+lane_delimiters,synth_cells,19789
+lane_delimiters,timed_endpoints,27164
+lane_delimiters,wire_length_um,1.649e+06
 lane_power,bench_cycles,20619
 lane_power,bench_lane_dwords_per_cycle,1
 lane_power,bench_lost_dwords,0
