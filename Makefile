@@ -266,8 +266,8 @@ store64-bench-latency-rtl: store64-source
 # function runs of sign-off (lock, design, bench, mutants and coverage) go
 # side by side, one for each level of releases 1.0 and 2.2. Releases 1.1 to
 # 2.1, whose patches are locked, keep their bench runs in CI, and make signoff
-# runs their function checks whole; with all ten function runs CI would take
-# more than its 20 minutes.
+# runs their function checks whole. With eight function runs CI took 1,054 to
+# 1,305 s at release 2.1, so ten would pass 22 minutes.
 FUNCTION_RUNS := lane-function jammer-function lane-delimiters-function jammer-delimiters-function
 
 functions: eco-source power-source store64-source spares-source delimiters-source

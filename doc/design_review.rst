@@ -1232,7 +1232,7 @@ required the lane's fix to be laid again, which run F did.
        of the documents lagged behind the fix.
      - minor
      - The specification and the releases document give the laid fix (run
-       F): 74 gates and 7 high ties.
+       F): 74 gates and 8 high ties.
      - ``runs/delimiters-eco-1.rst``
    * - D3
      - Slack of every changed path, at both corners
@@ -1362,7 +1362,7 @@ required the lane's fix to be laid again, which run F did.
      - Sign-off power of both levels
    * - D18
      - Spares left for a later fix
-     - The fix takes 74 of the lane's 192 logic spares and 7 of its 16
+     - The fix takes 74 of the lane's 192 logic spares and 8 of its 16
        high ties. Island r0c1 beside the classifier is nearly full.
      - minor
      - Listed for the next fix.

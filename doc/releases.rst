@@ -1021,7 +1021,7 @@ as it stands (``runs/delimiters-eco-1.rst``, run F):
        synthesis
      - EQUIVALENT
    * - Lane fix on the routed 2.1 lane
-     - 74 gates on spares and 7 high ties, 0 route violations, 0 nets over
+     - 74 gates on spares and 8 high ties, 0 route violations, 0 nets over
        an antenna ratio, 0 cells added, removed, resized or moved, no net
        over 8 inputs
    * - Timing of the fixed lane at the final extraction

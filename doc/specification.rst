@@ -2298,7 +2298,7 @@ each gate onto a spare of the island mix. A NAND2 can also be an o21ai with
 two inputs joined or an a21oi with B1 low, a NOR2 an a21oi with two inputs
 joined or an o21ai with B1 high, an AND2 an a21o with B1 low or a mux with
 A0 low, and an inverter an xor2 with one input high. An island therefore
-serves up to 12 gates. Seven islands lend their high tie to such stand-ins.
+serves up to 12 gates. Eight islands lend their high tie to such stand-ins.
 The stage places the gates that drive moved pins first, each on the free
 spare nearest to the cells that it connects, the tightest pin first, then
 the rest of each unit on the islands nearest to the unit, and then moves

@@ -154,7 +154,7 @@ Result
      - +0.333
      - +0.582
 
-The fix takes 74 spares and 7 high ties, and adds 8,983 um of wire on Metal1
+The fix takes 74 spares and 8 high ties, and adds 8,983 um of wire on Metal1
 to Metal4. Its longest net (``new_in_sof_1``, 521 um) reaches a cumulative
 antenna ratio of 41.4 of 200 on Metal3. The lane's GDS differs from 2.1 in
 Metal1 to Metal4 and Via1 to Via3 alone.

@@ -63,4 +63,4 @@ delimiters-eco-1a,2026-12-25,3af92bd (first spare choice),lane,2.2 metal fix wit
 delimiters-eco-1b,2026-12-25,3af92bd,lane,2.2 metal fix with each unit on its nearest islands: 74 spares and 0 cells changed,-3.592,-149.106,0.104,,0,,
 delimiters-eco-1c,2026-12-25,7f08937,lane,2.2 metal fix with stand-ins and slack-scored moves: 73 spares and 0 cells changed; 77 nets on Metal5,0.359,0.000,0.105,,0,,
 delimiters-eco-1e,2026-12-25,7f08937 with Metal2 to Metal4 and the fanout limit,lane,2.2 metal fix on Metal2 to Metal4: 74 spares and 7 high ties and 0 cells changed,-0.215,-0.342,0.105,,0,,
-delimiters-eco-1f,2026-12-25,see runs/delimiters-eco-1.rst,lane,2.2 metal fix with the gates before moved pins placed first: 74 spares and 7 high ties and 0 cells changed,0.520,0.000,0.105,,0,,
+delimiters-eco-1f,2026-12-25,see runs/delimiters-eco-1.rst,lane,2.2 metal fix with the gates before moved pins placed first: 74 spares and 8 high ties and 0 cells changed,0.520,0.000,0.105,,0,,

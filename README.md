@@ -80,16 +80,16 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it). Release 1.0: the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check. Releases 1.1 and 1.2: the bench in the simulator on each patched copy, and lock, design, bench, mutants and coverage of `lane_crc` and of `lane_power`. Release 2.0: the bench in the simulator on its patched copy, the store read latency on its RTL, and lock, design, bench, mutants and coverage of `lane_store64` and `jammer_store64`. Release 2.1: the bench in the simulator on its patched copy, and lock, design, bench, mutants and coverage of `lane_spares` and `jammer_spares`. The eight sign-off function runs go side by side |
+| `make test` | what CI runs (`.ci/run` calls it). Release 1.0: the bench in the simulator, the store read latency on the RTL and the synthesized netlists, lock, design, bench, mutants and coverage at both levels, the lane through placement with its checks, equivalence of that netlist, the early sign-off of both levels and the floorplan check. Releases 1.1 to 2.1: the bench in the simulator on each patched copy, and the store read latency on the 2.0 RTL. Release 2.2: the bench in the simulator on its patched copy, and lock, design, bench, mutants and coverage of `lane_delimiters` and `jammer_delimiters`. The four function runs go side by side. Those of releases 1.1 to 2.1, whose patches are locked, run whole in `make signoff`: with eight function runs CI took 1,054 to 1,305 s at release 2.1, so ten would pass 22 minutes |
 | `make lane-final jammer-final` | both levels of release 1.0 from the RTL to GDS |
-| `make signoff` | both levels of releases 1.0, 1.1, 1.2, 2.0 and 2.1 to GDS, each with the whole sign-off of its lane, then its top, then its project checks, and last the hand-off of all. The tops and checks share `SIGNOFF_HEAVY` slots (2 by default, since a top's run holds about 14 GB). `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
+| `make signoff` | both levels of releases 1.0 to 2.2 to GDS, each with the whole sign-off of its lane, then its top, then its project checks, and last the hand-off of all. The tops and checks share `SIGNOFF_HEAVY` slots (2 by default, since a top's run holds about 14 GB). `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make checks` | the project's own checks alone |
 | `make check-cases` | each project check on a bad input, where it must fail |
-| `make handoff` | the hand-off views of both levels of releases 1.0 to 2.1, read back, each with its pin-order file and manifest |
+| `make handoff` | the hand-off views of both levels of releases 1.0 to 2.2, read back, each with its pin-order file and manifest |
 | `make handoff-cases` | each hand-off read-back on a bad view, where it must fail |
 | `make bench-sim` | the twelve bench runs in the simulator, four-state |
 | `make bench-latency` | the workload and slots runs with the store read probe, on the RTL and the synthesized and routed netlists |
-| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of releases 1.0 to 2.1 (about half an hour). `ANTENNA_STRICT_NAMES` picks some, for example `"lane_store64 jammer_store64"` |
+| `make antenna-strict` | the kit's antenna rules with a diode counted per layer, on the GDS of both levels of releases 1.0 to 2.2 (about half an hour). `ANTENNA_STRICT_NAMES` picks some, for example `"lane_store64 jammer_store64"` |
 
 `build/` holds every generated file. A stage is redone when the content of its
 inputs changes. The targets of each release are listed in
