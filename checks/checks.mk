@@ -552,7 +552,7 @@ delimiters-checks-only:
 
 # The spare cell check on the fixed 2.2 lane with one spare in use left off
 # the fix's list, where it must fail
-check-spares-used-case: delimiters-lane-final
+check-spares-used-case:
 	@mkdir -p $(CASES)
 	@head -n -1 $(DELIMITERS_LAYOUT)/spares_used.txt > $(CASES)/spares_used_short.txt
 	@left=$$(tail -1 $(DELIMITERS_LAYOUT)/spares_used.txt); \

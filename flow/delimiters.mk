@@ -163,8 +163,15 @@ delimiters-lane-equiv: $(DELIMITERS_FINAL).v $(DELIMITERS_NETLIST)
 
 .PHONY: delimiters-lane-final delimiters-lane-views delimiters-lane-equiv
 
+# Reports and checks of the fixed levels
+#
+# These run on what the build folder holds and fail where a file is
+# missing. They have no prerequisites, since make signoff runs them among a
+# release's checks, whose settings (the banks) differ from those that built
+# the earlier releases, so that make would otherwise build those again.
+
 # Slack through the fix's moved pins and new nets, before and after the fix
-delimiters-changed-paths: $(DELIMITERS_LAYOUT)/final_timing.rpt $(SPARES_LAYOUT)/final_timing.rpt
+delimiters-changed-paths:
 	@for which in before after; do \
 	    if [ $$which = before ]; then db=$(SPARES_LAYOUT)/final.odb; spef=$(SPARES_LAYOUT)/final; \
 	    else db=$(DELIMITERS_LAYOUT)/final.odb; spef=$(DELIMITERS_LAYOUT)/final; fi; \
@@ -175,11 +182,11 @@ delimiters-changed-paths: $(DELIMITERS_LAYOUT)/final_timing.rpt $(SPARES_LAYOUT)
 	done
 
 # Masks that the fix changes, layer by layer against 2.1
-delimiters-masks: $(DELIMITERS_FINAL).gds $(SPARES_FINAL).gds
+delimiters-masks:
 	$(PYTHON_EXE) scripts/mask_diff.py $(SPARES_FINAL).gds $(DELIMITERS_FINAL).gds
 
 # The mask check on a bad input: the 2.0 and 2.1 lanes differ below Metal1
-check-mask-diff-case: $(STORE64_FINAL).gds $(SPARES_FINAL).gds
+check-mask-diff-case:
 	@if $(PYTHON_EXE) scripts/mask_diff.py $(STORE64_FINAL).gds $(SPARES_FINAL).gds > $(DELIMITERS)/mask_diff_case.log 2>&1; then \
 	    cat $(DELIMITERS)/mask_diff_case.log; echo "check-mask-diff-case: FAIL the 2.0 and 2.1 lanes passed"; exit 1; fi
 	@grep "FAIL layers below Metal1" $(DELIMITERS)/mask_diff_case.log
@@ -188,7 +195,7 @@ check-mask-diff-case: $(STORE64_FINAL).gds $(SPARES_FINAL).gds
 .PHONY: delimiters-changed-paths delimiters-masks check-mask-diff-case
 
 # Routed wire of the fix's new nets, and the antenna ratios of the longest
-delimiters-wires: $(DELIMITERS_FINAL).def
+delimiters-wires:
 	@python3 scripts/net_wires.py $(DELIMITERS_FINAL).def 'new_*' | tee $(DELIMITERS_LANE)/wires.log | tail -4
 	@longest=$$(tail -1 $(DELIMITERS_LANE)/wires.log | awk '{print $$6}'); \
 	INPUT=$(DELIMITERS_LAYOUT)/final.odb NET=$$longest $(ROUTER) flow/delimiters/antenna_net.tcl > $(DELIMITERS_LANE)/antenna_net.log 2>&1 \
@@ -281,7 +288,7 @@ delimiters-jammer-final: $(DELIMITERS_JAMMER_FINAL).gds $(DELIMITERS_JAMMER_FINA
 delimiters-final: delimiters-lane-final delimiters-lane-views delimiters-jammer-final
 
 # Masks that the top's fix changes, against the 2.1 top
-delimiters-jammer-masks: $(DELIMITERS_JAMMER_FINAL).gds $(SPARES_JAMMER_FINAL).gds
+delimiters-jammer-masks:
 	$(PYTHON_EXE) scripts/mask_diff.py $(SPARES_JAMMER_FINAL).gds $(DELIMITERS_JAMMER_FINAL).gds
 
 .PHONY: delimiters-jammer-synth delimiters-jammer-final delimiters-final delimiters-jammer-masks
