@@ -997,8 +997,9 @@ to a copy in ``build/delimiters/src/``, and from the fix
 ``eco/delimiters/lane_fix.txt`` that ``flow/delimiters/lane_eco.tcl`` lays
 into a copy of the routed 2.1 lane.
 
-Release 2.2 is in work and not signed off. These steps have run on the fix
-as it stands (``runs/delimiters-eco-1.rst``, run F):
+Release 2.2 is in work and not signed off. Its runs at commit 06e75d7 are
+recorded in `runs/release-2.2.rst <../runs/release-2.2.rst>`__, and the
+layouts of its fix in ``runs/delimiters-eco-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1011,32 +1012,32 @@ as it stands (``runs/delimiters-eco-1.rst``, run F):
        the 2.1 lane closing a frame at the old EOFni form and rewriting its
        symbol 1, and the line left at positive disparity after an EOFdt
    * - ``make delimiters-bench-sim``: the 2.2 bench on the 2.2 RTL
-     - every run passes, the delimiter case included
-   * - The delimiter case on the fixed lane's netlist and on the fixed top
-     - BENCH PASS on both
-   * - ``make delimiters-fix-check``: the fix on the 2.1 netlist against the
-       2.2 synthesis, by simulation
-     - 0 of 6,478 flops differ
-   * - ``make delimiters-lane-equiv``: the routed, fixed lane against the 2.2
-       synthesis
-     - EQUIVALENT
-   * - Lane fix on the routed 2.1 lane
-     - 74 gates on spares and 8 high ties, 0 route violations, 0 nets over
-       an antenna ratio, 0 cells added, removed, resized or moved, no net
-       over 8 inputs
-   * - Timing of the fixed lane at the final extraction
-     - setup +0.520 ns at the slow corner (2.1: +0.960), hold +0.105 ns at
-       the fast corner (2.1: +0.105)
-   * - Top revision fix on the routed 2.1 top, timed with the fixed lane's
-       views
-     - 0 route violations, 0 cells changed, setup +0.280 ns, hold +0.107 ns
-       (flow timing)
-   * - ``make delimiters-masks`` and ``delimiters-jammer-masks``
-     - Metal1 to Metal4 and Via1 to Via3 differ at both levels, no other
-       layer
+     - all twelve runs pass, the fc run ending with the delimiter case
+   * - The delimiter case and the fc run on the fixed lane's netlist and on
+       the routed 2.2 top
+     - BENCH PASS on both, four-state with the kit's cell models
+   * - Equivalence of the fixed lane with the 2.2 synthesis and RTL
+     - EQUIVALENT, and sign-off's equivalence and RTL checks pass
+   * - Sign-off of ``lane_delimiters``, whole run and ``--release``
+     - SIGNOFF PASS: setup +0.521 ns, hold +0.105 ns, 24.17 mW (goal
+       25.5), IR 0.057% and 0.189%, base layers, ports, pins, pin order and
+       outline unchanged against 2.1
+   * - Sign-off of ``jammer_delimiters``, whole run
+     - SIGNOFF FAIL on one goal: power 133.07 mW against 133.0. Every check
+       passes: setup +0.282 ns, hold +0.106 ns, frozen against 2.1
+   * - The project's checks on 2.2
+     - 24 of 25, the flat timing (setup +0.280 ns, hold +0.107 ns), IR
+       (0.127% and 0.277%), latency, scan, spare checks and mask comparison
+       among them. The masks target failed as a make fault, and passed alone
+   * - ``make delimiters-handoff``
+     - views written and read back
+   * - GDS of releases 1.0 to 2.1
+     - rebuilt byte for byte
+   * - Masks made again
+     - Metal1 to Metal4 and Via1 to Via3 at both levels, no other layer
 
-The sign-off runs of both levels, the project's checks on 2.2, the
-hand-off and the release run have not run yet.
+The whole release run of all twelve configurations and ``--release`` of
+the top have not been made.
 
 Errata of releases 1.0 to 2.1
 -----------------------------
@@ -1069,6 +1070,11 @@ Open items and known weaknesses
 Nothing is in ``signoff/pending`` or ``tb/pending``. These points are open or
 weak, and listed so that they are not lost:
 
+* Release 2.2: the top's power over the workload's sustained window is
+  133.07 mW against its goal of 133.0 mW (2.1: 132.55 mW), so the release is
+  not signed off. Each lane draws 0.13 mW more, all of it switching power on
+  the wire that the fix adds to the data nets that it reads and on its own
+  nets. This is the first layout to miss the goal.
 * Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
   away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
   +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island

@@ -64,3 +64,4 @@ delimiters-eco-1b,2026-12-25,3af92bd,lane,2.2 metal fix with each unit on its ne
 delimiters-eco-1c,2026-12-25,7f08937,lane,2.2 metal fix with stand-ins and slack-scored moves: 73 spares and 0 cells changed; 77 nets on Metal5,0.359,0.000,0.105,,0,,
 delimiters-eco-1e,2026-12-25,7f08937 with Metal2 to Metal4 and the fanout limit,lane,2.2 metal fix on Metal2 to Metal4: 74 spares and 7 high ties and 0 cells changed,-0.215,-0.342,0.105,,0,,
 delimiters-eco-1f,2026-12-25,see runs/delimiters-eco-1.rst,lane,2.2 metal fix with the gates before moved pins placed first: 74 spares and 8 high ties and 0 cells changed,0.520,0.000,0.105,,0,,
+ci-2.2,2026-12-25,06e75d7,both,.ci/run with an empty HOME on a clean clone: 16 of 16 passed in 1215 s beside the release run's layout stages,,,,,,,

@@ -66,7 +66,7 @@ The 1.1 utilization is the one that the 1.2 records give for it.
 | 1.2 | 46dabaf | lane delay line as a clock-gated ring, for power (`eco/delay_ring/`) | signed off |
 | 2.0 | 45a0333 | 64 KiB store in eight 1024x64 banks, 17-bit APB map (`eco/store64/`) | signed off |
 | 2.1 | 972974c | 2.0 laid out again as a metal-fix base: spare cell islands, a metal revision code, hold margin, room beside the islands (`eco/spares/`) | signed off |
-| 2.2 | in work | the lane's Fibre Channel delimiter table corrected against FC-FS as a metal-only fix of 2.1, `REVISION` 32'h00000101 (`eco/delimiters/`) | not signed off, in work |
+| 2.2 | in work | the lane's Fibre Channel delimiter table corrected against FC-FS as a metal-only fix of 2.1, `REVISION` 32'h00000101 (`eco/delimiters/`) | not signed off: top power 133.07 mW against 133.0 |
 
 Every release builds and signs off from one checkout, and the releases before
 2.1 rebuild their GDS byte for byte.
@@ -101,11 +101,10 @@ Nothing is in `signoff/pending` or `tb/pending`. The main open points are
 below, and the full list of open items and known weaknesses is in
 [Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
-* Release 2.2 is in work. Its bench case fails on the 2.1 RTL and passes on
-  the 2.2 RTL and netlists, its lane fix (74 spare gates, no cell changed)
-  is proved equal to the 2.2 synthesis and meets timing (setup +0.520 ns,
-  hold +0.105 ns, `runs/delimiters-eco-1.rst`), and the top's revision fix
-  is laid. Sign-off and the release run have not run.
+* Release 2.2 is not signed off. Its lane passes sign-off and
+  `--release`, but its top misses the power goal, 133.07 mW against 133.0
+  (`runs/release-2.2.rst`, at 06e75d7), every check of it passing. The
+  whole release run of the twelve configurations has not been made.
 * Releases 1.0 to 2.1 have the wrong Fibre Channel delimiter table (errata
   in [Releases](doc/releases.rst#errata-of-releases-1-0-to-2-1)).
 * Release 2.1: a revision bit takes a Via1 and a Metal2 jog, not Metal1 and
