@@ -1072,9 +1072,12 @@ weak, and listed so that they are not lost:
 
 * Release 2.2: the top's power over the workload's sustained window is
   133.07 mW against its goal of 133.0 mW (2.1: 132.55 mW), so the release is
-  not signed off. Each lane draws 0.13 mW more, all of it switching power on
-  the wire that the fix adds to the data nets that it reads and on its own
-  nets. This is the first layout to miss the goal.
+  not signed off. Each lane draws 0.13 mW more, all of it switching power.
+  The fix adds 24,186 um of routed wire to the lane, 8,983 um of it on its
+  own nets and the rest on existing nets, which the stage routes again whole.
+  A second layout scored for shorter wire (run G) kept the power at 24.175
+  mW, so two attempts have missed the goal, and the next is to keep the
+  existing wires and add branches only (``runs/delimiters-eco-1.rst``).
 * Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
   away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
   +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island

@@ -159,5 +159,44 @@ to Metal4. Its longest net (``new_in_sof_1``, 521 um) reaches a cumulative
 antenna ratio of 41.4 of 200 on Metal3. The lane's GDS differs from 2.1 in
 Metal1 to Metal4 and Via1 to Via3 alone.
 
-Not run with these layouts: sign-off of either level, the project's checks
-on 2.2, the hand-off.
+Sign-off of run F (``runs/release-2.2.rst``) passed the lane, and the top
+on every check but its power goal: 133.07 mW against 133.0. The lane draws
+24.17 mW against 24.04 in 2.1, all of the rise in switching power.
+
+Power
+=====
+
+The fixed lane holds 24,186 um more routed wire than 2.1 (1,648,992 against
+1,624,806 um). The new nets hold 8,983 um of it. The rest lies on the
+existing nets that the fix reads or that lost a load, since the stage
+removes the wires of every changed net and routes it again whole, so each
+data net that gains a load is routed anew, not only given a branch.
+
+Run G kept run F's fix and changed only the stage's score: an existing net
+counted the branch from the nearest of its cells to each new gate, in
+place of the growth of its bounding box, and the timing term counted only
+estimated slack below -1.5 ns (about +0.35 ns routed, from run F's
+estimate of -1.343 ns against +0.520 ns extracted), so that wire decided
+the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Lane setup, slow (ns)
+     - Added routed wire (um)
+     - Lane power (mW)
+   * - F
+     - +0.520
+     - 24,186
+     - 24.173
+   * - G
+     - +0.256
+     - 23,832
+     - 24.175
+
+Run G shortened the wire by 1.5% and left the power where it was, and gave
+up half of the setup margin, so the stage keeps run F's score. Lowering the
+fix's power needs the existing nets' wires kept and only branches added,
+which the stage does not do yet.

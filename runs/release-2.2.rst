@@ -121,8 +121,9 @@ mW. Per instance, the new spares draw 33 uW of it, and the rest is the new
 wire on the existing nets that the fix reads: the data bits of the
 classifier and of both FIFO words drive up to 500 um more wire, each
 driver 2 to 4 uW more. The old decode gates that the fix left without a
-load draw 1.9 uW. This is the first layout of the fix to miss the goal, and
-release 2.2 is not signed off.
+load draw 1.9 uW. Release 2.2 is not signed off. A second layout of the fix,
+scored for shorter wire, left the lane's power at 24.175 mW
+(``runs/delimiters-eco-1.rst``, run G).
 
 Checks of release 2.2
 ---------------------
