@@ -1076,8 +1076,10 @@ weak, and listed so that they are not lost:
   The fix adds 24,186 um of routed wire to the lane, 8,983 um of it on its
   own nets and the rest on existing nets, which the stage routes again whole.
   A second layout scored for shorter wire (run G) kept the power at 24.175
-  mW, so two attempts have missed the goal, and the next is to keep the
-  existing wires and add branches only (``runs/delimiters-eco-1.rst``).
+  mW, and a trial that kept the existing nets' wires (run H) added as much
+  wire, since the branches reach islands up to 520 um from the data that
+  the gates read. Two attempts have missed the goal. The next needs fewer
+  gates or gates nearer their data (``runs/delimiters-eco-1.rst``).
 * Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
   away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
   +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island

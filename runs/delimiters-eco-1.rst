@@ -197,6 +197,14 @@ the rest.
      - 24.175
 
 Run G shortened the wire by 1.5% and left the power where it was, and gave
-up half of the setup margin, so the stage keeps run F's score. Lowering the
-fix's power needs the existing nets' wires kept and only branches added,
-which the stage does not do yet.
+up half of the setup margin, so the stage keeps run F's score.
+
+Run H, a trial outside the committed stage, laid run F's choice again but
+kept the wires of the 115 existing nets that the fix touches, so that the
+router only added what each needed. It routed clean, and the lane's wire
+came to 1,649,298 um, as much as in run F. The added wire is therefore the
+branches from the data nets to islands far from them, not the new routes
+of those nets: ``u_rx.u_decoder.dword_data[21]`` holds 52 um of wire in 2.1
+and 573 um in run H, where it reaches gates 280 um away in islands r0c0 and
+r0c2. Lowering the fix's power needs fewer gates, or gates nearer the data
+that they read, so that the decoders' fixes fit the islands beside them.
