@@ -1112,10 +1112,9 @@ weak, and listed so that they are not lost:
   Metal2 jog, not with Metal1 and vias alone, since the rail spacing leaves
   no Metal1 path from the high tie's output to the bit's Via1 (review finding
   S5). The trial rerouted the bit's whole net.
-* Release 2.1: the project has no flow for a fix inside the lane, which
-  must write new lane views and time the top with them without synthesizing
-  the top again (review finding S4). The trial fixed the top alone and used
-  no spare flop.
+* Release 2.1: the trial of 2.1 fixed the top alone and used no spare flop.
+  Release 2.2 gives the flow for a fix inside the lane (review finding S4),
+  which uses no spare flop either.
 * Release 2.1: ``apb_clk`` has ungated leaves only beside the APB slave, so a
   new ``apb_clk`` flop comes from island n4 (63 um) or n3 (324 um).
 * Release 2.1: eight of the top's islands (n0, n1, n2, n5, n6, n7, x0, x7)

@@ -107,8 +107,8 @@ below, and the full list of open items and known weaknesses is in
   whole release run of the twelve configurations has not been made.
 * Releases 1.0 to 2.1 have the wrong Fibre Channel delimiter table (errata
   in [Releases](doc/releases.rst#errata-of-releases-1-0-to-2-1)).
-* Release 2.1: a revision bit takes a Via1 and a Metal2 jog, not Metal1 and
-  vias alone, and there is no flow for a fix inside the lane.
+* Release 2.1: a revision bit takes a Via1 and a Metal2 jog at least, and
+  the router routes the bit's whole net again (Metal1 to Metal3 in 2.2).
 * Release 2.1: the top's setup slack is +0.282 ns and its power 132.55 mW
   against a 133.0 mW goal.
 * Release 2.0: the top's hold slack at the fast corner is +0.016 ns, which
