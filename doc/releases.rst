@@ -1067,19 +1067,21 @@ SAS and SATA modes are not affected.
 Open items and known weaknesses
 ===============================
 
-Nothing is in ``signoff/pending`` or ``tb/pending``. These points are open or
-weak, and listed so that they are not lost:
+``signoff/pending`` holds the 2.2 top's power goal, and ``tb/pending`` holds
+nothing. These points are open or weak, and listed so that they are not
+lost:
 
 * Release 2.2: the top's power over the workload's sustained window is
   133.07 mW against its goal of 133.0 mW (2.1: 132.55 mW), so the release is
   not signed off. Each lane draws 0.13 mW more, all of it switching power.
   The fix adds 24,186 um of routed wire to the lane, 8,983 um of it on its
   own nets and the rest on existing nets, which the stage routes again whole.
-  A second layout scored for shorter wire (run G) kept the power at 24.175
-  mW, and a trial that kept the existing nets' wires (run H) added as much
-  wire, since the branches reach islands up to 520 um from the data that
-  the gates read. Two attempts have missed the goal. The next needs fewer
-  gates or gates nearer their data (``runs/delimiters-eco-1.rst``).
+  Layouts scored for shorter wire (run G, 24.175 mW a lane) and for wire
+  weighted by toggle rate (run I, 24.192 mW) did no better, and a trial that
+  kept the existing nets' wires (run H) added as much wire, since the
+  branches reach islands up to 520 um from the data that the gates read.
+  After three layouts the goal stands in ``signoff/pending`` with 133.07 mW
+  (``runs/delimiters-eco-1.rst``).
 * Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
   away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
   +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island

@@ -206,5 +206,46 @@ came to 1,649,298 um, as much as in run F. The added wire is therefore the
 branches from the data nets to islands far from them, not the new routes
 of those nets: ``u_rx.u_decoder.dword_data[21]`` holds 52 um of wire in 2.1
 and 573 um in run H, where it reaches gates 280 um away in islands r0c0 and
-r0c2. Lowering the fix's power needs fewer gates, or gates nearer the data
-that they read, so that the decoders' fixes fit the islands beside them.
+r0c2.
+
+Run I, also a trial, weighted each net's wire by its toggle rate, estimated
+as 2p(1-p) from the fix's random simulation (0.46 to 0.50 for the data
+nets, under 0.02 for most decode nets), and counted estimated slack only
+below -1.0 ns (about +0.85 ns routed). It moved wire from the data nets onto
+the fix's quiet nets but added as much in all (1,649,567 um), drew more
+(24.192 mW) and missed setup (-0.115 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Lane setup, slow (ns)
+     - Lane wire (um)
+     - Lane power (mW)
+   * - 2.1
+     - +0.960
+     - 1,624,806
+     - 24.04
+   * - F
+     - +0.520
+     - 1,648,992
+     - 24.173
+   * - G
+     - +0.256
+     - 1,648,638
+     - 24.175
+   * - H (wires kept)
+     - not timed
+     - 1,649,298
+     - not run
+   * - I
+     - -0.115
+     - 1,649,567
+     - 24.192
+
+Three layouts have missed the top's power goal, so it stands in
+``signoff/pending``. The wire that costs the power is set by where the
+islands are, 77 to 520 um from the decoders, and by how many gates each
+decoder's fix takes. Lowering it needs fewer gates, or spares nearer the
+data that they read, which is a matter for the next base layout.

@@ -121,9 +121,10 @@ mW. Per instance, the new spares draw 33 uW of it, and the rest is the new
 wire on the existing nets that the fix reads: the data bits of the
 classifier and of both FIFO words drive up to 500 um more wire, each
 driver 2 to 4 uW more. The old decode gates that the fix left without a
-load draw 1.9 uW. Release 2.2 is not signed off. A second layout of the fix,
-scored for shorter wire, left the lane's power at 24.175 mW
-(``runs/delimiters-eco-1.rst``, run G).
+load draw 1.9 uW. Release 2.2 is not signed off. Two more layouts of the fix
+did not lower the lane's power (24.175 and 24.192 mW,
+``runs/delimiters-eco-1.rst``, runs G and I), so the goal stands in
+``signoff/pending``, with which the top's run would end SIGNOFF OPEN.
 
 Checks of release 2.2
 ---------------------

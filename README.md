@@ -97,14 +97,15 @@ inputs changes. The targets of each release are listed in
 
 ## Open items
 
-Nothing is in `signoff/pending` or `tb/pending`. The main open points are
-below, and the full list of open items and known weaknesses is in
+`signoff/pending` holds the 2.2 top's power goal, and `tb/pending` nothing.
+The main open points are below, and the full list of open items and known weaknesses is in
 [Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
 * Release 2.2 is not signed off. Its lane passes sign-off and
   `--release`, but its top misses the power goal, 133.07 mW against 133.0
-  (`runs/release-2.2.rst`, at 06e75d7), every check of it passing. The
-  whole release run of the twelve configurations has not been made.
+  (`runs/release-2.2.rst`, at 06e75d7), every check of it passing. Three
+  layouts of the fix missed it. The whole release run of the twelve
+  configurations has not been made.
 * Releases 1.0 to 2.1 have the wrong Fibre Channel delimiter table (errata
   in [Releases](doc/releases.rst#errata-of-releases-1-0-to-2-1)).
 * Release 2.1: a revision bit takes a Via1 and a Metal2 jog at least, and
