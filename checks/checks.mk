@@ -551,7 +551,8 @@ delimiters-checks-only:
 	@$(MAKE) --no-print-directory checks $(DELIMITERS_CHECK_VARS)
 
 # The spare cell check on the fixed 2.2 lane with one spare in use left off
-# the fix's list, where it must fail
+# the fix's list, and with a high-tied input of a spare in use moved onto
+# another island's low tie, where it must fail each time
 check-spares-used-case:
 	@mkdir -p $(CASES)
 	@head -n -1 $(DELIMITERS_LAYOUT)/spares_used.txt > $(CASES)/spares_used_short.txt
@@ -562,10 +563,20 @@ check-spares-used-case:
 	    echo "cases: FAIL the spare cell check passed a spare in use that the list leaves out"; exit 1; \
 	elif grep -qE "^spares: FAIL $$left(/[A-Z0-9_]+)? (drives|is on)" $(CASES)/spares_used_short.log; then \
 	    grep -E "^spares: FAIL" $(CASES)/spares_used_short.log | head -3 | sed 's/^/    /'; \
-	    echo "cases: PASS, the spare cell check failed on the spare left off the list"; \
 	else \
 	    tail -5 $(CASES)/spares_used_short.log; echo "cases: FAIL the spare cell check failed without naming $$left"; exit 1; \
 	fi
+	@$(BAD_INPUTS) foreign-tie $(DELIMITERS_FINAL).def $(CASES)/lane_foreign_tie.def
+	@echo "cases: spare cell check on the fixed lane with an input of a spare in use on another island's tie"
+	@if LEVEL=lane DEF=$(CASES)/lane_foreign_tie.def USED=$(DELIMITERS_LAYOUT)/spares_used.txt THREADS=$(THREADS) \
+	    $(ROUTER) checks/spares.tcl > $(CASES)/lane_foreign_tie.log 2>&1; then \
+	    echo "cases: FAIL the spare cell check passed a spare input on another island's tie"; exit 1; \
+	elif grep -qE "^spares: FAIL .* a tie outside island" $(CASES)/lane_foreign_tie.log; then \
+	    grep -E "^spares: FAIL" $(CASES)/lane_foreign_tie.log | head -3 | sed 's/^/    /'; \
+	else \
+	    tail -5 $(CASES)/lane_foreign_tie.log; echo "cases: FAIL the spare cell check failed on the foreign tie without its message"; exit 1; \
+	fi
+	@echo "cases: PASS, the spare cell check failed on both bad layouts"
 
 # The spare cell check on the routed 2.1 lane with one spare input left
 # floating and with one island cell taken out, and on the routed 2.1 top with

@@ -269,6 +269,15 @@ foreach island [lsort -dictionary [dict keys $found]] {
                 set net [$iterm getNet]
                 if {[$iterm isInputSignal] && $net eq "NULL"} {
                     fail "$name/[[$iterm getMTerm] getName] floats"
+                } elseif {[$iterm isInputSignal]} {
+                    # An input left on a tie must stay on a tie of its own island
+                    foreach driver [$net getITerms] {
+                        set tie [$driver getInst]
+                        if {[$driver isOutputSignal] && [string match "sg13g2_tie*" [[$tie getMaster] getName]]
+                            && ![string match "spare_${island}_*" [plain_name $tie]]} {
+                            fail "$name/[[$iterm getMTerm] getName] is on [plain_name $tie], a tie outside island $island"
+                        }
+                    }
                 } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
                     lappend loads {*}[loads_of $net $iterm]
                 }

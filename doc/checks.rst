@@ -375,13 +375,16 @@ on each with its own message:
 A level that a metal fix changed is checked with the list of spares that
 the fix's stage took into use (``USED``) and with the revision code that
 the fix set (``REVISION_METAL``). A listed spare must drive at least one
-load and have no input floating, and is exempt from the tie and open-output
+load, have no input floating, and keep every input that stays on a tie on
+a tie of its own island, and is exempt from the other tie and open-output
 rules above. Every other spare is held to them, so a spare in use that the
 list leaves out fails the check. For each METAL bit that is set, the low
 tie's output must be open and the high tie must drive the bit's net into
 its read register. Release 2.2 runs the check this way.
 ``make check-spares-used-case`` runs it on the fixed 2.2 lane with the last
-spare of the list left out, and the check must fail naming that spare.
+spare of the list left out, and with the first high-tied input of a spare
+in use moved onto another island's low tie, and the check must fail on
+each.
 
 Masks of a metal fix
 ====================

@@ -1258,8 +1258,9 @@ required the lane's fix to be laid again, which run F did.
        stand-ins use, and the check tests a listed cell only for a load and
        for floating inputs, not for the value of each tie.
      - major
-     - The stage lists the high ties. A wrong tie on a listed cell is left
-       to equivalence.
+     - The stage lists the high ties, and the check holds an input of a
+       listed cell that stays on a tie to a tie of its own island. A tie of
+       the wrong value is left to equivalence.
      - ``check-spares-lane`` with the list, ``make check-spares-used-case``
    * - D6
      - The longest new wire and its antenna ratio

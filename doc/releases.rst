@@ -1100,9 +1100,10 @@ lost:
   (review finding D10, equivalence covers it). It has no lane reset in the
   middle of a SOFf frame and no primitive rule aimed at a new delimiter.
   Class 4 EOFs at random disparity are sent only inside frames.
-* Release 2.2: the spare check tests a spare in use for a load and for
-  floating inputs, not for the value of each tie on it (review finding
-  D5). The revision bit's net is routed again whole in the top, not moved
+* Release 2.2: the spare check tests a spare in use for a load, for
+  floating inputs and for ties of its own island, not for whether each tie
+  has the value that the fix meant (review finding D5), which equivalence
+  covers. The revision bit's net is routed again whole in the top, not moved
   by a Via1 and a Metal2 jog alone.
 * Release 2.2: the reference model restarts its count of six ordered sets
   after a recognized EOF outside a frame, where the lane counts only EOFs

@@ -290,6 +290,29 @@ def detached_revision_tie(def_file, output):
     write(output, text[:tie.start(1)] + str(int(tie.group(1)) + 4800) + text[tie.end(1):])
 
 
+def foreign_tie(def_file, output):
+    """Move the first high-tied input of a spare in use onto the low tie of another island."""
+    text = read(def_file)
+    start = text.index("\nNETS ")
+    high = re.compile(r"\n    - (spare_(\w+?)_19_tiehi_high) ((?:\( \S+ \S+ \)\s*)+)\+").search(text, start)
+    if not high:
+        sys.exit("cases: no high tie net of an island in use in " + def_file)
+    pins = [pin for pin in re.findall(r"\( \S+ \S+ \)", high.group(3)) if "_19_tiehi " not in pin]
+    if not pins:
+        sys.exit(f"cases: {high.group(1)} ties no input in {def_file}")
+    island = high.group(2)
+    low = re.compile(r"\n    - (spare_(?!" + island + r"_)\w+_tielo_low) ((?:\( \S+ \S+ \)\s*)+)\+").search(text, start)
+    if not low:
+        sys.exit("cases: no low tie net of another island in " + def_file)
+    moved = pins[0]
+    print(f"cases: {moved} moved from {high.group(1)} to {low.group(1)}")
+    text = text[:low.end(2)] + moved + " " + text[low.end(2):]
+    high = re.compile(r"\n    - " + re.escape(high.group(1)) + r" ").search(text, start)
+    end = text.index(";", high.end())
+    text = text[:high.end()] + text[high.end():end].replace(" " + moved, "", 1) + text[end:]
+    write(output, text)
+
+
 COMMANDS = {
     "broken-chain": broken_chain,
     "no-reset": no_reset,
@@ -312,6 +335,7 @@ COMMANDS = {
     "floating-spare-input": floating_spare_input,
     "missing-spare-cell": missing_spare_cell,
     "detached-revision-tie": detached_revision_tie,
+    "foreign-tie": foreign_tie,
 }
 
 if __name__ == "__main__":
