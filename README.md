@@ -98,8 +98,8 @@ inputs changes. The targets of each release are listed in
 ## Open items
 
 `signoff/pending` holds the 2.2 top's power goal, and `tb/pending` nothing.
-The main open points are below, and the full list of open items and known weaknesses is in
-[Releases](doc/releases.rst#open-items-and-known-weaknesses).
+The main open points are below, and the full list of open items and known
+weaknesses is in [Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
 * Release 2.2 is not signed off. Its lane passes sign-off and
   `--release`, but its top misses the power goal, 133.07 mW against 133.0
