@@ -1024,7 +1024,8 @@ layouts of its fix in ``runs/delimiters-eco-1.rst``.
        outline unchanged against 2.1
    * - Sign-off of ``jammer_delimiters``, whole run
      - SIGNOFF FAIL on one goal: power 133.07 mW against 133.0. Every check
-       passes: setup +0.282 ns, hold +0.106 ns, frozen against 2.1
+       passes: setup +0.282 ns, hold +0.106 ns, frozen against 2.1. With
+       the goal in ``signoff/pending``, SIGNOFF OPEN at eadcd9a
    * - The project's checks on 2.2
      - 24 of 25, the flat timing (setup +0.280 ns, hold +0.107 ns), IR
        (0.127% and 0.277%), latency, scan, spare checks and mask comparison

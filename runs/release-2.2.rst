@@ -28,6 +28,7 @@ C: ``make delimiters-handoff``, read back                       13:25:52     58 
 D: 1.0 to 2.2 to GDS                                            11:20:00     475 s
 D: ``--release`` ``lane_delimiters``: SIGNOFF PASS, 30          11:54:44     586 s
 CI: ``.ci/run`` with an empty HOME, 16 of 16                    11:54:35     1,215 s
+C at eadcd9a: ``jammer_delimiters``, SIGNOFF OPEN, 31           13:50:34     2,279 s
 ==============================================================  ===========  ==========
 
 Times are UTC. C ran ``make signoff THREADS=4 SIGNOFF_HEAVY=3
@@ -124,7 +125,13 @@ driver 2 to 4 uW more. The old decode gates that the fix left without a
 load draw 1.9 uW. Release 2.2 is not signed off. Two more layouts of the fix
 did not lower the lane's power (24.175 and 24.192 mW,
 ``runs/delimiters-eco-1.rst``, runs G and I), so the goal stands in
-``signoff/pending``, with which the top's run would end SIGNOFF OPEN.
+``signoff/pending``. With that row and the top's record row from C's run
+committed (eadcd9a), checkout C, moved to eadcd9a, ran the top again::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 133.07 (at most 133) [open: 133.07 mW against 133.0 (2.1: 132.55) at 06e75d7; ...]
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN jammer_delimiters (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
 
 Checks of release 2.2
 ---------------------

@@ -69,3 +69,4 @@ delimiters-eco-1g,2026-12-25,7488c9b with the score changed in the working tree,
 delimiters-eco-1h,2026-12-25,66829e4 with the existing nets' wires kept in a trial copy of the stage,lane,2.2 metal fix routed with the wires of 115 existing nets kept: 1649298 um of wire against 1648992 for run F,,,,,0,,
 delimiters-eco-1i,2026-12-25,c5e68f1 with the score weighted by toggle rate in a trial copy of the stage,lane,2.2 metal fix with wire weighted by toggle rate: lane power 24.192 mW and 1649567 um of wire,-0.115,-0.647,0.104,,0,,
 ci-2.2,2026-12-25,66829e4,both,.ci/run with an empty HOME on a clean clone: 16 of 16 passed in 814 s on an idle machine,,,,,,,
+signoff-jammer-delimiters-2,2026-12-25,eadcd9a,jammer,whole sign-off of jammer_delimiters with the power goal pending: SIGNOFF OPEN with 31 passed,0.282,,0.106,,0,,
