@@ -59,7 +59,55 @@ set stand_ins {
 }
 set outputs {nand2 Y nor2 Y inv Y and2 X a21o X a21oi Y o21ai Y mux2 X xor2 X buf4 X}
 set master_outputs {sg13g2_nand2_1 Y sg13g2_o21ai_1 Y sg13g2_nor2_1 Y sg13g2_a21oi_1 Y sg13g2_inv_1 Y
-    sg13g2_a21o_1 X sg13g2_mux2_1 X sg13g2_xor2_1 X sg13g2_buf_4 X}
+    sg13g2_a21o_1 X sg13g2_mux2_1 X sg13g2_xor2_1 X sg13g2_buf_4 X
+    sg13g2_nand4_1 Y sg13g2_nor4_1 Y sg13g2_a22oi_1 Y sg13g2_a221oi_1 Y}
+
+# Maps for the cells that the cuts free (below)
+#
+# A freed cell has no tie of its own, so each map joins every input of the
+# cell to one of the gate's inputs: a NAND4 with its inputs in pairs is a
+# NAND2, an a22oi with each pair joined a NOR2, an a221oi with C1 on the
+# first input a NOR2 or, with B1, B2 and C1 joined, an a21oi.
+set freed_stand_ins {
+    nand2 {{sg13g2_nand2_1 {A A B B}} {sg13g2_o21ai_1 {A {A1 A2} B B1}} {sg13g2_nand4_1 {A {A B} B {C D}}}}
+    nor2  {{sg13g2_nor2_1 {A A B B}} {sg13g2_a21oi_1 {A {A1 A2} B B1}} {sg13g2_nor4_1 {A {A B} B {C D}}}
+           {sg13g2_a22oi_1 {A {A1 A2} B {B1 B2}}} {sg13g2_a221oi_1 {A {A1 A2 C1} B {B1 B2}}}}
+    inv   {{sg13g2_inv_1 {A A}} {sg13g2_nand2_1 {A {A B}}} {sg13g2_nor2_1 {A {A B}}} {sg13g2_a21oi_1 {A {A1 A2 B1}}}
+           {sg13g2_o21ai_1 {A {A1 A2 B1}}} {sg13g2_nand4_1 {A {A B C D}}} {sg13g2_nor4_1 {A {A B C D}}}
+           {sg13g2_a22oi_1 {A {A1 A2 B1 B2}}} {sg13g2_a221oi_1 {A {A1 A2 B1 B2 C1}}}}
+    a21oi {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1}} {sg13g2_a221oi_1 {A1 A1 A2 A2 B1 {B1 B2 C1}}}}
+    o21ai {{sg13g2_o21ai_1 {A1 A1 A2 A2 B1 B1}}}
+}
+set freed {}
+
+# Maps under which a free cell can serve a gate of a kind
+proc maps_for {kind inst} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::freed [$inst getName]]} {
+        if {![dict exists $::freed_stand_ins $kind]} {
+            return {}
+        }
+        set options [dict get $::freed_stand_ins $kind]
+    } else {
+        set options [dict get $::stand_ins $kind]
+    }
+    set maps {}
+    foreach option $options {
+        if {[lindex $option 0] eq $master} {
+            lappend maps [lindex $option 1]
+        }
+    }
+    return $maps
+}
+proc fitting_maps {gate kind inst} {
+    set maps {}
+    foreach map [maps_for $kind $inst] {
+        if {[option_fits $gate $map]} {
+            lappend maps $map
+        }
+    }
+    return $maps
+}
 
 # Loads of each existing net on the base and from the fix's own inputs
 #
@@ -83,8 +131,20 @@ proc option_fits {gate map} {
         }
         set fix_loads 0
         foreach other $gates {
+            set other_name [lindex $other 1]
             foreach other_word [lrange $other 3 end] {
-                if {[lindex [split $other_word =] 1] eq $net} {
+                lassign [split $other_word =] other_pin other_net
+                if {$other_net ne $net} {
+                    continue
+                }
+                # Another gate's chosen map may join inputs on this net too
+                set other_map {}
+                if {$other_name ne [lindex $gate 1] && [dict exists $::choice $other_name]} {
+                    set other_map [lindex [dict get $::choice $other_name] 1]
+                }
+                if {[dict exists $other_map $other_pin]} {
+                    incr fix_loads [llength [dict get $other_map $other_pin]]
+                } else {
                     incr fix_loads
                 }
             }
@@ -184,10 +244,90 @@ foreach cut $cuts {
     lappend cut_loads $cell $pin $net
 }
 
-# Island of each free spare, from its name
+# Cells that the cuts free
+#
+# The cuts move the pins that the old decodes fed, so each cell of those
+# decodes whose output then reaches no input and no port does no work. Such
+# a cell sits by its decoder, next to the nets that the fix reads, and
+# serves as a spare under a map that joins all of its inputs. A freed cell
+# that no gate takes keeps its place in the netlist with every input driven.
+set moved_pins {}
+foreach {cut_cell cut_pin cut_net} $cut_loads {
+    dict set moved_pins $cut_cell/$cut_pin 1
+}
+proc is_logic {inst} {
+    if {[string match "spare_*" [$inst getName]]} {
+        return 0
+    }
+    return [expr {![regexp {tie|fill|antenna|decap|tap|df|dl|lgcp} [[$inst getMaster] getName]]}]
+}
+set fix_reads {}
+foreach gate $gates {
+    foreach word [lrange $gate 3 end] {
+        lassign [split $word =] pin net
+        if {$pin ne [dict get $outputs [lindex $gate 2]]} {
+            dict set fix_reads $net 1
+        }
+    }
+}
+set dead {}
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $dead $name] || ![is_logic $inst]} {
+            continue
+        }
+        set outs 0
+        set live 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr outs
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]] > 0 || [dict exists $fix_reads [string map {\\ {}} [$net getName]]]} {
+                set live 1
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set load_name [string map {\\ {}} [[$load getInst] getName]]
+                if {![dict exists $moved_pins $load_name/[[$load getMTerm] getName]] && ![dict exists $dead $load_name]} {
+                    set live 1
+                }
+            }
+        }
+        if {$outs > 0 && !$live} {
+            dict set dead $name $inst
+            set again 1
+        }
+    }
+}
+foreach name [lsort [dict keys $dead]] {
+    set inst [dict get $dead $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $master_outputs $master]} {
+        dict set freed [$inst getName] $inst
+        lappend free $inst
+        set serves free
+    } else {
+        set serves "not a spare type"
+    }
+    puts [format "lane fix: freed cell %s (%s), %s" $name $master $serves]
+}
+puts [format "lane fix: %d cells freed by the cuts, %d of them free to serve" [dict size $dead] [dict size $freed]]
+
+# Island of each free spare, from its name, and of each freed cell, itself
 set island_of {}
 foreach inst $free {
-    dict set island_of [$inst getName] [lindex [split [$inst getName] _] 1]
+    if {[dict exists $freed [$inst getName]]} {
+        dict set island_of [$inst getName] "freed [$inst getName]"
+    } else {
+        dict set island_of [$inst getName] [lindex [split [$inst getName] _] 1]
+    }
 }
 
 # Centre of the placed cells that a unit's gates and cuts connect to
@@ -263,7 +403,10 @@ foreach unit $units {
 #
 # Such a gate sits between a decoder's late nets and the register behind the
 # moved pin, so it takes the free spare nearest to the cells that it
-# connects before the rest of its unit, and keeps that spare.
+# connects before the rest of its unit. The moves and swaps below may still
+# trade it with another gate where the estimate of every moved pin's slack
+# allows, since a freed cell by the moved pin may serve a gate that reads
+# the decoder's data better.
 set choice {}
 set taken {}
 set finals {}
@@ -301,7 +444,8 @@ foreach pair [lsort -real -index 1 [lmap {name slack} $finals {list $name $slack
             continue
         }
         foreach inst $free {
-            if {[dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ne $option_master} {
+            if {[dict exists $taken [$inst getName]] || [[$inst getMaster] getName] ne $option_master
+                || [dict exists $freed [$inst getName]]} {
                 continue
             }
             lassign [$inst getLocation] x y
@@ -311,6 +455,19 @@ foreach pair [lsort -real -index 1 [lmap {name slack} $finals {list $name $slack
                 set best_map $map
                 set best_gap $gap
             }
+        }
+    }
+    foreach inst [dict values $freed] {
+        set maps [fitting_maps $gate $kind $inst]
+        if {[dict exists $taken [$inst getName]] || [llength $maps] == 0} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set gap [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_map [lindex $maps 0]
+            set best_gap $gap
         }
     }
     if {$best eq ""} {
@@ -356,7 +513,7 @@ foreach pair [lsort -integer -index 2 $pairs] {
             }
             foreach inst $free {
                 if {[dict exists $taken [$inst getName]] || [dict get $island_of [$inst getName]] ne $island
-                    || [[$inst getMaster] getName] ne $option_master} {
+                    || [[$inst getMaster] getName] ne $option_master || [dict exists $freed [$inst getName]]} {
                     continue
                 }
                 lassign [$inst getLocation] x y
@@ -369,6 +526,16 @@ foreach pair [lsort -integer -index 2 $pairs] {
             }
             if {$best ne ""} {
                 break
+            }
+        }
+        if {[string match "freed *" $island]} {
+            set inst [dict get $freed [lindex $island 1]]
+            set maps [fitting_maps $gate $kind $inst]
+            if {![dict exists $taken [$inst getName]] && [llength $maps] > 0} {
+                set best $inst
+                set best_map [lindex $maps 0]
+                lassign [$inst getLocation] x y
+                set best_gap [expr {abs($x - $ax) + abs($y - $ay)}]
             }
         }
         if {$best eq ""} {
@@ -518,13 +685,8 @@ proc evaluate {location} {
     }
     return [list [expr {$penalty * 1e3 * 1000 + $total}] $worst $total]
 }
-proc option_for {kind master} {
-    foreach option [dict get $::stand_ins $kind] {
-        if {[lindex $option 0] eq $master} {
-            return [lindex $option 1]
-        }
-    }
-    return ""
+proc option_for {kind inst} {
+    return [lindex [maps_for $kind $inst] 0]
 }
 set location {}
 set choice_master {}
@@ -540,9 +702,6 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set improved 0
     foreach gate $gates {
         set name [lindex $gate 1]
-        if {[dict exists $finals $name]} {
-            continue
-        }
         set kind [dict get $gate_kind $name]
         lassign [dict get $choice $name] current
         lassign [$current getLocation] cx cy
@@ -557,7 +716,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
                 continue
             }
             set master [[$inst getMaster] getName]
-            set map [option_for $kind $master]
+            set map [option_for $kind $inst]
             if {$map eq "" || ![option_fits $gate $map]} {
                 continue
             }
@@ -582,7 +741,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         # Swap with a gate nearby whose spare can serve each
         foreach other $gates {
             set other_name [lindex $other 1]
-            if {$other_name eq $name || [dict exists $finals $other_name]} {
+            if {$other_name eq $name} {
                 continue
             }
             lassign [dict get $choice $other_name] other_inst
@@ -592,8 +751,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             }
             set master [[$other_inst getMaster] getName]
             set other_master [[$current getMaster] getName]
-            set map [option_for $kind $master]
-            set other_map [option_for [dict get $gate_kind $other_name] $other_master]
+            set map [option_for $kind $other_inst]
+            set other_map [option_for [dict get $gate_kind $other_name] $current]
             if {$map eq "" || $other_map eq "" || ![option_fits $gate $map] || ![option_fits $other $other_map]} {
                 continue
             }
@@ -685,7 +844,10 @@ foreach gate $gates {
     set db_out [odb::dbNet_create $block $out_net]
     set out_iterm [$best findITerm [dict get $master_outputs [[$best getMaster] getName]]]
     if {[$out_iterm getNet] ne "NULL"} {
+        set old_out [$out_iterm getNet]
+        $old_out setDoNotTouch 0
         $out_iterm disconnect
+        lappend changed_nets $old_out
     }
     $out_iterm connect $db_out
     lappend changed_nets $db_out
@@ -747,16 +909,101 @@ foreach cut $cuts {
     puts [format "lane fix: %s cut %s from %s to %s" $unit $target [$old getName] $net]
 }
 
+# Keep every input of a freed cell that no gate took on a driven net
+#
+# Such a cell can read a freed cell that a gate took. Its input then moves
+# to a driven net among its other inputs, which keeps it from floating; its
+# output drives nothing either way.
+proc driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+dict for {name inst} $dead {
+    if {[dict exists $used [$inst getName]]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    foreach iterm $inputs {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [driven $net]} {
+            continue
+        }
+        set to ""
+        foreach other $inputs {
+            if {[$other getNet] ne "NULL" && [driven [$other getNet]]} {
+                set to [$other getNet]
+                break
+            }
+        }
+        if {$to eq ""} {
+            error "freed cell $name keeps no driven input"
+        }
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $to setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $to
+        lappend changed_nets $net $to
+        puts [format "lane fix: freed cell %s keeps %s on %s, since %s lost its driver" $name \
+            [[$iterm getMTerm] getName] [$to getName] [$net getName]]
+    }
+}
+
+# Remove the nets that the fix left without a pin
+set kept {}
+set by_name {}
+foreach net $changed_nets {
+    dict set by_name [$net getName] $net
+}
+foreach net [dict values $by_name] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts [format "lane fix: net %s removed, with no pin left" [$net getName]]
+        odb::dbNet_destroy $net
+        continue
+    }
+    lappend kept $net
+}
+set changed_nets $kept
+
 check_fanout $changed_nets
 puts "lane fix: every changed net drives 8 inputs or fewer"
 
 # List the spares taken into use, for the spare check
+#
+# A freed cell is no spare: it is listed here, and the spare check does not
+# look at it.
 set handle [open $::env(USED) w]
-foreach spare [lsort [dict keys $used]] {
-    puts $handle $spare
+set spares_in_use 0
+set freed_in_use 0
+foreach cell [lsort [dict keys $used]] {
+    if {[dict exists $freed $cell]} {
+        puts [format "lane fix: freed cell %s serves %s" $cell [dict get $used $cell]]
+        incr freed_in_use
+        continue
+    }
+    puts $handle $cell
+    incr spares_in_use
 }
 close $handle
-puts [format "lane fix: %d spares taken into use" [dict size $used]]
+puts [format "lane fix: %d spares and %d freed cells taken into use" $spares_in_use $freed_in_use]
 
 # Remove the wires of the changed nets and route them again
 set changed_nets [lsort -unique $changed_nets]
