@@ -207,6 +207,14 @@ delimiters-wires:
 
 .PHONY: delimiters-wires
 
+# Picture of the lane fix: new nets red, spares and freed cells in use yellow
+delimiters-picture:
+	@{ cat $(DELIMITERS_LAYOUT)/spares_used.txt; \
+	    sed -n 's/^lane fix: freed cell \([^ ]*\) serves .*/\1/p' $(DELIMITERS_LAYOUT)/final.log; } > $(DELIMITERS_LANE)/picture_cells.txt
+	python3 scripts/fix_picture.py $(DELIMITERS_FINAL).def $(DELIMITERS_LANE)/picture_cells.txt 'new_*' doc/images/lane_delimiters_fix.png 700
+
+.PHONY: delimiters-picture
+
 # Top synthesis of the 2.2 RTL, for equivalence with the fixed top
 DELIMITERS_JAMMER := $(DELIMITERS)/jammer
 DELIMITERS_JAMMER_NETLIST := $(DELIMITERS_JAMMER)/synth.v
