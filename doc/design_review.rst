@@ -1374,3 +1374,17 @@ required the lane's fix to be laid again, which run F did.
      - major
      - *Link jammer interface* has a section "Release 2.2".
      - None
+
+After the review the fix was laid once more, as run K of
+``runs/delimiters-eco-1.rst``, which is the released layout: the stage also
+takes cells that the cuts free by the decoders (finding D17: the old decode
+gates still switched), so that the 2.2 top meets its power goal. This
+changes the figures of four rows. D2: the laid fix takes 63 spare gates,
+7 high ties and 11 freed cells. D6: the longest new net is ``new_rx_b7``
+(446 um), at a cumulative ratio of 12.7 of 200 on Metal3. D17: each lane
+draws about 0.10 mW more than in 2.1, and three freed cells that serve no
+gate still load the data nets that they read. D18: 129 of the 192 logic
+spares and 9 of the 16 high ties stay free. The other rows and their covers
+stand as they are; the freed cells fall under D15 (equivalence) and D16
+(scan), and the spare check does not look at them, since they are not
+spares.

@@ -626,10 +626,13 @@ pattern for the next fix inside the lane.
    netlist (``eco/delimiters/lane_fix.txt``), and compare it with the
    synthesis by simulation (``make delimiters-fix-check``) before any layout.
 4. Lay it into a copy of the routed base with
-   ``flow/delimiters/lane_eco.tcl``. The stage chooses free spares by name and
-   timing, routes the changed nets again on Metal2 to Metal4, lists the
-   spares that it took, and stops on any cell added, moved or resized, a
-   spare used twice, a net over 8 inputs, or a route or antenna violation.
+   ``flow/delimiters/lane_eco.tcl``. The stage chooses free spares by name,
+   and the cells that the cuts leave driving nothing, by timing and wire,
+   routes the changed nets again on Metal2 to Metal4, lists the spares that
+   it took, and stops on any cell added, moved or resized, a cell used
+   twice, a net over 8 inputs, or a route or antenna violation. The freed
+   cells stand by the decoders, where the islands are full soonest: in 2.2
+   they kept the top within its power goal.
 5. Extract the fixed lane, write its views one corner a run, prove it equal
    to the synthesis (``make delimiters-lane-equiv``), and time the changed
    paths before and after (``make delimiters-changed-paths``).

@@ -2298,43 +2298,66 @@ each gate onto a spare of the island mix. A NAND2 can also be an o21ai with
 two inputs joined or an a21oi with B1 low, a NOR2 an a21oi with two inputs
 joined or an o21ai with B1 high, an AND2 an a21o with B1 low or a mux with
 A0 low, and an inverter an xor2 with one input high. An island therefore
-serves up to 12 gates. Eight islands lend their high tie to such stand-ins.
+serves up to 12 gates. Seven islands lend their high tie to such stand-ins.
+
+The cuts also free cells: once the moved pins are off their nets, 14 cells
+of the old decodes reach no input, no port and no net that the fix reads.
+They stand where the old codes were formed, beside the data that the fix
+reads, and the stage takes them as spares where every input of the cell
+joins an input of the gate, since they have no tie of their own: a NAND2,
+a NOR2, an a21oi or an o21ai as itself, a NAND4 with its inputs in pairs or
+an o21ai with A1 and A2 joined as a NAND2, a NOR4, an a22oi, an a221oi or an
+a21oi with joined inputs as a NOR2, and any of them with every input
+joined as an inverter. A freed cell that no gate takes keeps every input on
+a driven net. Freed cells are not spares: the spare check does not look at
+them, and equivalence covers them with the rest of the netlist.
+
 The stage places the gates that drive moved pins first, each on the free
-spare nearest to the cells that it connects, the tightest pin first, then
-the rest of each unit on the islands nearest to the unit, and then moves
-and swaps gates to improve the moved pins' slack, estimated from the routed
-2.1 lane's arrival and required times. It stops on a cell added, moved or
-resized, a spare used twice, a net over the kit's fanout limit of 8, and a
-route or antenna violation, and routes on Metal2 to Metal4 as the lane
-does.
+cell nearest to the cells that it connects, the tightest pin first, then
+the rest of each unit on the islands and freed cells nearest to the unit,
+and then moves and swaps gates, those of the moved pins included, to
+improve the moved pins' slack, estimated from the routed 2.1 lane's arrival
+and required times, and then the wire. It stops on a cell added, moved or
+resized, a cell used twice, a net over the kit's fanout limit of 8 (joined
+inputs counted), and a route or antenna violation, and routes on Metal2 to
+Metal4 as the lane does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 16 34 30 20
 
    * - Unit
      - Islands, gates and distance from the unit's cells
+     - Freed cells
      - New wire
    * - Classifier
-     - r0c1 11 (77 um), r0c2 6 (280 um), r0c0 5 (285 um)
-     - 1,939 um in 22 nets, longest 463 um
+     - r0c1 10 (75 um), r0c0 4 (278 um), r0c2 6 (282 um)
+     - 2: an a221oi and an a21oi as NOR2s, 22 and 29 um
+     - 1,992 um in 22 nets, longest 446 um
    * - FIFO input word
-     - r1c2 8 (122 um), r1c1 1 (163 um), r0c2 1 (312 um), r1c3 6 (330 um),
-       r2c2 2 (391 um), r0c3 3 (520 um)
-     - 3,291 um in 21 nets, longest 521 um
+     - r1c2 9 (125 um), r1c1 1 (157 um), r0c2 2 (319 um), r1c3 3 (333 um),
+       r2c2 1 (393 um)
+     - 5: a NAND2, an a221oi, an a22oi and a NOR2 as NAND2 and NOR2s, an
+       a21oi as itself, 15 to 125 um
+     - 3,316 um in 21 nets, longest 434 um
    * - FIFO next word
-     - r1c1 8 (77 um), r1c2 2 (154 um), r1c0 6 (285 um), r2c1 7 (322 um),
-       r2c2 4 (399 um)
-     - 3,105 um in 27 nets, longest 480 um
+     - r1c1 9 (74 um), r1c0 6 (282 um), r2c1 8 (316 um)
+     - 4: a NOR4 as a NOR2, a NAND4 as a NAND2, an o21ai as itself, an
+       inverter, 18 to 102 um
+     - 2,634 um in 27 nets, longest 406 um
    * - Encoder
-     - r0c0 3 (137 um), r1c0 1 (247 um)
-     - 648 um in 4 nets, longest 351 um
+     - r0c0 4 (143 um)
+     - none
+     - 412 um in 4 nets, longest 115 um
 
-The distance is from the middle of the island to the centre of the cells
-that the unit's gates and moved pins connect to. The wire of each new net,
-by layer, is listed in the release record. The two FIFO decoders need more
-gates than the islands beside them hold, so each reaches islands 300 to
-520 um away, and their chains carry the fix's longest wires.
+The distance is from the middle of the island, or from the freed cell, to
+the centre of the unit's anchors (the cells that its gates and moved pins
+connect to). The fix takes 63 spare gates, 7 high ties and 11 freed cells.
+The wire of each new net, by layer, is listed in the release record. The
+two FIFO decoders need more gates than the islands beside them hold, so
+each reaches islands 280 to 390 um away, and their chains carry most of the
+fix's wire. The wire from the data nets to those islands is most of the
+fixed lane's added switching power (0.10 mW a lane, release record).
 
 Timing of the changed paths
 ---------------------------
@@ -2355,40 +2378,40 @@ corner and hold at the fast corner:
    * - Classifier, SOF codes
      - +4.366
      - +0.569
-     - +2.986
-     - +0.702
+     - +2.961
+     - +0.707
    * - Classifier, EOF codes
      - +4.242
      - +0.450
-     - +2.130
-     - +0.538
+     - +2.016
+     - +0.632
    * - FIFO input word, SOF codes
      - +2.862
      - +0.698
-     - +0.531
-     - +0.847
+     - +0.618
+     - +0.699
    * - FIFO input word, EOF codes
      - +3.161
      - +0.579
-     - +0.535
-     - +0.922
+     - +0.828
+     - +0.898
    * - FIFO next word, SOF codes
      - +2.519
      - +0.764
-     - +0.520
-     - +0.815
+     - +0.532
+     - +0.857
    * - FIFO next word, EOF codes
      - +2.152
      - +0.600
-     - +0.624
-     - +0.694
+     - +0.685
+     - +0.700
    * - Encoder
      - +4.909
      - +0.333
-     - +4.478
-     - +0.582
+     - +4.421
+     - +0.434
 
-The fixed lane's worst setup slack is +0.520 ns at the slow corner (2.1:
+The fixed lane's worst setup slack is +0.532 ns at the slow corner (2.1:
 +0.960), on the FIFO next word's SOF fix, and its hold slack +0.105 ns at
 the fast corner as in 2.1, so the base's hold margin stands. Every changed
 path gains delay, so hold only improves on it.

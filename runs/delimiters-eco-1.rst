@@ -4,11 +4,12 @@ Lane fix of release 2.2, runs
 
 The lane fix of release 2.2 was laid on 2026-12-25 into copies of the routed
 2.1 lane (``build/spares/lane/layout/final.odb``, the database of the 2.1
-release run's commit 972974c), with eight threads, in six runs A to F. All
-laid the same logic: the gates and moved pins of
-``eco/delimiters/lane_fix.txt``. They differ in how the stage chose spares
+release run's commit 972974c), with eight threads, in runs A to F, three
+trials G to I for power, and runs J and K, which also use the cells that the
+fix's cuts free. All laid the same logic: the gates and moved pins of
+``eco/delimiters/lane_fix.txt``. They differ in how the stage chose cells
 for the gates, in three small changes of the fix file, and in the routing
-layers.
+layers. Run K is the released layout (commit f5cb9fe).
 
 Finding the fix
 ===============
@@ -121,8 +122,8 @@ of the FIFO input word on a distant island. Run F places the gates that
 drive moved pins first, each on the free spare nearest to the cells that it
 connects, the tightest pin first, and keeps them there.
 
-Result
-======
+Result of run F
+===============
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,7 @@ to Metal4. Its longest net (``new_in_sof_1``, 521 um) reaches a cumulative
 antenna ratio of 41.4 of 200 on Metal3. The lane's GDS differs from 2.1 in
 Metal1 to Metal4 and Via1 to Via3 alone.
 
-Sign-off of run F (``runs/release-2.2.rst``) passed the lane, and the top
+Sign-off of run F at commit 06e75d7 passed the lane, and the top
 on every check but its power goal: 133.07 mW against 133.0. The lane draws
 24.17 mW against 24.04 in 2.1, all of the rise in switching power.
 
@@ -244,8 +245,121 @@ the fix's quiet nets but added as much in all (1,649,567 um), drew more
      - 1,649,567
      - 24.192
 
-Three layouts have missed the top's power goal, so it stands in
-``signoff/pending``. The wire that costs the power is set by where the
+After these three layouts the top's power goal stood in
+``signoff/pending``: the wire that costs the power is set by where the
 islands are, 77 to 520 um from the decoders, and by how many gates each
-decoder's fix takes. Lowering it needs fewer gates, or spares nearer the
-data that they read, which is a matter for the next base layout.
+decoder's fix takes.
+
+Freed cells, runs J and K
+=========================
+
+The cuts leave cells of the old delimiter decodes that drive nothing: once
+the moved pins are off their nets, 14 cells reach no input, no port and no
+net that the fix reads. They stand where the old codes were formed, beside
+the nets that the fix reads: three by the classifier, eight by the FIFO's
+input word and three by its next word. Run F left them in place, each still
+loading the data nets that it read.
+
+Run J lets the stage take them as spares (commit f5cb9fe without its last
+change). The stage finds them by query from the base and the cuts, and
+maps a gate onto a freed cell only where every input of the cell joins an
+input of the gate, since a freed cell has no tie of its own: a NAND4 with
+its inputs in pairs serves as a NAND2, a NOR4, an a22oi or an a221oi as a
+NOR2, and any of them with all inputs joined as an inverter. 13 of the 14
+are of such a type (the nor2b is not). A freed cell that no gate takes keeps
+every input on a driven net, and the nets left without a pin are removed.
+The fanout check now counts the joined inputs of every gate already placed.
+Run K, the released stage, also lets the moves and swaps trade the gates
+that drive moved pins, which run F held where they were first placed, so
+that a freed cell beside a moved pin can go to a gate that reads the
+decoder's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Run
+     - Cells in use
+     - Lane setup, slow (ns)
+     - Lane wire (um)
+     - Lane power (mW)
+   * - F
+     - 74 spares, 8 high ties
+     - +0.520
+     - 1,648,992
+     - 24.173
+   * - J
+     - 63 spares and 11 freed cells, 7 high ties
+     - +0.636
+     - not measured
+     - 24.150 (estimate)
+   * - K
+     - 63 spares and 11 freed cells, 7 high ties
+     - +0.532
+     - 1,643,553
+     - 24.146 (estimate)
+
+Both routed with 0 violations and 0 nets over an antenna ratio, and changed
+no cell. The power of J and K was estimated outside the flow, before their
+sign-off: the activity of every net in run F's sign-off workload run was
+applied to the same net of the new layout (the fix's logic is the same, so
+each net carries the same values), with the typical extraction and the
+same Liberty and loads. The same estimate gives 24.042 mW for 2.1 and
+24.173 mW for run F, as sign-off did. The top's own power did not change
+between 2.1 and run F (133.07 mW less four lanes of 24.173 mW), so a lane at
+24.146 mW puts the top near 132.96 mW.
+
+Run K takes 11 freed cells (five in the FIFO's input word, four in its next
+word, two in the classifier) and no spare from island r0c3, 526 um from the
+FIFO's input word, where run F took three. Its new nets hold 8,354 um of
+wire (run F: 8,983), and the lane 18,747 um more than 2.1 (run F: 24,186).
+Its longest new net is ``new_rx_b7`` (446 um), the classifier's buffered
+copy of ``dword_data[23]``, with a cumulative antenna ratio of 12.7 of 200
+on Metal3. Three freed cells serve no gate (an xor2, an inverter and the
+nor2b); they keep loading the data nets that they read, as in run F.
+
+Result of run K
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Changed paths, run K
+     - Setup on 2.1
+     - Setup fixed
+     - Hold on 2.1
+     - Hold fixed
+   * - Classifier, SOF / EOF
+     - +4.366 / +4.242
+     - +2.961 / +2.016
+     - +0.569 / +0.450
+     - +0.707 / +0.632
+   * - FIFO input word, SOF / EOF
+     - +2.862 / +3.161
+     - +0.618 / +0.828
+     - +0.698 / +0.579
+     - +0.699 / +0.898
+   * - FIFO next word, SOF / EOF
+     - +2.519 / +2.152
+     - +0.532 / +0.685
+     - +0.764 / +0.600
+     - +0.857 / +0.700
+   * - Encoder
+     - +4.909
+     - +4.421
+     - +0.333
+     - +0.434
+
+.. image:: ../doc/images/lane_delimiters_fix.png
+   :width: 480
+
+*The fixed lane of run K (release run at 67bc360, ``make
+delimiters-picture``): the new nets in red, the 63 spares, 7 high ties and
+11 freed cells in use in yellow, every other cell grey. The classifier's
+islands are at the bottom, the FIFO's in the middle row, where the freed
+cells lie by the decoders.*
+
+The fixed lane meets setup by +0.532 ns at the slow corner and hold by
++0.105 ns at the fast corner. Its GDS differs from 2.1 in Metal1 to Metal4
+and Via1 to Via3 alone. Its sign-off is in ``runs/release-2.2.rst``.
