@@ -297,7 +297,7 @@ decoder's data.
      - 63 spares and 11 freed cells, 7 high ties
      - +0.532
      - 1,643,553
-     - 24.146 (estimate)
+     - 24.145 (estimate 24.146)
 
 Both routed with 0 violations and 0 nets over an antenna ratio, and changed
 no cell. The power of J and K was estimated outside the flow, before their
@@ -305,7 +305,8 @@ sign-off: the activity of every net in run F's sign-off workload run was
 applied to the same net of the new layout (the fix's logic is the same, so
 each net carries the same values), with the typical extraction and the
 same Liberty and loads. The same estimate gives 24.042 mW for 2.1 and
-24.173 mW for run F, as sign-off did. The top's own power did not change
+24.173 mW for run F, as sign-off did, and sign-off of run K in the release
+run gave 24.145 mW. The top's own power did not change
 between 2.1 and run F (133.07 mW less four lanes of 24.173 mW), so a lane at
 24.146 mW puts the top near 132.96 mW.
 
