@@ -39,6 +39,26 @@ jammer_crc,setup_slack_ns,1.52616
 jammer_crc,synth_cells,20371
 jammer_crc,timed_endpoints,26221
 jammer_crc,wire_length_um,5.22955e+06
+jammer_delimiters,bench_cycles,20656
+jammer_delimiters,bench_lane_dwords_per_cycle,1
+jammer_delimiters,bench_lost_dwords,0
+jammer_delimiters,bench_read_latency_cycles,7
+jammer_delimiters,bench_store_dwords_per_cycle,4
+jammer_delimiters,bench_sustained_end_ns,457081
+jammer_delimiters,bench_sustained_start_ns,262676
+jammer_delimiters,cell_area_um2,614982
+jammer_delimiters,core_area_um2,7.98102e+06
+jammer_delimiters,die_area_um2,7.98102e+06
+jammer_delimiters,excepted_endpoints,354
+jammer_delimiters,exceptions,7
+jammer_delimiters,hold_slack_ns,0.106253
+jammer_delimiters,max_delays_ns,9
+jammer_delimiters,period_ns,9.411
+jammer_delimiters,power_mw,132.96
+jammer_delimiters,setup_slack_ns,0.28203
+jammer_delimiters,synth_cells,20675
+jammer_delimiters,timed_endpoints,26525
+jammer_delimiters,wire_length_um,5.2183e+06
 jammer_power,bench_cycles,20619
 jammer_power,bench_lane_dwords_per_cycle,1
 jammer_power,bench_lost_dwords,0
@@ -149,13 +169,13 @@ lane_delimiters,core_area_um2,891451
 lane_delimiters,die_area_um2,891451
 lane_delimiters,excepted_endpoints,0
 lane_delimiters,exceptions,1
-lane_delimiters,hold_slack_ns,0.104691
+lane_delimiters,hold_slack_ns,0.104787
 lane_delimiters,period_ns,9.411
-lane_delimiters,power_mw,24.1725
-lane_delimiters,setup_slack_ns,0.520672
+lane_delimiters,power_mw,24.1454
+lane_delimiters,setup_slack_ns,0.533519
 lane_delimiters,synth_cells,19789
 lane_delimiters,timed_endpoints,27164
-lane_delimiters,wire_length_um,1.649e+06
+lane_delimiters,wire_length_um,1.64356e+06
 lane_power,bench_cycles,20619
 lane_power,bench_lane_dwords_per_cycle,1
 lane_power,bench_lost_dwords,0
@@ -213,23 +233,3 @@ lane_store64,setup_slack_ns,0.974772
 lane_store64,synth_cells,19745
 lane_store64,timed_endpoints,27164
 lane_store64,wire_length_um,1.60959e+06
-jammer_delimiters,bench_cycles,20656
-jammer_delimiters,bench_lane_dwords_per_cycle,1
-jammer_delimiters,bench_lost_dwords,0
-jammer_delimiters,bench_read_latency_cycles,7
-jammer_delimiters,bench_store_dwords_per_cycle,4
-jammer_delimiters,bench_sustained_end_ns,457081
-jammer_delimiters,bench_sustained_start_ns,262676
-jammer_delimiters,cell_area_um2,614982
-jammer_delimiters,core_area_um2,7.98102e+06
-jammer_delimiters,die_area_um2,7.98102e+06
-jammer_delimiters,excepted_endpoints,354
-jammer_delimiters,exceptions,7
-jammer_delimiters,hold_slack_ns,0.106253
-jammer_delimiters,max_delays_ns,9
-jammer_delimiters,period_ns,9.411
-jammer_delimiters,power_mw,133.068
-jammer_delimiters,setup_slack_ns,0.28203
-jammer_delimiters,synth_cells,20675
-jammer_delimiters,timed_endpoints,26525
-jammer_delimiters,wire_length_um,5.2183e+06
