@@ -380,7 +380,10 @@ a tie of its own island, and is exempt from the other tie and open-output
 rules above. Every other spare is held to them, so a spare in use that the
 list leaves out fails the check. For each METAL bit that is set, the low
 tie's output must be open and the high tie must drive the bit's net into
-its read register. Release 2.2 runs the check this way.
+its read register. Release 2.2 runs the check this way. The cells of the
+old decodes that the 2.2 fix takes into use once its cuts have freed them
+are not spares, so the check does not look at them; equivalence and the
+scan check cover them with the rest of the netlist.
 ``make check-spares-used-case`` runs it on the fixed 2.2 lane with the last
 spare of the list left out, and with the first high-tied input of a spare
 in use moved onto another island's low tie, and the check must fail on

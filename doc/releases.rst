@@ -997,9 +997,10 @@ to a copy in ``build/delimiters/src/``, and from the fix
 ``eco/delimiters/lane_fix.txt`` that ``flow/delimiters/lane_eco.tcl`` lays
 into a copy of the routed 2.1 lane.
 
-Release 2.2 is in work and not signed off. Its runs at commit 06e75d7 are
-recorded in `runs/release-2.2.rst <../runs/release-2.2.rst>`__, and the
-layouts of its fix in ``runs/delimiters-eco-1.rst``.
+Release 2.2 is commit 8037667. Its release run, at 67bc360 and 8037667,
+which change no build input, is recorded in
+`runs/release-2.2.rst <../runs/release-2.2.rst>`__, and the layouts of its
+fix in ``runs/delimiters-eco-1.rst`` (the released one is run K).
 
 .. list-table::
    :header-rows: 1
@@ -1018,27 +1019,27 @@ layouts of its fix in ``runs/delimiters-eco-1.rst``.
      - BENCH PASS on both, four-state with the kit's cell models
    * - Equivalence of the fixed lane with the 2.2 synthesis and RTL
      - EQUIVALENT, and sign-off's equivalence and RTL checks pass
+   * - ``make signoff``, all twelve configurations
+     - SIGNOFF PASS for each, every check of the six releases passing, every
+       hand-off read back, GDS of 1.0 to 2.1 byte for byte
    * - Sign-off of ``lane_delimiters``, whole run and ``--release``
-     - SIGNOFF PASS: setup +0.521 ns, hold +0.105 ns, 24.17 mW (goal
+     - SIGNOFF PASS: setup +0.534 ns, hold +0.105 ns, 24.145 mW (goal
        25.5), IR 0.057% and 0.189%, base layers, ports, pins, pin order and
        outline unchanged against 2.1
-   * - Sign-off of ``jammer_delimiters``, whole run
-     - SIGNOFF FAIL on one goal: power 133.07 mW against 133.0. Every check
-       passes: setup +0.282 ns, hold +0.106 ns, frozen against 2.1. With
-       the goal in ``signoff/pending``, SIGNOFF OPEN at eadcd9a
+   * - Sign-off of ``jammer_delimiters``, whole run and ``--release``
+     - SIGNOFF PASS: setup +0.282 ns, hold +0.106 ns, 132.96 mW (goal
+       133.0), frozen against 2.1
    * - The project's checks on 2.2
-     - 24 of 25, the flat timing (setup +0.280 ns, hold +0.107 ns), IR
-       (0.127% and 0.277%), latency, scan, spare checks and mask comparison
-       among them. The masks target failed as a make fault, and passed alone
-   * - ``make delimiters-handoff``
-     - views written and read back
-   * - GDS of releases 1.0 to 2.1
-     - rebuilt byte for byte
+     - 25 of 25: flat timing (setup +0.280 ns, hold +0.107 ns), IR (0.127%
+       and 0.277%), latency, scan, the spare checks and their bad inputs,
+       the mask comparison and its bad input
+   * - ``make antenna-strict`` on both 2.2 levels
+     - no item (31 rules each)
    * - Masks made again
      - Metal1 to Metal4 and Via1 to Via3 at both levels, no other layer
 
-The whole release run of all twelve configurations and ``--release`` of
-the top have not been made.
+The fix takes 63 spare gates, 7 high ties and 11 cells that its cuts free
+by the decoders (*Link jammer specification*, section "Release 2.2").
 
 Errata of releases 1.0 to 2.1
 -----------------------------
@@ -1068,25 +1069,19 @@ SAS and SATA modes are not affected.
 Open items and known weaknesses
 ===============================
 
-``signoff/pending`` holds the 2.2 top's power goal, and ``tb/pending`` holds
-nothing. These points are open or weak, and listed so that they are not
-lost:
+``signoff/pending`` and ``tb/pending`` hold nothing. These points are open
+or weak, and listed so that they are not lost:
 
-* Release 2.2: the top's power over the workload's sustained window is
-  133.07 mW against its goal of 133.0 mW (2.1: 132.55 mW), so the release is
-  not signed off. Each lane draws 0.13 mW more, all of it switching power.
-  The fix adds 24,186 um of routed wire to the lane, 8,983 um of it on its
-  own nets and the rest on existing nets, which the stage routes again whole.
-  Layouts scored for shorter wire (run G, 24.175 mW a lane) and for wire
-  weighted by toggle rate (run I, 24.192 mW) did no better, and a trial that
-  kept the existing nets' wires (run H) added as much wire, since the
-  branches reach islands up to 520 um from the data that the gates read.
-  After three layouts the goal stands in ``signoff/pending`` with 133.07 mW
-  (``runs/delimiters-eco-1.rst``).
-* Release 2.2: the two FIFO decoders' fixes reach islands 300 to 520 um
-  away and leave +0.520 to +0.624 ns of setup slack, where 2.1 had +2.152 to
-  +3.161 ns. The fix takes 74 of the lane's 192 logic spares, and island
-  r0c1 beside the classifier has one left, so a later fix near the decoders
+* Release 2.2: each lane draws 0.103 mW more than in 2.1, all of it
+  switching power on the wire from the data nets that the fix reads to its
+  islands, and the top draws 132.96 mW against its goal of 133.0 mW, so a
+  later fix has 0.04 mW of room at the top. Three freed cells that serve no
+  gate still load the data nets that they read.
+* Release 2.2: the two FIFO decoders' fixes reach islands 280 to 390 um
+  away and leave +0.532 to +0.828 ns of setup slack, where 2.1 had +2.152 to
+  +3.161 ns. The fix takes 63 of the lane's 192 logic spares and 11 freed
+  cells, and islands r0c1 and r1c1 beside the classifier and the FIFO have
+  two of their twelve usable gates left, so a later fix near the decoders
   has little room (review finding D18).
 * Release 2.2: a store body that ends a frame early is closed with EOFn, so
   a frame received with EOFdt, EOFni or EOFdti leaves with a valid EOFn when

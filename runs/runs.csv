@@ -70,3 +70,6 @@ delimiters-eco-1h,2026-12-25,66829e4 with the existing nets' wires kept in a tri
 delimiters-eco-1i,2026-12-25,c5e68f1 with the score weighted by toggle rate in a trial copy of the stage,lane,2.2 metal fix with wire weighted by toggle rate: lane power 24.192 mW and 1649567 um of wire,-0.115,-0.647,0.104,,0,,
 ci-2.2,2026-12-25,66829e4,both,.ci/run with an empty HOME on a clean clone: 16 of 16 passed in 814 s on an idle machine,,,,,,,
 signoff-jammer-delimiters-2,2026-12-25,eadcd9a,jammer,whole sign-off of jammer_delimiters with the power goal pending: SIGNOFF OPEN with 31 passed,0.282,,0.106,,0,,
+delimiters-eco-1j,2026-12-25,f5cb9fe with the gates of moved pins held in a trial copy of the stage,lane,2.2 metal fix with the cells that the cuts free as spares: 63 spares and 11 freed cells; lane power estimated at 24.150 mW,0.636,0.000,0.104,,0,,
+delimiters-eco-1k,2026-12-25,f5cb9fe,lane,2.2 metal fix with freed cells and the gates of moved pins movable (released layout): 63 spares and 11 freed cells; lane power 24.145 mW in sign-off,0.532,0.000,0.105,,0,,
+release-2.2,2026-12-25,67bc360,both,make signoff of all twelve configurations with --record: SIGNOFF PASS for each; every check and hand-off passed; 2.2 top power 132.96 mW,0.282,,0.106,,0,,

@@ -10,8 +10,9 @@ and returns one word per cycle. The top holds the store (eight 512x64 SRAM
 banks), the 4x8 read crossbar, a 32-entry descriptor table, event counters and
 an APB3 slave. The design is built for IHP SG13G2 at 106.25 MHz, as a `lane`
 partition placed four times and the top `jammer`. Release 2.0 is a derivative
-with a 64 KiB store in eight 1024x64 banks, in the same outlines, and
-release 2.1 lays it out again as a base for metal-only fixes.
+with a 64 KiB store in eight 1024x64 banks, in the same outlines,
+release 2.1 lays it out again as a base for metal-only fixes, and release
+2.2 corrects the lane's Fibre Channel delimiters on it in metal alone.
 
 ![Routed top of release 1.0](doc/images/jammer_layout.png)
 
@@ -27,24 +28,24 @@ one runs are listed in `tools/README.rst`. Runs are recorded in `runs/`.
 
 Slack is in ns at the slow corner for setup and the fast corner for hold.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
-|---|---|---|---|---|---|---|
-| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | +0.972 / +0.282 |
-| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | +0.105 / +0.106 |
-| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | +0.280 / +0.107 |
-| Store read latency, 32 lane and bank pairs | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
-| Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 |
-| Lane cells synthesized | limit 34,000 | 17,535 | 18,963 | 19,692 | 19,745 | 19,745 |
-| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | 61.38%, 61.90% with spares (stop 62.0%) |
-| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | VDD 0.127%, VSS 0.277% |
-| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | 24.04 / 132.55 mW (goals 25.5 / 133.0) |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants killed, all and control, lane | 85%, 70% | 28/30, 17/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
-| Outlines, lane and top (um) | 830.40 x 1,073.52, 3,461.28 x 2,305.80 | as specified | as specified | as specified | as specified | as specified |
-| South pin order, crossings | 0 | 0 of 476 pins | as 1.0, frozen | as 1.0, frozen | 0 | 0, frozen against 2.0 |
-| Spare cells, lane / top | an island within 172 / 300 um of every register | none | none | none | none | 320 cells in 16 islands / 528 in 26 islands and 8 revision ties, worst 167 / 256 um |
-| Free tracks per gcell beside an island, least | 4 | | | | | 6.2 lane, 4.8 top |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 | 2.2 |
+|---|---|---|---|---|---|---|---|
+| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | +0.972 / +0.282 | +0.534 / +0.282 |
+| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | +0.105 / +0.106 | +0.105 / +0.106 |
+| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | +0.280 / +0.107 | +0.280 / +0.107 |
+| Store read latency, 32 lane and bank pairs | at most 7 cycles | 7 | 7 | 7 | 7 | 7 | 7 |
+| Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 |
+| Lane cells synthesized | limit 34,000 | 17,535 | 18,963 | 19,692 | 19,745 | 19,745 | 2.1's, fixed in metal |
+| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | 61.38%, 61.90% with spares (stop 62.0%) | as 2.1 |
+| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | VDD 0.127%, VSS 0.277% | VDD 0.127%, VSS 0.277% |
+| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | 24.04 / 132.55 mW (goals 25.5 / 133.0) | 24.15 / 132.96 mW (same goals) |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants killed, all and control, lane | 85%, 70% | 28/30, 17/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
+| Outlines, lane and top (um) | 830.40 x 1,073.52, 3,461.28 x 2,305.80 | as specified | as specified | as specified | as specified | as specified | as specified |
+| South pin order, crossings | 0 | 0 of 476 pins | as 1.0, frozen | as 1.0, frozen | 0 | 0, frozen against 2.0 | 0, frozen against 2.1 |
+| Spare cells, lane / top | an island within 172 / 300 um of every register | none | none | none | none | 320 cells in 16 islands / 528 in 26 islands and 8 revision ties, worst 167 / 256 um | 2.1's; the fix takes 63 gates, 7 ties and 11 freed cells |
+| Free tracks per gcell beside an island, least | 4 | | | | | 6.2 lane, 4.8 top | |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 
 Each column comes from that release's release run, where sign-off's whole runs
 and `signoff run --release` passed at both levels:
@@ -53,8 +54,9 @@ and `signoff run --release` passed at both levels:
 1.2 at 16ab050 and 46dabaf with the same figures
 ([runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/pnr-power-1.rst](runs/pnr-power-1.rst)), and
-2.0 at 45a0333 ([runs/release-2.0.rst](runs/release-2.0.rst)), and
-2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)).
+2.0 at 45a0333 ([runs/release-2.0.rst](runs/release-2.0.rst)),
+2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)), and
+2.2 at 67bc360 and 8037667 ([runs/release-2.2.rst](runs/release-2.2.rst)).
 The 1.1 utilization is the one that the 1.2 records give for it.
 
 ## Releases
@@ -66,10 +68,10 @@ The 1.1 utilization is the one that the 1.2 records give for it.
 | 1.2 | 46dabaf | lane delay line as a clock-gated ring, for power (`eco/delay_ring/`) | signed off |
 | 2.0 | 45a0333 | 64 KiB store in eight 1024x64 banks, 17-bit APB map (`eco/store64/`) | signed off |
 | 2.1 | 972974c | 2.0 laid out again as a metal-fix base: spare cell islands, a metal revision code, hold margin, room beside the islands (`eco/spares/`) | signed off |
-| 2.2 | in work | the lane's Fibre Channel delimiter table corrected against FC-FS as a metal-only fix of 2.1, `REVISION` 32'h00000101 (`eco/delimiters/`) | not signed off: top power 133.07 mW against 133.0 |
+| 2.2 | 8037667 | the lane's Fibre Channel delimiter table corrected against FC-FS as a metal-only fix of 2.1, `REVISION` 32'h00000101 (`eco/delimiters/`) | signed off |
 
 Every release builds and signs off from one checkout, and the releases before
-2.1 rebuild their GDS byte for byte.
+2.2 rebuild their GDS byte for byte.
 
 ## Building
 
@@ -97,15 +99,14 @@ inputs changes. The targets of each release are listed in
 
 ## Open items
 
-`signoff/pending` holds the 2.2 top's power goal, and `tb/pending` nothing.
+`signoff/pending` and `tb/pending` hold nothing.
 The main open points are below, and the full list of open items and known
 weaknesses is in [Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
-* Release 2.2 is not signed off. Its lane passes sign-off and
-  `--release`, but its top misses the power goal, 133.07 mW against 133.0
-  (`runs/release-2.2.rst`, at 06e75d7), every check of it passing. Three
-  layouts of the fix missed it. The whole release run of the twelve
-  configurations has not been made.
+* Release 2.2: each lane draws 0.10 mW more than in 2.1, which leaves the
+  top 0.04 mW under its power goal, and the FIFO decoders' fixes leave
+  +0.53 to +0.83 ns of setup slack and two free gates in the islands beside
+  them.
 * Releases 1.0 to 2.1 have the wrong Fibre Channel delimiter table (errata
   in [Releases](doc/releases.rst#errata-of-releases-1-0-to-2-1)).
 * Release 2.1: a revision bit takes a Via1 and a Metal2 jog at least, and
