@@ -681,7 +681,7 @@ Descriptor format
      - mask
      - XOR only. XOR mask, which overlaps ``length``.
 
-Bits not listed are ignored. Descriptors are not reset.
+Bits not listed are ignored and read 0. Descriptors are not reset.
 
 .. list-table:: Descriptor fields that differ in release 2.0
    :header-rows: 1
@@ -696,7 +696,7 @@ Bits not listed are ignored. Descriptors are not reset.
        bit 29 as ``address[12]``. In release 1.x bit 29 is ignored.
    * - [7:4], [31:30]
      - reserved
-     - Ignored. Write them as 0.
+     - Ignored and read 0. Write them as 0.
 
 A body reads consecutive words from ``address`` and its address counts
 modulo 8,192 words in release 2.0, so it continues at word 0 after word
@@ -727,8 +727,8 @@ Events
    * - 2
      - action
      - SOF taken by the action unit with action XOR or DROP, whether or not
-       the frame holds the indexed dword, start of a substituted body, and
-       primitive changed by XOR, DROP or PRIM
+       the frame holds the indexed dword, start of a substituted body (length
+       0 included), and primitive changed by XOR, DROP or PRIM
    * - 3
      - code error
      - valid word with a code violation or disparity error in any symbol
@@ -905,12 +905,15 @@ resource, or states that their order is free.
    * - Rule value, mask or descriptor index written while the rule is enabled
      - Each dword is compared with whichever value the register holds as it
        passes the matcher, so one frame can see the old value for some dwords
-       and the new value for others. A primitive is compared with the value
-       held as it reaches the action unit. Disable the rule before changing
-       it, and enable it again afterwards.
+       and the new value for others. A primitive is compared with the values
+       held at the edge at which it becomes the head of the fill-word FIFO
+       (the edge that offers it, when the FIFO is empty), and the result is
+       kept while it waits there. Disable the rule before changing it, and
+       enable it again afterwards.
    * - ``CTRL`` written during traffic
-     - ``enable`` is sampled when a frame's decision is made and as each
-       primitive reaches the action unit. A change of ``protocol`` handles
+     - ``enable`` is sampled when a frame's decision is made, and for each
+       primitive at the edge at which it becomes the head of the fill-word
+       FIFO, as the rules are. A change of ``protocol`` handles
        the words in the lane at that time under either protocol, so change it
        only while the link is idle or the lane is in reset.
    * - Counter write and event increment in the same cycle

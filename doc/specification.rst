@@ -90,8 +90,10 @@ Decoding and encoding
 Running disparity starts negative after reset and is updated only on valid
 words. A symbol that is not a valid code for the current running disparity
 raises a code violation, and a valid code of the wrong disparity raises a
-disparity error. After a disparity error the running disparity takes the
-symbol's own ending disparity. A byte received with a code violation is
+disparity error. After a disparity error or a code violation the running
+disparity takes the symbol's own ending disparity: that of its last
+unbalanced sub-block, or the disparity before it when both sub-blocks are
+balanced. A byte received with a code violation is
 carried down the lane as K0.0 (K flag set, value 8'h00), which is no valid
 control code.
 
@@ -149,12 +151,15 @@ not deletable.
 A frame opens at a SOF and closes at the next EOF. *Frame dword* i is the i-th
 dword after the SOF that is neither a primitive nor filler, counting from 0.
 The CRC dword, which is the last frame dword before the EOF, counts like any
-other. An EOF outside a frame passes as an ordinary primitive. A frame that is
-not closed by an EOF is counted as a frame error, and the action applied to it
-lies outside the specification's limits.
+other. An EOF outside a frame passes as an ordinary primitive, except that
+in FC its second symbol is written from the running disparity as for every
+EOF (see "Decoding and encoding"). A frame that is not closed by an EOF is
+counted as a frame error, and the action applied to it lies outside the
+specification's limits.
 
 In SATA, every dword after a CONT that is not a primitive is *CONT filler*,
-until the next primitive. Filler can occur inside and outside frames. It is
+until the next primitive. An errored dword there is filler too, but it is
+never deletable. Filler can occur inside and outside frames. It is
 never descrambled, rescrambled or compared, and a filler bit travels with it
 down the lane so that the rescrambler skips it too. ALIGN is transparent in
 SATA and does not end the filler.
@@ -166,7 +171,8 @@ Scrambling
 ~~~~~~~~~~
 
 SAS and SATA are scrambled and FC is not. The scrambler is the LFSR
-G(x) = x^16 + x^15 + x^13 + x^4 + 1, set to 16'hFFFF at every SOF. It yields one
+G(x) = x^16 + x^15 + x^13 + x^4 + 1, set to 16'hFFFF at reset and at every
+SOF. It yields one
 32-bit value per step, the first two after the SOF being 32'hC2D2768D and
 32'h1F26B368. It steps on each frame dword, CRC and errored dwords included,
 and in SAS also on each idle dword. In SAS it steps as well on an errored
@@ -175,7 +181,8 @@ of an errored dword without a K flag are descrambled, inside and outside
 frames. It does not step on a primitive or on filler. The descrambled value is
 the received data XOR the scrambler value. The rescrambler on the output side
 keeps its own state by the same rule over the emitted stream, so a frame that
-passes unchanged leaves with the bits it arrived with.
+passes unchanged leaves with the bits it arrived with. Both scramblers keep
+their state across a change of ``CTRL.protocol``.
 
 CRC
 ~~~
@@ -202,15 +209,20 @@ zero. Only the data bits of descrambled dwords are compared. Dwords whose mask
 is zero need not exist, so a rule on dword 0 alone also matches a SATA FIS of
 one dword. A rule takes part in a frame only if it is enabled when the frame's
 SOF passes the matcher. The lowest numbered matching rule wins and names the
-descriptor. Every frame has exactly one match result, and partial matches are
-cleared at each SOF.
+descriptor. Every frame that reaches its deciding dword has exactly one match
+result, and partial matches are cleared at each SOF. A frame that the next
+SOF ends before its dword 5, without an EOF, has no match result and no hit,
+and its SOF raises the late-decision event at the action unit.
 
 The *deciding dword* of a frame is its frame dword 5, or its EOF when the frame
 ends before dword 5, or the SOF itself when no frame rule is enabled at the
 SOF. The match result leaves the matcher with the deciding dword.
 
-A *primitive rule* is compared at the action unit against each primitive,
-inside or outside a frame. SOF, EOF and ALIGN are not matched. It matches
+A *primitive rule* is compared against each primitive, inside or outside a
+frame, at the edge at which the primitive becomes the head of the fill-word
+FIFO (the edge that offers it, when the FIFO is empty). ``CTRL.enable`` is
+sampled at the same edge, and the result is kept while the primitive waits
+there. SOF, EOF and ALIGN are not matched. It matches
 when ``(dword ^ VALUE0) & MASK0`` is zero. The lowest numbered enabled rule
 whose primitive register is loaded wins. VALUE1 to VALUE5 and their masks are
 not used by primitive rules.
@@ -222,15 +234,17 @@ When a match result with a hit arrives and ``CTRL.enable`` is 1, the lane
 fetches the named descriptor over its descriptor port (3 cycles) and takes one
 cycle to decide. It writes the decision into an 8-entry table indexed by the
 frame number, which counts SOFs modulo 8 from 0 after reset. A result without
-a hit, or any result while ``CTRL.enable`` is 0, writes PASS at once. The
-tracker clears the entry of each frame as its SOF passes.
+a hit, or any result while ``CTRL.enable`` is 0, writes PASS one edge after it
+leaves the matcher (edge d + 7 of the table under "Delay line"). The tracker
+clears the entry of each frame as its SOF passes.
 
 When a SOF reaches the action unit and its entry is not yet written, the frame
 passes unchanged and the late-decision event pulses. This also happens when the
 result would have been no hit. With the FIFO empty, a decision is in time when
 the deciding dword enters the input register at most 16 cycles after the SOF
-did, and each word that the FIFO holds when the SOF is written adds one cycle.
-The derivation is given under "Delay line" below. A frame with HOLD or CONT
+did, and a PASS written without a fetch when it enters at most 20 cycles
+after. Each word that the FIFO holds when the SOF is written adds one cycle
+to either bound. The derivation is given under "Delay line" below. A frame with HOLD or CONT
 inside its header has no such bound and can be late.
 
 The lane latches the descriptor when it decides, so a later APB write to that
@@ -253,7 +267,9 @@ The action unit applies the decision when it takes the frame's SOF.
      - Frame dword ``index`` leaves as ``data ^ mask``, K flags unchanged. The
        received CRC is kept unless the descriptor's ``crc`` bit is 1, in which
        case the CRC dword is recomputed over the emitted data, even when
-       ``index`` points at the CRC dword. In SATA this holds whatever the
+       ``index`` points at the CRC dword. The recomputed CRC dword keeps the
+       K flags of the received one, so a code violation in it stays one. In
+       SATA this holds whatever the
        number of primitives and filler dwords between the CRC dword and the
        EOF (see "Recomputed CRC behind a run" below). A frame without dword
        ``index`` is otherwise unchanged.
@@ -261,7 +277,8 @@ The action unit applies the decision when it takes the frame's SOF.
      - Every dword from the SOF to the EOF leaves as the protocol's fill word,
        except ALIGN, which passes.
    * - BODY
-     - The SOF and frame dwords 0 to 5 pass. Then ``length`` dwords are read
+     - The SOF and frame dwords 0 to 5 pass, with the primitives and filler
+       before dword 6. Then ``length`` dwords are read
        from the store, starting at word ``address`` with its low half first
        and wrapping from word 4095 to word 0. The new CRC and the EOF follow.
        The frame needs a frame dword 6, which may be its CRC, and a frame
@@ -312,7 +329,8 @@ its frame's next frame dword, nor its EOF, nor a SOF or SYNC is in sight, the
 dword is held back:
 
 1. Its slot carries a repeat of the nearest primitive after it that is not
-   ALIGN (HOLDA, for example). The dword and its K flags wait in a register.
+   ALIGN (HOLDA, for example), as that primitive leaves, after any primitive
+   rule. The dword and its K flags wait in a register.
 2. Until the run of primitives and filler ends, every CONT and every filler
    dword leaves as a repeat of the last primitive before it other than ALIGN
    and CONT. Other primitives leave unchanged, and every ALIGN keeps its
@@ -409,8 +427,9 @@ and drains only by dropping deletable words.
      - Deletable
      - Fill word emitted
    * - FC
-     - An IDLE that is not among the first 6 ordered sets after an EOF. The
-       count restarts at each EOF, and before the first EOF after reset every
+     - An IDLE that is not among the first 6 ordered sets after an EOF. Only
+       ordered sets count, data and errored dwords do not. The count
+       restarts at each EOF, and before the first EOF after reset every
        IDLE is deletable. Nothing inside a frame is deletable.
      - IDLE
    * - SAS
@@ -679,9 +698,12 @@ cycle after it sees it, the clear always wins over a toggle that changed with
 the reset. No signal of a running domain changes asynchronously when the other
 domain is reset.
 
-The core side sets a ready flag one cycle after its own reset ends. The APB
-half starts core-side accesses only while it sees that flag through
-``sync_2ff`` and sees no core reset.
+The core side sets a ready flag once it sees the APB half out of reset and
+no access on its register bus. Its synchronizer of the APB reset is cleared
+by the core reset, so the flag rises at the third ``core_clk`` edge after
+the core logic leaves reset, or after the APB half does. The APB half starts
+core-side accesses only while it sees that flag through ``sync_2ff`` and sees
+no core reset.
 
 Each lane's ``rst_n`` comes from a retiming flip-flop in the top, cleared
 asynchronously by the top's synchronized core reset and released on
@@ -737,25 +759,32 @@ First transfer after a reset
 
 When ``core_rst_n`` rises more than a setup time before a ``core_clk`` edge
 E1, the top's core logic leaves reset after E2, the lanes after E3, and the
-first ``phy_rx`` word taken is the one sampled at E4. The ready flag is set at
-E3. When ``apb_rst_n`` rises before an ``apb_clk`` edge A1, the APB half leaves
-reset after A2 and sees the ready flag after A4, so the first access that can
-succeed has its setup phase sampled at A5 or later. A release inside a setup
-window can add one edge in either case.
+first ``phy_rx`` word taken is the one sampled at E4. The synchronized APB
+reset reaches the core side at E4 and the ready flag is set at E5.
+
+When ``apb_rst_n`` alone rises before an ``apb_clk`` edge A1, the ready flag
+falls while the APB half is in reset. The APB half leaves reset after A2,
+and the core side sets the flag again three ``core_clk`` edges later. The APB
+half sees it after A4 or after A5, depending on the phase of the two clocks
+(after A5 in most phases), so the first access that can succeed has its
+setup phase sampled at A5 or A6.
+
+A release inside a setup window can add one edge in either case.
 
 Minimum reset length
 --------------------
 
 Each reset must be held low for at least 5 cycles of ``core_clk`` and 5
 cycles of ``apb_clk`` (100 ns in functional mode), with both clocks running.
-The figure covers the slower of the two requirements below with about twice
-the margin. Allowing one extra edge at each synchronizer for metastability:
+The figure covers the slower of the two requirements below with a margin of
+about 1.6. Allowing one extra edge at each synchronizer for metastability:
 
 * ``core_rst_n`` must be seen by the APB half, which takes up to 2 ``apb_clk``
   periods (40 ns). The APB half has then cleared its toggle within
-  4 ``apb_clk`` periods of the assertion (80 ns), and the core half first
-  samples that toggle at least 3 ``core_clk`` periods after release. The reset
-  must therefore last 80 - 28.2 = 51.8 ns or more.
+  4 ``apb_clk`` periods of the assertion (80 ns). The core half's request
+  synchronizer leaves reset after E2 and first samples that toggle at E3,
+  two ``core_clk`` periods and a setup time after the release (about
+  18.9 ns). The reset must therefore last 80 - 18.9 = 61.1 ns or more.
 * ``apb_rst_n`` must be seen by the core half, which takes up to 2 ``core_clk``
   periods (18.8 ns). The core half has then cleared its toggle within 4
   ``core_clk`` periods (37.6 ns), well before the APB half leaves reset and
