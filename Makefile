@@ -57,6 +57,9 @@ include flow/spares.mk
 # Release 2.2, a metal-only fix of the lane's delimiter decode on 2.1
 include flow/delimiters.mk
 
+# Release 2.3, four lane defects fixed in the RTL and laid out again
+include flow/fixes.mk
+
 include checks/checks.mk
 include flow/handoff.mk
 
@@ -162,17 +165,24 @@ lane-delimiters-function: delimiters-source
 jammer-delimiters-function: delimiters-source
 	$(SIGNOFF) signoff/jammer_delimiters.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-delimiters-function
 
+lane-fixes-function: fixes-source
+	$(SIGNOFF) signoff/lane_fixes.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-fixes-function
+
+jammer-fixes-function: fixes-source
+	$(SIGNOFF) signoff/jammer_fixes.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-fixes-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
-# The five releases run side by side, each on its own cores, and every part
-# runs even where one before it failed. Within a release the lane runs before
-# its top, whose levels check reads the lane's report, and the release's
-# checks follow. The hand-off of all five runs last. Each part prints its
-# time, and each line carries its release.
+# Release 2.3 is built and signed off: its lane runs before its top, whose
+# levels check reads the lane's report, and its checks follow. Every part
+# runs even where one before it failed, and the hand-off runs last. Each
+# part prints its time, and each line carries its release. Releases 1.0 to
+# 2.2 keep their targets, and this target built and signed them all off at
+# 8037667.
 #
 # A top's sign-off run holds up to about 14 GB, so four at once do not fit in
 # 47 GB: in the first release run of 2.0 the kernel killed one of four.
@@ -181,13 +191,9 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 # the lanes run side by side without a slot.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_HEAVY ?= 2
-SIGNOFF_RELEASES := 1.0:lane,jammer,checks 1.1:lane_crc,jammer_crc,eco-checks 1.2:lane_power,jammer_power,power-checks \
-    2.0:lane_store64,jammer_store64,store64-checks 2.1:lane_spares,jammer_spares,spares-checks \
-    2.2:lane_delimiters,jammer_delimiters,delimiters-checks
+SIGNOFF_RELEASES ?= 2.3:lane_fixes,jammer_fixes,fixes-checks
 
-signoff: lane-final jammer-final eco-final eco-lane-synth power-final power-lane-synth store64-final store64-lane-synth \
-    store64-jammer-synth spares-final spares-lane-synth spares-jammer-synth delimiters-final delimiters-lane-synth \
-    delimiters-jammer-synth
+signoff: fixes-final fixes-lane-synth fixes-jammer-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.failed
 	@for release in $(SIGNOFF_RELEASES); do \
@@ -264,13 +270,13 @@ store64-bench-latency-rtl: store64-source
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
 # function runs of sign-off (lock, design, bench, mutants and coverage) go
-# side by side, one for each level of releases 1.0 and 2.2. Releases 1.1 to
-# 2.1, whose patches are locked, keep their bench runs in CI, and make signoff
-# runs their function checks whole. With eight function runs CI took 1,054 to
-# 1,305 s at release 2.1, so ten would pass 22 minutes.
-FUNCTION_RUNS := lane-function jammer-function lane-delimiters-function jammer-delimiters-function
+# side by side, one for each level of releases 1.0 and 2.3. The benches of
+# releases 1.1 to 2.1, whose patches 2.3 is built on, run in the simulator.
+# The 2.2 bench is part of the 2.3 bench, whose new cases must also fail on
+# the 2.2 RTL.
+FUNCTION_RUNS := lane-function jammer-function lane-fixes-function jammer-fixes-function
 
-functions: eco-source power-source store64-source spares-source delimiters-source
+functions: eco-source power-source store64-source spares-source fixes-source
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.function-failed
 	@for run in $(FUNCTION_RUNS); do \
@@ -286,7 +292,7 @@ functions: eco-source power-source store64-source spares-source delimiters-sourc
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
     floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl spares-bench-sim \
-    delimiters-bench-sim
+    fixes-bench-sim fixes-bench-on-2.2
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -306,7 +312,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source power-source store64-source spares-source delimiters-source
+designs: eco-source power-source store64-source spares-source delimiters-source fixes-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -320,5 +326,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions lane-delimiters-function jammer-delimiters-function lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions lane-fixes-function jammer-fixes-function lane-delimiters-function jammer-delimiters-function lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

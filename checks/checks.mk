@@ -514,6 +514,30 @@ spares-checks: spares-source spares-final spares-lane-synth spares-jammer-synth
 	@echo "checks: release 2.1, in $(SPARES)/checks"
 	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_VARS)
 
+# The same checks on release 2.3, laid out again as 2.1 was, with the new
+# cases of its bench run on the 2.2 RTL, where they must fail
+FIXES_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(FIXES)/checks SRAM=$(SPARES_SRAM) \
+    CHECK_LANE_DEF=$(FIXES_FINAL).def CHECK_LANE_NETLIST=$(FIXES_FINAL).v \
+    CHECK_JAMMER_DEF=$(FIXES_JAMMER_FINAL).def CHECK_JAMMER_NETLIST=$(FIXES_JAMMER_FINAL).v \
+    CHECK_LANE_SPEF_SLOW=$(FIXES_FINAL)_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(FIXES_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(FIXES_JAMMER_FINAL)_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(FIXES_JAMMER_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_fixes/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_fixes/report.json \
+    CHECK_LANE_VIEWS=$(FIXES_VIEWS) CHECK_JAMMER_LEFS="$(FIXES_JAMMER_MACRO_LEFS)" \
+    CHECK_JAMMER_LIBS="$(FIXES_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(FIXES_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(FIXES_SOURCE))" LATENCY=$(FIXES)/bench-latency LATENCY_BENCH_DIR=$(FIXES_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(FIXES_SOURCE))" LATENCY_SYNTH="$(FIXES_NETLIST) $(FIXES_JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(FIXES_FINAL).v $(FIXES_JAMMER_FINAL).v" \
+    CHECK_JAMMER_FLOORPLAN="flow/spares/jammer_floorplan.tcl flow/store64/jammer_floorplan.tcl" \
+    CHECK_PLACED_LANE_DEF=$(FIXES_LAYOUT)/repair.def CHECK_PLACED_JAMMER_DEF=$(FIXES_JAMMER_LAYOUT)/repair.def \
+    CHECK_RELEASED_LANE_DEF=$(STORE64_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(STORE64_JAMMER_FINAL).def \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released check-spares-lane check-spares-jammer fixes-bench-on-2.2"
+
+fixes-checks: fixes-source fixes-final fixes-lane-synth fixes-jammer-synth
+	@echo "checks: release 2.3, in $(FIXES)/checks"
+	@$(MAKE) --no-print-directory checks $(FIXES_CHECK_VARS)
+
 # The same checks on release 2.2, on the fixed levels
 #
 # Release 2.2 has no placement of its own: its cells stand where the 2.1
@@ -660,5 +684,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks delimiters-checks-only spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: fixes-checks check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks delimiters-checks-only spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

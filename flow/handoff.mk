@@ -23,9 +23,10 @@ handoff_kit_gds = $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)
 # in $(BUILD)/eco, and release 1.2, the lane's delay ring, in $(BUILD)/power.
 # Release 2.0, the 64 KiB store, is built in $(BUILD)/store64 with its own
 # banks, release 2.1, with spare cells, in $(BUILD)/spares with the same
-# banks, and release 2.2, its metal fix, in $(BUILD)/delimiters. Each writes its views to a folder of its own, with the manifest
-# naming its own sign-off runs.
-HANDOFF_RELEASES := base eco power store64 spares delimiters
+# banks, release 2.2, its metal fix, in $(BUILD)/delimiters, and release
+# 2.3, laid out again, in $(BUILD)/fixes. Each writes its views to a folder
+# of its own, with the manifest naming its own sign-off runs.
+HANDOFF_RELEASES := base eco power store64 spares delimiters fixes
 HANDOFF_base := $(HANDOFF)
 HANDOFF_WORK_base := $(HANDOFF_WORK)
 HANDOFF_BUILD_base := $(BUILD)
@@ -62,6 +63,12 @@ HANDOFF_BUILD_delimiters := $(BUILD)/delimiters
 HANDOFF_LANE_LEF_delimiters := $(DELIMITERS_LANE_LEF)
 HANDOFF_RUNS_delimiters := lane:lane_delimiters:$(BUILD)/delimiters/lane jammer:jammer_delimiters:$(BUILD)/delimiters/jammer
 HANDOFF_SRAM_delimiters := $(SPARES_SRAM)
+HANDOFF_fixes := $(BUILD)/fixes/handoff
+HANDOFF_WORK_fixes := $(BUILD)/fixes/handoff-work
+HANDOFF_BUILD_fixes := $(BUILD)/fixes
+HANDOFF_LANE_LEF_fixes := $(FIXES_LANE_LEF)
+HANDOFF_RUNS_fixes := lane:lane_fixes:$(BUILD)/fixes/lane jammer:jammer_fixes:$(BUILD)/fixes/jammer
+HANDOFF_SRAM_fixes := $(SPARES_SRAM)
 
 # Macros that each level is timed with; the top takes the lane's hand-off view
 # $(1) level, $(2) release
@@ -247,7 +254,7 @@ HANDOFF_FILES_$(1) += $(HANDOFF_$(1))/partition_slack.txt
 endef
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release))))
 
-# Release 1.0, then releases 1.1, 1.2, 2.0, 2.1 and 2.2
+# Release 1.0, then releases 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3
 handoff-base: $(HANDOFF_FILES_base) $(HANDOFF_CHECKED_base)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_base) $(HANDOFF_RUNS_base)
 	@echo "handoff: PASS, views and checks of release 1.0 in $(HANDOFF_base)"
@@ -272,15 +279,13 @@ delimiters-handoff: $(HANDOFF_FILES_delimiters) $(HANDOFF_CHECKED_delimiters)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_delimiters) $(HANDOFF_RUNS_delimiters)
 	@echo "handoff: PASS, views and checks of release 2.2 in $(HANDOFF_delimiters)"
 
-handoff:
-	@status=0; \
-	$(MAKE) --no-print-directory handoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(MAKE) --no-print-directory power-handoff || status=1; \
-	$(MAKE) --no-print-directory store64-handoff || status=1; \
-	$(MAKE) --no-print-directory spares-handoff || status=1; \
-	$(MAKE) --no-print-directory delimiters-handoff || status=1; \
-	exit $$status
+fixes-handoff: $(HANDOFF_FILES_fixes) $(HANDOFF_CHECKED_fixes)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_fixes) $(HANDOFF_RUNS_fixes)
+	@echo "handoff: PASS, views and checks of release 2.3 in $(HANDOFF_fixes)"
+
+# The hand-off of the current release. Those of releases 1.0 to 2.2 keep
+# their targets above and were read back in the release run of 2.2.
+handoff: fixes-handoff
 
 # Each hand-off check on a bad input, which it must fail
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
@@ -309,4 +314,4 @@ handoff-cases: handoff-base
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff delimiters-handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff delimiters-handoff fixes-handoff handoff-cases

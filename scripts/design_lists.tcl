@@ -149,3 +149,12 @@ if {[file isdirectory $delimiters_source]} {
     puts "design lists: FAIL no patched copy in $delimiters_source, run make delimiters-source first"
     exit 1
 }
+
+# Describe release 2.3's patched copy of the sources, with the banks of 2.0
+set fixes_source build/fixes/src
+if {[file isdirectory $fixes_source]} {
+    write_release $fixes_source designs/jammer_fixes.json designs/lane_fixes.json
+} else {
+    puts "design lists: FAIL no patched copy in $fixes_source, run make fixes-source first"
+    exit 1
+}

@@ -34,13 +34,18 @@ set spare_area [place_islands $points]
 puts [format "spares: farthest core point from an island's middle %.1f um" \
     [expr {hypot($lane_width / 8.0, $lane_height / 8.0)}]]
 
-# Stop on logic and spares above the lane's limit
+# Stop on logic and spares above the lane's limit, 62.0% unless a release
+# sets its own
+set limit 62.0
+if {[info exists ::env(UTILIZATION_LIMIT)]} {
+    set limit $::env(UTILIZATION_LIMIT)
+}
 set cell_area [scan_swapped_area]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "lane outline: cell area %.0f um2 with scan flops and %.0f um2 of spares, %.2f%% of the core (limit 62.0%%)" \
-    $cell_area $spare_area $utilization]
-if {$utilization > 62.0} {
-    puts "lane outline: STOP the netlist and its spare cells need more than 62.0% of the fixed core"
+puts [format "lane outline: cell area %.0f um2 with scan flops and %.0f um2 of spares, %.2f%% of the core (limit %.1f%%)" \
+    $cell_area $spare_area $utilization $limit]
+if {$utilization > $limit} {
+    puts [format "lane outline: STOP the netlist and its spare cells need more than %.1f%% of the fixed core" $limit]
     error "the netlist with its spare cells is fuller than the released floorplan was shown to route"
 }
 write_db $::env(OUTPUT)
