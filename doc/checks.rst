@@ -106,6 +106,15 @@ scan shift check and the floorplan check therefore leave every cell whose
 name starts with ``spare_`` out of their counts of scan flops, and the spare
 cell check judges those flops.
 
+Release 2.3
+-----------
+
+``make fixes-checks`` runs the checks of release 2.1 on release 2.3, which
+is laid out again with the 2.1 islands and flow, and keeps their logs in
+``build/fixes/checks/``. It adds ``fixes-bench-on-2.2``, described under
+"The new cases on release 2.2" below. The released-pin comparison takes the
+routed 2.0 lane and top as ``RELEASED_DEF``, as for 2.1.
+
 Checks and limits
 =================
 
@@ -409,6 +418,18 @@ The delimiter case on the base
 2.1 RTL, where it must fail. The target passes when the case ends in BENCH
 FAIL with at least one mismatch printed, and fails when the case passes or
 gives no verdict.
+
+The new cases on release 2.2
+============================
+
+``make fixes-bench-on-2.2`` runs the 2.3 bench on the 2.2 RTL, where each of
+its four new cases must fail. Each case tags its MISMATCH lines (``case
+fc_crc``, ``case prim_hit``, ``case fifo_mark``, ``case held_lost``), and
+``FIXES_CASES`` names the run that holds each one. The target passes when
+every such run ends in BENCH FAIL with at least one tagged line of each of
+its cases, and fails when a case passes or a run gives no verdict. ``make
+fixes-bench-on-2.2-case`` runs the same check with the cases on the 2.3
+RTL, where the check must fail and name all four cases.
 
 Antenna rules with a per-layer diode
 ====================================

@@ -647,6 +647,23 @@ at both levels. The lane's abstract and pins are those of 2.1, so the top
 takes the fixed lane without a change to its floorplan or netlist other
 than the revision bit.
 
+Release 2.3
+===========
+
+Release 2.3 mends four defects of the lane in its RTL (*Link jammer
+specification*, section "Release 2.3") and lays both levels out again with
+the islands and flow of release 2.1. Its outline, pins, pin order, clocks,
+port budgets, layers and power grid are those of release 2.1, so the
+sections on 2.0 and 2.1 above hold for it, but every mask is new and its
+views replace those of 2.2. Take the top and lane views of release 2.3
+together. ``REVISION`` reads 32'h00000200.
+
+Every spare cell of both levels is free again, so a metal-only fix of 2.3
+starts with the full islands, and the steps of release 2.2 above apply to
+it with 2.3 as the base. Software that counted frame errors on an FC link
+sees them drop to the frames that are in fact bad, since the lane now
+checks the FC-FS CRC.
+
 Bringing up a lane
 ==================
 

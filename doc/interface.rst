@@ -518,6 +518,24 @@ negative after every EOF.
 ``ID`` is unchanged, and the address map and registers are those of release
 2.1.
 
+Release 2.3
+-----------
+
+Release 2.3 has the address map and registers of release 2.2, and
+``REVISION`` reads 32'h00000200 (BASE 8'h02, METAL 8'h00). At the ports it
+differs from earlier releases in four ways, each a defect mended (*Link
+jammer specification*, section "Release 2.3"):
+
+* In FC mode the CRC dword that the lane forms, and the one that it checks,
+  is that of FC-FS, each byte taken bit 0 first. A good FC frame no longer
+  raises the frame-error event.
+* Event 1 pulses for every primitive that a loaded rule matches while
+  ``CTRL.enable`` is 1, whatever the rule's action.
+* The high-water mark in lane ``STATUS`` is never below the level that the
+  same read shows.
+* A held SATA dword that is lost leaves its frame with the received CRC
+  dword, and event 7 pulses at the frame's EOF.
+
 Top registers
 -------------
 
@@ -723,7 +741,8 @@ Events
    * - 1
      - hit
      - frame match result with a hit, whatever ``CTRL.enable``, and
-       primitive matched by a loaded rule while ``CTRL.enable`` is 1
+       primitive matched by a loaded rule while ``CTRL.enable`` is 1,
+       whatever the rule's action
    * - 2
      - action
      - SOF taken by the action unit with action XOR or DROP, whether or not

@@ -188,13 +188,46 @@ CRC
 ~~~
 
 The CRC is CRC-32 with polynomial 32'h04C11DB7, computed on descrambled data
-over the frame dwords from dword 0 up to but not including the CRC dword. Each
-dword is fed from bit 31 down to bit 0, without reflection. The register
-starts at 32'hFFFFFFFF for FC and SAS and at 32'h52325032 for SATA. The CRC
-dword is the final register XOR 32'hFFFFFFFF for FC and SAS, and the final
-register unchanged for SATA. The tracker checks the received CRC of each
-frame and raises a frame error when it does not match. A frame without a CRC
-dword (SOF followed by EOF) also counts as a frame error.
+over the frame dwords from dword 0 up to but not including the CRC dword.
+The register shifts left, and each protocol's standard sets the order in
+which the bits of a dword enter it, its start value and the CRC field:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 22 12 20
+
+   * - Protocol
+     - Defined in
+     - Bits fed
+     - Start
+     - CRC dword
+   * - FC
+     - *Fibre Channel Framing and Signaling* (FC-FS), section "CRC": the
+       CRC-32 of IEEE 802.3 over the frame in transmission order, byte 0
+       first and bit a (bit 0) of each byte first
+     - data[0] first, up to data[31]
+     - 32'hFFFFFFFF
+     - the complemented register, bit-reversed
+   * - SAS
+     - *Serial Attached SCSI - 1.1* (SAS-1.1), section "CRC"
+     - data[31] first, down to data[0]
+     - 32'hFFFFFFFF
+     - the complemented register
+   * - SATA
+     - *Serial ATA Revision 3.0*, Link layer, section "CRC calculation"
+     - data[31] first, down to data[0]
+     - 32'h52325032
+     - the register
+
+The FC CRC is therefore the ordinary reflected CRC-32 of the frame's bytes,
+as Ethernet and FCoE use it. For FC frame dwords 32'h03020106, 32'h06050400,
+32'h00290008, 32'h00000000, 32'hFFFF1234, 32'h00000000 and 32'h44332211, for
+example, the CRC dword is 32'h519A53C3.
+
+The tracker feeds each frame's CRC dword in the same way as the other frame
+dwords and checks the residue: 32'hC704DD7B for FC and SAS, 0 for SATA. It
+raises a frame error when the residue differs. A frame without a CRC dword
+(SOF followed by EOF) also counts as a frame error.
 
 Matching
 --------
@@ -2461,3 +2494,83 @@ The lane's fix changes Metal1 to Metal4 and Via1 to Via3. The top changes
 the same layers, in its own cell for the revision bit and inside each lane
 instance. No layer below Metal1 and no layer above Metal4 changes at either
 level (``make delimiters-masks`` and ``make delimiters-jammer-masks``).
+
+Release 2.3
+===========
+
+Release 2.3 mends four defects that the lane's RTL has in every earlier
+release, and lays both levels out again on the floorplans of release 2.1,
+with its spare cell islands, its revision code and its flow. Its RTL is
+that of release 2.2, delimiter table included, with the changes below.
+The sections above describe release 2.3. Where releases 1.0 to 2.2 differ
+from them, *Releases* gives the errata.
+
+Defects mended
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Defect
+     - Releases 1.0 to 2.2
+     - Release 2.3
+   * - FC CRC
+     - Each dword enters the register bit 31 first, as in SAS, in the
+       tracker's check and in the output path. A good FC frame counts as a
+       frame error, and every CRC that the lane forms in FC mode is wrong.
+     - As in section "CRC": each dword enters bit-reversed and the CRC
+       field is the bit reverse of the complemented register, in the check
+       and in the output path. The residue stays 32'hC704DD7B.
+   * - Hit event of a primitive
+     - Pulses only where the rule's action is PRIM, XOR or DROP.
+     - Pulses for every primitive that an enabled, loaded rule matches in
+       a slot where primitive rules apply (outside frames, in passed and
+       XOR frames, in the header of a substituted frame), whatever the
+       action.
+   * - FIFO high-water mark
+     - Follows the level one cycle late and restarts at 0 on ``CLEAR``, so
+       a read can show it below the level.
+     - Compared with, and restarted from, the level after the cycle.
+   * - Lost held dword
+     - The CRC dword is recomputed over the emitted dwords and the lost
+       one, and event 7 does not pulse.
+     - The CRC dword leaves as received and event 7 pulses at the EOF.
+
+A dword is held in SATA alone, so a held CRC dword leaves as the register
+itself and needs no FC form.
+
+Why the layout is new
+---------------------
+
+The FC CRC needs a 2:1 select on each of the 32 data bits in front of both
+CRC registers and a selectable bit reverse of the 32-bit CRC field, about
+96 selects spread over the tracker and the output path. The 2.1 islands
+hold one ``sg13g2_mux2_1`` each, 16 in the lane, and 129 of the lane's 192
+logic spares were left after release 2.2, with the islands beside the
+decoders nearly full. A select built from NAND gates takes three of them
+and an inverter, so the spares cannot carry the change and the fix is laid
+out again.
+
+Lane utilization
+----------------
+
+The 2.3 lane netlist has 19,949 cells (the 2.2 RTL synthesized: 19,789)
+and fills 61.56% of the fixed core with scan flops, 62.08% with the 2.1
+islands. Synthesis moves the lane's area by up to 0.2 point for a change of
+a gate or two, and of four forms of the fix, which differ in a few gates,
+one fell below 62.0% and three above it. The floorplan stage of release 2.3
+therefore stops at 62.2%.
+
+The new stop rests on the routed 2.3 lane. At 62.08% its global route had
+no overflow, used 43.95% of the routing resources, and its tightest gcell
+region held 103% of what detailed routing can fill, with 0.1% of the die
+above 100%, where the 2.1 lane at 61.90% had 111% and 0.8%. Detailed
+routing finished with no violation.
+
+Revision code
+-------------
+
+The base layers are new, so ``REVISION`` reads 32'h00000200 (BASE 8'h02,
+METAL 8'h00), with every METAL bit on its low tie and a spare high tie
+beside it as in release 2.1. ``ID`` stays 32'h4A4D0002.
