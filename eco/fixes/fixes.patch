@@ -242,15 +242,33 @@ index 98e0dd1..9d235a3 100644
          endcase
      end
 diff --git a/rtl/top/revision_code.sv b/rtl/top/revision_code.sv
-index f721303..b980707 100644
+index f721303..44a6802 100644
 --- a/rtl/top/revision_code.sv
 +++ b/rtl/top/revision_code.sv
-@@ -4,7 +4,7 @@ module revision_code (
+@@ -4,22 +4,14 @@ module revision_code (
      output wire [7:0] code
  );
  
 -    localparam [7:0] METAL = 8'h01;
-+    localparam [7:0] METAL = 8'h00;
- 
+-
      genvar bit_index;
+ 
+-    // Tie each bit through a separate cell, so that a metal fix can move one bit to a tie cell of the other value
++    // Tie every bit low through a separate cell, so that a metal fix can move one bit to a tie-high cell
+     generate
+         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_bit
+-            if (METAL[bit_index]) begin : g_high
+-                sg13g2_tiehi u_high (
+-                    .L_HI (code[bit_index])
+-                );
+-            end else begin : g_low
+-                sg13g2_tielo u_low (
+-                    .L_LO (code[bit_index])
+-                );
+-            end
++            sg13g2_tielo u_low (
++                .L_LO (code[bit_index])
++            );
+         end
+     endgenerate
  
