@@ -634,23 +634,23 @@ check-spares-case: spares-lane-final spares-jammer-final
 # Antenna rules with a diode counted per layer (scripts/antenna_strict.py)
 #
 # The kit's deck with a diode taken as protecting only the layers through
-# which the net reaches it, on the GDS of both levels of the six releases,
+# which the net reaches it, on the GDS of both levels of each release,
 # all runs side by side. It takes about half an hour at the top, so neither
-# checks nor signoff runs it. ANTENNA_STRICT_NAMES picks some of the twelve, for
-# example ANTENNA_STRICT_NAMES="lane_store64 jammer_store64" for release 2.0; a
-# name that is not among them stops the target.
+# checks nor signoff runs it. It checks release 2.3 unless ANTENNA_STRICT_NAMES
+# picks others of the fourteen, for example "lane_store64 jammer_store64" for
+# release 2.0; a name that is not among them stops the target.
 ANTENNA_STRICT := $(BUILD)/checks/antenna
 ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jammer \
     lane_crc:$(ECO_LANE)/final.gds:lane jammer_crc:$(ECO_JAMMER)/final.gds:jammer \
     lane_power:$(POWER_LANE)/final.gds:lane jammer_power:$(POWER_JAMMER)/final.gds:jammer \
     lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer \
     lane_spares:$(SPARES_FINAL).gds:lane jammer_spares:$(SPARES_JAMMER_FINAL).gds:jammer \
-    lane_delimiters:$(DELIMITERS_FINAL).gds:lane jammer_delimiters:$(DELIMITERS_JAMMER_FINAL).gds:jammer
-ANTENNA_STRICT_NAMES ?= lane jammer lane_crc jammer_crc lane_power jammer_power lane_store64 jammer_store64 lane_spares \
-    jammer_spares lane_delimiters jammer_delimiters
+    lane_delimiters:$(DELIMITERS_FINAL).gds:lane jammer_delimiters:$(DELIMITERS_JAMMER_FINAL).gds:jammer \
+    lane_fixes:$(FIXES_FINAL).gds:lane jammer_fixes:$(FIXES_JAMMER_FINAL).gds:jammer
+ANTENNA_STRICT_NAMES ?= lane_fixes jammer_fixes
 ANTENNA_STRICT_KNOWN = $(foreach entry,$(ANTENNA_STRICT_ALL),$(firstword $(subst :, ,$(entry))))
 ANTENNA_STRICT_GDS = $(foreach entry,$(ANTENNA_STRICT_ALL),$(if $(filter $(firstword $(subst :, ,$(entry))),$(ANTENNA_STRICT_NAMES)),$(entry)))
-ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,$(if $(filter %_delimiters,$(name)),delimiters-final,power-final)))))))
+ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,$(if $(filter %_delimiters,$(name)),delimiters-final,$(if $(filter %_fixes,$(name)),fixes-final,power-final))))))))
 
 antenna-strict: $(ANTENNA_STRICT_FINALS)
 	@mkdir -p $(ANTENNA_STRICT)

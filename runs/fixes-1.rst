@@ -6,8 +6,8 @@ The four lane defects of release 2.3 were mended on 2026-12-26 in
 ``eco/fixes/fixes.patch``, and the bench patch ``eco/fixes/bench.patch``
 adds a case for each. Both levels were then laid out again with the 2.1
 flow, with four threads. This record gives the bench runs on the 2.2 RTL,
-the forms of the RTL that were synthesized, and the layouts up to the one
-that was released (commit bf8f60f).
+the forms of the RTL that were synthesized, the layouts, and two trials on
+the top's power.
 
 Bench
 =====
@@ -163,3 +163,54 @@ lane view, does not repeat. A sign-off of run B's lane without bench,
 power and IR passed the 19 checks that had finished (LVS, equivalence,
 slack and frozen among them) when it was stopped for form C; routing, RTL
 and DRC had not finished.
+
+The first release run (commit bf8f60f, ``runs/release-2.3.rst``) found the
+revision code's tie cells under the names of the 2.2 generate block
+(``g_bit[i].g_low.u_low``), which the top's spare check does not take. The
+2.3 patch therefore keeps the 2.1 module, one low tie per bit named
+``g_bit[i].u_low`` (commit ae5ee38). Only instance names change: the top
+was placed and routed to the same figures.
+
+Power of the top
+================
+
+The top's sign-off gave 133.13 mW against its goal of 133.0 mW: the top's
+own cells and banks draw 36.51 mW (2.1 and 2.2: about 36.39) and each lane
+24.153 mW (2.1: 24.042, 2.2: 24.145). Sign-off's per-instance power of the
+2.1 lane (a power run of ``lane_spares`` in a working build, same bench
+window) against the 2.3 lane spreads the lane's 0.111 mW over inverters
+(+0.107), clock buffers (+0.081), flops (+0.072) and XOR gates (+0.067),
+less buffers (-0.063), hold buffers (-0.062) and XNOR gates (-0.058). No
+one group holds the rise.
+
+In the top, the output ports to the PHY and the trace taps stand out. Their
+hold is timed against the mean clock arrival of the top's registers, which
+comes about 0.9 ns after the lanes' clock pins, so every lane output needs
+some delay. The 2.3 top's global route stage found the outputs 0.027 ns short
+of hold before any margin (2.1: none short) and resized their port buffers:
+303 of them end as ``sg13g2_dlygate4sd3_1``, 0.52 mW in all, where the 2.1
+top has 83 such cells and 251 ``sg13g2_buf_1``.
+
+Two trials in working copies did not recover the 0.13 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Trial
+     - Top power
+     - Hold, fast
+   * - As released, the top's final hold floor 0.1 ns
+     - 133.13 mW
+     - +0.121 ns
+   * - The top's final ECO floor 0.07 ns, as the lane's (284 cells added,
+       549 before)
+     - 133.11 mW (sign-off's power check alone)
+     - +0.110 ns (flow)
+   * - The output ports held to 0.07 ns in the clock tree, global route and
+       ECO stages, the rest to 0.1 ns
+     - not measured: 252 outputs still end as ``dlygate4sd3``, since they
+       are short of hold before any margin
+     - +0.109 ns (flow)
+
+Neither was kept. The power goal is listed in ``signoff/pending``.
