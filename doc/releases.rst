@@ -2,12 +2,15 @@
 Releases
 ========
 
-The link jammer has four signed-off releases, and a fifth is being built.
-Release 1.0 is built from ``rtl/`` and ``tb/`` as they stand. Every later
-release is a patch in ``eco/`` that make applies, after the patches of the
-releases before it, to a copy of the sources in ``build/``. One checkout
-therefore builds and signs off every release, and the earlier releases
-rebuild byte for byte.
+The link jammer has six signed-off releases, and a seventh is built. Release 1.0 is built from
+``rtl/`` and ``tb/`` as they stand. Every later release is a patch in
+``eco/`` that make applies, after the patches of the releases before it, to
+a copy of the sources in ``build/``. ``make signoff`` builds and signs off
+the current release, 2.3, which is laid out again from its RTL. Releases 1.0
+to 2.2 keep their targets, and their ECO and metal-fix flows stay in the
+tree, but the build and CI no longer run them: they were built and signed
+off together, with the earlier releases rebuilt byte for byte, by ``make
+signoff`` at 8037667, the commit of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +43,17 @@ rebuild byte for byte.
      - 972974c
      - release 2.0 laid out again as a base for metal-only fixes
      - signed off
+   * - 2.2
+     - 8037667
+     - the lane's Fibre Channel delimiter table corrected as a metal-only
+       fix of 2.1
+     - signed off
+   * - 2.3
+     - not yet
+     - four lane defects mended in the RTL (FC CRC bit order, hit event of
+       unchanged primitives, FIFO high-water mark, lost held dword), both
+       levels laid out again
+     - built, lane signed off, top above its power goal
 
 
 Release 1.0
@@ -1066,12 +1080,113 @@ Every release from 1.0 to 2.1 has the wrong delimiter table of section
 
 SAS and SATA modes are not affected.
 
+Release 2.3
+===========
+
+Release 2.3 mends four defects that the lane's RTL has in every earlier
+release: the FC CRC bit order, the hit event of primitives that a rule
+leaves unchanged, the FIFO high-water mark, and the CRC of a frame that
+lost a held dword (*Link jammer specification*, section "Release 2.3"). A
+metal-only fix could not carry the FC CRC, so both levels are laid out again
+with the islands and flow of release 2.1. ``REVISION`` reads 32'h00000200.
+It is built from the patches in ``eco/fixes/``, which make applies after
+the 2.2 patches to a copy in ``build/fixes/src/``, and signed off with
+``signoff/lane_fixes.toml`` and ``signoff/jammer_fixes.toml``, whose
+``[frozen]`` tables keep the ports, pins, pin order and outline of the
+routed 2.0 levels. The runs are recorded in
+`runs/release-2.3.rst <../runs/release-2.3.rst>`__ and
+`runs/fixes-1.rst <../runs/fixes-1.rst>`__.
+
+Release 2.3 is not signed off: its top passes every check of sign-off but
+its power goal, and two of its project checks fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make fixes-bench-on-2.2``: the four new cases on the 2.2 RTL
+     - each fails, as it must, with its own tagged lines; ``make
+       fixes-bench-on-2.2-case`` shows the check failing on the 2.3 RTL
+   * - ``make fixes-bench-sim``: the 2.3 bench on the 2.3 RTL
+     - all twelve runs pass
+   * - Sign-off of ``lane_fixes``, whole run (bf8f60f)
+     - SIGNOFF PASS: setup +0.814 ns, hold +0.110 ns, 24.153 mW (goal
+       25.5), IR 0.058% and 0.261%, mutants 28 of 30 and 18 of 20, coverage
+       100%, ports, pins, pin order and outline unchanged against 2.0
+   * - Sign-off of ``jammer_fixes``, whole run (ae5ee38)
+     - SIGNOFF FAIL on its power goal alone, 133.13 mW against 133.0 (and on
+       the levels check, whose lane report came from bf8f60f): setup +0.266
+       ns, hold +0.121 ns, IR 0.080% and 0.169%, frozen against 2.0
+   * - The project's checks on 2.3 (ae5ee38)
+     - 17 of 19: flat timing (setup +0.266 ns, hold +0.113 ns), IR (0.138%
+       and 0.429%), latency (7 cycles), scan, the lane's spare check and the
+       new cases pass. The floorplan check fails on the placed lane's
+       utilization, 64.1% against 64%, and the top's spare check on one
+       register 303.6 um from an island against 300 um
+   * - ``make handoff``
+     - views of both levels written and read back
+   * - ``make antenna-strict`` on both 2.3 levels
+     - no item (31 rules each)
+
+
+Errata of releases 1.0 to 2.2
+-----------------------------
+
+Every release from 1.0 to 2.2 has the four defects that release 2.3 mends
+(*Link jammer specification*, section "Release 2.3"):
+
+* FC CRC. The lane feeds each FC dword to its CRC register bit 31 first and
+  sends the complemented register unreversed, as for SAS, where FC-FS feeds
+  each byte bit 0 first. Every good FC frame raises the frame-error event
+  and sets the lane's error bit in ``IRQ_STATUS``, and every frame whose CRC
+  the lane forms in FC mode (a substituted body, or XOR with the ``crc``
+  bit) leaves with a CRC that the far end rejects. For the dwords of the
+  example in section "CRC" the lane takes 32'h81511643 as the good CRC.
+  With dword 1 corrupted by mask 32'h000000FF it sends 32'h9347C029, where
+  FC-FS gives 32'h5857D692. SAS and SATA CRCs are right.
+* Event 1 does not pulse for a primitive that a rule with action PASS,
+  BODY or codes 5 to 7 matches. The primitive leaves unchanged, as it must.
+* The high-water mark in lane ``STATUS`` follows the FIFO level one cycle
+  late, so a read during a rise can show it one below the level (for
+  example 32'h00000708), and in the cycle after ``CLEAR`` it reads 0 with
+  the level above 0. The mark after the rise is right.
+* A held SATA dword that is lost (outside the input limits of section
+  "Recomputed CRC behind a run") leaves its frame with a CRC recomputed over
+  the emitted dwords and the lost one, where the specification gives the
+  received CRC, and event 7 does not pulse.
+
 Open items and known weaknesses
 ===============================
 
-``signoff/pending`` and ``tb/pending`` hold nothing. These points are open
-or weak, and listed so that they are not lost:
+``signoff/pending`` lists the three misses of release 2.3, and
+``tb/pending`` holds nothing. These points are open or weak, and listed so
+that they are not lost:
 
+* Release 2.3: the top draws 133.13 mW against its goal of 133.0 mW. Its
+  output ports to the PHY and trace taps are timed for hold against the
+  mean clock arrival of the top's registers, about 0.9 ns after the lanes'
+  clock pins, and 303 of their buffers end as ``sg13g2_dlygate4sd3_1``
+  (0.52 mW), where the 2.1 top has 83. A lower hold floor for the top's ECO
+  or for the output ports alone did not recover the difference
+  (``runs/fixes-1.rst``). A clock tree that gives the lanes' pins a later
+  clock would need fewer of them, and was not tried.
+* Release 2.3: the placed lane fills 64.1% of its rows, above the 64% bound
+  of the floorplan check, and its netlist with islands fills 62.08%, for
+  which the 2.3 floorplan stage stops at 62.2% instead of 62.0%. The lane
+  routes with no overflow and more room than 2.1 had, but the area of a
+  synthesized lane moves by up to 0.2 point for a change of a gate, so the
+  lane is full.
+* Release 2.3: one register of the top (``u_apb_slave.apb_prdata[1]``, in
+  the channel between banks 5 and 6) stands 303.6 um from the nearest island
+  against 300 um. The 2.1 grid of islands leaves points up to 322 um from
+  every island between the crossbar and north rows, and 2.1 passed only
+  because its placement put no register there.
+* Release 2.3: the fifo_mark case fails on the 2.2 RTL only in the reads
+  that land just after a rise step (6 of about 40), the held_lost case
+  counts event 7 rather than timing its pulse, and the prim_hit case sends
+  primitives outside frames only.
 * Release 2.2: each lane draws 0.103 mW more than in 2.1, all of it
   switching power on the wire from the data nets that the fix reads to its
   islands, and the top draws 132.96 mW against its goal of 133.0 mW, so a
@@ -1199,9 +1314,10 @@ or weak, and listed so that they are not lost:
   it on event 7. Release 1.1 closes this for SATA. SAS keeps it, because its
   primitives inside a frame each count.
 * Release 1.1: a held dword whose run ends before it can leave (outside the
-  input limits that the specification states) is lost, and event 7 pulses.
-  No bench case sends it. A frame aborted by SYNC leaves its held dword
-  before the SYNC.
+  input limits that the specification states) is lost. From release 2.3 its
+  frame keeps the received CRC dword and event 7 pulses at the EOF, and the
+  2.3 bench sends one such frame. A frame aborted by SYNC leaves its held
+  dword before the SYNC.
 * Release 1.1: the lane's ECO classifies registers by random patterns and a
   list read from the patch, and only equivalence finds a register that both
   miss. Changed cones are copied whole. New loads on a buffer tree without a

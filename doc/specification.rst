@@ -394,8 +394,9 @@ The end of the run is in sight within those 8 cycles when ``phy_rx_valid``
 is low in no more than 5 of any 17 consecutive cycles, as the PHY's 3 Gb/s
 pattern is, and ALIGN primitives come in pairs with at least one other dword
 between pairs. Outside those limits the run can end before the held dword
-has left: the dword is then lost, the frame leaves one dword short with the
-received CRC, and the action-cut-short event pulses at its EOF. A lane reset
+has left: the dword is then lost, the frame holds no other dword and leaves
+one dword short with the received CRC, and the action-cut-short event pulses
+at its EOF. A lane reset
 clears the held dword with the rest of the output path.
 
 SAS counts each primitive inside a frame (ACK, NAK and RRDY among them), so

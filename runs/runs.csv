@@ -73,3 +73,8 @@ signoff-jammer-delimiters-2,2026-12-25,eadcd9a,jammer,whole sign-off of jammer_d
 delimiters-eco-1j,2026-12-25,f5cb9fe with the gates of moved pins held in a trial copy of the stage,lane,2.2 metal fix with the cells that the cuts free as spares: 63 spares and 11 freed cells; lane power estimated at 24.150 mW,0.636,0.000,0.104,,0,,
 delimiters-eco-1k,2026-12-25,f5cb9fe,lane,2.2 metal fix with freed cells and the gates of moved pins movable (released layout): 63 spares and 11 freed cells; lane power 24.145 mW in sign-off,0.532,0.000,0.105,,0,,
 release-2.2,2026-12-25,67bc360,both,make signoff of all twelve configurations with --record: SIGNOFF PASS for each; every check and hand-off passed; 2.2 top power 132.96 mW,0.282,,0.106,,0,,
+fixes-1-b,2026-12-26,e212aad with form B of the RTL,both,flow layout of 2.3 form B (lane 61.95% with islands): lane final setup +0.852 and hold +0.110; top final setup +0.109,0.109,0.000,0.110,,0,,19795
+fixes-1-u,2026-12-26,bf8f60f in a scratch copy with the stop at 62.3%,both,flow layout of 2.3 form C (lane 62.08% with islands): lane global route with no overflow and its tightest area at 103%; the same figures as the released layout,0.266,0.000,0.110,0,0,,19949
+release-2.3-s,2026-12-26,bf8f60f,lane,whole sign-off of lane_fixes with --record: SIGNOFF PASS with 29 passed; 24.153 mW,0.814,,0.110,,0,608247,19949
+release-2.3-s2,2026-12-26,ae5ee38,jammer,whole sign-off of jammer_fixes with --record: SIGNOFF FAIL on its power goal (133.13 mW against 133.0) and on levels; checks 17 of 19,0.266,,0.121,,0,600077,20660
+ci-2.3,2026-12-26,313f753,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1090 s beside a sign-off run,,,,,,,

@@ -59,6 +59,26 @@ jammer_delimiters,setup_slack_ns,0.28203
 jammer_delimiters,synth_cells,20675
 jammer_delimiters,timed_endpoints,26525
 jammer_delimiters,wire_length_um,5.2183e+06
+jammer_fixes,bench_cycles,20656
+jammer_fixes,bench_lane_dwords_per_cycle,1
+jammer_fixes,bench_lost_dwords,0
+jammer_fixes,bench_read_latency_cycles,7
+jammer_fixes,bench_store_dwords_per_cycle,4
+jammer_fixes,bench_sustained_end_ns,457081
+jammer_fixes,bench_sustained_start_ns,262676
+jammer_fixes,cell_area_um2,600077
+jammer_fixes,core_area_um2,7.98102e+06
+jammer_fixes,die_area_um2,7.98102e+06
+jammer_fixes,excepted_endpoints,354
+jammer_fixes,exceptions,7
+jammer_fixes,hold_slack_ns,0.120973
+jammer_fixes,max_delays_ns,9
+jammer_fixes,period_ns,9.411
+jammer_fixes,power_mw,133.127
+jammer_fixes,setup_slack_ns,0.26643
+jammer_fixes,synth_cells,20660
+jammer_fixes,timed_endpoints,26525
+jammer_fixes,wire_length_um,5.09566e+06
 jammer_power,bench_cycles,20619
 jammer_power,bench_lane_dwords_per_cycle,1
 jammer_power,bench_lost_dwords,0
@@ -176,6 +196,25 @@ lane_delimiters,setup_slack_ns,0.533519
 lane_delimiters,synth_cells,19789
 lane_delimiters,timed_endpoints,27164
 lane_delimiters,wire_length_um,1.64356e+06
+lane_fixes,bench_cycles,20656
+lane_fixes,bench_lane_dwords_per_cycle,1
+lane_fixes,bench_lost_dwords,0
+lane_fixes,bench_read_latency_cycles,7
+lane_fixes,bench_store_dwords_per_cycle,4
+lane_fixes,bench_sustained_end_ns,457081
+lane_fixes,bench_sustained_start_ns,262676
+lane_fixes,cell_area_um2,608247
+lane_fixes,core_area_um2,891451
+lane_fixes,die_area_um2,891451
+lane_fixes,excepted_endpoints,0
+lane_fixes,exceptions,1
+lane_fixes,hold_slack_ns,0.110222
+lane_fixes,period_ns,9.411
+lane_fixes,power_mw,24.1531
+lane_fixes,setup_slack_ns,0.814106
+lane_fixes,synth_cells,19949
+lane_fixes,timed_endpoints,27170
+lane_fixes,wire_length_um,1.59237e+06
 lane_power,bench_cycles,20619
 lane_power,bench_lane_dwords_per_cycle,1
 lane_power,bench_lost_dwords,0
