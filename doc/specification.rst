@@ -2509,34 +2509,29 @@ from them, *Releases* gives the errata.
 Defects mended
 --------------
 
+The RTL of release 2.3 differs from that of release 2.2 in four places:
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 24 76
 
    * - Defect
-     - Releases 1.0 to 2.2
      - Release 2.3
    * - FC CRC
-     - Each dword enters the register bit 31 first, as in SAS, in the
-       tracker's check and in the output path. A good FC frame counts as a
-       frame error, and every CRC that the lane forms in FC mode is wrong.
-     - As in section "CRC": each dword enters bit-reversed and the CRC
-       field is the bit reverse of the complemented register, in the check
-       and in the output path. The residue stays 32'hC704DD7B.
+     - Each dword enters the register bit-reversed and the CRC field is the
+       bit reverse of the complemented register, in the tracker's check and
+       in the output path (section "CRC").
    * - Hit event of a primitive
-     - Pulses only where the rule's action is PRIM, XOR or DROP.
-     - Pulses for every primitive that an enabled, loaded rule matches in
-       a slot where primitive rules apply (outside frames, in passed and
-       XOR frames, in the header of a substituted frame), whatever the
-       action.
+     - Event 1 pulses for every primitive that an enabled, loaded rule
+       matches in a slot where primitive rules apply (outside frames, in
+       passed and XOR frames, in the header of a substituted frame),
+       whatever the action.
    * - FIFO high-water mark
-     - Follows the level one cycle late and restarts at 0 on ``CLEAR``, so
-       a read can show it below the level.
-     - Compared with, and restarted from, the level after the cycle.
+     - The mark is compared with, and restarted from, the level after the
+       cycle.
    * - Lost held dword
-     - The CRC dword is recomputed over the emitted dwords and the lost
-       one, and event 7 does not pulse.
-     - The CRC dword leaves as received and event 7 pulses at the EOF.
+     - The CRC dword leaves as received, the frame holds no other dword, and
+       event 7 pulses at the EOF (section "Recomputed CRC behind a run").
 
 A dword is held in SATA alone, so a held CRC dword leaves as the register
 itself and needs no FC form.
@@ -2559,9 +2554,7 @@ Lane utilization
 The 2.3 lane netlist has 19,949 cells (the 2.2 RTL synthesized: 19,789)
 and fills 61.56% of the fixed core with scan flops, 62.08% with the 2.1
 islands. Synthesis moves the lane's area by up to 0.2 point for a change of
-a gate or two, and of four forms of the fix, which differ in a few gates,
-one fell below 62.0% and three above it. The floorplan stage of release 2.3
-therefore stops at 62.2%.
+a gate or two, so the floorplan stage of release 2.3 stops at 62.2%.
 
 The new stop rests on the routed 2.3 lane. At 62.08% its global route had
 no overflow, used 43.95% of the routing resources, and its tightest gcell
