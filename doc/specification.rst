@@ -202,19 +202,20 @@ which the bits of a dword enter it, its start value and the CRC field:
      - Start
      - CRC dword
    * - FC
-     - *Fibre Channel Framing and Signaling* (FC-FS), section "CRC": the
-       CRC-32 of IEEE 802.3 over the frame in transmission order, byte 0
-       first and bit a (bit 0) of each byte first
+     - *Fibre Channel Framing and Signaling* (FC-FS), its section on the
+       CRC: the CRC-32 of IEEE 802.3 over the frame in transmission order,
+       byte 0 first and bit a (bit 0) of each byte first
      - data[0] first, up to data[31]
      - 32'hFFFFFFFF
      - the complemented register, bit-reversed
    * - SAS
-     - *Serial Attached SCSI - 1.1* (SAS-1.1), section "CRC"
+     - *Serial Attached SCSI - 1.1* (SAS-1.1), link layer, its section on
+       the CRC
      - data[31] first, down to data[0]
      - 32'hFFFFFFFF
      - the complemented register
    * - SATA
-     - *Serial ATA Revision 3.0*, Link layer, section "CRC calculation"
+     - *Serial ATA Revision 3.0*, link layer, its section on the CRC
      - data[31] first, down to data[0]
      - 32'h52325032
      - the register
