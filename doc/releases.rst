@@ -1111,15 +1111,15 @@ its power goal, and two of its project checks fail.
        fixes-bench-on-2.2-case`` shows the check failing on the 2.3 RTL
    * - ``make fixes-bench-sim``: the 2.3 bench on the 2.3 RTL
      - all twelve runs pass
-   * - Sign-off of ``lane_fixes``, whole run (bf8f60f)
+   * - Sign-off of ``lane_fixes``, whole run (502f3b3)
      - SIGNOFF PASS: setup +0.814 ns, hold +0.110 ns, 24.153 mW (goal
        25.5), IR 0.058% and 0.261%, mutants 28 of 30 and 18 of 20, coverage
        100%, ports, pins, pin order and outline unchanged against 2.0
-   * - Sign-off of ``jammer_fixes``, whole run (ae5ee38)
-     - SIGNOFF FAIL on its power goal alone, 133.13 mW against 133.0 (and on
-       the levels check, whose lane report came from bf8f60f): setup +0.266
-       ns, hold +0.121 ns, IR 0.080% and 0.169%, frozen against 2.0
-   * - The project's checks on 2.3 (ae5ee38)
+   * - Sign-off of ``jammer_fixes``, whole run (502f3b3)
+     - every check passes but the power goal, 133.13 mW against 133.0, which
+       ``signoff/pending`` lists (SIGNOFF OPEN): setup +0.266 ns, hold
+       +0.121 ns, IR 0.080% and 0.169%, frozen against 2.0
+   * - The project's checks on 2.3 (502f3b3)
      - 17 of 19: flat timing (setup +0.266 ns, hold +0.113 ns), IR (0.138%
        and 0.429%), latency (7 cycles), scan, the lane's spare check and the
        new cases pass. The floorplan check fails on the placed lane's

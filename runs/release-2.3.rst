@@ -11,9 +11,14 @@ module, and the top, its checks and the hand-off ran again there
 the same at both commits, and the top's differs in instance names alone:
 the top was placed and routed to the same figures.
 
-Release 2.3 is not signed off. The lane passed. The top passed every check
-but its power goal, and the levels check, whose lane report predates the
-change of the revision module. Two project checks fail.
+A second clean checkout (T) then ran ``make signoff THREADS=4
+SIGNOFF_HEAVY=2 SIGNOFF_FLAGS=--record`` whole at 502f3b3, whose build
+inputs are those of ae5ee38. It gave the same GDS and the same figures,
+written to ``runs/signoff.csv`` row for row as S had written them.
+
+Release 2.3 is not signed off. The lane passed. In T the top passed every
+check but its power goal, which ``signoff/pending`` lists, so sign-off
+reports it open. Two project checks fail.
 
 Runs
 ----
@@ -31,16 +36,23 @@ S at ae5ee38: checks of 2.3, 17 of 19                           04:43:09     80 
 S at ae5ee38: ``make handoff``: read back                       04:44:29     59 s
 CI: ``.ci/run``, empty HOME, clean clone of 313f753: 17 of 17   02:26        1,090 s
 ``make antenna-strict`` on both 2.3 levels (ae5ee38): no item   04:10        about 30 min
+T at 502f3b3: ``make signoff``, release 2.3 to GDS              04:48:26     about 11 min
+T at 502f3b3: ``lane_fixes``, whole run: SIGNOFF PASS, 29       04:59:32     1,652 s
+T at 502f3b3: ``jammer_fixes``, whole run: SIGNOFF OPEN, 30     05:27:04     3,647 s
+T at 502f3b3: checks of 2.3, 17 of 19                           06:27:51     85 s
+T at 502f3b3: ``make handoff``: read back                       06:29:16     84 s
+CI: ``.ci/run``, empty HOME, clean clone of ba2c6b1: 17 of 17   04:50        1,287 s
 ==============================================================  ===========  ==========
 
 Times are UTC. The first top run failed on its power goal and on the spare
-check's revision ties. CI ran beside the lane's sign-off.
+check's revision ties. Both CI runs ran beside a sign-off run.
 
 GDS
 ---
 
-First 16 hex digits of SHA-256 at ae5ee38, the same in S and in a working
-build with four threads: lane 2f72d1a1bead4f22, top e532ec8b31b42f7f.
+First 16 hex digits of SHA-256 at ae5ee38, the same in S, in T and in a
+working build with four threads: lane 2f72d1a1bead4f22, top
+e532ec8b31b42f7f.
 
 Sign-off of release 2.3
 -----------------------
@@ -56,7 +68,8 @@ The lane at bf8f60f::
     drop/VSS 0.2605 % (at most 1)
     24.15 mW on the run test=workload, mode func, corner typ_1p20V_25C
 
-The top at ae5ee38::
+The top at ae5ee38 in S (T gave the same figures, with the levels check
+passing and the goals open)::
 
     [2.3] FAIL  levels       0 of 1 items passed, 0 s
     [2.3] FAIL  goals        6 of 7 items passed, 0 s
@@ -90,6 +103,7 @@ at least 5.7 per gcell in the lane (Metal4, island r2c3) and 4.6 in the top
 Not run
 -------
 
-``signoff run --release`` was not run, since the whole runs did not pass.
+``signoff run --release`` was not run, since the top's whole run did not
+pass.
 Metal density, the kit's extra DRC rules under the release bars and flat
 timing at the typical corner were not run, as for 2.1 and 2.2.

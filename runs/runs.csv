@@ -78,3 +78,5 @@ fixes-1-u,2026-12-26,bf8f60f in a scratch copy with the stop at 62.3%,both,flow 
 release-2.3-s,2026-12-26,bf8f60f,lane,whole sign-off of lane_fixes with --record: SIGNOFF PASS with 29 passed; 24.153 mW,0.814,,0.110,,0,608247,19949
 release-2.3-s2,2026-12-26,ae5ee38,jammer,whole sign-off of jammer_fixes with --record: SIGNOFF FAIL on its power goal (133.13 mW against 133.0) and on levels; checks 17 of 19,0.266,,0.121,,0,600077,20660
 ci-2.3,2026-12-26,313f753,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1090 s beside a sign-off run,,,,,,,
+release-2.3-t,2026-12-26,502f3b3,both,make signoff of release 2.3 with --record in a clean checkout: lane SIGNOFF PASS; top SIGNOFF OPEN on its pending power goal (133.13 mW against 133.0); checks 17 of 19; hand-off read back,0.266,,0.110,,0,,
+ci-2.3-b,2026-12-26,ba2c6b1,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1287 s beside a sign-off run,,,,,,,

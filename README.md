@@ -18,7 +18,7 @@ again.
 
 ![Routed top of release 2.3](doc/images/jammer_2.3_layout.png)
 
-*Routed top of release 2.3 from its release run at ae5ee38, with the lanes at
+*Routed top of release 2.3 from its runs at ae5ee38 and 502f3b3, with the lanes at
 the south and the banks in two rows above.*
 
 The [documents](doc/index.rst) give the specification, the ports and
@@ -61,11 +61,10 @@ levels:
 2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)), and
 2.2 at 67bc360 and 8037667 ([runs/release-2.2.rst](runs/release-2.2.rst)).
 The 1.1 utilization is the one that the 1.2 records give for it. The 2.3
-column comes from `make signoff` in a clean checkout at bf8f60f for the
-lane, and at ae5ee38 for the top, its checks and hand-off, where the lane's
-GDS is the same byte for byte ([runs/release-2.3.rst](runs/release-2.3.rst)). The lane passed
-sign-off. The top passed every check but its power goal, and two project
-checks fail, so release 2.3 is not signed off.
+column comes from `make signoff` in a clean checkout at 502f3b3 (run T of
+[runs/release-2.3.rst](runs/release-2.3.rst)). The lane passed sign-off.
+The top passed every check but its power goal, and two project checks fail,
+so release 2.3 is not signed off.
 
 ## Releases
 
