@@ -93,7 +93,12 @@ FIXES_STAGE_INPUTS := $(LANE_FLOW_SDC) constraints/lane.sdc
 $(eval $(call fixes_stage,lane,floorplan,flow/spares/lane_floorplan.tcl,,$(FIXES_NETLIST) $(POWER_LAYOUT)/released_floorplan.def flow/store64/lane_floorplan.tcl $(SPARES_ISLANDS) $(FIXES_STAGE_INPUTS),$(FIXES_ENV) FLOORPLAN_DEF=$(POWER_LAYOUT)/released_floorplan.def UTILIZATION_LIMIT=62.2))
 $(eval $(call fixes_stage,lane,scan_swap,flow/lane/scan_swap.tcl,$(FIXES_LAYOUT)/floorplan.odb,,$(FIXES_ENV)))
 $(eval $(call fixes_stage,lane,pdn,flow/lane/pdn.tcl,$(FIXES_LAYOUT)/scan_swap.odb,,$(FIXES_ENV)))
-$(eval $(call fixes_stage,lane,place,flow/lane/place.tcl,$(FIXES_LAYOUT)/pdn.odb,$(FIXES_STAGE_INPUTS),$(FIXES_ENV)))
+#
+# The lane's placement keeps none of the placer's trial buffers and sizes
+# (PLACE_REPAIR=0): the repair stage buffers and sizes the placed netlist.
+# Placed so, the lane draws 24.013 mW in place of 24.153 mW and fills 63.9% of
+# its rows after repair in place of 64.1% (runs/fixes-2.rst).
+$(eval $(call fixes_stage,lane,place,flow/lane/place.tcl,$(FIXES_LAYOUT)/pdn.odb,$(FIXES_STAGE_INPUTS),$(FIXES_ENV) PLACE_REPAIR=0))
 $(eval $(call fixes_stage,lane,scan_stitch,flow/lane/scan_stitch.tcl,$(FIXES_LAYOUT)/place.odb,,$(FIXES_ENV)))
 $(eval $(call fixes_stage,lane,repair,flow/lane/repair.tcl,$(FIXES_LAYOUT)/scan_stitch.odb,$(FIXES_STAGE_INPUTS),$(FIXES_ENV)))
 $(eval $(call fixes_stage,lane,cts,flow/lane/cts.tcl,$(FIXES_LAYOUT)/repair.odb,$(FIXES_STAGE_INPUTS),$(FIXES_ROUTE_ENV)))
@@ -203,13 +208,28 @@ FIXES_JAMMER_MACRO_LIBS := $(PLATFORM_DIR)/lib/$(SPARES_SRAM)_slow_1p08V_125C.li
 FIXES_JAMMER_NETLIST_USED ?= $(FIXES_JAMMER_NETLIST)
 FIXES_JAMMER_ENV := NETLIST=$(FIXES_JAMMER_NETLIST_USED) SDC=$(JAMMER_FLOW_SDC) MACRO_LEFS="$(FIXES_JAMMER_MACRO_LEFS)" \
     MACRO_LIBS="$(FIXES_JAMMER_MACRO_LIBS)"
-FIXES_JAMMER_ROUTE_ENV := $(FIXES_JAMMER_ENV) CORNERS="slow fast"
+#
+# The top's ECO also repairs a setup miss on the final extraction, to +0.1 ns
+# (ECO_SETUP_MARGIN), and gives hold cells only to ends under its floor
+# (ECO_HOLD_MISSED_ONLY). With the lane of PLACE_REPAIR=0 the routed top
+# missed setup by 0.305 ns on the final extraction, on descriptor-table read
+# paths whose long wires the global route's estimate had read at about half
+# their capacitance. Repaired to zero on the router's own extraction, the
+# final extraction still read -0.059 ns; repaired to +0.1 ns it read +0.093
+# ns. The hold repair had padded 1,313 ends that met the floor narrowly, for
+# 10 that missed it, which drew 0.17 mW; repaired alone, the 10 took 15 cells
+# (runs/fixes-2.rst).
+FIXES_JAMMER_ROUTE_ENV := $(FIXES_JAMMER_ENV) CORNERS="slow fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MISSED_ONLY=1
 FIXES_JAMMER_VIEWS := $(FIXES_LANE_LEF) $(FIXES_LANE_LIBS)
 FIXES_JAMMER_INPUTS := $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(FIXES_JAMMER_VIEWS)
 $(eval $(call fixes_stage,jammer,floorplan,flow/spares/jammer_floorplan.tcl,,$(FIXES_JAMMER_NETLIST_USED) $(FIXES_RELEASED_DEF) flow/store64/jammer_floorplan.tcl $(SPARES_ISLANDS) $(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ENV) RELEASED_DEF=$(FIXES_RELEASED_DEF)))
 $(eval $(call fixes_stage,jammer,scan_swap,flow/jammer/scan_swap.tcl,$(FIXES_JAMMER_LAYOUT)/floorplan.odb,$(FIXES_JAMMER_VIEWS),$(FIXES_JAMMER_ENV)))
 $(eval $(call fixes_stage,jammer,pdn,flow/store64/jammer_pdn.tcl,$(FIXES_JAMMER_LAYOUT)/scan_swap.odb,$(FIXES_JAMMER_VIEWS),$(FIXES_JAMMER_ENV)))
-$(eval $(call fixes_stage,jammer,place,flow/spares/jammer_place.tcl,$(FIXES_JAMMER_LAYOUT)/pdn.odb,$(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ENV)))
+#
+# Registers placed farther than 280 um from every island's middle are moved
+# within it (ISLAND_REACH), 20 um inside the specification's reach of 300 um
+# for the moves of legalization and repair that follow.
+$(eval $(call fixes_stage,jammer,place,flow/spares/jammer_place.tcl,$(FIXES_JAMMER_LAYOUT)/pdn.odb,$(SPARES_ISLANDS) $(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ENV) ISLAND_REACH=280))
 $(eval $(call fixes_stage,jammer,scan_stitch,flow/store64/jammer_scan_stitch.tcl,$(FIXES_JAMMER_LAYOUT)/place.odb,$(FIXES_JAMMER_VIEWS),$(FIXES_JAMMER_ENV)))
 $(eval $(call fixes_stage,jammer,repair,flow/jammer/repair.tcl,$(FIXES_JAMMER_LAYOUT)/scan_stitch.odb,$(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ENV)))
 $(eval $(call fixes_stage,jammer,cts,flow/jammer/cts.tcl,$(FIXES_JAMMER_LAYOUT)/repair.odb,$(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ROUTE_ENV)))
@@ -231,7 +251,29 @@ $(FIXES_DROUTE_SPEFS) &: $(FIXES_JAMMER_LAYOUT)/droute.def $(LAYOUT_COMMON)
 	@grep -E "^jammer extraction:" $(FIXES_JAMMER_LAYOUT)/droute_extract.log
 
 $(eval $(call fixes_stage,jammer,eco,flow/spares/eco.tcl,$(FIXES_JAMMER_LAYOUT)/droute.odb,$(FIXES_DROUTE_SPEFS) $(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ROUTE_ENV) SPEF_PREFIX=$(FIXES_JAMMER_LAYOUT)/droute))
-$(eval $(call fixes_stage,jammer,final,flow/jammer/final.tcl,$(FIXES_JAMMER_LAYOUT)/eco.odb,$(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ROUTE_ENV)))
+
+# Second ECO round, timed by the final extraction of the first round's routes
+#
+# The first round times its new cells and wires by the router's own
+# extraction, which can read a repaired path better than the final
+# extraction does (+0.114 ns against -0.059 ns above). This round repairs
+# what the final extraction still shows, and keeps the database as it is
+# where nothing is left.
+FIXES_ECO_SPEFS := $(foreach corner,$(CORNER_NAMES),$(FIXES_JAMMER_LAYOUT)/eco_routed_$(corner).spef)
+
+$(FIXES_JAMMER_LAYOUT)/eco.def: $(FIXES_JAMMER_LAYOUT)/eco.odb flow/jammer/eco_start.tcl
+	@INPUT=$< OUTPUT=$@ $(ROUTER) flow/jammer/eco_start.tcl > $(FIXES_JAMMER_LAYOUT)/eco_def.log 2>&1 \
+	    || { tail -20 $(FIXES_JAMMER_LAYOUT)/eco_def.log; rm -f $@; exit 1; }
+
+$(FIXES_ECO_SPEFS) &: $(FIXES_JAMMER_LAYOUT)/eco.def $(LAYOUT_COMMON)
+	@echo "layout: fixes jammer extraction after the first ECO round"
+	@DEF=$< MACRO_LEFS="$(FIXES_JAMMER_MACRO_LEFS)" OUTPUT_PREFIX=$(FIXES_JAMMER_LAYOUT)/eco_routed \
+	    THREADS=$(THREADS) $(EXTRACTOR) flow/common/extract.tcl > $(FIXES_JAMMER_LAYOUT)/eco_extract.log 2>&1 \
+	    || { tail -20 $(FIXES_JAMMER_LAYOUT)/eco_extract.log; rm -f $(FIXES_ECO_SPEFS); exit 1; }
+	@grep -E "^jammer extraction:" $(FIXES_JAMMER_LAYOUT)/eco_extract.log
+
+$(eval $(call fixes_stage,jammer,eco2,flow/spares/eco.tcl,$(FIXES_JAMMER_LAYOUT)/eco.odb,$(FIXES_ECO_SPEFS) $(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ROUTE_ENV) SPEF_PREFIX=$(FIXES_JAMMER_LAYOUT)/eco_routed))
+$(eval $(call fixes_stage,jammer,final,flow/jammer/final.tcl,$(FIXES_JAMMER_LAYOUT)/eco2.odb,$(FIXES_JAMMER_INPUTS),$(FIXES_JAMMER_ROUTE_ENV)))
 
 fixes-jammer-place: $(FIXES_JAMMER_LAYOUT)/repair.odb
 	@cat $(FIXES_JAMMER_LAYOUT)/repair_timing.rpt

@@ -103,7 +103,23 @@ set short_hold [expr {$worst_hold < $hold_floor}]
 if {$short_hold} {
     puts [format "%s eco: hold slack %.3f ns, under the floor of %.3f ns" [current_design] $worst_hold $hold_floor]
 }
-set repair [expr {$over > 0 || $short_hold}]
+
+# Where ECO_SETUP_MARGIN is given, a setup miss at any corner repairs too
+#
+# The repair then aims that far above zero, since its new cells and wires are
+# timed by the router's own extraction, and leaves the clock tree as it is
+# (-skip_last_gasp), since a changed tree moves the hold of every path that
+# it clocks.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : ""}]
+set short_setup 0
+if {$setup_margin ne ""} {
+    set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {corner_slack $scene max}]]
+    set short_setup [expr {$worst_setup < 0}]
+    if {$short_setup} {
+        puts [format "%s eco: setup slack %.3f ns, under 0" [current_design] $worst_setup]
+    }
+}
+set repair [expr {$over > 0 || $short_hold || $short_setup}]
 
 if {$repair} {
     # Record what every net connects and every cell is
@@ -143,12 +159,23 @@ if {$repair} {
         lappend slacks [corner_slack $scene max] [corner_slack $scene min]
     }
     set worst [tcl::mathfunc::min {*}$slacks]
-    if {$worst < 0} {
+    if {$worst < 0 && $setup_margin ne ""} {
+        puts [format "%s eco: worst slack %.3f ns after the repair, so setup is repaired to %.3f ns" \
+            [current_design] $worst $setup_margin]
+        repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+        set short_hold 1
+    } elseif {$worst < 0} {
         puts [format "%s eco: worst slack %.3f ns after the repair, so timing is repaired" [current_design] $worst]
         repair_timing -setup -hold
     }
+    # With ECO_HOLD_MISSED_ONLY=1 only the ends under the floor get hold
+    # cells; else the repair also pads ends that meet it narrowly
+    set hold_options {}
+    if {[info exists ::env(ECO_HOLD_MISSED_ONLY)] && $::env(ECO_HOLD_MISSED_ONLY)} {
+        lappend hold_options -hold_missed_only
+    }
     if {$short_hold} {
-        repair_timing -hold -hold_margin $hold_floor
+        repair_timing -hold -hold_margin $hold_floor {*}$hold_options
     }
 
     # Legalize only new and resized cells

@@ -245,3 +245,110 @@ proc reserve_island_room {margin_um adjustments} {
     }
     puts "spares: tracks held back within $margin_um um of $count islands: $adjustments"
 }
+
+# Bring every register within the islands' reach
+#
+# A fix wires a spare cell to a register, so every register of the level has
+# to stand within the reach of some island's middle. The grid of islands
+# leaves a few points in the channels beside the banks farther away than
+# that. A register that global placement put beyond reach_um is moved to the
+# nearest point, on a 2 um grid within 100 um, that lies within it and off
+# every block and hard placement blockage; the next legalization puts it on a
+# site. Returns the number of registers moved.
+proc pull_registers_within {reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set middles {}
+    dict for {island box} [island_boxes] {
+        lassign $box x0 y0 x1 y1
+        lappend middles [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+    }
+    if {![llength $middles]} {
+        error "no spare cell island to measure the reach from"
+    }
+    # Obstacles: blocks and hard placement blockages, with 2 um around them;
+    # the soft blockages over the channels beside the banks keep few cells out
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set core [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[nearest_island $middles $cx $cy] <= $reach_um} {
+            continue
+        }
+        set half_w [expr {[$master getWidth] / 2.0 / $dbu}]
+        set half_h [expr {[$master getHeight] / 2.0 / $dbu}]
+        set best {}
+        set best_distance inf
+        for {set dx -100.0} {$dx <= 100.0} {set dx [expr {$dx + 2.0}]} {
+            for {set dy -100.0} {$dy <= 100.0} {set dy [expr {$dy + 2.0}]} {
+                set distance [expr {hypot($dx, $dy)}]
+                if {$distance >= $best_distance} {
+                    continue
+                }
+                set x [expr {$cx + $dx}]
+                set y [expr {$cy + $dy}]
+                if {[nearest_island $middles $x $y] > $reach_um} {
+                    continue
+                }
+                set x0 [expr {round(($x - $half_w - 2.0) * $dbu)}]
+                set y0 [expr {round(($y - $half_h - 2.0) * $dbu)}]
+                set x1 [expr {round(($x + $half_w + 2.0) * $dbu)}]
+                set y1 [expr {round(($y + $half_h + 2.0) * $dbu)}]
+                if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+                    continue
+                }
+                set free 1
+                foreach obstacle $obstacles {
+                    lassign $obstacle ox0 oy0 ox1 oy1
+                    if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $x $y]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no free point within $reach_um um of an island near [$inst getName]"
+        }
+        lassign $best x y
+        $inst setLocation [expr {round(($x - $half_w) * $dbu)}] [expr {round(($y - $half_h) * $dbu)}]
+        puts [format "spares: %s moved %.1f um from %.2f, %.2f um to within %.0f um of an island" \
+            [$inst getName] $best_distance $cx $cy $reach_um]
+        incr moved
+    }
+    puts "spares: $moved registers moved within $reach_um um of an island"
+    return $moved
+}
+
+# Distance from a point to the nearest of a flat list of island middles
+proc nearest_island {middles x y} {
+    set nearest inf
+    foreach {mx my} $middles {
+        set nearest [expr {min($nearest, hypot($x - $mx, $y - $my))}]
+    }
+    return $nearest
+}

@@ -16,6 +16,13 @@ source $flow_dir/common/parasitics.tcl
 # lower bank row. Placed for wire length alone, the same netlist gave 4.36 m
 # and a worst slack of +0.25 ns, which the clock tree and global route stages
 # keep.
+#
+# Where ISLAND_REACH is given, registers that land farther than that from
+# every island's middle are then moved within it (see islands.tcl).
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+if {[info exists ::env(ISLAND_REACH)]} {
+    source $flow_dir/spares/islands.tcl
+    pull_registers_within $::env(ISLAND_REACH)
+}
 report_design_area
 write_db $::env(OUTPUT)
