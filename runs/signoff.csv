@@ -66,19 +66,19 @@ jammer_fixes,bench_read_latency_cycles,7
 jammer_fixes,bench_store_dwords_per_cycle,4
 jammer_fixes,bench_sustained_end_ns,457081
 jammer_fixes,bench_sustained_start_ns,262676
-jammer_fixes,cell_area_um2,600077
+jammer_fixes,cell_area_um2,607022
 jammer_fixes,core_area_um2,7.98102e+06
 jammer_fixes,die_area_um2,7.98102e+06
 jammer_fixes,excepted_endpoints,354
 jammer_fixes,exceptions,7
-jammer_fixes,hold_slack_ns,0.120973
+jammer_fixes,hold_slack_ns,0.102014
 jammer_fixes,max_delays_ns,9
 jammer_fixes,period_ns,9.411
-jammer_fixes,power_mw,133.127
-jammer_fixes,setup_slack_ns,0.26643
-jammer_fixes,synth_cells,20660
+jammer_fixes,power_mw,132.79
+jammer_fixes,setup_slack_ns,0.096265
+jammer_fixes,synth_cells,21178
 jammer_fixes,timed_endpoints,26525
-jammer_fixes,wire_length_um,5.09566e+06
+jammer_fixes,wire_length_um,5.69905e+06
 jammer_power,bench_cycles,20619
 jammer_power,bench_lane_dwords_per_cycle,1
 jammer_power,bench_lost_dwords,0
@@ -203,18 +203,18 @@ lane_fixes,bench_read_latency_cycles,7
 lane_fixes,bench_store_dwords_per_cycle,4
 lane_fixes,bench_sustained_end_ns,457081
 lane_fixes,bench_sustained_start_ns,262676
-lane_fixes,cell_area_um2,608247
+lane_fixes,cell_area_um2,606213
 lane_fixes,core_area_um2,891451
 lane_fixes,die_area_um2,891451
 lane_fixes,excepted_endpoints,0
 lane_fixes,exceptions,1
-lane_fixes,hold_slack_ns,0.110222
+lane_fixes,hold_slack_ns,0.089709
 lane_fixes,period_ns,9.411
-lane_fixes,power_mw,24.1531
-lane_fixes,setup_slack_ns,0.814106
+lane_fixes,power_mw,24.0131
+lane_fixes,setup_slack_ns,0.937604
 lane_fixes,synth_cells,19949
 lane_fixes,timed_endpoints,27170
-lane_fixes,wire_length_um,1.59237e+06
+lane_fixes,wire_length_um,1.61853e+06
 lane_power,bench_cycles,20619
 lane_power,bench_lane_dwords_per_cycle,1
 lane_power,bench_lost_dwords,0
