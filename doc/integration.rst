@@ -652,7 +652,8 @@ Release 2.3
 
 Release 2.3 mends four defects of the lane in its RTL (*Link jammer
 specification*, section "Release 2.3") and lays both levels out again with
-the islands and flow of release 2.1. Its outline, pins, pin order, clocks,
+the islands of release 2.1 and its flow, changed in four points (same
+section, "Layout"). Its outline, pins, pin order, clocks,
 port budgets, layers and power grid are those of release 2.1, so the
 sections on 2.0 and 2.1 above hold for it, but every mask is new and its
 views replace those of 2.2. Take the top and lane views of release 2.3

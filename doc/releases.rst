@@ -2,7 +2,7 @@
 Releases
 ========
 
-The link jammer has six signed-off releases, and a seventh is built. Release 1.0 is built from
+The link jammer has seven signed-off releases. Release 1.0 is built from
 ``rtl/`` and ``tb/`` as they stand. Every later release is a patch in
 ``eco/`` that make applies, after the patches of the releases before it, to
 a copy of the sources in ``build/``. ``make signoff`` builds and signs off
@@ -49,11 +49,11 @@ signoff`` at 8037667, the commit of release 2.2.
        fix of 2.1
      - signed off
    * - 2.3
-     - not yet
+     - b8848b1
      - four lane defects mended in the RTL (FC CRC bit order, hit event of
        unchanged primitives, FIFO high-water mark, lost held dword), both
        levels laid out again
-     - built, lane signed off, top above its power goal
+     - signed off
 
 
 Release 1.0
@@ -1093,12 +1093,14 @@ It is built from the patches in ``eco/fixes/``, which make applies after
 the 2.2 patches to a copy in ``build/fixes/src/``, and signed off with
 ``signoff/lane_fixes.toml`` and ``signoff/jammer_fixes.toml``, whose
 ``[frozen]`` tables keep the ports, pins, pin order and outline of the
-routed 2.0 levels. The runs are recorded in
-`runs/release-2.3.rst <../runs/release-2.3.rst>`__ and
-`runs/fixes-1.rst <../runs/fixes-1.rst>`__.
+routed 2.0 levels. Its layout takes four changes to the 2.1 flow
+(*Link jammer specification*, section "Release 2.3", "Layout"). The runs
+are recorded in `runs/release-2.3.rst <../runs/release-2.3.rst>`__,
+`runs/fixes-1.rst <../runs/fixes-1.rst>`__ and
+`runs/fixes-2.rst <../runs/fixes-2.rst>`__.
 
-Release 2.3 is not signed off: its top passes every check of sign-off but
-its power goal, and two of its project checks fail.
+Release 2.3 was signed off in run V at cc1ee53 and b8848b1, whose build
+inputs are the same.
 
 .. list-table::
    :header-rows: 1
@@ -1111,23 +1113,23 @@ its power goal, and two of its project checks fail.
        fixes-bench-on-2.2-case`` shows the check failing on the 2.3 RTL
    * - ``make fixes-bench-sim``: the 2.3 bench on the 2.3 RTL
      - all twelve runs pass
-   * - Sign-off of ``lane_fixes``, whole run (502f3b3)
-     - SIGNOFF PASS: setup +0.814 ns, hold +0.110 ns, 24.153 mW (goal
-       25.5), IR 0.058% and 0.261%, mutants 28 of 30 and 18 of 20, coverage
+   * - Sign-off of ``lane_fixes``, whole run (cc1ee53)
+     - SIGNOFF PASS: setup +0.938 ns, hold +0.090 ns, 24.013 mW (goal
+       25.5), IR 0.054% and 0.150%, mutants 28 of 30 and 18 of 20, coverage
        100%, ports, pins, pin order and outline unchanged against 2.0
-   * - Sign-off of ``jammer_fixes``, whole run (502f3b3)
-     - every check passes but the power goal, 133.13 mW against 133.0, which
-       ``signoff/pending`` lists (SIGNOFF OPEN): setup +0.266 ns, hold
-       +0.121 ns, IR 0.080% and 0.169%, frozen against 2.0
-   * - The project's checks on 2.3 (502f3b3)
-     - 17 of 19: flat timing (setup +0.266 ns, hold +0.113 ns), IR (0.138%
-       and 0.429%), latency (7 cycles), scan, the lane's spare check and the
-       new cases pass. The floorplan check fails on the placed lane's
-       utilization, 64.1% against 64%, and the top's spare check on one
-       register 303.6 um from an island against 300 um
+   * - Sign-off of ``jammer_fixes``, whole run (b8848b1)
+     - SIGNOFF PASS: setup +0.096 ns, hold +0.102 ns, 132.79 mW (goal
+       133.0), IR 0.084% and 0.072%, frozen against 2.0
+   * - ``signoff run --release`` of both levels (b8848b1)
+     - SIGNOFF PASS at both levels, 30 and 32 checks passed
+   * - The project's checks on 2.3 (cc1ee53 and b8848b1)
+     - 19 of 19: flat timing (setup +0.093 ns, hold +0.103 ns), IR (0.138%
+       and 0.222%), latency (7 cycles), scan, floorplan (placed lane 63.9%),
+       spare cells (worst register 168.8 um from an island in the lane,
+       283.4 um in the top) and the new cases
    * - ``make handoff``
      - views of both levels written and read back
-   * - ``make antenna-strict`` on both 2.3 levels
+   * - ``make antenna-strict`` on both 2.3 levels (cc1ee53)
      - no item (31 rules each)
 
 
@@ -1160,29 +1162,30 @@ Every release from 1.0 to 2.2 has the four defects that release 2.3 mends
 Open items and known weaknesses
 ===============================
 
-``signoff/pending`` lists the three misses of release 2.3, and
-``tb/pending`` holds nothing. These points are open or weak, and listed so
-that they are not lost:
+``signoff/pending`` and ``tb/pending`` hold nothing. These points are open
+or weak, and listed so that they are not lost:
 
-* Release 2.3: the top draws 133.13 mW against its goal of 133.0 mW. Its
-  output ports to the PHY and trace taps are timed for hold against the
-  mean clock arrival of the top's registers, about 0.9 ns after the lanes'
-  clock pins, and 303 of their buffers end as ``sg13g2_dlygate4sd3_1``
-  (0.52 mW), where the 2.1 top has 83. A lower hold floor for the top's ECO
-  or for the output ports alone did not recover the difference
-  (``runs/fixes-1.rst``). A clock tree that gives the lanes' pins a later
-  clock would need fewer of them, and was not tried.
-* Release 2.3: the placed lane fills 64.1% of its rows, above the 64% bound
-  of the floorplan check, and its netlist with islands fills 62.08%, for
-  which the 2.3 floorplan stage stops at 62.2% instead of 62.0%. The lane
-  routes with no overflow and more room than 2.1 had, but the area of a
-  synthesized lane moves by up to 0.2 point for a change of a gate, so the
-  lane is full.
-* Release 2.3: one register of the top (``u_apb_slave.apb_prdata[1]``, in
-  the channel between banks 5 and 6) stands 303.6 um from the nearest island
-  against 300 um. The 2.1 grid of islands leaves points up to 322 um from
-  every island between the crossbar and north rows, and 2.1 passed only
-  because its placement put no register there.
+* Release 2.3: the margins are thinner than in 2.1. The top keeps +0.096 ns
+  of setup slack (2.1: +0.282 ns) and draws 132.79 mW, 0.21 mW under its
+  goal; the lane keeps +0.090 ns of hold slack at the fast corner (2.1:
+  +0.105 ns), its worst path a store response input. A later fix of the top
+  that adds switching wire has little power to spend.
+* Release 2.3: the top's global route read the descriptor table's long read
+  wires at about half the capacitance of the final extraction, so that a
+  path of +1.39 ns there missed by 0.305 ns after detailed routing; the ECO
+  on the final extraction repaired it. The estimate itself was not
+  corrected, and a later layout may meet the same (``runs/fixes-2.rst``).
+* Release 2.3: the lane's global route left one gcell edge one track above
+  its adjusted capacity, with free tracks on it, and its tightest region at
+  118% of what detailed routing can fill (first 2.3 layout: 103%); detailed
+  routing finished clean. The lane's netlist with islands fills 62.08%, for
+  which the 2.3 floorplan stage stops at 62.2% instead of 62.0%, so the lane
+  is full.
+* Release 2.3: the top's placement moves a register that lies beyond 280 um
+  from every island only at global placement; later stages moved the worst
+  register to 283.4 um, under the 300 um of the specification. In two
+  trials, placement blockages over the far points did not move the register
+  that the placer put there, so none is used (``runs/fixes-2.rst``).
 * Release 2.3: the fifo_mark case fails on the 2.2 RTL only in the reads
   that land just after a rise step (6 of about 40), the held_lost case
   counts event 7 rather than timing its pulse, and the prim_hit case sends

@@ -2502,7 +2502,8 @@ Release 2.3
 
 Release 2.3 mends four defects that the lane's RTL has in every earlier
 release, and lays both levels out again on the floorplans of release 2.1,
-with its spare cell islands, its revision code and its flow. Its RTL is
+with its spare cell islands, its revision code and its flow, changed as
+section "Layout" below gives. Its RTL is
 that of release 2.2, delimiter table included, with the changes below.
 The sections above describe release 2.3. Where releases 1.0 to 2.2 differ
 from them, *Releases* gives the errata.
@@ -2557,11 +2558,39 @@ and fills 61.56% of the fixed core with scan flops, 62.08% with the 2.1
 islands. Synthesis moves the lane's area by up to 0.2 point for a change of
 a gate or two, so the floorplan stage of release 2.3 stops at 62.2%.
 
-The new stop rests on the routed 2.3 lane. At 62.08% its global route had
-no overflow, used 43.95% of the routing resources, and its tightest gcell
-region held 103% of what detailed routing can fill, with 0.1% of the die
-above 100%, where the 2.1 lane at 61.90% had 111% and 0.8%. Detailed
-routing finished with no violation.
+The new stop rests on the routed 2.3 lane. At 62.08% its global route used
+44.73% of the routing resources, one gcell edge ended one track above its
+adjusted capacity with free tracks on it, and its tightest gcell region held
+118% of what detailed routing can fill, with 3.5% of the die above 100%,
+where the 2.1 lane at 61.90% had no overflow, 111% and 0.8%. Detailed
+routing finished with no violation. Placed and repaired, the lane fills
+63.9% of its rows.
+
+Layout
+------
+
+Release 2.3 is laid out with the 2.1 flow and four changes, which only the
+2.3 build takes:
+
+* The lane's placement keeps none of the buffers and sizes that the
+  timing-driven placer tries on the way, and the repair stage after it
+  buffers and sizes the placed netlist. Kept, they added 7.7% to the lane's
+  cell area for a lane with +0.5 ns of setup slack at placement; without
+  them the placed lane fills 63.9% of its rows in place of 64.1% and draws
+  24.01 mW in place of 24.15 mW.
+* The top's placement moves every register that global placement leaves
+  farther than 280 um from every island's middle to the nearest free point
+  within 280 um, so that every register of the top keeps an island within
+  300 um (section "Islands of the top") after legalization and repair. The
+  2.1 grid leaves points up to 322 um from every island in the channels
+  beside the banks, and the first 2.3 placement put a register there.
+* The top's ECO also repairs a setup miss that the final extraction shows,
+  to +0.1 ns on the router's own extraction and without changing the clock
+  tree, and gives hold cells only to ends under its floor of 0.1 ns. The 2.1
+  flow repaired setup only where limits or hold already called for an ECO,
+  and also padded ends that met the floor narrowly.
+* A second ECO round at the top times the first round's routes by the final
+  extraction and repairs what is left.
 
 Revision code
 -------------

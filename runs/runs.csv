@@ -80,3 +80,10 @@ release-2.3-s2,2026-12-26,ae5ee38,jammer,whole sign-off of jammer_fixes with --r
 ci-2.3,2026-12-26,313f753,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1090 s beside a sign-off run,,,,,,,
 release-2.3-t,2026-12-26,502f3b3,both,make signoff of release 2.3 with --record in a clean checkout: lane SIGNOFF PASS; top SIGNOFF OPEN on its pending power goal (133.13 mW against 133.0); checks 17 of 19; hand-off read back,0.266,,0.110,,0,,
 ci-2.3-b,2026-12-26,ba2c6b1,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1287 s beside a sign-off run,,,,,,,
+fixes-2-a,2026-12-26,0220b93 in a scratch copy,lane,flow layout of 2.3 with repair_timing -recover_power 100 after the placement repair: 24.196 mW by sign-off's power check; not kept,0.949,0.000,0.113,,0,,19949
+fixes-2-b,2026-12-26,0220b93 in a scratch copy,lane,flow layout of 2.3 with -few_cells in the placement repair: placed utilization 64.4%; not kept,0.929,0.000,0.112,,0,,19949
+fixes-2-c,2026-12-26,cc1ee53,lane,flow layout of 2.3 with the placer keeping none of its trial buffers: placed 63.9%; global route one edge one track over its adjusted capacity with free tracks; 24.013 mW by sign-off's power check,0.852,0.000,0.090,1,0,606213,19949
+fixes-2-d,2026-12-26,0220b93 in a scratch copy,jammer,flow layout of the 2.3 top with output hold left to the ECO: 133.05 mW by sign-off's power check; not kept,0.145,0.000,0.114,,0,,
+fixes-2-e,2026-12-26,cc1ee53 with the 2.1 top ECO,jammer,flow layout of the 2.3 top behind lane fixes-2-c with the 2.1 ECO: detailed route -0.305 ns; 1322 ECO cells; top's own 36.911 mW; not kept,-0.059,-0.059,0.118,2,0,,
+fixes-2-f,2026-12-26,cc1ee53,jammer,flow layout of the 2.3 top behind lane fixes-2-c with the ECO repairing setup to +0.1 ns and hold only at ends under the floor: 15 ECO cells; top's own 36.737 mW,0.093,0.000,0.103,2,0,,
+ci-2.3-c,2026-12-26,cc1ee53,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1102 s beside a sign-off run,,,,,,,

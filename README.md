@@ -18,8 +18,8 @@ again.
 
 ![Routed top of release 2.3](doc/images/jammer_2.3_layout.png)
 
-*Routed top of release 2.3 from its runs at ae5ee38 and 502f3b3, with the lanes at
-the south and the banks in two rows above.*
+*Routed top of release 2.3 from its release run at cc1ee53 and b8848b1, with the
+lanes at the south and the banks in two rows above.*
 
 The [documents](doc/index.rst) give the specification, the ports and
 registers, the integration notes, the design review, the project's own checks
@@ -32,39 +32,36 @@ Slack is in ns at the slow corner for setup and the fast corner for hold.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 | 2.2 | 2.3 |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | +0.972 / +0.282 | +0.534 / +0.282 | +0.814 / +0.266 |
-| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | +0.105 / +0.106 | +0.105 / +0.106 | +0.110 / +0.121 |
-| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | +0.280 / +0.107 | +0.280 / +0.107 | +0.266 / +0.113 |
+| Setup slack, lane / top | met | +1.044 / +1.526 | +0.886 / +1.526 | +0.717 / +1.080 | +0.975 / +0.722 | +0.972 / +0.282 | +0.534 / +0.282 | +0.938 / +0.096 |
+| Hold slack, lane / top | met | +0.065 / +0.090 | +0.069 / +0.090 | +0.063 / +0.064 | +0.071 / +0.016 | +0.105 / +0.106 | +0.105 / +0.106 | +0.090 / +0.102 |
+| Flat timing, func, setup / hold | met | +1.526 / +0.085 | +0.885 / +0.078 | +1.075 / +0.064 | +0.721 / +0.016 | +0.280 / +0.107 | +0.280 / +0.107 | +0.093 / +0.103 |
 | Store read latency, 32 lane and bank pairs | at most 7 cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
 | Store and lane throughput, lost dwords | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 | 4, 1, 0 |
 | Lane cells synthesized | limit 34,000 | 17,535 | 18,963 | 19,692 | 19,745 | 19,745 | 2.1's, fixed in metal | 19,949 |
-| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | 61.38%, 61.90% with spares (stop 62.0%) | as 2.1 | 61.56%, 62.08% with spares (stop 62.2%); placed 64.1%, above the floorplan check's 64% |
-| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | VDD 0.127%, VSS 0.277% | VDD 0.127%, VSS 0.277% | VDD 0.138%, VSS 0.429% |
-| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | 24.04 / 132.55 mW (goals 25.5 / 133.0) | 24.15 / 132.96 mW (same goals) | 24.15 / 133.13 mW, **above the top's goal of 133.0** |
+| Lane netlist with scan flops, of the core | 58% at RTL freeze | 57.90% | 60.19% | 61.22% | 61.38% (floorplan stage stops above 62.0%) | 61.38%, 61.90% with spares (stop 62.0%) | as 2.1 | 61.56%, 62.08% with spares (stop 62.2%); placed 63.9% |
+| Static IR drop, lane + top | 3% per rail | VDD 0.160%, VSS 0.289% | VDD 0.160%, VSS 0.289% | VDD 0.130%, VSS 0.204% | VDD 0.111%, VSS 0.209% | VDD 0.127%, VSS 0.277% | VDD 0.127%, VSS 0.277% | VDD 0.138%, VSS 0.222% |
+| Power, typical, sustained window, lane / top | reported, goals from 1.2 | 27.22 / 137.9 mW | 28.36 / 142.4 mW | 23.90 / 125.2 mW (goals 25.5 / 128.0) | 23.78 / 131.1 mW (goals 25.5 / 133.0) | 24.04 / 132.55 mW (goals 25.5 / 133.0) | 24.15 / 132.96 mW (same goals) | 24.01 / 132.79 mW (same goals) |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants killed, all and control, lane | 85%, 70% | 28/30, 17/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 | 28/30, 18/20 |
 | Outlines, lane and top (um) | 830.40 x 1,073.52, 3,461.28 x 2,305.80 | as specified | as specified | as specified | as specified | as specified | as specified | as specified |
 | South pin order, crossings | 0 | 0 of 476 pins | as 1.0, frozen | as 1.0, frozen | 0 | 0, frozen against 2.0 | 0, frozen against 2.1 | 0, frozen against 2.0 |
-| Spare cells, lane / top | an island within 172 / 300 um of every register | none | none | none | none | 320 cells in 16 islands / 528 in 26 islands and 8 revision ties, worst 167 / 256 um | 2.1's; the fix takes 63 gates, 7 ties and 11 freed cells | 2.1's islands, all free, worst 169 / **304 um** |
-| Free tracks per gcell beside an island, least | 4 | | | | | 6.2 lane, 4.8 top | | 5.7 lane, 4.6 top |
+| Spare cells, lane / top | an island within 172 / 300 um of every register | none | none | none | none | 320 cells in 16 islands / 528 in 26 islands and 8 revision ties, worst 167 / 256 um | 2.1's; the fix takes 63 gates, 7 ties and 11 freed cells | 2.1's islands, all free, worst 169 / 283 um |
+| Free tracks per gcell beside an island, least | 4 | | | | | 6.2 lane, 4.8 top | | 5.2 lane, 5.1 top |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | clean |
 
-Each column of releases 1.0 to 2.2 comes from that release's release run,
-where sign-off's whole runs and `signoff run --release` passed at both
-levels:
+Each column comes from that release's release run, where sign-off's whole
+runs and `signoff run --release` passed at both levels:
 1.0 at be53270 ([runs/release-1.0.rst](runs/release-1.0.rst)),
 1.1 at 950a4eb ([runs/release-1.1.rst](runs/release-1.1.rst)),
 1.2 at 16ab050 and 46dabaf with the same figures
 ([runs/release-1.2.rst](runs/release-1.2.rst),
-[runs/pnr-power-1.rst](runs/pnr-power-1.rst)), and
+[runs/pnr-power-1.rst](runs/pnr-power-1.rst)),
 2.0 at 45a0333 ([runs/release-2.0.rst](runs/release-2.0.rst)),
-2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)), and
-2.2 at 67bc360 and 8037667 ([runs/release-2.2.rst](runs/release-2.2.rst)).
-The 1.1 utilization is the one that the 1.2 records give for it. The 2.3
-column comes from `make signoff` in a clean checkout at 502f3b3 (run T of
-[runs/release-2.3.rst](runs/release-2.3.rst)). The lane passed sign-off.
-The top passed every check but its power goal, and two project checks fail,
-so release 2.3 is not signed off.
+2.1 at 972974c ([runs/release-2.1.rst](runs/release-2.1.rst)),
+2.2 at 67bc360 and 8037667 ([runs/release-2.2.rst](runs/release-2.2.rst)), and
+2.3 at cc1ee53 and b8848b1, whose build inputs are the same (run V of
+[runs/release-2.3.rst](runs/release-2.3.rst)).
+The 1.1 utilization is the one that the 1.2 records give for it.
 
 ## Releases
 
@@ -76,7 +73,7 @@ so release 2.3 is not signed off.
 | 2.0 | 45a0333 | 64 KiB store in eight 1024x64 banks, 17-bit APB map (`eco/store64/`) | signed off |
 | 2.1 | 972974c | 2.0 laid out again as a metal-fix base: spare cell islands, a metal revision code, hold margin, room beside the islands (`eco/spares/`) | signed off |
 | 2.2 | 8037667 | the lane's Fibre Channel delimiter table corrected against FC-FS as a metal-only fix of 2.1, `REVISION` 32'h00000101 (`eco/delimiters/`) | signed off |
-| 2.3 | not yet | four lane defects mended in the RTL (FC CRC bit order, hit event of unchanged primitives, FIFO high-water mark, lost held dword) and both levels laid out again, `REVISION` 32'h00000200 (`eco/fixes/`) | built; lane signed off, top above its power goal |
+| 2.3 | b8848b1 | four lane defects mended in the RTL (FC CRC bit order, hit event of unchanged primitives, FIFO high-water mark, lost held dword) and both levels laid out again, `REVISION` 32'h00000200 (`eco/fixes/`) | signed off |
 
 `make signoff` builds and signs off release 2.3 from its RTL. Releases 1.0
 to 2.2 keep their targets, and their ECO and metal-fix flows (among them
@@ -112,16 +109,15 @@ inputs changes. The targets of each release are listed in
 
 ## Open items
 
-`signoff/pending` lists the three misses of release 2.3, and `tb/pending`
-holds nothing. The main open points are below, and the full list of open items and known
-weaknesses is in [Releases](doc/releases.rst#open-items-and-known-weaknesses).
+`signoff/pending` and `tb/pending` hold nothing. The main open points are
+below, and the full list of open items and known weaknesses is in
+[Releases](doc/releases.rst#open-items-and-known-weaknesses).
 
-* Release 2.3 is not signed off. Its top draws 133.13 mW against its goal
-  of 133.0 mW: 303 of its output port buffers end as the largest delay cell
-  for hold, and each lane draws 0.11 mW more than in 2.1. The placed lane
-  fills 64.1% of its rows against the floorplan check's bound of 64%, and
-  one register of the top stands 303.6 um from the nearest island against
-  300 um, in a channel beside the banks where the 2.1 grid leaves a gap.
+* Release 2.3: the top keeps +0.096 ns of setup slack (2.1: +0.282 ns) and
+  draws 0.21 mW under its power goal, and the lane keeps +0.090 ns of hold
+  slack at the fast corner (2.1: +0.105 ns). The top's global route read the
+  descriptor table's long read wires at about half the capacitance that the
+  final extraction gives, and its ECO repaired that on the routed top.
 * Release 2.2: each lane draws 0.10 mW more than in 2.1, which leaves the
   top 0.04 mW under its power goal, and the FIFO decoders' fixes leave
   +0.53 to +0.83 ns of setup slack and two free gates in the islands beside
