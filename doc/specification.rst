@@ -2574,10 +2574,10 @@ Release 2.3 is laid out with the 2.1 flow and four changes, which only the
 
 * The lane's placement keeps none of the buffers and sizes that the
   timing-driven placer tries on the way, and the repair stage after it
-  buffers and sizes the placed netlist. Kept, they added 7.7% to the lane's
-  cell area for a lane with +0.5 ns of setup slack at placement; without
-  them the placed lane fills 63.9% of its rows in place of 64.1% and draws
-  24.01 mW in place of 24.15 mW.
+  buffers and sizes the placed netlist. Kept, they came to 7.7% of the
+  lane's cell area by the placer's count, for a lane with +0.5 ns of setup
+  slack at placement; without them the placed lane fills 63.9% of its rows
+  in place of 64.1% and draws 24.01 mW in place of 24.15 mW.
 * The top's placement moves every register that global placement leaves
   farther than 280 um from every island's middle to the nearest free point
   within 280 um, so that every register of the top keeps an island within

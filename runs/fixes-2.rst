@@ -28,9 +28,11 @@ kept the buffers and sizes that it tried on the way::
     [INFO GPL-1013] Total timing-driven delta area: 46544.80 (+7.68%)
 
 The placed netlist had 4,609 cells named ``rebuffer*`` and 572,597 um2 of
-cells, against 459,346 um2 at the floorplan, of which about 97,000 um2 are
-the scan flops' extra area. The repair stage then found no setup miss (worst
-slack +0.545 ns before, +1.017 ns after) and still removed 954 buffers,
+cells, against 459,346 um2 at the floorplan with islands and about 94,000
+um2 more for the scan flops that replace its flops before placement (the
+placer also drops buffers of the netlist, so its own figure is the larger).
+The repair stage then found no setup miss (worst slack +0.545 ns before,
++1.017 ns after) and still removed 954 buffers,
 inserted 494 and resized 926 cells, 683 of them up. The placed lane filled
 64.1% of its rows by the floorplan check. In sign-off's power run of the
 first 2.3 lane, ``sg13g2_buf_1`` cells drew 0.936 mW and 48
