@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Release 2.3, second layout: power, placement, reach
-==================================================
+===================================================
 
 The first 2.3 layout (runs at bf8f60f, ae5ee38 and 502f3b3, in
 ``fixes-1.rst`` and ``release-2.3.rst``) left three misses: the top drew
