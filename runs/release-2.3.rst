@@ -35,10 +35,11 @@ V at b8848b1: ``--release`` ``lane_fixes``: SIGNOFF PASS, 30    08:57        894
 V at b8848b1: ``--release`` ``jammer_fixes``: SIGNOFF PASS, 32  08:57        1,530 s
 V at b8848b1: checks of 2.3, 19 of 19                           09:41:44     68 s
 V at b8848b1: ``make handoff``: manifest, every part passed     09:42:52     5 s
+CI: ``.ci/run``, empty HOME, clean clone of 8788362: 17 of 17   09:46        987 s
 ==============================================================  ===========  ============
 
-Times are UTC. The CI run and the antenna check ran beside the sign-off
-runs, the antenna check in a working build whose GDS is the same as V's.
+Times are UTC. The CI run of cc1ee53 and the antenna check ran beside the
+sign-off runs, the antenna check in a working build whose GDS is the same as V's.
 
 GDS
 ~~~

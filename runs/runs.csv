@@ -87,3 +87,4 @@ fixes-2-d,2026-12-26,0220b93 in a scratch copy,jammer,flow layout of the 2.3 top
 fixes-2-e,2026-12-26,cc1ee53 with the 2.1 top ECO,jammer,flow layout of the 2.3 top behind lane fixes-2-c with the 2.1 ECO: detailed route -0.305 ns; 1322 ECO cells; top's own 36.911 mW; not kept,-0.059,-0.059,0.118,2,0,,
 fixes-2-f,2026-12-26,cc1ee53,jammer,flow layout of the 2.3 top behind lane fixes-2-c with the ECO repairing setup to +0.1 ns and hold only at ends under the floor: 15 ECO cells; top's own 36.737 mW,0.093,0.000,0.103,2,0,,
 ci-2.3-c,2026-12-26,cc1ee53,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1102 s beside a sign-off run,,,,,,,
+ci-2.3-d,2026-12-26,8788362,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 987 s,,,,,,,
