@@ -59,6 +59,7 @@ include flow/delimiters.mk
 
 # Release 2.3, four lane defects fixed in the RTL and laid out again
 include flow/fixes.mk
+include flow/sasorder.mk
 
 include checks/checks.mk
 include flow/handoff.mk
