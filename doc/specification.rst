@@ -91,11 +91,13 @@ Running disparity starts negative after reset and is updated only on valid
 words. A symbol that is not a valid code for the current running disparity
 raises a code violation, and a valid code of the wrong disparity raises a
 disparity error. After a disparity error or a code violation the running
-disparity takes the symbol's own ending disparity: that of its last
-unbalanced sub-block, or the disparity before it when both sub-blocks are
-balanced. A byte received with a code violation is
-carried down the lane as K0.0 (K flag set, value 8'h00), which is no valid
-control code.
+disparity is the one that the 8b/10b sub-block rules give at the end of the
+received symbol (IEEE 802.3, clause 36). A sub-block with more ones than
+zeros, or 000111 or 0011, ends positive. One with more zeros than ones, or
+111000 or 1100, ends negative. Any other sub-block keeps the disparity before
+it, and fghj comes last. A byte received with a code violation is carried
+down the lane as K0.0 (K flag set, value 8'h00), which is no valid control
+code.
 
 The encoder computes each symbol for both starting disparities in parallel, so
 the cycle holds only a chain of four 2:1 selects on the disparity bit. Valid
