@@ -297,42 +297,51 @@ proc pull_registers_within {reach_um} {
         }
         set half_w [expr {[$master getWidth] / 2.0 / $dbu}]
         set half_h [expr {[$master getHeight] / 2.0 / $dbu}]
+        # Widen the search only where the nearer window has no free point: a
+        # register that global placement leaves over a bank has none within
+        # 100 um
         set best {}
         set best_distance inf
-        for {set dx -100.0} {$dx <= 100.0} {set dx [expr {$dx + 2.0}]} {
-            for {set dy -100.0} {$dy <= 100.0} {set dy [expr {$dy + 2.0}]} {
-                set distance [expr {hypot($dx, $dy)}]
-                if {$distance >= $best_distance} {
-                    continue
-                }
-                set x [expr {$cx + $dx}]
-                set y [expr {$cy + $dy}]
-                if {[nearest_island $middles $x $y] > $reach_um} {
-                    continue
-                }
-                set x0 [expr {round(($x - $half_w - 2.0) * $dbu)}]
-                set y0 [expr {round(($y - $half_h - 2.0) * $dbu)}]
-                set x1 [expr {round(($x + $half_w + 2.0) * $dbu)}]
-                set y1 [expr {round(($y + $half_h + 2.0) * $dbu)}]
-                if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
-                    continue
-                }
-                set free 1
-                foreach obstacle $obstacles {
-                    lassign $obstacle ox0 oy0 ox1 oy1
-                    if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
-                        set free 0
-                        break
+        foreach window {100.0 200.0 300.0} {
+            if {$best ne ""} {
+                break
+            }
+            for {set dx -$window} {$dx <= $window} {set dx [expr {$dx + 2.0}]} {
+                for {set dy -$window} {$dy <= $window} {set dy [expr {$dy + 2.0}]} {
+                    set distance [expr {hypot($dx, $dy)}]
+                    if {$distance >= $best_distance} {
+                        continue
                     }
-                }
-                if {$free} {
-                    set best [list $x $y]
-                    set best_distance $distance
+                    set x [expr {$cx + $dx}]
+                    set y [expr {$cy + $dy}]
+                    if {[nearest_island $middles $x $y] > $reach_um} {
+                        continue
+                    }
+                    set x0 [expr {round(($x - $half_w - 2.0) * $dbu)}]
+                    set y0 [expr {round(($y - $half_h - 2.0) * $dbu)}]
+                    set x1 [expr {round(($x + $half_w + 2.0) * $dbu)}]
+                    set y1 [expr {round(($y + $half_h + 2.0) * $dbu)}]
+                    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach obstacle $obstacles {
+                        lassign $obstacle ox0 oy0 ox1 oy1
+                        if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set best [list $x $y]
+                        set best_distance $distance
+                    }
                 }
             }
         }
         if {$best eq ""} {
-            error "no free point within $reach_um um of an island near [$inst getName]"
+            error [format "no free point within %s um of an island near %s at %.2f, %.2f um, %.1f um from the nearest island" \
+                $reach_um [$inst getName] $cx $cy [nearest_island $middles $cx $cy]]
         }
         lassign $best x y
         $inst setLocation [expr {round(($x - $half_w) * $dbu)}] [expr {round(($y - $half_h) * $dbu)}]
