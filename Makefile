@@ -172,18 +172,25 @@ lane-fixes-function: fixes-source
 jammer-fixes-function: fixes-source
 	$(SIGNOFF) signoff/jammer_fixes.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-fixes-function
 
+lane-sasorder-function: sasorder-source
+	$(SIGNOFF) signoff/lane_sasorder.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane-sasorder-function
+
+jammer-sasorder-function: sasorder-source
+	$(SIGNOFF) signoff/jammer_sasorder.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/jammer-sasorder-function
+
 lane-early: lane-place
 	$(SIGNOFF) signoff/lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/ci/lane-early
 
 jammer-early: $(JAMMER_NETLIST) lane-views
 	$(SIGNOFF) signoff/jammer.toml --early $(JAMMER_NETLIST) --out $(BUILD)/ci/jammer-early
 
-# Release 2.3 is built and signed off: its lane runs before its top, whose
+# Release 2.4 is built and signed off: its lane runs before its top, whose
 # levels check reads the lane's report, and its checks follow. Every part
 # runs even where one before it failed, and the hand-off runs last. Each
 # part prints its time, and each line carries its release. Releases 1.0 to
 # 2.2 keep their targets, and this target built and signed them all off at
-# 8037667.
+# 8037667; release 2.3 keeps its targets too, and this target signed it off
+# at b8848b1.
 #
 # A top's sign-off run holds up to about 14 GB, so four at once do not fit in
 # 47 GB: in the first release run of 2.0 the kernel killed one of four.
@@ -192,9 +199,9 @@ jammer-early: $(JAMMER_NETLIST) lane-views
 # the lanes run side by side without a slot.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_HEAVY ?= 2
-SIGNOFF_RELEASES ?= 2.3:lane_fixes,jammer_fixes,fixes-checks
+SIGNOFF_RELEASES ?= 2.4:lane_sasorder,jammer_sasorder,sasorder-checks
 
-signoff: fixes-final fixes-lane-synth fixes-jammer-synth
+signoff: sasorder-final sasorder-lane-synth sasorder-jammer-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.failed
 	@for release in $(SIGNOFF_RELEASES); do \
@@ -271,13 +278,14 @@ store64-bench-latency-rtl: store64-source
 #
 # CI routes no top, so its latency runs stop at the synthesized netlists. The
 # function runs of sign-off (lock, design, bench, mutants and coverage) go
-# side by side, one for each level of releases 1.0 and 2.3. The benches of
-# releases 1.1 to 2.1, whose patches 2.3 is built on, run in the simulator.
-# The 2.2 bench is part of the 2.3 bench, whose new cases must also fail on
-# the 2.2 RTL.
-FUNCTION_RUNS := lane-function jammer-function lane-fixes-function jammer-fixes-function
+# side by side, one for each level of releases 1.0 and 2.4. The benches of
+# releases 1.1 to 2.1 and 2.3, whose patches 2.4 is built on, run in the
+# simulator. The 2.2 bench is part of the 2.3 bench, whose new cases must
+# also fail on the 2.2 RTL, and the 2.3 bench is part of the 2.4 bench,
+# whose new case must fail on the 2.3 RTL.
+FUNCTION_RUNS := lane-function jammer-function lane-sasorder-function jammer-sasorder-function
 
-functions: eco-source power-source store64-source spares-source fixes-source
+functions: eco-source power-source store64-source spares-source fixes-source sasorder-source
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.function-failed
 	@for run in $(FUNCTION_RUNS); do \
@@ -293,7 +301,7 @@ functions: eco-source power-source store64-source spares-source fixes-source
 
 TESTS := lock bench-sim bench-latency functions lane-place lane-place-check lane-equiv lane-early jammer-early \
     floorplan-check eco-bench-sim power-bench-sim store64-bench-sim store64-bench-latency-rtl spares-bench-sim \
-    fixes-bench-sim fixes-bench-on-2.2
+    fixes-bench-sim fixes-bench-on-2.2 sasorder-bench-sim sasorder-bench-on-2.3
 
 test: export LATENCY_LEVELS := rtl synth
 test:
@@ -313,7 +321,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Design descriptions from the source folders, the ECO's patched copy included
-designs: eco-source power-source store64-source spares-source delimiters-source fixes-source
+designs: eco-source power-source store64-source spares-source delimiters-source fixes-source sasorder-source
 	tclsh scripts/design_lists.tcl
 
 # Frozen exceptions of the ECO lane, from the list that its ECO stage writes
@@ -327,5 +335,5 @@ clean:
 
 FORCE:
 
-.PHONY: functions lane-fixes-function jammer-fixes-function lane-delimiters-function jammer-delimiters-function lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
+.PHONY: functions lane-sasorder-function jammer-sasorder-function lane-fixes-function jammer-fixes-function lane-delimiters-function jammer-delimiters-function lane-spares-function jammer-spares-function spares-bench-sim store64-bench-sim store64-bench-latency-rtl lane-store64-function jammer-store64-function power-bench-sim lane-power-function eco-bench-sim lane-crc-function eco-frozen-except bench-sim synth lane-synth jammer-synth lane-synth-equiv lane-equiv lane-place-check lock lane-function \
     jammer-function lane-early jammer-early signoff test designs clean FORCE

@@ -514,6 +514,30 @@ spares-checks: spares-source spares-final spares-lane-synth spares-jammer-synth
 	@echo "checks: release 2.1, in $(SPARES)/checks"
 	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_VARS)
 
+# The same checks on release 2.4, laid out again as 2.3 was, with the new
+# case of its bench run on the 2.3 RTL, where it must fail
+SASORDER_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(SASORDER)/checks SRAM=$(SPARES_SRAM) \
+    CHECK_LANE_DEF=$(SASORDER_FINAL).def CHECK_LANE_NETLIST=$(SASORDER_FINAL).v \
+    CHECK_JAMMER_DEF=$(SASORDER_JAMMER_FINAL).def CHECK_JAMMER_NETLIST=$(SASORDER_JAMMER_FINAL).v \
+    CHECK_LANE_SPEF_SLOW=$(SASORDER_FINAL)_slow_1p08V_125C.spef CHECK_LANE_SPEF_FAST=$(SASORDER_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_JAMMER_SPEF_SLOW=$(SASORDER_JAMMER_FINAL)_slow_1p08V_125C.spef \
+    CHECK_JAMMER_SPEF_FAST=$(SASORDER_JAMMER_FINAL)_fast_1p32V_m40C.spef \
+    CHECK_LANE_REPORT=$(BUILD)/signoff/lane_sasorder/report.json CHECK_JAMMER_REPORT=$(BUILD)/signoff/jammer_sasorder/report.json \
+    CHECK_LANE_VIEWS=$(SASORDER_VIEWS) CHECK_JAMMER_LEFS="$(SASORDER_JAMMER_MACRO_LEFS)" \
+    CHECK_JAMMER_LIBS="$(SASORDER_JAMMER_MACRO_LIBS)" \
+    CHECK_UTIL_NETLIST=$(LANE_NETLIST) CHECK_UTIL_DEF=$(SASORDER_LAYOUT)/repair.def \
+    CHECK_RTL="$(call source_rtl,$(SASORDER_SOURCE))" LATENCY=$(SASORDER)/bench-latency LATENCY_BENCH_DIR=$(SASORDER_SOURCE)/tb \
+    LATENCY_RTL="$(call source_rtl,$(SASORDER_SOURCE))" LATENCY_SYNTH="$(SASORDER_NETLIST) $(SASORDER_JAMMER_NETLIST)" \
+    LATENCY_FINAL="$(SASORDER_FINAL).v $(SASORDER_JAMMER_FINAL).v" \
+    CHECK_JAMMER_FLOORPLAN="flow/spares/jammer_floorplan.tcl flow/store64/jammer_floorplan.tcl" \
+    CHECK_PLACED_LANE_DEF=$(SASORDER_LAYOUT)/repair.def CHECK_PLACED_JAMMER_DEF=$(SASORDER_JAMMER_LAYOUT)/repair.def \
+    CHECK_RELEASED_LANE_DEF=$(STORE64_FINAL).def CHECK_RELEASED_JAMMER_DEF=$(STORE64_JAMMER_FINAL).def \
+    CHECK_TARGETS="$(CHECK_TARGETS) check-floorplan-released check-spares-lane check-spares-jammer sasorder-bench-on-2.3"
+
+sasorder-checks: sasorder-source sasorder-final sasorder-lane-synth sasorder-jammer-synth
+	@echo "checks: release 2.4, in $(SASORDER)/checks"
+	@$(MAKE) --no-print-directory checks $(SASORDER_CHECK_VARS)
+
 # The same checks on release 2.3, laid out again as 2.1 was, with the new
 # cases of its bench run on the 2.2 RTL, where they must fail
 FIXES_CHECK_VARS = CHECK_STAGE=routed CHECKS=$(FIXES)/checks SRAM=$(SPARES_SRAM) \
@@ -636,8 +660,8 @@ check-spares-case: spares-lane-final spares-jammer-final
 # The kit's deck with a diode taken as protecting only the layers through
 # which the net reaches it, on the GDS of both levels of each release,
 # all runs side by side. It takes about half an hour at the top, so neither
-# checks nor signoff runs it. It checks release 2.3 unless ANTENNA_STRICT_NAMES
-# picks others of the fourteen, for example "lane_store64 jammer_store64" for
+# checks nor signoff runs it. It checks release 2.4 unless ANTENNA_STRICT_NAMES
+# picks others of the sixteen, for example "lane_store64 jammer_store64" for
 # release 2.0; a name that is not among them stops the target.
 ANTENNA_STRICT := $(BUILD)/checks/antenna
 ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jammer \
@@ -646,11 +670,12 @@ ANTENNA_STRICT_ALL = lane:$(LANE_FINAL).gds:lane jammer:$(JAMMER_FINAL).gds:jamm
     lane_store64:$(STORE64_FINAL).gds:lane jammer_store64:$(STORE64_JAMMER_FINAL).gds:jammer \
     lane_spares:$(SPARES_FINAL).gds:lane jammer_spares:$(SPARES_JAMMER_FINAL).gds:jammer \
     lane_delimiters:$(DELIMITERS_FINAL).gds:lane jammer_delimiters:$(DELIMITERS_JAMMER_FINAL).gds:jammer \
-    lane_fixes:$(FIXES_FINAL).gds:lane jammer_fixes:$(FIXES_JAMMER_FINAL).gds:jammer
-ANTENNA_STRICT_NAMES ?= lane_fixes jammer_fixes
+    lane_fixes:$(FIXES_FINAL).gds:lane jammer_fixes:$(FIXES_JAMMER_FINAL).gds:jammer \
+    lane_sasorder:$(SASORDER_FINAL).gds:lane jammer_sasorder:$(SASORDER_JAMMER_FINAL).gds:jammer
+ANTENNA_STRICT_NAMES ?= lane_sasorder jammer_sasorder
 ANTENNA_STRICT_KNOWN = $(foreach entry,$(ANTENNA_STRICT_ALL),$(firstword $(subst :, ,$(entry))))
 ANTENNA_STRICT_GDS = $(foreach entry,$(ANTENNA_STRICT_ALL),$(if $(filter $(firstword $(subst :, ,$(entry))),$(ANTENNA_STRICT_NAMES)),$(entry)))
-ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,$(if $(filter %_delimiters,$(name)),delimiters-final,$(if $(filter %_fixes,$(name)),fixes-final,power-final))))))))
+ANTENNA_STRICT_FINALS = $(sort $(foreach name,$(ANTENNA_STRICT_NAMES),$(if $(filter lane jammer,$(name)),$(name)-final,$(if $(filter %_crc,$(name)),eco-final,$(if $(filter %_store64,$(name)),store64-final,$(if $(filter %_spares,$(name)),spares-final,$(if $(filter %_delimiters,$(name)),delimiters-final,$(if $(filter %_fixes,$(name)),fixes-final,$(if $(filter %_sasorder,$(name)),sasorder-final,power-final)))))))))
 
 antenna-strict: $(ANTENNA_STRICT_FINALS)
 	@mkdir -p $(ANTENNA_STRICT)
@@ -684,5 +709,5 @@ antenna-strict-case: eco-final
 	    cat $(CASES)/antenna.txt; echo "cases: FAIL the antenna rules failed without an antenna item"; exit 1; \
 	fi
 
-.PHONY: fixes-checks check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks delimiters-checks-only spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
+.PHONY: sasorder-checks fixes-checks check-spares-lane check-spares-jammer check-spares-case check-spares-used-case delimiters-checks delimiters-checks-only spares-checks check-floorplan-released check-floorplan-released-case store64-checks check-delay-ring check-delay-ring-case power-checks antenna-strict antenna-strict-case eco-checks bench-latency check-cases check-scan-lane check-scan-jammer check-unknown-rtl check-unknown-netlist check-utilization check-channels \
     check-crossings check-ir check-skew check-flat checks

@@ -23,10 +23,11 @@ handoff_kit_gds = $(HANDOFF_PLATFORM)/gds/sg13g2_stdcell.gds $(HANDOFF_PLATFORM)
 # in $(BUILD)/eco, and release 1.2, the lane's delay ring, in $(BUILD)/power.
 # Release 2.0, the 64 KiB store, is built in $(BUILD)/store64 with its own
 # banks, release 2.1, with spare cells, in $(BUILD)/spares with the same
-# banks, release 2.2, its metal fix, in $(BUILD)/delimiters, and release
-# 2.3, laid out again, in $(BUILD)/fixes. Each writes its views to a folder
-# of its own, with the manifest naming its own sign-off runs.
-HANDOFF_RELEASES := base eco power store64 spares delimiters fixes
+# banks, release 2.2, its metal fix, in $(BUILD)/delimiters, release 2.3,
+# laid out again, in $(BUILD)/fixes, and release 2.4, laid out again, in
+# $(BUILD)/sasorder. Each writes its views to a folder of its own, with the
+# manifest naming its own sign-off runs.
+HANDOFF_RELEASES := base eco power store64 spares delimiters fixes sasorder
 HANDOFF_base := $(HANDOFF)
 HANDOFF_WORK_base := $(HANDOFF_WORK)
 HANDOFF_BUILD_base := $(BUILD)
@@ -69,6 +70,12 @@ HANDOFF_BUILD_fixes := $(BUILD)/fixes
 HANDOFF_LANE_LEF_fixes := $(FIXES_LANE_LEF)
 HANDOFF_RUNS_fixes := lane:lane_fixes:$(BUILD)/fixes/lane jammer:jammer_fixes:$(BUILD)/fixes/jammer
 HANDOFF_SRAM_fixes := $(SPARES_SRAM)
+HANDOFF_sasorder := $(BUILD)/sasorder/handoff
+HANDOFF_WORK_sasorder := $(BUILD)/sasorder/handoff-work
+HANDOFF_BUILD_sasorder := $(BUILD)/sasorder
+HANDOFF_LANE_LEF_sasorder := $(SASORDER_LANE_LEF)
+HANDOFF_RUNS_sasorder := lane:lane_sasorder:$(BUILD)/sasorder/lane jammer:jammer_sasorder:$(BUILD)/sasorder/jammer
+HANDOFF_SRAM_sasorder := $(SPARES_SRAM)
 
 # Macros that each level is timed with; the top takes the lane's hand-off view
 # $(1) level, $(2) release
@@ -283,9 +290,14 @@ fixes-handoff: $(HANDOFF_FILES_fixes) $(HANDOFF_CHECKED_fixes)
 	@python3 scripts/handoff/manifest.py $(HANDOFF_fixes) $(HANDOFF_RUNS_fixes)
 	@echo "handoff: PASS, views and checks of release 2.3 in $(HANDOFF_fixes)"
 
+sasorder-handoff: $(HANDOFF_FILES_sasorder) $(HANDOFF_CHECKED_sasorder)
+	@python3 scripts/handoff/manifest.py $(HANDOFF_sasorder) $(HANDOFF_RUNS_sasorder)
+	@echo "handoff: PASS, views and checks of release 2.4 in $(HANDOFF_sasorder)"
+
 # The hand-off of the current release. Those of releases 1.0 to 2.2 keep
-# their targets above and were read back in the release run of 2.2.
-handoff: fixes-handoff
+# their targets above and were read back in the release run of 2.2, and that
+# of release 2.3 in its release run.
+handoff: sasorder-handoff
 
 # Each hand-off check on a bad input, which it must fail
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
@@ -314,4 +326,4 @@ handoff-cases: handoff-base
 	if [ $$unexpected -gt 0 ]; then echo "cases: FAIL $$unexpected hand-off cases"; exit 1; fi; \
 	echo "cases: PASS, every hand-off check failed on its bad input"
 
-.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff delimiters-handoff fixes-handoff handoff-cases
+.PHONY: handoff handoff-base eco-handoff power-handoff store64-handoff spares-handoff delimiters-handoff fixes-handoff sasorder-handoff handoff-cases

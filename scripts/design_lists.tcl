@@ -158,3 +158,12 @@ if {[file isdirectory $fixes_source]} {
     puts "design lists: FAIL no patched copy in $fixes_source, run make fixes-source first"
     exit 1
 }
+
+# Describe release 2.4's patched copy of the sources, with the banks of 2.0
+set sasorder_source build/sasorder/src
+if {[file isdirectory $sasorder_source]} {
+    write_release $sasorder_source designs/jammer_sasorder.json designs/lane_sasorder.json
+} else {
+    puts "design lists: FAIL no patched copy in $sasorder_source, run make sasorder-source first"
+    exit 1
+}
