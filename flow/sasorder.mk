@@ -2,7 +2,9 @@
 
 # The 2.4 sources are those of release 2.3 with the patches in eco/sasorder
 # applied last. Both levels are laid out again with the flow of release 2.3
-# and its settings, spare cell islands included.
+# and its settings, spare cell islands included, and two settings of their
+# own: the lane's area recovery (RECOVER_MARGIN) and the top's output-port
+# hold left to the ECO (PORT_HOLD_AT_ECO).
 SASORDER := $(BUILD)/sasorder
 SASORDER_PATCHES ?= $(sort $(wildcard eco/sasorder/*.patch))
 SASORDER_BASE_PATCHES := $(FIXES_BASE_PATCHES) $(FIXES_PATCHES)
@@ -97,11 +99,14 @@ $(eval $(call sasorder_stage,lane,pdn,flow/lane/pdn.tcl,$(SASORDER_LAYOUT)/scan_
 #
 # The lane's placement keeps none of the placer's trial buffers and sizes
 # (PLACE_REPAIR=0): the repair stage buffers and sizes the placed netlist.
-# The settings of this flow are those of release 2.3, whose runs are in
-# runs/fixes-2.rst.
+# The 2.3 runs behind these settings are in runs/fixes-2.rst.
 $(eval $(call sasorder_stage,lane,place,flow/lane/place.tcl,$(SASORDER_LAYOUT)/pdn.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ENV) PLACE_REPAIR=0))
 $(eval $(call sasorder_stage,lane,scan_stitch,flow/lane/scan_stitch.tcl,$(SASORDER_LAYOUT)/place.odb,,$(SASORDER_ENV)))
-$(eval $(call sasorder_stage,lane,repair,flow/lane/repair.tcl,$(SASORDER_LAYOUT)/scan_stitch.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ENV)))
+#
+# The repair stage gives back area and power on paths that keep 0.2 ns of
+# setup slack (RECOVER_MARGIN). Without it the 2.4 lane fills 64.05% of its
+# rows after repair, above the 64% of the floorplan check.
+$(eval $(call sasorder_stage,lane,repair,flow/lane/repair.tcl,$(SASORDER_LAYOUT)/scan_stitch.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ENV) RECOVER_MARGIN=0.2))
 $(eval $(call sasorder_stage,lane,cts,flow/lane/cts.tcl,$(SASORDER_LAYOUT)/repair.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ROUTE_ENV)))
 $(eval $(call sasorder_stage,lane,groute,flow/lane/groute.tcl,$(SASORDER_LAYOUT)/cts.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ROUTE_ENV)))
 $(eval $(call sasorder_stage,lane,droute,flow/lane/droute.tcl,$(SASORDER_LAYOUT)/groute.odb,$(SASORDER_STAGE_INPUTS),$(SASORDER_ROUTE_ENV)))
@@ -215,7 +220,10 @@ SASORDER_JAMMER_ENV := NETLIST=$(SASORDER_JAMMER_NETLIST_USED) SDC=$(JAMMER_FLOW
 # (ECO_HOLD_MISSED_ONLY). The global route's estimate reads the descriptor
 # table's long read wires at about half the capacitance that the final
 # extraction gives, so the routed top can miss setup there before its ECO.
-SASORDER_JAMMER_ROUTE_ENV := $(SASORDER_JAMMER_ENV) CORNERS="slow fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MISSED_ONLY=1
+# The clock tree and global route stages leave the output ports' hold to the
+# ECO (PORT_HOLD_AT_ECO), since their estimates put the register that the
+# output budgets refer to up to 0.35 ns later than the extraction does.
+SASORDER_JAMMER_ROUTE_ENV := $(SASORDER_JAMMER_ENV) CORNERS="slow fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MISSED_ONLY=1 PORT_HOLD_AT_ECO=1
 SASORDER_JAMMER_VIEWS := $(SASORDER_LANE_LEF) $(SASORDER_LANE_LIBS)
 SASORDER_JAMMER_INPUTS := $(JAMMER_FLOW_SDC) constraints/jammer.sdc $(SASORDER_JAMMER_VIEWS)
 $(eval $(call sasorder_stage,jammer,floorplan,flow/spares/jammer_floorplan.tcl,,$(SASORDER_JAMMER_NETLIST_USED) $(SASORDER_RELEASED_DEF) flow/store64/jammer_floorplan.tcl $(SPARES_ISLANDS) $(SASORDER_JAMMER_INPUTS),$(SASORDER_JAMMER_ENV) RELEASED_DEF=$(SASORDER_RELEASED_DEF)))

@@ -15,6 +15,15 @@ repair_design
 
 # Repair setup at the slow corner and legalize
 repair_timing -setup
+
+# Give back area where setup keeps RECOVER_MARGIN ns in hand
+#
+# The 2.4 lane placed 64.05% of its rows after setup repair, with +0.95 ns of
+# setup slack, where the floorplan check allows 64%. Sizing down and
+# unbuffering paths with slack to spare takes about 600 um2 back.
+if {[info exists ::env(RECOVER_MARGIN)]} {
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
+}
 detailed_placement
 check_placement
 

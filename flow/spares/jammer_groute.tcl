@@ -12,6 +12,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Leave the output ports' hold to the ECO where PORT_HOLD_AT_ECO is set
+#
+# Before detailed routing the estimates time the top's deep clock tree up to
+# 0.35 ns later than the final extraction does, and with it the register that
+# the output budgets refer to, while a lane's outputs leave through a short
+# branch. Repaired here, the 2.4 top's ports to the PHY and the trace taps
+# ended 0.25 to 0.35 ns above zero at the fast corner of the extraction, for
+# 0.1 ns aimed. The ECO times them on the extraction and pads only the ports
+# under its floor. Sign-off and the ECO time every output for hold.
+if {[info exists ::env(PORT_HOLD_AT_ECO)] && $::env(PORT_HOLD_AT_ECO)} {
+    set_false_path -hold -to [all_outputs]
+}
+
 # Route signals on Metal2 to Metal5, over the lanes on Metal5 alone
 set_routing_layers -signal Metal2-Metal5
 
