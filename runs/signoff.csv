@@ -99,6 +99,26 @@ jammer_power,setup_slack_ns,1.07987
 jammer_power,synth_cells,20371
 jammer_power,timed_endpoints,26221
 jammer_power,wire_length_um,5.23063e+06
+jammer_sasorder,bench_cycles,20656
+jammer_sasorder,bench_lane_dwords_per_cycle,1
+jammer_sasorder,bench_lost_dwords,0
+jammer_sasorder,bench_read_latency_cycles,7
+jammer_sasorder,bench_store_dwords_per_cycle,4
+jammer_sasorder,bench_sustained_end_ns,457081
+jammer_sasorder,bench_sustained_start_ns,262676
+jammer_sasorder,cell_area_um2,602992
+jammer_sasorder,core_area_um2,7.98102e+06
+jammer_sasorder,die_area_um2,7.98102e+06
+jammer_sasorder,excepted_endpoints,354
+jammer_sasorder,exceptions,7
+jammer_sasorder,hold_slack_ns,0.096288
+jammer_sasorder,max_delays_ns,9
+jammer_sasorder,period_ns,9.411
+jammer_sasorder,power_mw,131.935
+jammer_sasorder,setup_slack_ns,0.205079
+jammer_sasorder,synth_cells,20576
+jammer_sasorder,timed_endpoints,26525
+jammer_sasorder,wire_length_um,5.68705e+06
 jammer_spares,bench_cycles,20656
 jammer_spares,bench_lane_dwords_per_cycle,1
 jammer_spares,bench_lost_dwords,0
@@ -234,6 +254,25 @@ lane_power,setup_slack_ns,0.717323
 lane_power,synth_cells,19692
 lane_power,timed_endpoints,27114
 lane_power,wire_length_um,1.6257e+06
+lane_sasorder,bench_cycles,20656
+lane_sasorder,bench_lane_dwords_per_cycle,1
+lane_sasorder,bench_lost_dwords,0
+lane_sasorder,bench_read_latency_cycles,7
+lane_sasorder,bench_store_dwords_per_cycle,4
+lane_sasorder,bench_sustained_end_ns,457081
+lane_sasorder,bench_sustained_start_ns,262676
+lane_sasorder,cell_area_um2,609804
+lane_sasorder,core_area_um2,891451
+lane_sasorder,die_area_um2,891451
+lane_sasorder,excepted_endpoints,0
+lane_sasorder,exceptions,1
+lane_sasorder,hold_slack_ns,0.11356
+lane_sasorder,period_ns,9.411
+lane_sasorder,power_mw,23.8754
+lane_sasorder,setup_slack_ns,0.959373
+lane_sasorder,synth_cells,19999
+lane_sasorder,timed_endpoints,27170
+lane_sasorder,wire_length_um,1.64511e+06
 lane_spares,bench_cycles,20656
 lane_spares,bench_lane_dwords_per_cycle,1
 lane_spares,bench_lost_dwords,0
