@@ -115,6 +115,14 @@ is laid out again with the 2.1 islands and flow, and keeps their logs in
 "The new cases on release 2.2" below. The released-pin comparison takes the
 routed 2.0 lane and top as ``RELEASED_DEF``, as for 2.1.
 
+Release 2.4
+-----------
+
+``make sasorder-checks`` runs the same checks on release 2.4 and keeps
+their logs in ``build/sasorder/checks/``. In place of the 2.3 cases it runs
+``sasorder-bench-on-2.3``, described under "The new case on release 2.3"
+below.
+
 Checks and limits
 =================
 
@@ -430,6 +438,15 @@ every such run ends in BENCH FAIL with at least one tagged line of each of
 its cases, and fails when a case passes or a run gives no verdict. ``make
 fixes-bench-on-2.2-case`` runs the same check with the cases on the 2.3
 RTL, where the check must fail and name all four cases.
+
+The new case on release 2.3
+===========================
+
+``make sasorder-bench-on-2.3`` runs the 2.4 bench's ``sas`` run on the 2.3
+RTL, where its case ``sas_order`` must fail in the same way (tagged lines
+``case sas_order``, named in ``SASORDER_CASES``). ``make
+sasorder-bench-on-2.3-case`` runs it on the 2.4 RTL, where the check must
+fail.
 
 Antenna rules with a per-layer diode
 ====================================

@@ -665,6 +665,23 @@ it with 2.3 as the base. Software that counted frame errors on an FC link
 sees them drop to the frames that are in fact bad, since the lane now
 checks the FC-FS CRC.
 
+Release 2.4
+===========
+
+Release 2.4 mends the lane's SAS byte order in its RTL (*Link jammer
+specification*, section "Release 2.4") and lays both levels out again with
+the flow of release 2.3, changed as the same section gives under "Layout".
+Its outline, pins, pin order, clocks,
+port budgets, layers and power grid are those of release 2.1, but every mask
+is new and its views replace those of 2.3. Take the top and lane views of
+release 2.4 together. ``REVISION`` reads 32'h00000300.
+
+Every spare cell of both levels is free, as in 2.3. On a SAS link an earlier
+lane descrambled frames in the wrong byte order, so its rules never matched
+a real frame and it counted a frame error on every good one. Rules for 2.4
+are written in wire order (*Link jammer interface*, section "Release 2.4"),
+and software sees SAS frame errors only on bad frames.
+
 Bringing up a lane
 ==================
 

@@ -536,6 +536,18 @@ jammer specification*, section "Release 2.3"):
 * A held SATA dword that is lost leaves its frame with the received CRC
   dword, and event 7 pulses at the frame's EOF.
 
+Release 2.4
+-----------
+
+Release 2.4 has the address map and registers of release 2.3, and
+``REVISION`` reads 32'h00000300 (BASE 8'h03, METAL 8'h00). In SAS mode the
+lane descrambles, rescrambles and forms and checks CRCs over the standard's
+dword, the byte reverse of data (*Link jammer specification*, sections
+"Scrambling" and "CRC"). The capture tap and the rules see an SSP frame's
+bytes in wire order with byte 0 in bits 7:0, so a rule on FRAME TYPE 01h is
+VALUE0 = 32'h00000001 with MASK0 = 32'h000000FF. Bodies and recomputed CRCs
+of SAS frames leave in the byte order that the far end reads.
+
 Top registers
 -------------
 
@@ -877,7 +889,10 @@ wrong and EOFdt is missing. Release 2.2 has the table of section
      - K28.5 D24.0 D16.7 D16.7
      - 32'hF0F018BC
 
-A SAS idle dword is any data dword (k = 0) outside a frame.
+A SAS idle dword is any data dword (k = 0) outside a frame. The SAS
+standard writes a dword with its first byte on the wire in bits 31:24, so a
+dword of the standard is the byte reverse of data in this notation (FRAME
+TYPE, byte 0 of an SSP frame, is in data[7:0]).
 
 Requests that meet
 ==================

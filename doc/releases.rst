@@ -2,15 +2,16 @@
 Releases
 ========
 
-The link jammer has seven signed-off releases. Release 1.0 is built from
+The link jammer has eight signed-off releases. Release 1.0 is built from
 ``rtl/`` and ``tb/`` as they stand. Every later release is a patch in
 ``eco/`` that make applies, after the patches of the releases before it, to
 a copy of the sources in ``build/``. ``make signoff`` builds and signs off
-the current release, 2.3, which is laid out again from its RTL. Releases 1.0
-to 2.2 keep their targets, and their ECO and metal-fix flows stay in the
-tree, but the build and CI no longer run them: they were built and signed
-off together, with the earlier releases rebuilt byte for byte, by ``make
-signoff`` at 8037667, the commit of release 2.2.
+the current release, 2.4, which is laid out again from its RTL. Releases 1.0
+to 2.3 keep their targets, and their ECO, metal-fix and layout flows stay
+in the tree, but the build and CI no longer run them. Releases 1.0 to 2.2
+were built and signed off together, with the earlier releases rebuilt byte
+for byte, by ``make signoff`` at 8037667, the commit of release 2.2, and
+release 2.3 by ``make signoff`` at b8848b1.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +54,11 @@ signoff`` at 8037667, the commit of release 2.2.
      - four lane defects mended in the RTL (FC CRC bit order, hit event of
        unchanged primitives, FIFO high-water mark, lost held dword), both
        levels laid out again
+     - signed off
+   * - 2.4
+     - 78294b6
+     - the lane's SAS byte order mended in the RTL (descrambler,
+       rescrambler, both CRCs), both levels laid out again
      - signed off
 
 
@@ -1159,12 +1165,107 @@ Every release from 1.0 to 2.2 has the four defects that release 2.3 mends
   the emitted dwords and the lost one, where the specification gives the
   received CRC, and event 7 does not pulse.
 
+Release 2.4
+===========
+
+Release 2.4 mends the lane's SAS byte order, which every earlier release
+has wrong: in SAS mode the descrambler and the rescrambler apply the byte
+reverse of the scrambler value, both CRC registers take each dword
+byte-reversed, and the CRC dword leaves as the byte reverse of the
+complemented register (*Link jammer specification*, section "Release
+2.4"). The spares cannot carry the 160 selects, so both levels are laid out
+again with the 2.3 flow, two settings of their own and a wider search in
+the top's register pull. ``REVISION`` reads
+32'h00000300. It is built from the patches in ``eco/sasorder/``, which make
+applies after the 2.3 patches to a copy in ``build/sasorder/src/``, and
+signed off with ``signoff/lane_sasorder.toml`` and
+``signoff/jammer_sasorder.toml``, whose ``[frozen]`` tables keep the ports,
+pins, pin order and outline of the routed 2.0 levels. The runs are recorded
+in `runs/release-2.4.rst <../runs/release-2.4.rst>`__ and
+`runs/sasorder-1.rst <../runs/sasorder-1.rst>`__.
+
+Release 2.4 was signed off in run W at 700cbc1 and 78294b6, whose build
+inputs are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make sasorder-bench-on-2.3``: the new case on the 2.3 RTL
+     - fails, as it must, with 69 tagged lines (the idle dword on the tap as
+       32'h4FA4A44F, the header as 32'h4FA4A44E and on, no hit, the frame
+       passed); ``make sasorder-bench-on-2.3-case`` shows the check failing
+       on the 2.4 RTL
+   * - ``make sasorder-bench-sim``: the 2.4 bench on the 2.4 RTL
+     - all twelve runs pass
+   * - Sign-off of ``lane_sasorder``, whole run (700cbc1)
+     - SIGNOFF PASS: setup +0.959 ns, hold +0.114 ns, 23.875 mW (goal
+       25.5), IR 0.052% and 0.234%, mutants 28 of 30 and 18 of 20, coverage
+       100%, ports, pins, pin order and outline unchanged against 2.0
+   * - Sign-off of ``jammer_sasorder``, whole run (700cbc1)
+     - SIGNOFF PASS: setup +0.205 ns, hold +0.096 ns, 131.94 mW (goal
+       133.0), IR 0.092% and 0.155%, frozen against 2.0
+   * - ``signoff run --release`` of both levels (78294b6)
+     - SIGNOFF PASS at both levels, 30 and 32 checks passed
+   * - The project's checks on 2.4 (700cbc1)
+     - 19 of 19: flat timing (setup +0.203 ns, hold +0.100 ns), IR (0.144%
+       and 0.389%), latency (7 cycles), scan, floorplan (placed lane
+       63.99%), spare cells (worst register 167.1 um from an island in the
+       lane, 280.0 um in the top) and the new case
+   * - ``make handoff``
+     - views of both levels written and read back
+   * - ``make antenna-strict`` on both 2.4 levels (700cbc1)
+     - no item (31 rules each)
+
+Errata of releases 1.0 to 2.3
+-----------------------------
+
+Every release from 1.0 to 2.3 takes SAS dwords in SATA's byte order
+(*Link jammer specification*, section "Release 2.4"). In SAS mode the lane
+XORs the received data with the scrambler value itself, where SAS applies
+it to its own dword, the byte reverse of data. It feeds both CRC registers
+with data[31] first and sends the complemented register unreversed. For the
+SSP frame of section "Scrambling" the capture tap shows 32'h4FA4A44E,
+32'h77959577, 32'hC94B4BC9, 32'h60818160, 32'h88C0C088 and 32'hA0A4A4A0
+in place of 32'h00000001 and five zeros, and the first idle dword after
+reset shows 32'h4FA4A44F in place of zero. A rule written with a real
+frame's header values never matches, every good SAS frame raises the
+frame-error event, and bodies and recomputed CRCs leave scrambled and
+formed in an order that the far end cannot read. FC and SATA are right.
+
 Open items and known weaknesses
 ===============================
 
 ``signoff/pending`` and ``tb/pending`` hold nothing. These points are open
 or weak, and listed so that they are not lost:
 
+* Release 2.4: the placed lane fills 63.99% of its rows, 0.01 point under
+  the floorplan check's 64%, after its repair stage gives back 602 um2 on
+  paths with 0.2 ns of setup slack to spare, so the lane is full. Its global
+  route left 19 gcell edges one track each over their adjusted capacity, 9
+  after repair, all with free tracks, and its tightest region at 115%;
+  detailed routing finished clean.
+* Release 2.4: before detailed routing the estimates time the top's clock
+  tree later than the final extraction (3.085 against 2.734 ns at the slow
+  corner for a register fourteen tree cells deep), so the clock tree and
+  global route stages leave the output ports' hold to the ECO. The estimate
+  itself was not corrected, and a stage that times ports against the tree
+  before detailed routing meets the same (``runs/sasorder-1.rst``).
+* Release 2.4: the top's hold slack at the fast corner is +0.096 ns, on an
+  APB input, under the flow's 0.1 ns floor and above the 0.05 ns goal.
+* Release 2.4: the sas_order case checks its scrambler against the six
+  published example dwords and its CRC against the CRC-32 check value of
+  "123456789", the residue and the model's own CRC; no published SAS CRC
+  of the example frame was at hand. It runs on lane 0 alone, compares the
+  fill dwords of the dropped frame with the model only, and leaves SAS
+  dwords with some bytes of control characters to the random SAS traffic.
+* The comment above the ending disparity in ``decode_8b10b`` names the last
+  unbalanced sub-block, which leaves out 000111, 0011, 111000 and 1100; the
+  logic follows IEEE 802.3, clause 36, as *Link jammer specification*,
+  section "Decoding and encoding", gives it. The comment is left as it is,
+  since the RTL of every release is built from that file.
 * Release 2.3: the margins are thinner than in 2.1. The top keeps +0.096 ns
   of setup slack (2.1: +0.282 ns) and draws 132.79 mW, 0.21 mW under its
   goal; the lane keeps +0.090 ns of hold slack at the fast corner (2.1:

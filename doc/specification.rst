@@ -180,8 +180,17 @@ SOF. It yields one
 and in SAS also on each idle dword. In SAS it steps as well on an errored
 dword outside a frame, which takes the place of an idle dword. Only the bytes
 of an errored dword without a K flag are descrambled, inside and outside
-frames. It does not step on a primitive or on filler. The descrambled value is
-the received data XOR the scrambler value. The rescrambler on the output side
+frames. It does not step on a primitive or on filler.
+
+Each protocol applies the value to its own dword. SATA writes the first byte
+on the wire in bits 7:0, as *Link jammer interface* writes data, so its
+descrambled value is the received data XOR the scrambler value. SAS writes the
+first byte in bits 31:24, so its dword is the byte reverse of data and its
+descrambled value is the received data XOR the byte-reversed scrambler value
+(32'h8D76D2C2 for the first value). An SSP frame whose FRAME TYPE is 01h and
+whose next 23 bytes are 0 thus arrives as 32'h8D76D2C3, 32'h68B3261F,
+32'h6C4308A5, 32'h54D35234, 32'h0295558A and 32'h1BBE1ABB and descrambles to
+32'h00000001 and five zeros. The rescrambler on the output side
 keeps its own state by the same rule over the emitted stream, so a frame that
 passes unchanged leaves with the bits it arrived with. Both scramblers keep
 their state across a change of ``CTRL.protocol``.
@@ -212,10 +221,11 @@ which the bits of a dword enter it, its start value and the CRC field:
      - the complemented register, bit-reversed
    * - SAS
      - *Serial Attached SCSI - 1.1* (SAS-1.1), link layer, its section on
-       the CRC
-     - data[31] first, down to data[0]
+       the CRC, over the standard's dword, which is the byte reverse of data
+     - data byte-reversed, bit 31 first: data[7] down to data[0], then
+       data[15:8], data[23:16] and data[31:24] in the same way
      - 32'hFFFFFFFF
-     - the complemented register
+     - the complemented register, byte-reversed
    * - SATA
      - *Serial ATA Revision 3.0*, link layer, its section on the CRC
      - data[31] first, down to data[0]
@@ -228,7 +238,8 @@ as Ethernet and FCoE use it. For FC frame dwords 32'h03020106, 32'h06050400,
 example, the CRC dword is 32'h519A53C3.
 
 The tracker feeds each frame's CRC dword in the same way as the other frame
-dwords and checks the residue: 32'hC704DD7B for FC and SAS, 0 for SATA. It
+dwords, byte-reversed in SAS, and checks the residue: 32'hC704DD7B for FC and
+SAS, 0 for SATA. It
 raises a frame error when the residue differs. A frame without a CRC dword
 (SOF followed by EOF) also counts as a frame error.
 
@@ -241,7 +252,9 @@ A mask bit of 1 compares that bit.
 
 A *frame rule* matches a frame when, for each i from 0 to 5 with MASK_i not
 zero, the frame has a frame dword i and ``(dword_i ^ VALUE_i) & MASK_i`` is
-zero. Only the data bits of descrambled dwords are compared. Dwords whose mask
+zero. Only the data bits of descrambled dwords are compared, in the
+interface's notation with byte 0 in bits 7:0, so the FRAME TYPE of an SSP
+frame is VALUE0[7:0]. Dwords whose mask
 is zero need not exist, so a rule on dword 0 alone also matches a SATA FIS of
 one dword. A rule takes part in a frame only if it is enabled when the frame's
 SOF passes the matcher. The lowest numbered matching rule wins and names the
@@ -2507,8 +2520,9 @@ release, and lays both levels out again on the floorplans of release 2.1,
 with its spare cell islands, its revision code and its flow, changed as
 section "Layout" below gives. Its RTL is
 that of release 2.2, delimiter table included, with the changes below.
-The sections above describe release 2.3. Where releases 1.0 to 2.2 differ
-from them, *Releases* gives the errata.
+The sections above describe release 2.4, which differs from release 2.3 as
+section "Release 2.4" gives. Where earlier releases differ from them,
+*Releases* gives the errata.
 
 Defects mended
 --------------
@@ -2572,7 +2586,7 @@ Layout
 ------
 
 Release 2.3 is laid out with the 2.1 flow and four changes, which only the
-2.3 build takes:
+2.3 and 2.4 builds take:
 
 * The lane's placement keeps none of the buffers and sizes that the
   timing-driven placer tries on the way, and the repair stage after it
@@ -2598,5 +2612,83 @@ Revision code
 -------------
 
 The base layers are new, so ``REVISION`` reads 32'h00000200 (BASE 8'h02,
+METAL 8'h00), with every METAL bit on its low tie and a spare high tie
+beside it as in release 2.1. ``ID`` stays 32'h4A4D0002.
+
+Release 2.4
+===========
+
+Release 2.4 mends the byte order of SAS in the lane's RTL and lays both
+levels out again with the flow of release 2.3, changed as section "Layout"
+below gives. Its RTL is that of release 2.3 with the change below.
+
+SAS byte order
+--------------
+
+SAS writes a dword with its first byte on the wire in bits 31:24, and
+applies its scrambler value and its CRC to that dword. The lane of every
+earlier release treated SAS dwords in SATA's byte order. In SAS mode the
+lane of release 2.4 does four things differently:
+
+* The descrambler and the rescrambler apply the byte reverse of the
+  scrambler value (section "Scrambling").
+* Both CRC registers, in the tracker's check and in the output path, take
+  each dword byte-reversed, so bit 31 of the standard's dword enters first
+  (section "CRC").
+* The CRC dword that the lane forms is the byte reverse of the complemented
+  register.
+* The residue check stays 32'hC704DD7B, since the received CRC dword enters
+  byte-reversed too.
+
+FC and SATA are unchanged. Rule values stay in the interface's notation,
+byte 0 in bits 7:0.
+
+Why the layout is new
+---------------------
+
+In SAS mode each of the 32 bits of both scrambler values, of both CRC
+registers' inputs and of the CRC field takes a different source than in
+SATA, so the change needs a select on each bit of five 32-bit words, at
+least 160 selects. The 2.3 islands hold 16 ``sg13g2_mux2_1`` and 192 logic
+spares in the lane, and a select built from NAND gates takes three of them
+and an inverter, so the spares cannot carry the change and the fix is laid
+out again.
+
+Lane utilization
+----------------
+
+The 2.4 lane netlist has 19,999 cells (2.3: 19,949) and fills 61.71% of the
+fixed core with scan flops, 62.23% with the islands, so the floorplan stage
+of release 2.4 stops at 62.3%. Placed and repaired with the 2.3 settings it
+filled 64.05% of its rows, above the 64% of the floorplan check, so its
+repair gives area back (section "Layout" below) and it fills 63.99%.
+
+Layout
+------
+
+Release 2.4 is laid out with the flow of release 2.3 and its settings
+(section "Release 2.3", "Layout"), and three changes:
+
+* The lane's repair stage gives back area and power on every path that
+  keeps 0.2 ns of setup slack, after setup repair and before the clock
+  tree. This takes 602 um2 out of the placed lane and 0.145 mW out of its
+  power.
+* The top's clock tree and global route stages leave the output ports' hold
+  to the ECO, which times them on the final extraction. Before detailed
+  routing the estimates put the top's clock tree, and with it the register
+  that the output budgets refer to, up to 0.35 ns later than the extraction
+  does, while a lane's outputs leave through a short branch of the tree. The
+  ports to the PHY and the trace taps were padded 0.15 to 0.25 ns beyond the
+  0.1 ns aimed, with 0.30 mW more in delay cells than in release 2.3.
+* The top's placement moves a register that global placement leaves
+  farther than 280 um from every island's middle to the nearest free point
+  within reach, searching 100 um around it first and 200 um or 300 um where
+  the nearer window has none. Global placement can leave a register over a
+  bank, whose nearest free point lies beyond 100 um.
+
+Revision code
+-------------
+
+The base layers are new, so ``REVISION`` reads 32'h00000300 (BASE 8'h03,
 METAL 8'h00), with every METAL bit on its low tie and a spare high tie
 beside it as in release 2.1. ``ID`` stays 32'h4A4D0002.

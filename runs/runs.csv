@@ -88,3 +88,11 @@ fixes-2-e,2026-12-26,cc1ee53 with the 2.1 top ECO,jammer,flow layout of the 2.3 
 fixes-2-f,2026-12-26,cc1ee53,jammer,flow layout of the 2.3 top behind lane fixes-2-c with the ECO repairing setup to +0.1 ns and hold only at ends under the floor: 15 ECO cells; top's own 36.737 mW,0.093,0.000,0.103,2,0,,
 ci-2.3-c,2026-12-26,cc1ee53,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 1102 s beside a sign-off run,,,,,,,
 ci-2.3-d,2026-12-26,8788362,both,.ci/run with an empty HOME on a clean clone: 17 of 17 passed in 987 s,,,,,,,
+sasorder-1-a,2026-12-26,f025b9d in a working build,lane,flow layout of the 2.4 lane with the 2.3 settings: placed 64.05% against the floorplan check's 64%; whole sign-off 29 passed and record with no row yet; 24.02 mW,0.591,0.000,0.084,6,0,607465,19999
+sasorder-1-b,2026-12-26,f025b9d in a working build,jammer,flow layout of the 2.4 top behind lane sasorder-1-a: 133.06 mW by sign-off's power check; 274 output port buffers as sg13g2_dlygate4sd3_1,0.358,0.000,0.101,,0,,20604
+sasorder-1-c,2026-12-26,f025b9d with PORT_HOLD_AT_ECO in a working build,jammer,flow layout of the 2.4 top behind lane sasorder-1-a with the output ports' hold left to the ECO: 132.80 mW by sign-off's power check,0.208,0.000,0.101,,0,,20604
+sasorder-1-d,2026-12-26,700cbc1 in a working build,lane,flow layout of the 2.4 lane giving area back at 0.2 ns of setup slack: placed 63.99%; 355 ECO hold cells; 23.875 mW by sign-off's power check,0.871,0.000,0.114,9,0,609804,19999
+sasorder-1-e,2026-12-26,700cbc1 in a working build,jammer,flow layout of the 2.4 top behind lane sasorder-1-d: top's own 36.434 mW and 131.93 mW with four lanes by sign-off's power check; checks 18 of 19 before the top's report,0.205,0.000,0.100,,0,,20588
+release-2.4-w,2026-12-26,700cbc1,both,make signoff of release 2.4 with --record in a clean checkout: lane SIGNOFF PASS (29) and top SIGNOFF PASS (31); 23.875 and 131.94 mW; checks 19 of 19; hand-off read back,0.205,,0.096,,0,,
+ci-2.4,2026-12-26,700cbc1,both,.ci/run with an empty HOME on a clean clone: 19 of 19 passed in 1149 s beside a sign-off run,,,,,,,
+release-2.4-w2,2026-12-26,78294b6,both,signoff run --release of lane_sasorder and jammer_sasorder in W: SIGNOFF PASS with 30 and 32 passed,0.205,,0.096,,0,,
