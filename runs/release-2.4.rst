@@ -27,10 +27,11 @@ CI: ``.ci/run``, empty HOME, clean clone of 700cbc1: 19 of 19      12:27        
 ``make antenna-strict`` on both 2.4 levels (700cbc1): no item      12:05        about 30 min
 W at 78294b6: ``--release`` ``lane_sasorder``: SIGNOFF PASS, 30    13:17        1,055 s
 W at 78294b6: ``--release`` ``jammer_sasorder``: SIGNOFF PASS, 32  13:17        1,613 s
+CI: ``.ci/run``, empty HOME, clean clone of b2d75f6: 19 of 19      13:50        1,058 s
 =================================================================  ===========  ============
 
-Times are UTC. The CI run and the antenna check ran beside the sign-off
-runs, the antenna check in a working build whose GDS is the same as W's.
+Times are UTC. The CI run of 700cbc1 and the antenna check ran beside the
+sign-off runs, the antenna check in a working build whose GDS is the same as W's.
 
 GDS
 ~~~

@@ -96,3 +96,4 @@ sasorder-1-e,2026-12-26,700cbc1 in a working build,jammer,flow layout of the 2.4
 release-2.4-w,2026-12-26,700cbc1,both,make signoff of release 2.4 with --record in a clean checkout: lane SIGNOFF PASS (29) and top SIGNOFF PASS (31); 23.875 and 131.94 mW; checks 19 of 19; hand-off read back,0.205,,0.096,,0,,
 ci-2.4,2026-12-26,700cbc1,both,.ci/run with an empty HOME on a clean clone: 19 of 19 passed in 1149 s beside a sign-off run,,,,,,,
 release-2.4-w2,2026-12-26,78294b6,both,signoff run --release of lane_sasorder and jammer_sasorder in W: SIGNOFF PASS with 30 and 32 passed,0.205,,0.096,,0,,
+ci-2.4-b,2026-12-26,b2d75f6,both,.ci/run with an empty HOME on a clean clone: 19 of 19 passed in 1058 s,,,,,,,
